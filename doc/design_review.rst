@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and again later by reading the plan alone. Each row below is a fault shown with a concrete failing case. The plan was fixed for each, and the last column names the test or run that shows the fix holds. The sound parts (the Reed-Solomon mathematics on 3,000 random columns, the column-to-macro mapping, the 17-cycle column pipeline, pin counts per edge, macro columns against the outline, hold into the macros with an early macro clock) need no row.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - P = 4, pages 3 and 17 erased, page 9 off by 0x21. Erased pages' received bytes entered the syndromes, so the block rebuilt the XOR of received and true bytes (0x66 and 0xB6 for 0x3C and 0x75).
+     - high
+     - Ingest multiplies erased pages' bytes by zero. The error value at an erased position is then the rebuilt byte.
+     - bench runs ``decode`` and ``workload``: erased pages always carry non-zero random data and rebuilt bytes are compared with the model
+   * - R2
+     - n = 8, P = 4, three residual errors at pages 2, 4 and 5. σ passes the degree check and its roots fall at positions 15 and 26, so corrections named pages that do not exist.
+     - high
+     - n is carried with each segment, and root flags at n and above are cleared. The late change compares the root count with deg Ψ = L + f.
+     - bench run ``range`` (n = 8 and 20, no record at or above n); lane bench; the late change's bench
+   * - R3
+     - The throughput figure subtracted the descriptor beat and read 4,096 by construction.
+     - medium-high
+     - ``segment_cycles`` counts data beats plus every cycle with ``s_axis_tready`` held low. ``interface_cycles`` shows the raw 4,097.
+     - bench runs ``workload`` (both figures) and ``backpressure`` (figure above 4,096)
+   * - R4
+     - Events in consecutive core cycles were merged by a counter on ``cfg_clk``, and a one-cycle clear acted twice.
+     - medium-high
+     - Counters and status live on ``core_clk``. A command reaches the core as exactly one pulse.
+     - bench run ``events``; status unit bench
+   * - R5
+     - n = 32 and tlast at beat 63 of the first page left stale syndromes or misframed every later descriptor. A repeated page with another missing gave 4,096 plausible records.
+     - medium
+     - Page-seen mask, beat count, written bit per word. Any framing error ends the segment at tlast and reports it failed as a whole.
+     - bench run ``errors`` (every cause, each followed by a good segment)
+   * - R6
+     - The idle bank's gate stayed shut during reset, so its full flag kept a random value and the solver started on garbage.
+     - medium
+     - The synchronized reset is ORed into every clock-gate enable. Minimum reset length covers the synchronizer and one gated edge.
+     - bench run ``resets``; gate-level runs from random starts and all ones; four-state simulation after reset
+   * - R7
+     - The outline was sized before scan and taps, so the placed design started near 49% instead of 46%.
+     - medium
+     - Utilization is counted on the floorplan with the scan-swapped netlist and taps in.
+     - floorplan check on the placed design (46 ± 1%)
+   * - R8
+     - Two residual errors in every column give 4,096 records per segment. Decode k+1 waited for decode k's records, so the period was 4,113 cycles.
+     - medium
+     - Decode k+1 waits only for a drain that shares the single-port macros. Otherwise its columns follow without a bubble, and record back-pressure stalls the solver pipeline.
+     - bench run ``records`` (``segment_cycles`` at most 4,096)
+   * - R9
+     - A 272-flop fail log on the one ``cfg_clk`` chain would make it 48 to 73% longer than the others.
+     - medium
+     - The log is on ``core_clk`` and its flops go onto the ends of all 16 chains.
+     - chain-balance check and shift simulation on the late change's layout
+   * - R10
+     - The sizing rule could add a third lane only to reach the cell count.
+     - low
+     - No change: each lane does decode work, and the RTL supports 1 to 3 lanes.
+     - short bench runs at ``LANES`` = 1 and 3
+   * - R11
+     - Sign-off adds the assumed macro power to the macros' own Liberty power.
+     - note
+     - No change: the drop is judged at more than the assumed power.
+     - sign-off's IR-drop check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - P = 2, f = 0, errors 0x04 in page 0 and 0x01 in page 1 give S_1 = 0x06 and S_2 = 0. The one-error locator 1 + (S_2/S_1)x = 1 has no root and passes the degree check, so the corrupt column passed as clean.
+     - high
+     - The locator carries its recurrence length L. A column is uncorrectable when 2L > P - f or σ_L = 0, and the late change compares the root count with L + f.
+     - lane bench; bench run ``decode`` (this case and P = 4 with Forney syndromes (0, a, 0, 0))
+   * - S2
+     - Back-to-back segments A and B with n = 8, then C with n = 5. C's descriptor loaded n = 5 into bank 0 while A's last columns were still in the lanes, so a correction at page 7 was dropped.
+     - high
+     - The solver keeps two parameter copies, chosen by a segment bit that travels with each column. The drain has its own copy of mask and tag.
+     - bench run ``random`` (short segments back to back)
+   * - S3
+     - A record could not be matched to its segment: two segments of context 5 give identical records for page 3, column 100.
+     - medium
+     - The descriptor carries a 7-bit segment tag, returned in every record and page output beat. A failed segment's record has a non-zero value.
+     - every bench run checks the tag of each record and beat
+   * - S4
+     - An asynchronous reset assertion reached the synchronous logic of a domain at an arbitrary time, so a running domain could take a false command or a mixed value.
+     - medium
+     - Both edges of each reset go through a plain two-flop synchronizer. All reset logic and gate enables use its output. Its latency is part of the minimum reset length.
+     - bench run ``resets`` (a reset in each cycle of a command's transfer between the clocks)

@@ -1,0 +1,248 @@
+Specification of rsd
+====================
+
+``rsd`` rebuilds the pages of an SSD stripe whose LDPC decode failed and corrects the byte errors that LDPC left in the other pages. Each byte column of a stripe, one byte from each of up to 32 NAND pages, is a Reed-Solomon codeword over GF(2^8) with up to four parity symbols. The block takes a stripe segment on a 128-bit AXI4-Stream, accumulates four syndromes per column in SRAM, solves each column in one of ``LANES`` solver lanes, and sends the rebuilt pages on a 64-bit AXI4-Stream and the residual corrections as 32-bit records. The controller carries one instance, shared by its 16 NAND channels.
+
+It is one flat block in ASAP7 at 1.0 GHz with about 48,000 cells and 21 SRAM macros. What is seen at the ports and registers is in the interface description (``interface.rst``). This page covers how the block works inside, and the sizes and margins behind the layout.
+
+Code convention
+---------------
+
+The field is GF(2^8) with polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and primitive element α = 0x02. Page p is code position p with locator α^p. The syndromes of a column with received bytes r_p are
+
+   S_j = Σ_p r_p α^(jp),   j = 1..4.
+
+The generator has roots α^1 to α^P, so a clean column has S_1 = ... = S_P = 0. The block always computes four syndromes and ignores those beyond P. Which pages hold parity is up to the controller.
+
+An erased page still arrives, carrying whatever LDPC left. Ingest accepts its beats and multiplies them by zero, so each erased byte counts as a received zero and its error value is the rebuilt byte itself. A column is decodable when 2e + f <= P, with f erased pages and e residual errors in the other pages.
+
+Column decode
+-------------
+
+For each column the lane is given S_1..S_4, the segment's n, P, f, erased mask and erasure locator Λ(x) = Π (1 + α^p x) over the erased pages.
+
+1. Forney syndromes. With S(x) = S_1 + S_2 x + S_3 x^2 + S_4 x^3, T(x) = S(x) Λ(x) mod x^4. The first f coefficients carry the erasures, so the error locator is found from Ξ_j = T_(f+j-1), j = 1..N, with N = P - f.
+2. Error locator. σ(x) and its recurrence length L are what the Berlekamp-Massey algorithm gives on Ξ_1..Ξ_N. The column is uncorrectable when 2L > N or when σ_L = 0.
+3. Errata locator Ψ(x) = σ(x) Λ(x) and evaluator Ω(x) = S(x) Ψ(x) mod x^P.
+4. Root search. Position p is a root when p < n and Ψ(α^-p) = 0. Positions at n and above are never roots, so no correction names a page that the stripe does not have.
+5. Error value at a root: Ω(α^-p) / Ψ'(α^-p). A root where Ψ' vanishes makes the column uncorrectable.
+6. A root at an erased page gives that page's rebuilt byte. A root at any other page gives a correction record.
+
+The check on σ_L matters. Take P = 2, f = 0, with error 0x04 in page 0 and 0x01 in page 1. Then S_1 = 0x06 and S_2 = 0x00, Berlekamp-Massey gives L = 1 and σ = 1, and σ has no root. Without the check the column would pass as clean, although its non-zero syndrome proves it bad.
+
+The lane does not run Berlekamp-Massey step by step. For e <= 2 it uses the closed form below, with a single GF inversion, and the lane bench compares it with the textbook algorithm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - correctable outcome
+     - everything else
+   * - 0
+     - L = 0, σ = 1
+     -
+   * - 1
+     - Ξ_1 = 0: L = 0
+     - uncorrectable
+   * - 2
+     - all zero: L = 0. Ξ_1 ≠ 0 and σ_1 = Ξ_2/Ξ_1 ≠ 0: L = 1
+     - uncorrectable
+   * - 3
+     - all zero: L = 0. Ξ_1 ≠ 0, σ_1 = Ξ_2/Ξ_1 ≠ 0 and Ξ_3 = σ_1 Ξ_2: L = 1
+     - uncorrectable
+   * - 4
+     - all zero: L = 0. The single-error case as for N = 3 with also Ξ_4 = σ_1 Ξ_3: L = 1. Otherwise with D = Ξ_2² + Ξ_1 Ξ_3 ≠ 0: L = 2, σ_1 = (Ξ_2 Ξ_3 + Ξ_1 Ξ_4)/D, σ_2 = (Ξ_2 Ξ_4 + Ξ_3²)/D, and σ_2 ≠ 0
+     - uncorrectable
+
+The number of roots found is not compared with the degree of Ψ in the frozen design. A column whose σ has fewer roots below n than L is corrected at the roots found. The late change adds that comparison against deg Ψ = L + f (section Late change).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - ingest
+     - ``rsd_ingest``
+     - input skid buffer, descriptor and framing checks, page sequencing, α^(jp) coefficients, bank hand-over
+   * - syndrome accumulator
+     - ``rsd_accum``, 8 x ``rsd_accum_slice``
+     - 16 byte lanes x 4 syndromes: 64 GF multipliers, XOR with the macro read, write back
+   * - syndrome memory
+     - ``rsd_synd_mem``
+     - two banks of eight 128x64 two-port macros, clock gated per idle bank
+   * - erasure-locator unit
+     - ``rsd_erasure``
+     - Λ(x) per new stripe, 64-entry context memory, context valid bits
+   * - solver front
+     - ``rsd_solver``
+     - bank read, two segment-parameter copies, ``LANES`` columns a cycle, pipeline stall
+   * - solver lane
+     - ``rsd_lane`` x ``LANES``
+     - column decode as above
+   * - reconstruction buffer
+     - ``rsd_recon``
+     - staging register per erased page, four 256x64 single-port macros, drain to ``m_axis``
+   * - records
+     - ``rsd_records``
+     - record queue, ``rec_`` output, stall to the solver
+   * - status
+     - ``rsd_status``
+     - counters, interrupt causes and last failure on ``core_clk``
+   * - control
+     - ``rsd_regs``
+     - AXI4-Lite slave and interrupt enable on ``cfg_clk``
+   * - wrappers
+     - ``rsd_tp_ram_128x64``, ``rsd_tp_ram_64x64``, ``rsd_sp_ram_256x64``, ``rsd_clock_gate``, ``rsd_reset_sync``
+     - macros, clock gate, reset synchronizer
+
+Data flow
+---------
+
+Ingest checks the descriptor, picks the next syndrome bank and copies n, P, the mask and the tag into that bank's descriptor register. For a new stripe the erasure-locator unit builds Λ and stores mask and Λ in the context memory. For a later segment of the same stripe it reads them back, and a differing mask fails the segment. Λ lands in the bank's descriptor register long before the segment ends, so the decode never reads the context memory, and a context can be rewritten while an older segment of it is still decoded.
+
+Each data beat carries 16 bytes of one page. Slice m of the accumulator takes byte lanes 2m and 2m+1, which are the two columns of word m at the beat's address, so a slice talks only to its own two macros (one per bank). The slice is a four-stage pipeline: input register, multiply by the page's four coefficients α^p, α^2p, α^3p, α^4p, XOR with the macro read of the same address, write back. Beat b of a page addresses word b, so an address comes back only after 128 beats and the read-modify-write needs no forwarding. Each word has a written bit per bank, cleared at the descriptor, and a word's first write in a segment does not read. That clears the bank without a separate pass and keeps old contents out of the result.
+
+When the last write of a segment has landed, the bank is handed to the solver. The solver takes banks strictly in arrival order. It copies the bank's descriptor into one of two parameter copies, chosen by a segment bit that travels with every column, and releases the bank once all 2,048 columns are read. A copy is only reloaded when no column that uses it is left in the lanes, the staging registers or the record queue. Without the second copy, back-to-back segments with few pages let a new descriptor overwrite n, P and Λ while the previous segment's last columns were still in the lanes.
+
+The lanes hand their results to the reconstruction buffer and the record queue in the same cycle. Rebuilt bytes collect in a 64-bit staging register per erased page, eight columns to a word, and are written to that page's single-port macro. When a segment's last column has been written, the drain reads each erased page's 256 words and sends them on ``m_axis``, with its own copy of mask and tag. Records go into a queue of per-cycle groups, and a serializer sends one record a cycle.
+
+Back-pressure on ``m_axis`` or ``rec_`` stalls the whole solver pipeline, one clock gate per stage group. The banks then stay full, and in the end ingest holds ``s_axis_tready`` low at the next descriptor.
+
+Timeline and throughput
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - ingest of a 32-page segment
+     - 4,096 data beats plus the descriptor beat
+   * - decode
+     - 2,048 / ``LANES``, plus the column latency
+   * - drain
+     - 256 beats for each erased page, 1,024 at most
+
+Segment k is decoded and drained while segment k+1 is ingested into the other bank. With one lane, decode and drain take 2,048 + 17 + 1,024 = 3,089 cycles, inside the 4,097 of the next ingest. With the planned two lanes they take 2,065. Decode of a segment with erased pages waits while the drain of the previous one is still reading the single-port macros. Otherwise its columns follow the previous segment's with no bubble.
+
+The worst case for records is two residual errors in every column (f = 0, P = 4). That is 4,096 records per segment, one a cycle, so the record port alone needs 4,096 cycles per segment. It keeps up only because decode of one segment runs straight into the next.
+
+A 32-page segment is 4,097 beats on the stream because of its descriptor, so the interface can carry at most one segment every 4,097 cycles, or 15.996 GB/s of page data. The requirement of one segment every 4,096 cycles (16 GB/s) is read as the segment's data time, and we measure what the block adds to it:
+
+- ``segment_cycles``: over at least four back-to-back 32-page segments offered with ``s_axis_tvalid`` always high, the mean per segment of the data beats plus every cycle in which the block held ``s_axis_tready`` low, on a data or a descriptor beat. The goal is 4,096 or less.
+- ``interface_cycles``: the mean interval between descriptor acceptances, 4,097 at best.
+
+The testbench's workload run prints both. A run with output back-pressure shows ``segment_cycles`` above 4,096, so the figure can fail.
+
+Column pipeline and latency
+---------------------------
+
+Each lane takes one column per cycle and is fully pipelined. The budget from the syndrome read to the error values in the staging register is 18 cycles, and the frozen design plans 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - syndrome read, bank and column select
+     - 2
+   * - Forney syndromes
+     - 1
+   * - error locator (closed form, one inversion)
+     - 5
+   * - errata locator and evaluator
+     - 2
+   * - root search over 32 positions
+     - 2
+   * - error values at the roots
+     - 4
+   * - route values to slots and records
+     - 1
+
+Every stage holds at most one variable GF multiply and one XOR tree, or one GF inversion. At SS that is about 250 ps of logic, well inside the 1,000 ps period less 30 ps of uncertainty and the 5% derate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - words x bits
+     - use
+   * - ``fakeregfile_128x64`` (1R1W)
+     - 16
+     - 128 x 64
+     - syndromes, banks 0 and 1, eight macros each; word m of address a holds columns 16a+2m and 16a+2m+1, four syndromes each
+   * - ``fakeregfile_64x64`` (1R1W)
+     - 1
+     - 64 x 64
+     - stripe contexts: erased mask and Λ_1..Λ_4
+   * - ``fakeram_256x64`` (1RW)
+     - 4
+     - 256 x 64
+     - one erased page's 2 KB segment each
+
+The kit ships typical-only views of these macros (218 ps read, 50 ps setup and hold), so timing derates them by 10%. The register-file wrappers use our own behavioural models, because the kit's Verilog models have other ports than the Liberty and LEF views. ``wmask_in`` is tied high. Figures that rest on these views are estimates.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 1.0 GHz and ``cfg_clk`` at 500 MHz from the same source, with a ``cfg_clk`` rising edge on every other ``core_clk`` rising edge. ``cfg_clk`` clocks only the AXI4-Lite slave, the interrupt enable and the ``irq`` register. Counters, status events and any log are kept on ``core_clk``, because a register sampling at half rate would miss or merge one-cycle core events. ``rsd_regs`` reads their held values over synchronous paths. A command written over AXI4-Lite is held for one ``cfg_clk`` cycle, never two in a row, and ``rsd_status`` turns its rising edge into exactly one ``core_clk`` pulse. The paths between the clocks are timed as synchronous paths, so the ``cfg_clk`` tree is balanced to the ``core_clk`` tree's insertion delay.
+
+Each domain has a two-flop reset synchronizer without asynchronous clear, so both the assertion and the release of a reset reach the domain on its own clock edge. A reset input that falls just before an edge can then no longer reach half of the flops of a domain that keeps running, or change an output inside the neighbour's setup window. Everything else resets synchronously, which also suits ASAP7's scan flops, none of which has a reset. The synchronized reset is ORed into every clock-gate enable, so registers behind a closed gate are reset too.
+
+The minimum reset length is four cycles of the domain's own clock: two edges for the synchronizer, one gated edge to apply the reset, and one of margin.
+
+Test
+----
+
+The design has full scan and clock gating. Flops are swapped for scan flops after the floorplan and stitched by location into 16 chains within 10% of each other after global placement. The ``cfg_clk`` flops sit on one chain behind a lockup latch. The reset synchronizers are kept off the chains. In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` is 1 and both resets are held inactive. Each clock gate's test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The outline is a rectangle with width to height 1.3 at 46% starting utilization, counted as sign-off counts it: standard cells, taps and macros over the core area, on the floorplan with the scan-swapped netlist and the taps in. The macros take 7,537 um²: 16 x 8.36 x 33.6 um, 1 x 8.36 x 28 um and 4 x 16.72 x 42 um. The first synthesis fixes the cell area, and the outline is frozen at RTL freeze.
+
+The syndrome macros stand in four columns of four, west of centre. Columns A0 and A1 face each other across channel A, which holds slices 0 to 3, and B0 and B1 do the same across channel B for slices 4 to 7. So slice m's bank-0 and bank-1 macros sit in the same row on either side of its logic. Channels are at least 16 um wide, since rows under 14 um beside a macro get no taps. The stripe input pins are ordered by slice row along the west edge. The lanes lie in the centre, one band each, between the syndrome read on their west side and the staging logic on their east side. The reconstruction macros form a 2 x 2 block near the east edge, facing a channel with the staging and drain logic, and the record queue sits between them and the east pins. The context memory, erasure-locator unit, status and control lie along the north edge. About 3% of the core around the records, the lanes' output stage and the status logic is kept free for the late change.
+
+Power grid and routing
+----------------------
+
+Signals route on M1 to M7. Every third M7 track (index divisible by 3, counted from the die's first M7 track) is kept free for the controller's NAND-channel buses by routing blockages, and a script checks the routed layout for any wire on them. The grid has M1 and M2 rails, M5 and M6 straps (M5 also crosses the macros' M4 pins) and M8 and M9 straps, with the supply pins on M9. M7 holds only the landings of the M6 to M9 via stacks, off the reserved tracks. The static drop budget is 3% per rail at the workload's power, with 4 mW added for each two-port macro and 3 mW for each single-port macro.
+
+Timing
+------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 30 ps setup and 8 ps hold uncertainty. LVT is the base flavour, and SLVT is used where slack needs it, at most 35% of cells. The macros' 50 ps input hold is met mostly by clocking their pins about 40 ps ahead of the register tree, which costs the write paths only that much setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside budget
+     - inside, of the period
+   * - stripe input, ``s_axis_*``
+     - 400 ps
+     - 600 ps
+   * - page output, ``m_axis_*``
+     - 450 ps
+     - 550 ps
+   * - records, ``rec_*``
+     - 450 ps
+     - 550 ps
+   * - AXI4-Lite, ``s_axil_*``, and ``irq``
+     - 1.0 ns on ``cfg_clk``
+     - 1.0 ns
+
+The budgets also apply to each interface's ready signal, since the neighbour closes that path in the same cycle. So every stream port is registered next to its pin, and ready inputs go through skid buffers. Every input is driven by a ``BUFx4_ASAP7_75t_L`` (a neighbouring block's flop through a buffer) and every output drives 3 fF (a buffer's input and about 20 um of wire). The resets are bounded by ``set_max_delay`` into their synchronizers.
+
+Late change
+-----------
+
+After closure, firmware asks that a column whose root search finds fewer roots than the errata locator's degree be reported uncorrectable, with its address in a 16-entry fail log readable over AXI4-Lite. The degree compared against is L + f, with L from the error locator (section Column decode), not the degree of σ read from its coefficients. The root flags and L + f are both present in the lane's error-value stages, so the compare runs beside them without a new stage. The log is on ``core_clk`` beside the other status logic, the address window 0x100 to 0x17F is reserved for it and reads zero in the frozen design, and free area is left beside that logic. The change is taken as an ECO on the frozen database: outline, pins and macro placement stay, new cells go into free space with the existing cells locked, and its new flops are stitched onto the ends of all 16 chains, about 18 each, so the chains stay within 10%.
