@@ -38,7 +38,7 @@ First review
    * - R5
      - n = 32 and tlast at beat 63 of the first page left stale syndromes or misframed every later descriptor. A repeated page with another missing gave 4,096 plausible records.
      - medium
-     - Page-seen mask, beat count, written bit per word. Any framing error ends the segment at tlast and reports it failed as a whole.
+     - Page-seen mask and beat count; the first page writes without reading, and a failed segment is never decoded. Any framing error ends the segment at tlast and reports it failed as a whole.
      - bench run ``errors`` (every cause, each followed by a good segment)
    * - R6
      - The idle bank's gate stayed shut during reset, so its full flag kept a random value and the solver started on garbage.

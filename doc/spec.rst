@@ -104,7 +104,7 @@ Data flow
 
 Ingest checks the descriptor, picks the next syndrome bank and copies n, P, the mask and the tag into that bank's descriptor register. For a new stripe the erasure-locator unit builds Λ and stores mask and Λ in the context memory. For a later segment of the same stripe it reads them back, and a differing mask fails the segment. Λ lands in the bank's descriptor register long before the segment ends, so the decode never reads the context memory, and a context can be rewritten while an older segment of it is still decoded.
 
-Each data beat carries 16 bytes of one page. Slice m of the accumulator takes byte lanes 2m and 2m+1, which are the two columns of word m at the beat's address, so a slice talks only to its own two macros (one per bank). The slice is a four-stage pipeline: input register, multiply by the page's four coefficients α^p, α^2p, α^3p, α^4p, XOR with the macro read of the same address, write back. Beat b of a page addresses word b, so an address comes back only after 128 beats and the read-modify-write needs no forwarding. Each word has a written bit per bank, cleared at the descriptor, and a word's first write in a segment does not read. That clears the bank without a separate pass and keeps old contents out of the result.
+Each data beat carries 16 bytes of one page. Slice m of the accumulator takes byte lanes 2m and 2m+1, which are the two columns of word m at the beat's address, so a slice talks only to its own two macros (one per bank). The slice is a four-stage pipeline: input register, multiply by the page's four coefficients α^p, α^2p, α^3p, α^4p, XOR with the macro read of the same address, write back. Beat b of a page addresses word b, so an address comes back only after 128 beats and the read-modify-write needs no forwarding. A good segment's first page writes every word of the bank, so that page writes its products without reading. That clears the bank without a separate pass and keeps old contents out of the result. A segment that stops short fails its framing checks and is never decoded, so the words it left unwritten are never read.
 
 When the last write of a segment has landed, the bank is handed to the solver. The solver takes banks strictly in arrival order. It copies the bank's descriptor into one of two parameter copies, chosen by a segment bit that travels with every column, and releases the bank once all 2,048 columns are read. A copy is only reloaded when no column that uses it is left in the lanes, the staging registers or the record queue. Without the second copy, back-to-back segments with few pages let a new descriptor overwrite n, P and Λ while the previous segment's last columns were still in the lanes.
 
