@@ -1,0 +1,294 @@
+# Floorplan of rsd: outline from the netlist, macros by the data flow, taps, pins, grid and scan swap
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
+
+load_netlist
+read_constraints
+check_constraints 2_floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# netlist area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set scan_area [scan_swap_area]
+puts [format "floorplan: cells %.1f um2, scan swap %.1f um2, macros %.1f um2" $cell_area $scan_area $macro_area]
+
+# macros by role
+set synd_macros {}
+set page_macros {}
+set context_macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  switch -- $master {
+    fakeregfile_128x64 {
+      if {![regexp {g_bank\\?\[(\d+)\\?\][./]g_word\\?\[(\d+)\\?\]} $name -> bank word]} {
+        error "cannot read bank and word from $name"
+      }
+      lappend synd_macros [list $inst $bank $word]
+    }
+    fakeram_256x64 {
+      if {![regexp {g_page\\?\[(\d+)\\?\]} $name -> page]} {
+        error "cannot read the page from $name"
+      }
+      lappend page_macros [list $inst $page]
+    }
+    fakeregfile_64x64 {
+      lappend context_macros $inst
+    }
+  }
+}
+if {[llength $synd_macros] != 16 || [llength $page_macros] != 4 || [llength $context_macros] != 1} {
+  error "expected 16 syndrome, 4 page and 1 context macros, found [llength $synd_macros], [llength $page_macros] and [llength $context_macros]"
+}
+
+set site_width 0.054
+set row_height 0.27
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# The macro placer lifts a macro until its pins sit on M4 tracks, which can
+# push it over the core's top edge. We snap every macro down to the M4
+# pitch first, so that it stays where it is put.
+proc place_at {inst x y orient} {
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+
+# Syndrome macros stand in four columns west of centre, flush with the north
+# edge. A0 and B0 are mirrored so that their pins face east into channels A
+# and B; A1 and B1 face west. Word m sits in row m mod 4, counted from the top.
+proc place_syndrome_macros {left top} {
+  lassign [master_size [lindex $::synd_macros 0 0]] width height
+  set a0 [expr {$left + $::input_strip_width}]
+  set a1 [expr {$a0 + $width + $::channel_width}]
+  set b0 [expr {$a1 + $width}]
+  set b1 [expr {$b0 + $width + $::channel_width}]
+  foreach macro $::synd_macros {
+    lassign $macro inst bank word
+    set row [expr {$word % 4}]
+    set y [expr {$top - ($row + 1) * $height}]
+    if {$word < 4} {
+      set x [expr {$bank == 0 ? $a0 : $a1}]
+    } else {
+      set x [expr {$bank == 0 ? $b0 : $b1}]
+    }
+    place_at $inst $x $y [expr {$bank == 0 ? "MY" : "R0"}]
+  }
+  return [expr {$b1 + $width}]
+}
+
+# The context memory backs onto column B1 at the north edge, pins east
+# towards the erasure unit.
+proc place_context_macro {x top} {
+  set inst [lindex $::context_macros 0]
+  lassign [master_size $inst] width height
+  place_at $inst $x [expr {$top - $height}] MY
+}
+
+# Pages 0 and 2 on the west of the reconstruction channel, mirrored so that
+# their pins face it, pages 1 and 3 on its east. The record FIFO strip lies
+# between the block and the east pins. Abutted, the lowest pins of the upper
+# page macro could not be reached past the supply rail of the lower one, so
+# the two rows stand a little apart.
+proc place_page_macros {right bottom top} {
+  lassign [master_size [lindex $::page_macros 0 0]] width height
+  set east [expr {$right - $::record_strip_width - $width}]
+  set west [expr {$east - $::recon_channel_width - $width}]
+  set base [expr {$bottom + ($top - $bottom - 2 * $height) / 2}]
+  foreach macro $::page_macros {
+    lassign $macro inst page
+    set y [expr {$base + ($page < 2 ? $height + $::page_stack_gap : 0)}]
+    if {$page % 2 == 0} {
+      place_at $inst $west $y MY
+    } else {
+      place_at $inst $east $y R0
+    }
+  }
+  return [list $west $base [expr {$east + $width}] [expr {$base + 2 * $height + $::page_stack_gap}]]
+}
+
+proc remove_taps {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::tap_master} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+proc utilization {} {
+  set block [ord::get_db_block]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set core [$block getCoreArea]
+  set area [expr {[um [$core dx]] * [um [$core dy]]}]
+  return [expr {100.0 * $used / $area}]
+}
+
+# Core, macros and taps for a given estimate of the tap area. Once the
+# outline is frozen, its die size is taken as it stands.
+proc build_outline {tap_area} {
+  if {[llength $::frozen_die] == 2} {
+    lassign $::frozen_die die_width die_height
+  } else {
+    set needed [expr {$::cell_area + $::scan_area + $::macro_area + $tap_area}]
+    set core_area [expr {$needed * 100.0 / $::target_utilization}]
+    set die_width [expr {sqrt($core_area * $::aspect_ratio) + 2 * $::core_margin}]
+    set die_height [expr {$die_width / $::aspect_ratio}]
+  }
+  set core_width [snap [expr {$die_width - 2 * $::core_margin}] $::site_width]
+  set core_height [snap [expr {$die_height - 2 * $::core_margin}] $::row_height]
+  set die_width [expr {$core_width + 2 * $::core_margin}]
+  set die_height [expr {$core_height + 2 * $::core_margin}]
+  set left $::core_margin
+  set bottom $::core_margin
+  set right [expr {$left + $core_width}]
+  set top [expr {$bottom + $core_height}]
+
+  foreach row [[ord::get_db_block] getRows] {
+    odb::dbRow_destroy $row
+  }
+  foreach grid [[ord::get_db_block] getTrackGrids] {
+    odb::dbTrackGrid_destroy $grid
+  }
+  remove_taps
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus NONE
+    }
+  }
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $left $bottom $right $top]
+
+  source $::platform_dir/openRoad/make_tracks.tcl
+
+  set synd_right [place_syndrome_macros $left $top]
+  place_context_macro $synd_right $top
+  set ::recon_box [place_page_macros $right $bottom $top]
+  set synd_height [lindex [master_size [lindex $::synd_macros 0 0]] 1]
+  set ::synd_box [list [expr {$left + $::input_strip_width}] [expr {$top - 4 * $synd_height}] $synd_right $top]
+
+  tapcell -distance $::tap_distance \
+    -tapcell_master $::tap_master \
+    -endcap_master $::tap_master \
+    -halo_width_x $::macro_halo \
+    -halo_width_y $::macro_halo
+}
+
+# outline
+scan_swap_flops
+set tap_area 300.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  build_outline $tap_area
+  set measured 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+      set master [$inst getMaster]
+      set measured [expr {$measured + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  set util [utilization]
+  puts [format "floorplan: pass %d, taps %.1f um2, utilization %.2f%%" $pass $measured $util]
+  if {abs($util - $target_utilization) < 0.2 || [llength $frozen_die] == 2} {
+    break
+  }
+  set tap_area $measured
+}
+
+# macro legality
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro [$inst getName] at [um [$box xMin]] [um [$box yMin]] - [um [$box xMax]] [um [$box yMax]] lies outside the core [um [$core xMin]] [um [$core yMin]] - [um [$core xMax]] [um [$core yMax]]"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+    $inst setPlacementStatus FIRM
+    lappend macros $inst
+  }
+}
+
+# Soft blockages keep the placer out of the mouths of the macro channels, so
+# that the wires to the macro pins can get in.
+lassign $synd_box synd_left synd_bottom synd_right synd_top
+lassign [master_size [lindex $synd_macros 0 0]] synd_width synd_height
+set channel_a [expr {$synd_left + $synd_width}]
+set channel_b [expr {$channel_a + $channel_width + 2 * $synd_width}]
+set mouth_depth 4.0
+foreach x [list $channel_a $channel_b] {
+  create_blockage -soft -region [list $x [expr {$synd_bottom - $mouth_depth}] [expr {$x + $channel_width}] $synd_bottom]
+}
+lassign $recon_box recon_left recon_bottom recon_right recon_top
+lassign [master_size [lindex $page_macros 0 0]] page_width page_height
+set channel_r [expr {$recon_left + $page_width}]
+create_blockage -soft -region [list $channel_r [expr {$recon_bottom - $mouth_depth}] [expr {$channel_r + $recon_channel_width}] $recon_bottom]
+create_blockage -soft -region [list $channel_r $recon_top [expr {$channel_r + $recon_channel_width}] [expr {$recon_top + $mouth_depth}]]
+
+# Room for the late change: soft blockages beside the record FIFO, the
+# lanes' output stage (west of the reconstruction block) and the status
+# logic (north edge, over the reconstruction block), 3% of the core
+# together. Partial blockages would cover taps, which the legalizer refuses.
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set reserve_side [expr {sqrt($core_area * $eco_reserve_pct / 100.0 / 3.0)}]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set core_bottom [um [$core yMin]]
+set eco_regions [list \
+  [list [expr {$core_right - $reserve_side}] $core_bottom $core_right [expr {$core_bottom + $reserve_side}]] \
+  [list [expr {$recon_left - $reserve_side}] [expr {($recon_bottom + $recon_top - $reserve_side) / 2}] $recon_left [expr {($recon_bottom + $recon_top + $reserve_side) / 2}]] \
+  [list [expr {($recon_left + $recon_right - $reserve_side) / 2}] [expr {$core_top - $reserve_side}] [expr {($recon_left + $recon_right + $reserve_side) / 2}] $core_top]]
+foreach region $eco_regions {
+  create_blockage -soft -region $region
+}
+
+source [file dirname [info script]]/pins.tcl
+source [file dirname [info script]]/pdn.tcl
+
+# stage checks
+check_supply_pins
+check_supply_grid -floorplanning
+set util [utilization]
+set die [$block getDieArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+puts [format "floorplan: die %.3f x %.3f um, ratio %.3f, core utilization %.2f%%" [um [$die dx]] [um [$die dy]] $ratio $util]
+if {abs($util - $target_utilization) > 1.0} {
+  error [format "utilization %.2f%% is outside %.1f +/- 1%%" $util $target_utilization]
+}
+
+run_hook POST_FLOORPLAN_TCL
+write_stage 2_floorplan
+write_def $results_dir/2_floorplan.def

@@ -1,0 +1,60 @@
+# Power grid and the M7 track reservation
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M7 tracks start at the die's first track; every third one is reserved for
+# the controller's buses. A free track lies 64 nm east of each reserved one.
+set m7_offset 0.016
+set m7_pitch 0.064
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -pitch $m8_strap_pitch -offset 2.0
+
+# The M9 straps are centred on free M7 tracks, so that each M6-to-M9 via
+# stack lands on M7 in one column of minimum width between two reserved
+# tracks. The pitch is an even number of reservation periods, so that the
+# VSS straps half a pitch on land alike. The offset counts to a strap's
+# centre.
+set reserved_period [expr {$reserved_track_period * $m7_pitch}]
+set m9_pitch [expr {2 * round($m9_strap_pitch / (2 * $reserved_period)) * $reserved_period}]
+set m9_centre [expr {$m7_offset + $m7_pitch + ceil(([um [$core xMin]] + 4.0) / $reserved_period) * $reserved_period}]
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {$m9_pitch / 2 - $m9_strap_width}] \
+  -pitch $m9_pitch -offset [expr {$m9_centre - [um [$core xMin]]}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M9} -max_columns 1 -min_width_layers M7 -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The macros' supply pins are M4 rails; the core grid's M5 straps cross them.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# M7 reservation: obstructions over every third track, for the router only
+set m7 [[ord::get_db_tech] findLayer $reserved_layer]
+set die_top [$die yMax]
+set half_width [expr {[$m7 getWidth] / 2}]
+set reserved_count 0
+foreach grid [$block getTrackGrids] {
+  if {[[$grid getTechLayer] getName] ne $reserved_layer} {
+    continue
+  }
+  foreach x [$grid getGridX] {
+    if {$reserved_count % $reserved_track_period == 0} {
+      odb::dbObstruction_create $block $m7 [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] $die_top
+    }
+    incr reserved_count
+  }
+}
+puts "pdn: [expr {($reserved_count + $reserved_track_period - 1) / $reserved_track_period}] of $reserved_count $reserved_layer tracks reserved"

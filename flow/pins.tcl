@@ -1,0 +1,68 @@
+# Pin placement by edge; the stripe input is ordered by accumulator slice row
+
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core [$block getCoreArea]
+
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc on_track {value offset pitch} {
+  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
+# Slice m takes tdata[16m+15:16m] and sits in row m mod 4 from the top, so
+# every row of syndrome macros gets 32 pins: slice m in its upper half and
+# slice m+4 in its lower half, highest bit first.
+lassign $synd_box synd_left synd_bottom synd_right synd_top
+set row_height_um [expr {($synd_top - $synd_bottom) / 4.0}]
+set pin_pitch [expr {$row_height_um / 32.0}]
+for {set row 0} {$row < 4} {incr row} {
+  set row_top [expr {$synd_top - $row * $row_height_um}]
+  set index 0
+  foreach slice [list $row [expr {$row + 4}]] {
+    for {set bit 15} {$bit >= 0} {incr bit -1} {
+      set name "s_axis_tdata\[[expr {16 * $slice + $bit}]\]"
+      set y [on_track [expr {$row_top - ($index + 0.5) * $pin_pitch}] 0.012 0.048]
+      place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
+      incr index
+    }
+  }
+}
+
+# stripe input control, under the macro columns
+set west_control [concat [port_names s_axis_tuser*] s_axis_tlast s_axis_tvalid s_axis_tready]
+set_io_pin_constraint -pin_names $west_control -region [format "left:%.2f-%.2f" [expr {[um [$core yMin]] + 2}] [expr {$synd_bottom - 2}]]
+
+# page output beside the reconstruction block, records below it
+lassign $recon_box recon_left recon_bottom recon_right recon_top
+set page_output [concat [port_names m_axis_*]]
+set records [concat [port_names rec_*]]
+set_io_pin_constraint -pin_names $page_output -region [format "right:%.2f-%.2f" $recon_bottom $recon_top]
+set_io_pin_constraint -pin_names $records -region [format "right:%.2f-%.2f" [expr {[um [$core yMin]] + 2}] [expr {$recon_bottom - 2}]]
+
+# Clocks and resets sit in the middle of the north edge, close to the centre
+# of the register tree; AXI4-Lite and irq over the control logic east of it.
+set clocks {core_clk cfg_clk core_rst_n cfg_rst_n}
+set control [concat [port_names s_axil_*] irq]
+set_io_pin_constraint -pin_names $clocks -region [format "top:%.2f-%.2f" [expr {0.45 * $die_width}] [expr {0.52 * $die_width}]]
+set_io_pin_constraint -pin_names $control -region [format "top:%.2f-%.2f" [expr {0.55 * $die_width}] [expr {0.97 * $die_width}]]
+
+# Scan pins pair up along the south edge, in chain order from the west.
+set scan_step [expr {$die_width / 16.0}]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set x [expr {($chain + 0.5) * $scan_step}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical -location [list [on_track [expr {$x - 0.5}] 0.012 0.048] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical -location [list [on_track [expr {$x + 0.5}] 0.012 0.048] 0] -force_to_die_boundary
+}
+place_pin -pin_name scan_en -layer $pin_layer_vertical -location [list [on_track [expr {$die_width / 2 + 1.5}] 0.012 0.048] 0] -force_to_die_boundary
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

@@ -1,0 +1,255 @@
+# Layout settings of the block rsd, and the steps that every stage shares
+
+# design and paths
+set design rsd
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set netlist $::env(NETLIST)
+set sdc_file $::env(SDC_FILE)
+file mkdir $results_dir $reports_dir
+
+set_thread_count 8
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64}
+set vt_flavours {LVT SLVT}
+set corner_names {ss ff}
+set corner_tag(ss) SS
+set corner_tag(ff) FF
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# The HB cells are the kit's delay cells. The platform bars every *xp* cell,
+# so we free these again for hold repair into the macros.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# floorplan
+# frozen_die takes {width height} in um once the outline is fixed; until then
+# the outline follows from the netlist's area.
+set frozen_die {}
+set target_utilization 46.0
+set aspect_ratio 1.3
+set core_margin 1.08
+set channel_width 20.0
+set input_strip_width 16.0
+set recon_channel_width 16.0
+set record_strip_width 16.0
+set page_stack_gap 0.48
+set macro_halo 1.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set eco_reserve_pct 3.0
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# power grid
+set supply_pin_layer M9
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m8_strap_width 1.6
+set m8_strap_pitch 21.6
+set m9_strap_width 1.6
+set m9_strap_pitch 21.6
+
+# routing
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set reserved_layer M7
+set reserved_track_period 3
+set route_layer_adjustment 0.25
+
+# scan
+set scan_chain_count 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_excluded {u_core_reset_sync u_cfg_reset_sync}
+set lockup_master DLLx1_ASAP7_75t_L
+
+# placement and timing repair
+set place_density 0.62
+set setup_margin 0
+set hold_margin 10
+set shift_hold_margin 10
+set extracted_hold_reserve 40
+# the SDC's hold uncertainty, which the reserve adds to
+set clock_hold_uncertainty 8
+
+# clock tree
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_pins {^(clk|rclk|wclk)$}
+set macro_clock_lead 40
+set clock_delay_cell BUFx4_ASAP7_75t_L
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# reports
+set report_path_count 10
+
+
+proc run_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    puts "hook $name: $::env($name)"
+    uplevel #0 [list source $::env($name)]
+  }
+}
+
+proc read_libraries {} {
+  define_corners {*}$::corner_names
+  foreach corner $::corner_names {
+    set tag $::corner_tag($corner)
+    foreach vt $::vt_flavours {
+      foreach file [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF,SEQ}_${vt}_${tag}_nldm_*.lib*]] {
+        read_liberty -corner $corner $file
+      }
+    }
+
+    # The kit ships typical views only for the macros; the SDC derates them.
+    foreach master $::macro_masters {
+      read_liberty -corner $corner $::platform_dir/lib/NLDM/$master.lib
+    }
+  }
+}
+
+proc read_physical_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach master $::macro_masters {
+    read_lef $::platform_dir/lef/$master.lef
+  }
+}
+
+proc apply_dont_use {} {
+  set_dont_use $::dont_use_cells
+  unset_dont_use $::hold_cells
+}
+
+proc apply_wire_values {} {
+  source $::platform_dir/setRC.tcl
+
+  # The platform gives M8 and M9 no resistance, which stops the grid analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+
+  # Clock wires are estimated on M5, where the tree is routed, rather than at
+  # the platform's average of all layers.
+  set_wire_rc -clock -layer M5
+}
+
+proc load_netlist {} {
+  read_physical_libraries
+  read_libraries
+  read_verilog $::netlist
+  link_design $::design
+  apply_dont_use
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db $::results_dir/$stage.odb
+  apply_dont_use
+}
+
+# Reads the SDC and stops on any object that it names but the design lacks.
+proc read_constraints {} {
+  tee -variable ::sdc_messages -quiet read_constraints_file
+  puts $::sdc_messages
+  set unmatched [regexp -all -line {STA-036[0-9].*not found} $::sdc_messages]
+  if {$unmatched > 0} {
+    error "the SDC names $unmatched objects that the design does not have"
+  }
+  apply_wire_values
+  run_hook POST_READ_TCL
+}
+
+proc read_constraints_file {} {
+  read_sdc $::sdc_file
+}
+
+proc check_constraints {stage} {
+  set report $::reports_dir/${stage}_check_setup.rpt
+  set passed [check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report]
+  if {!$passed} {
+    error "unconstrained endpoints or clock faults, listed in $report"
+  }
+}
+
+proc check_supply_pins {} {
+  global_connect
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $floating] > 0} {
+    error "[llength $floating] supply pins are unconnected, first [lrange $floating 0 9]"
+  }
+}
+
+proc check_supply_grid {args} {
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+}
+
+# Hold on extracted wires came out up to 40 ps worse than on the estimates
+# that the repairs use, at FF on paths between core_clk and cfg_clk and into
+# the macros. Those paths get that much more hold uncertainty while hold is
+# repaired; a margin that large everywhere took 8,000 buffers.
+proc repair_hold {margin} {
+  set macro_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[regexp $::macro_clock_pins [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+          lappend macro_clocks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  set extra [expr {$::clock_hold_uncertainty + $::extracted_hold_reserve}]
+  set_clock_uncertainty -hold $extra -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+  set_clock_uncertainty -hold $extra -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+  set_clock_uncertainty -hold $extra [get_pins $macro_clocks]
+  repair_timing -hold -hold_margin $margin
+  unset_clock_uncertainty -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+  unset_clock_uncertainty -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+  unset_clock_uncertainty -hold [get_pins $macro_clocks]
+}
+
+proc write_stage {stage} {
+  write_db $::results_dir/$stage.odb
+}
+
+proc report_stage {stage} {
+  set file $::reports_dir/$stage.rpt
+  report_checks -path_delay max -group_path_count $::report_path_count -fields {slew cap fanout} -digits 1 > $file
+  report_checks -path_delay min -group_path_count $::report_path_count -digits 1 >> $file
+  report_tns -digits 1 >> $file
+  report_wns -digits 1 >> $file
+  report_worst_slack -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_design_area >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout >> $file
+  puts "stage $stage: setup wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold wns [format %.1f [sta::worst_slack -min]]"
+}
