@@ -1,7 +1,7 @@
 // Shared types, field positions and GF(2^8) helpers of the stripe decoder
 
 `ifndef RSD_LANES
-`define RSD_LANES 2
+`define RSD_LANES 3
 `endif
 
 package rsd_pkg;
