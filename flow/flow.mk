@@ -26,7 +26,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(LAYOUT_COMMON) flow/final.tcl
 	$(LAYOUT_ENV) $(PNR) flow/final.tcl 2>&1 | tee $(RESULTS)/6_final.log
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/3_place.def $(RESULTS)/scan_chains.txt: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.def $(RESULTS)/3_place.v $(RESULTS)/scan_chains.txt: $(RESULTS)/3_place.odb
 $(RESULTS)/5_route.def: $(RESULTS)/5_route.odb
 
 floorplan: $(RESULTS)/2_floorplan.odb

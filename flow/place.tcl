@@ -87,3 +87,4 @@ close $out
 
 write_stage 3_place
 write_def $results_dir/3_place.def
+write_verilog $results_dir/3_place.v

@@ -1,0 +1,98 @@
+# antiparos-rsd build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD ?= build
+DESIGN := rsd
+RESULTS := $(BUILD)/$(DESIGN)
+FUNC_SDC := constraints/rsd_func.sdc
+SHIFT_SDC := constraints/rsd_shift.sdc
+
+# RTL sources: rtl/files.f lists them from the repository root, one a line
+ifneq ($(wildcard rtl/files.f),)
+RTL_FILES ?= $(shell sed -e 's|//.*||' rtl/files.f)
+else
+RTL_FILES ?= rtl/rsd_pkg.sv $(filter-out rtl/rsd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+export RTL_FILES
+
+.PHONY: all synth equiv equiv-place sdc-check sim ci unit-tests FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the inputs' sums and the
+# settings, and is rewritten only when these differ, so a fresh checkout rebuilds nothing that is up to date.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(RESULTS)/synth.inputs: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(LIBS_SS) $(MACRO_LIBS) $(SYNTH_DONT_USE))
+
+$(RESULTS)/1_synth.v: $(RESULTS)/synth.inputs
+	$(SYNTH) $(SYNTH_SCRIPT) $(RESULTS) $(FUNC_SDC) 2>&1 | tee $(RESULTS)/synth.log
+	@if grep '\[SDC-' $(RESULTS)/synth.log; then echo "synth: the constraints did not load cleanly"; exit 1; fi
+	@grep -h -A12 '^cells' $(RESULTS)/synth/summary.txt
+
+synth: $(RESULTS)/1_synth.v
+
+# equivalence of the synthesized netlist with the RTL
+$(RESULTS)/equiv.inputs: $(RESULTS)/1_synth.v FORCE
+	$(call stamp,$(RTL_FILES) $(RESULTS)/1_synth.v tools/equiv.py tools/equiv.yaml,$(TOOL_VERSIONS))
+
+$(RESULTS)/equiv/passed: $(RESULTS)/equiv.inputs
+	$(EQUIV_RUNNER) --netlist $(RESULTS)/1_synth.v --stages $(RESULTS)/synth/stages --work $(RESULTS)/equiv
+	@touch $@
+
+equiv: $(RESULTS)/equiv/passed
+
+# equivalence of the placed netlist, scan chains stitched, with the RTL
+$(RESULTS)/equiv_place.inputs: $(RESULTS)/3_place.v FORCE
+	$(call stamp,$(RTL_FILES) $(RESULTS)/3_place.v tools/equiv.py tools/equiv.yaml,$(TOOL_VERSIONS))
+
+$(RESULTS)/equiv_place/passed: $(RESULTS)/equiv_place.inputs
+	$(EQUIV_RUNNER) --scan --netlist $(RESULTS)/3_place.v --stages $(RESULTS)/synth/stages --work $(RESULTS)/equiv_place
+	@touch $@
+
+equiv-place: $(RESULTS)/equiv_place/passed
+
+# Both modes' constraints must load on the netlist with no warning, also when read again after the clock tree.
+sdc-check: $(RESULTS)/1_synth.v
+	@for mode in func shift; do \
+	  report=$(RESULTS)/synth/timing_$$mode.txt; \
+	  if ! NETLIST=$(RESULTS)/1_synth.v SDC=constraints/rsd_$$mode.sdc $(PNR) tools/sdc_check.tcl > $$report 2>&1; then \
+	    tail -5 $$report; echo "sdc-check: $$mode mode: the router stopped, see $$report"; exit 1; \
+	  fi; \
+	  if grep -E '^(Warning|Error|\[WARNING|\[ERROR)' $$report; then \
+	    echo "sdc-check: $$mode mode: warnings in $$report"; exit 1; \
+	  fi; \
+	  grep -A1 '^worst slack' $$report | sed "s/^/$$mode: /"; \
+	done
+
+# unit benches and the model's and checks' own tests
+unit-tests:
+	python3 -m pytest -q model/tests tests/test_checks.py
+	BUILD=$(BUILD)/lane bash tests/lane/run.sh
+	BUILD=$(BUILD)/front bash tests/front/run.sh
+	BUILD=$(BUILD)/back bash tests/back/run.sh verilator
+
+# continuous integration: function, the flow through global placement, equivalence of its netlist, the early
+# sign-off on the placed design and the floorplan and scan targets
+ci: unit-tests
+	signoff run signoff/rsd.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) place
+	$(MAKE) equiv-place
+	signoff run signoff/rsd.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
+	$(MAKE) check-floorplan
+
+FORCE:
+
+-include flow/flow.mk
