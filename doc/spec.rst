@@ -30,7 +30,7 @@ For each column the lane is given S_1..S_4, the segment's n, P, f, erased mask a
 
 The check on σ_L matters. Take P = 2, f = 0, with error 0x04 in page 0 and 0x01 in page 1. Then S_1 = 0x06 and S_2 = 0x00, Berlekamp-Massey gives L = 1 and σ = 1, and σ has no root. Without the check the column would pass as clean, although its non-zero syndrome proves it bad.
 
-The lane does not run Berlekamp-Massey step by step. For e <= 2 it uses the closed form below, with a single GF inversion, and the lane bench compares it with the textbook algorithm.
+The lane does not run Berlekamp-Massey step by step. For e <= 2 it uses the closed form below, and the lane bench compares it with the textbook algorithm.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ The testbench's workload run prints both. A run with output back-pressure shows 
 Column pipeline and latency
 ---------------------------
 
-Each lane takes one column per cycle and is fully pipelined. The budget from the syndrome read to the error values in the staging register is 18 cycles, and the frozen design plans 17.
+Each lane takes one column per cycle and is fully pipelined. The budget from the syndrome read to the error values in the staging register is 18 cycles. The frozen design takes 13.
 
 .. list-table::
    :header-rows: 1
@@ -152,18 +152,18 @@ Each lane takes one column per cycle and is fully pipelined. The budget from the
      - 2
    * - Forney syndromes
      - 1
-   * - error locator (closed form, one inversion)
-     - 5
+   * - error locator (closed form, kept scaled by its denominator)
+     - 2
    * - errata locator and evaluator
-     - 2
+     - 1
    * - root search over 32 positions
-     - 2
-   * - error values at the roots
-     - 4
-   * - route values to slots and records
+     - 3
+   * - error values at up to four roots, and routing to slots and records
+     - 3
+   * - staging register
      - 1
 
-Every stage holds at most one variable GF multiply and one XOR tree, or one GF inversion. At SS that is about 250 ps of logic, well inside the 1,000 ps period less 30 ps of uncertainty and the 5% derate.
+The error locator needs no division. σ is kept multiplied by its denominator (D for two errors, Ξ_1 for one), because neither the roots of Ψ nor the quotient Ω/Ψ' depend on that scale. The only divisions are the four at the roots. Each takes 1/d = d^16 / d^17, where d^17 lies in GF(16), so a 16-entry inverse table replaces a full GF(256) inversion. Every stage holds at most one variable GF multiply and one XOR tree.
 
 Memories
 --------
