@@ -1,0 +1,121 @@
+# Sign-off configuration of the block rsd
+include = "signoff/rsd.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/rsd/1_synth.v"
+def = "build/rsd/6_final.def"
+gds = "build/rsd/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsd_shift.sdc"]
+
+# memories
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each sampled by the two-flop synchronizer of its own domain"
+
+# solver lanes at the other accepted sizes
+[[extra_bench]]
+top = "rsd_tb"
+files = ["tb/rsd_tb.sv"]
+defines = ["RSD_LANES=1"]
+plusargs = ["+test=decode +short=1"]
+
+[[extra_bench]]
+top = "rsd_tb"
+files = ["tb/rsd_tb.sv"]
+defines = ["RSD_LANES=2"]
+plusargs = ["+test=decode +short=1"]
+
+# every port: a neighbour's flop through a BUFx4, and a BUFx4 input plus about 20 um of wire
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 3
+
+# interrupt, north (the specification's choice)
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+# functional ports in scan shift keep their functional budgets
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+
+# scan, south
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
