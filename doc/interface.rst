@@ -400,7 +400,7 @@ Clocks and resets
 
 ``cfg_clk`` comes from the same source as ``core_clk`` at half its rate, and its rising edges fall on every other ``core_clk`` rising edge. Paths between the two clocks are timed as synchronous paths.
 
-Each reset input is sampled by a two-flop synchronizer in its own domain, on both edges: the domain enters reset two clock edges after the input falls and leaves it two edges after the input rises. The input must stay low for at least four cycles of its own clock: four ``core_clk`` cycles for ``core_rst_n``, four ``cfg_clk`` cycles for ``cfg_rst_n``. The two resets may come in any order and may overlap.
+Each reset input is sampled by a two-flop synchronizer in its own domain, on both edges. A domain's registers take their reset values at the third rising edge of its clock after the input falls, and run again from the third rising edge after the input rises. The input must stay low for at least four cycles of its own clock: four ``core_clk`` cycles for ``core_rst_n``, four ``cfg_clk`` cycles for ``cfg_rst_n``. The two resets may come in any order and may overlap.
 
 .. list-table::
    :header-rows: 1
@@ -408,13 +408,13 @@ Each reset input is sampled by a two-flop synchronizer in its own domain, on bot
    * - reset
      - what it does
    * - ``core_rst_n`` alone
-     - Every core register is reset: segments in flight, the syndrome banks, the record queue, the counters, ``IRQ_STATUS``, ``LAST_FAIL`` and the context valid bits. Nothing more of the segments in flight is sent, so a page packet can end without ``m_axis_tlast``. ``s_axis_tready``, ``m_axis_tvalid`` and ``rec_valid`` are low while the domain is in reset. The first beat accepted afterwards is a descriptor. ``IRQ_ENABLE`` keeps its value.
+     - Every core register is reset: segments in flight, the syndrome banks, the record queue, the counters, ``IRQ_STATUS``, ``LAST_FAIL`` and the context valid bits. Nothing more of the segments in flight is sent, so a page packet can end without ``m_axis_tlast``. ``s_axis_tready``, ``m_axis_tvalid`` and ``rec_valid`` are low from the third ``core_clk`` edge after the input falls until the domain runs again. The first beat accepted afterwards is a descriptor. ``IRQ_ENABLE`` keeps its value.
    * - ``cfg_rst_n`` alone
-     - The AXI4-Lite slave drops any transfer in progress, ``IRQ_ENABLE`` clears and ``irq`` falls. All ``s_axil_`` ready and valid outputs are low while the domain is in reset. Decoding goes on, and no command reaches the core.
+     - The AXI4-Lite slave drops any transfer in progress, ``IRQ_ENABLE`` clears and ``irq`` falls. All ``s_axil_`` ready and valid outputs are low from the third ``cfg_clk`` edge after the input falls until the domain runs again. Decoding goes on, and no command reaches the core.
    * - both
      - Both of the above.
 
-A transfer can be accepted in the first cycle after a domain leaves reset. A transfer accepted in the two cycles between the reset input falling and the domain entering reset is lost with the rest of its segment.
+A transfer can be accepted in the first cycle after a domain runs again. A transfer accepted before the domain's registers are reset is lost with the rest of its segment.
 
 Throughput
 ----------
