@@ -92,7 +92,7 @@ Second review
      - Back-to-back segments A and B with n = 8, then C with n = 5. C's descriptor loaded n = 5 into bank 0 while A's last columns were still in the lanes, so a correction at page 7 was dropped.
      - high
      - The solver keeps two parameter copies, chosen by a segment bit that travels with each column. The drain has its own copy of mask and tag.
-     - bench run ``random`` (short segments back to back)
+     - back-end smoke bench (a directed record stall that holds the old segment's columns while the next descriptor lands); bench runs ``random`` (segments of 2 to 12 pages back to back)
    * - S3
      - A record could not be matched to its segment: two segments of context 5 give identical records for page 3, column 100.
      - medium
