@@ -272,7 +272,7 @@ module rsd_recon
     if (out_free) begin
       m_axis_tdata <= skid_valid ? skid_data : up_data;
       m_axis_tuser <= skid_valid ? skid_user : up_user;
-      m_axis_tlast <= skid_valid ? skid_last : up_last;
+      m_axis_tlast <= skid_valid ? skid_last : (read_take & up_last);
     end
     if (~out_free & read_take) begin
       skid_data <= up_data;
