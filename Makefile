@@ -96,3 +96,4 @@ ci: unit-tests
 FORCE:
 
 -include flow/flow.mk
+-include flow/signoff.mk

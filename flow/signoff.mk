@@ -1,0 +1,71 @@
+# GDS, the project's own checks and the sign-off of rsd, included by the top Makefile after tools/tools.mk
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+MACRO_MODELS := $(foreach macro,$(MACRO_NAMES),rtl/models/$(macro).v)
+OWN_CHECKS := scan-shift check-vt xprop latency check-floorplan check-m7
+
+.PHONY: gds scan-shift check-vt xprop latency signoff
+
+# GDS: the routed DEF with the kit's cells; the memories have no layout and stay black boxes
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py
+	$(PYTHON_KLAYOUT) flow/gds.py $< --out $@ --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(KIT_GDS) --black-box $(MACRO_NAMES) \
+	  2>&1 | tee $(RESULTS)/gds.log
+
+gds: $(RESULTS)/6_final.gds
+
+# scan shift through every chain of the final netlist
+scan-shift: $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt
+	python3 scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt \
+	  --liberty $(LIBS_TT) --models $(MACRO_MODELS) --work $(BUILD)/scan_shift --jobs $(SIM_THREADS)
+
+# SLVT share of the final netlist
+check-vt: $(RESULTS)/6_final.v
+	python3 scripts/check_vt.py $(RESULTS)/6_final.v
+
+# Four-state run of the RTL from an unknown start. XPROP_RTL names another file list, such as a changed copy.
+XPROP_RTL ?= rtl/files.f
+XPROP_SEED ?= 1
+
+xprop:
+	@mkdir -p $(BUILD)/xprop
+	$(call sim_bench,$(XPROP_RTL) tests/xprop/xprop.f,xprop_tb,$(XPROP_SEED)) 2>&1 | tee $(BUILD)/xprop/xprop.log
+	@grep -qx 'XPROP PASS' $(BUILD)/xprop/xprop.log || { echo "xprop: FAIL, see $(BUILD)/xprop/xprop.log"; exit 1; }
+
+# Column latency, from the syndrome read to the staging register: the lane bench gives the lane's share and the
+# block bench the whole column at the lane count of the package.
+LANES := $(shell sed -n 's/^`define RSD_LANES \([0-9]*\)/\1/p' rtl/rsd_pkg.sv)
+COLUMN_LATENCY_LIMIT := 17
+
+latency:
+	@mkdir -p $(BUILD)/latency
+	BUILD=$(BUILD)/latency/lane bash tests/lane/run.sh 2>&1 | tee $(BUILD)/latency/lane.log
+	BUILD=$(BUILD)/latency/back LANES=$(LANES) bash tests/back/run.sh verilator 2>&1 | tee $(BUILD)/latency/back.log
+	@lane=$$(sed -n 's/^FIGURE lane_latency \([0-9]*\)$$/\1/p' $(BUILD)/latency/lane.log); \
+	column=$$(sed -n 's/^column latency [0-9]* to \([0-9]*\) cycles.*/\1/p' $(BUILD)/latency/back.log); \
+	if [ -z "$$lane" ] || [ -z "$$column" ]; then \
+	  echo "latency: FAIL, a bench printed no latency"; exit 1; \
+	fi; \
+	echo "FIGURE lane_latency $$lane"; \
+	echo "FIGURE column_latency $$column"; \
+	if [ "$$column" -gt $(COLUMN_LATENCY_LIMIT) ]; then \
+	  echo "latency: FAIL, column latency $$column cycles, limit $(COLUMN_LATENCY_LIMIT)"; exit 1; \
+	fi; \
+	echo "latency: PASS, column latency $$column cycles, limit $(COLUMN_LATENCY_LIMIT)"
+
+# Sign-off from a clean checkout: every stage to GDS, then the sign-off command and every own check. All of them
+# run, and the target fails at the end if any failed.
+signoff: $(RESULTS)/6_final.gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "signoff: failed:$$failed"; exit 1; \
+	fi; \
+	echo "signoff: the sign-off command and all own checks passed"
