@@ -141,7 +141,7 @@ The testbench's workload run prints both. A run with output back-pressure shows 
 Column pipeline and latency
 ---------------------------
 
-Each lane takes one column per cycle and is fully pipelined. The budget from the syndrome read to the error values in the staging register is 18 cycles. The frozen design takes 13.
+Each lane takes one column per cycle and is fully pipelined. The budget from the syndrome read to the error values in the staging register is 18 cycles. The frozen design takes 12: the back-end bench counts them from the edge that reads a bank's first address to the edge that writes column 0 into the staging register.
 
 .. list-table::
    :header-rows: 1
@@ -158,10 +158,8 @@ Each lane takes one column per cycle and is fully pipelined. The budget from the
      - 1
    * - root search over 32 positions
      - 3
-   * - error values at up to four roots, and routing to slots and records
+   * - error values at up to four roots, and routing to slots and records; the staging register takes them at the last edge
      - 3
-   * - staging register
-     - 1
 
 The error locator needs no division. σ is kept multiplied by its denominator (D for two errors, Ξ_1 for one), because neither the roots of Ψ nor the quotient Ω/Ψ' depend on that scale. The only divisions are the four at the roots. Each takes 1/d = d^16 / d^17, where d^17 lies in GF(16), so a 16-entry inverse table replaces a full GF(256) inversion. Every stage holds at most one variable GF multiply and one XOR tree.
 

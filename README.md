@@ -16,7 +16,7 @@ Figures are from the runs named in `runs/runs.rst`; sign-off means the `signoff`
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.7 ps (sign-off) | layout-l3, 74ffbfd |
 | throughput, `segment_cycles` | <= 4,096 | 4,096 (`interface_cycles` 4,097) | bench `workload`, e1d90d3 |
 | worst-case records, two errors in every column | <= 4,096 | 4,096 | bench `records`, e1d90d3 |
-| column decode latency | <= 18 cycles | 13 cycles (lane 10) | lane bench, 74ffbfd |
+| column decode latency | <= 18 cycles | 12 cycles (lane 10) | `make latency`, e207809 |
 | cells after scan | about 48,000 | 52,767 synthesized, 55,818 placed | synth-l3, layout-l3 |
 | SLVT share | <= 35% | 1.4% | layout-l3 |
 | starting utilization, width to height | 46%, 1.3 | 46.44% placed (45.84% on the floorplan), 1.300 | layout-l3 |
