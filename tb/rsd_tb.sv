@@ -203,7 +203,7 @@ module rsd_tb;
 
   // ---------------------------------------------------------------------------------------------------------------
   // Expected register state. Counters hold an offset plus the events of every segment sent from a base segment on,
-  // so that clears and resets only move the base.
+  // so that clears and resets only move the base. No run comes near the 32-bit wrap.
 
   int counter_base = 0;
   logic [31:0] counter_offset [COUNTERS];
@@ -288,6 +288,8 @@ module rsd_tb;
     core_in_reset = !core_sync2;
     core_sync2 = core_sync1;
     core_sync1 = core_rst_n;
+    if (core_in_reset || !core_rst_n)
+      irq_disturbed = now_cycle();
     if (core_in_reset) begin
       core_checking = 1'b1;
       core_reset_cycles = core_reset_cycles + 1;
@@ -426,6 +428,16 @@ module rsd_tb;
   logic r_stalled = 1'b0;
   logic [33:0] r_held = '0;
 
+  // irq against IRQ_STATUS reads: status bits only rise between clears and resets
+  localparam int IRQ_HISTORY = 64;
+  logic irq_after [IRQ_HISTORY];
+  longint irq_disturbed = 0;
+  bit status_read_open = 1'b0;
+  longint status_read_at = 0;
+  bit status_check_due = 1'b0;
+  longint status_check_at = 0;
+  logic [2:0] status_check_value = '0;
+
   always @(posedge cfg_clk) begin
     cfg_in_reset = !cfg_sync2;
     cfg_sync2 = cfg_sync1;
@@ -435,6 +447,12 @@ module rsd_tb;
       cfg_reset_cycles = cfg_reset_cycles + 1;
     end else begin
       cfg_reset_cycles = 0;
+    end
+
+    if (cfg_in_reset || !cfg_rst_n) begin
+      irq_disturbed = now_cycle();
+      status_read_open = 1'b0;
+      status_check_due = 1'b0;
     end
 
     if (cfg_checking && cfg_in_reset) begin
@@ -467,6 +485,32 @@ module rsd_tb;
         fail("irq high with every cause disabled");
       if (irq === 1'b1 && core_reset_cycles >= 6)
         fail("irq high during a core reset");
+
+      // A read of IRQ_STATUS taken at cycle c returns the status after cycle c - 1. With an enabled cause in it, irq
+      // must be high after the configuration edge at c + 2. With none, it must have been low after the edge at c - 2,
+      // since the status only grew. Neither applies near a clear, an enable write or a reset.
+      irq_after[(now_cycle() - 2) % IRQ_HISTORY] = irq;
+      if (status_check_due && now_cycle() >= status_check_at + 4) begin
+        status_check_due = 1'b0;
+        if (|(status_check_value & irq_enable_shadow) && irq_disturbed < status_check_at - 8
+            && irq_after[(status_check_at + 2) % IRQ_HISTORY] !== 1'b1)
+          fail($sformatf("irq low 3 cycles after IRQ_STATUS read %b with enable %b", status_check_value,
+                         irq_enable_shadow));
+      end
+      if (s_axil_arvalid && s_axil_arready === 1'b1 && (s_axil_araddr & 12'hFFC) == REG_IRQ_STATUS) begin
+        status_read_open = 1'b1;
+        status_read_at = now_cycle();
+      end
+      if (s_axil_rvalid === 1'b1 && s_axil_rready && status_read_open) begin
+        status_read_open = 1'b0;
+        if (!(|(s_axil_rdata[2:0] & irq_enable_shadow)) && irq_disturbed < status_read_at - 10
+            && irq_after[(status_read_at - 2) % IRQ_HISTORY] !== 1'b0)
+          fail($sformatf("irq high 2 cycles before IRQ_STATUS read %b with enable %b", s_axil_rdata[2:0],
+                         irq_enable_shadow));
+        status_check_due = 1'b1;
+        status_check_at = status_read_at;
+        status_check_value = s_axil_rdata[2:0];
+      end
 
       // channel bookkeeping
       if (s_axil_awvalid && s_axil_awready === 1'b1)
@@ -541,6 +585,8 @@ module rsd_tb;
           irq_enable_shadow = data[2:0];
           irq_enable_cycle = now_cycle();
         end
+        if (((address & 12'hFFC) == REG_IRQ_ENABLE || (address & 12'hFFC) == REG_IRQ_STATUS) && strobe[0])
+          irq_disturbed = now_cycle();
       end
       if (cfg_reset_seen())
         break;
@@ -819,6 +865,8 @@ module rsd_tb;
   // events: segments 0 to 6 of tests/cases/events
   task automatic run_events();
     logic [31:0] values [COUNTERS];
+    logic [31:0] value;
+    int polls;
     write_enable(3'b010);
 
     // uncorrectable columns back to back, in every lane
@@ -849,6 +897,15 @@ module rsd_tb;
     cfg_cycles(2);
     if (irq !== 1'b0)
       fail("irq still high after the status clear");
+
+    // reads back to back until the second block sets the cause again, for the monitor's irq checks
+    polls = 0;
+    do begin
+      axil_read(REG_IRQ_STATUS, value);
+      polls = polls + 1;
+    end while (value[1] !== 1'b1 && polls < 1000);
+    if (value[1] !== 1'b1)
+      fail("events: the second block of events did not set the uncorrectable cause");
     wait (segments_sent == 3);
     status_offset = 3'b011;
     status_base = 3;
@@ -884,7 +941,8 @@ module rsd_tb;
 
   // A counter clear meeting a stream of events, one uncorrectable column in two. The count must be that of the
   // records that came out after the clear, allowing for the 1 to 3 cycle transfer and a record path of at most 32
-  // cycles.
+  // cycles. A clear that acts on two consecutive core edges looks the same at the ports as one a cycle later, so no
+  // run can tell it apart.
   task automatic clear_meeting_events(input int segment);
     logic [31:0] values [COUNTERS];
     longint handshake;
@@ -934,7 +992,7 @@ module rsd_tb;
     end
   endtask
 
-  // resets: segments 0 to 54 of tests/cases/resets
+  // resets: segments 0 to 54 of tests/cases/resets, then three rounds of one probe for each context
   task automatic wait_core_out_of_reset();
     while (core_in_reset || !core_rst_n)
       @(negedge core_clk);
@@ -1110,6 +1168,15 @@ module rsd_tb;
         settle($sformatf("resets, command cut by a reset, variant %0d, delay %0d", variant, delay));
       end
     end
+
+    // every context written and read back, then empty after a core reset
+    send_through(seg_count - 65);
+    settle("resets, every context written and read back");
+    sender_hold = 1'b1;
+    send_through(seg_count - 1);
+    core_reset_restart(4, seg_count - 64);
+    settle("resets, every context empty after a core reset");
+    expect_first_accept = 1'b0;
   endtask
 
   // register access: every register, reserved and unlisted addresses, strobes, channel order, random handshakes
@@ -1207,11 +1274,13 @@ module rsd_tb;
     expect_read(REG_IRQ_STATUS, 32'h2, "axil, IRQ_STATUS bit 0 cleared");
     if (irq !== 1'b1)
       fail("irq fell while its cause is still set");
+    // the clear reaches the core within three cycles and irq follows within three more
     axil_write(REG_IRQ_STATUS, 32'hFFFF_FFFA, 4'hF);
-    expect_read(REG_IRQ_STATUS, 32'h0, "axil, IRQ_STATUS bit 1 cleared");
-    cfg_cycles(3);
+    while (now_cycle() < write_cycle + 6)
+      @(negedge core_clk);
     if (irq !== 1'b0)
-      fail("irq high after its cause was cleared");
+      fail("irq high 6 cycles after its cause was cleared");
+    expect_read(REG_IRQ_STATUS, 32'h0, "axil, IRQ_STATUS bit 1 cleared");
     status_offset = 3'b0;
     status_base = segments_sent;
 
@@ -1268,10 +1337,12 @@ module rsd_tb;
     axil_random = 1'b0;
   endtask
 
-  // random: random segments and random handshakes everywhere, counters read while they change
+  // random: random segments and random handshakes everywhere, counters and status read while they change
   task automatic run_random();
     logic [31:0] last_seen [COUNTERS];
     logic [31:0] value;
+    logic [2:0] status_seen;
+    logic [2:0] status_final;
     int slot;
     valid_percent = 70;
     page_ready_percent = 60;
@@ -1279,14 +1350,26 @@ module rsd_tb;
     axil_random = 1'b1;
     for (int i = 0; i < COUNTERS; i++)
       last_seen[i] = '0;
+    status_seen = '0;
+    status_final = status_offset;
+    for (int s = status_base; s < seg_count; s++)
+      status_final = status_final | 3'(seg_field(s, F_STATUS));
     write_enable(3'(random32()));
     send_through(seg_count - 1);
     while (!outputs_complete()) begin
-      slot = random_below(COUNTERS - 1);
-      axil_read(counter_address(slot), value);
-      if (value < last_seen[slot] || value > final_counter(slot))
-        fail($sformatf("random: counter %h read %0d, earlier %0d", counter_address(slot), value, last_seen[slot]));
-      last_seen[slot] = value;
+      slot = random_below(COUNTERS);
+      if (slot == COUNTERS - 1) begin
+        axil_read(REG_IRQ_STATUS, value);
+        if ((value[2:0] & status_seen) != status_seen || (value[2:0] & ~status_final) != 3'b0 || value[31:3] != 0)
+          fail($sformatf("random: IRQ_STATUS read %h, earlier %b, at the end %b", value, status_seen, status_final));
+        status_seen = value[2:0];
+      end else begin
+        axil_read(counter_address(slot), value);
+        if (value < last_seen[slot] || value > final_counter(slot))
+          fail($sformatf("random: counter %h read %0d, earlier %0d", counter_address(slot), value,
+                         last_seen[slot]));
+        last_seen[slot] = value;
+      end
       if (chance(10))
         write_enable(3'(random32()));
       cfg_cycles(random_below(20));

@@ -376,6 +376,36 @@ def fault_segments(case):
     return faults
 
 
+def probe(case, context, new, n, parity, mask):
+    """A segment of its descriptor alone, with tlast on it."""
+    desc = Descriptor(context=context, new_stripe=new, n=n, parity=parity, tag=case.tag(), mask=mask)
+    return [Beat(desc.pack(), 0, True)]
+
+
+def range_probes(case):
+    """Segments with a mask bit or a first page p where n <= p < n | 2^b, for an n whose bit b is clear.
+
+    A check against n that read bit b as 1 would let them pass.
+    """
+    rng = case.rng
+
+    # mask bit against n, bit 3; pages 0, 1, 15 and 31 have no such n
+    for page in range(2, 32):
+        n = next((n for n in range(2, page + 1) if not n & 8 and page < n | 8), None)
+        if n is None:
+            continue
+        result = case.add(probe(case, 60, True, n, 1, 1 << page))
+        assert result.cause == 9
+
+    # first page against n, one for each bit of the 8-bit compare
+    for n, page in ((2, 2), (5, 6), (3, 5), (5, 9), (6, 17), (10, 31), (7, 45), (4, 100)):
+        desc = Descriptor(context=61, new_stripe=True, n=n, parity=1, tag=case.tag(), mask=1)
+        beats = [Beat(desc.pack(), 0, False), Beat(rng.getrandbits(128), page, False),
+                 Beat(rng.getrandbits(128), rng.randrange(n), True)]
+        result = case.add(beats)
+        assert result.cause == 4
+
+
 def errors():
     case = Case("errors", 16)
     rng = case.rng
@@ -399,6 +429,7 @@ def errors():
         result = case.add(beats)
         assert result.failed and result.cause == cause, (cause, result.cause)
         case.add(good(case, rng.randrange(0, 20)))
+    range_probes(case)
     return case
 
 
@@ -431,7 +462,25 @@ def resets():
             plan.update({column: residual(rng, 3, [], 1) for column in rng.sample(range(COLUMNS), 40)
                          if column not in plan})
             case.add(segment(case, 7, True, 3, 2, [], plan))
+    context_probes(case)
     return case
+
+
+def context_mask(context):
+    low = context % 32
+    return 1 << low if context < 32 else (1 << low) | (1 << (low + 1) % 32)
+
+
+def context_probes(case):
+    """Write every context with its own mask and read it back, then find each empty after a core reset."""
+    for new in (True, False):
+        for context in range(64):
+            result = case.add(probe(case, context, new, 32, 4, context_mask(context)))
+            assert result.cause == 1
+    case.block.reset_core()
+    for context in range(64):
+        result = case.add(probe(case, context, False, 32, 4, context_mask(context)))
+        assert result.cause == 6
 
 
 def axil():
