@@ -1,6 +1,7 @@
 # Clock trees of rsd: register trees for core_clk and cfg_clk, macros hung ahead of the registers
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
 
 load_stage 3_place
 read_constraints
@@ -45,16 +46,11 @@ puts "cts: [llength $macro_clocks] macro clock pins held back, [llength $gated_m
 
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -balance_levels
 
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -104,71 +100,44 @@ proc nearest_leaf_net {root x y} {
   return $best
 }
 
-# held-back macro clock pins join the register tree beside their neighbours
+# Held-back macro clock pins get a buffer of their own beside the macro,
+# first fed from the nearest register leaf. Hung straight on a tree net, the
+# context memory's pins took that net's wire and ended with 97 ps of slew at
+# SS. Each pin loads 25 fF, so a BUFx4 there still gave 121 ps.
+set held_groups {}
+set held_by_macro [dict create]
 foreach entry $macro_clocks {
   lassign $entry iterm net
-  lassign [iterm_location $iterm] x y
-  set leaf [nearest_leaf_net $net $x $y]
-  $iterm connect [expr {$leaf eq "" ? $net : $leaf}]
+  dict lappend held_by_macro [[$iterm getInst] getName] $entry
+}
+dict for {name entries} $held_by_macro {
+  set root [lindex $entries 0 1]
+  set pins [lmap entry $entries {lindex $entry 0}]
+  set xs [lmap pin $pins {lindex [iterm_location $pin] 0}]
+  set ys [lmap pin $pins {lindex [iterm_location $pin] 1}]
+  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  set leaf [nearest_leaf_net $root $x $y]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "[string map {. _ \\ {} \[ _ \] _} $name]_clock"]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "[$driver getName]_net"]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect [expr {$leaf eq "" ? $root : $leaf}]
+  [$driver findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  lappend held_groups [list [$driver findITerm A] $pins]
 }
 
-# Mean arrival (max: late, min: early) at the clock pins of one clock's registers, or of the macros
-proc sink_arrival {clock kind {analysis max}} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set clocks [get_property $pin clocks]
-    if {[lsearch -exact [get_property $clocks full_name] $clock] < 0} {
-      continue
-    }
-    set total [expr {$total + [get_property $pin arrival_${analysis}_rise]}]
-    incr count
-  }
-  if {$kind eq "macro"} {
-    set total 0.0
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![[$inst getMaster] isBlock]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if {[regexp $::macro_clock_pins [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-          set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-          set total [expr {$total + [get_property $pin arrival_${analysis}_rise]}]
-          incr count
-        }
-      }
-    }
-  }
-  if {$count == 0} {
-    error "no clock pins found for $clock ($kind)"
-  }
-  return [expr {$total / $count}]
-}
+collect_clock_pins
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Late arrival of a clock net, at its driver's output
-proc net_arrival {net} {
-  set driver [driver_iterm $net]
-  if {$driver eq ""} {
-    return 0.0
-  }
-  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  return [get_property $pin arrival_max_rise]
-}
-
-proc pin_arrival {iterm} {
-  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
 
 # Nets from a clock net up to its root, through the tree's buffers
 proc ancestor_nets {net} {
@@ -183,38 +152,77 @@ proc ancestor_nets {net} {
   }
 }
 
-# The macros' clock pins should see the clock about macro_clock_lead ahead of
-# the registers, which covers their input hold and costs the write paths as
-# much setup. A group of macros (the pins behind one clock gate, or one held
-# back pin) moves up the register tree to the net whose arrival comes
-# nearest to that lead.
-proc move_to_lead {iterms hook register_arrival} {
-  set mean 0.0
-  foreach iterm $iterms {
-    set mean [expr {$mean + [pin_arrival $iterm]}]
-  }
-  set mean [expr {$mean / [llength $iterms]}]
-  set goal [expr {$register_arrival - $::macro_clock_lead}]
-  set current [$hook getNet]
-  set base [net_arrival $current]
-  set best $current
-  set best_error [expr {abs($mean - $goal)}]
-  foreach net [lrange [ancestor_nets $current] 1 end] {
-    set moved [expr {$mean - ($base - [net_arrival $net])}]
-    if {abs($moved - $goal) < $best_error} {
-      set best $net
-      set best_error [expr {abs($moved - $goal)}]
+# Delay cells go in one at a time where place names (-net NET, behind its
+# driver, or -load_pins PIN), each of the size that lowers cost most, until
+# none lowers it. Returns the count.
+proc add_delay_cells {place cost name} {
+  set best [{*}$cost]
+  set cells 0
+  while {$cells < 16} {
+    set choice ""
+    foreach master $::clock_delay_cells {
+      set cell [insert_buffer -buffer_cell $master {*}$place -buffer_name $name -net_name ${name}_net]
+      estimate_parasitics -placement
+      set trial [{*}$cost]
+      remove_buffers [list [get_full_name $cell]]
+      estimate_parasitics -placement
+      if {$trial < $best - 0.5} {
+        set best $trial
+        set choice $master
+      }
     }
+    if {$choice eq ""} {
+      return $cells
+    }
+    set cell [insert_buffer -buffer_cell $choice {*}$place -buffer_name $name -net_name ${name}_net]
+    set output [[[ord::get_db_block] findInst [get_full_name $cell]] findITerm Y]
+    [$output getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    incr cells
   }
-  if {$best ne $current} {
-    $hook disconnect
-    $hook connect $best
-  }
-  puts [format "cts: %d macro clock pins at %.1f ps moved by %.1f ps, goal %.1f ps" \
-    [llength $iterms] $mean [expr {$base - [net_arrival $best]}] $goal]
+  return $cells
 }
 
-set register_arrival [sink_arrival core_clk register]
+# How far a group of macro pins lies from the lead, late at SS: above 0 it is
+# clocked too early, below 0 too late.
+proc lead_error {pins} {
+  return [expr {[sink_arrival core_clk register max] - [group_arrival $pins max] - $::macro_clock_lead}]
+}
+
+proc lead_cost {pins} {
+  return [expr {abs([lead_error $pins])}]
+}
+
+# The macros' clock pins should see the clock macro_clock_lead ahead of the
+# registers, which covers most of their input hold and costs the write paths
+# as much setup. A group (the pins behind one clock gate, or one held-back
+# macro) is hooked by its gate's clock pin or by its own buffer. The hook
+# moves up the register tree to the latest net that is still early enough,
+# and delay cells in front of it then take up the rest.
+proc hang_group {hook pins} {
+  set tried {}
+  foreach net [ancestor_nets [$hook getNet]] {
+    $hook disconnect
+    $hook connect $net
+    estimate_parasitics -placement
+    lappend tried [list $net [lead_error $pins]]
+  }
+  set early [lsort -real -index 1 [lmap entry $tried {if {[lindex $entry 1] < 0} continue; set entry}]]
+  if {[llength $early] > 0} {
+    set best [lindex $early 0 0]
+  } else {
+    set best [lindex [lsort -real -decreasing -index 1 $tried] 0 0]
+  }
+  $hook disconnect
+  $hook connect $best
+  estimate_parasitics -placement
+
+  set cells [add_delay_cells [list -load_pins [pin_name $hook]] [list lead_cost $pins] macro_clock_delay]
+  puts [format "cts: %d macro clock pins behind %s, %d delay cells, lead %.1f ps late, %.1f ps early" \
+    [llength $pins] [pin_name $hook] $cells [expr {$::macro_clock_lead + [lead_error $pins]}] \
+    [expr {[sink_arrival core_clk register min] - [group_arrival $pins min]}]]
+}
+
 foreach net $gated_macro_nets {
   set gate [[driver_iterm $net] getInst]
   set pins {}
@@ -225,48 +233,40 @@ foreach net $gated_macro_nets {
       }
     }
   }
-  move_to_lead $pins [$gate findITerm CLK] $register_arrival
+  hang_group [$gate findITerm CLK] $pins
 }
-foreach entry $macro_clocks {
-  set iterm [lindex $entry 0]
-  move_to_lead [list $iterm] $iterm $register_arrival
+foreach group $held_groups {
+  hang_group {*}$group
 }
-estimate_parasitics -placement
 
 # The cfg_clk tree is far smaller than the core_clk tree, so its root gets
 # delay cells until both reach their registers together. Paths between the
 # two clocks are timed as synchronous. Cells and wires scale apart between
-# the corners, so one count cannot balance both: we take the count that
-# keeps the larger of the SS (late) and FF (early) differences least.
+# the corners, so one count cannot balance both: we take the cells that keep
+# the larger of the SS (late) and FF (early) differences least.
 proc clock_imbalance {} {
   set late [expr {[sink_arrival core_clk register max] - [sink_arrival cfg_clk register max]}]
   set early [expr {[sink_arrival core_clk register min] - [sink_arrival cfg_clk register min]}]
-  return [list $late $early [expr {max(abs($late), abs($early))}]]
+  return [list $late $early]
 }
 
-set cfg_net [[$block findBTerm cfg_clk] getNet]
-lassign [clock_imbalance] late early worst
-puts [format "cts: core_clk minus cfg_clk at the registers: %.1f ps late, %.1f ps early" $late $early]
-set delay_cells 0
-while {$delay_cells < 40 && ($late > 0 || $early > 0)} {
-  set cell [insert_buffer -buffer_cell $clock_delay_cell -net [$cfg_net getName] -buffer_name cfg_clk_delay]
-  estimate_parasitics -placement
-  lassign [clock_imbalance] next_late next_early next_worst
-  if {$next_worst >= $worst} {
-    remove_buffers $cell
-    estimate_parasitics -placement
-    break
-  }
-  lassign [list $next_late $next_early $next_worst] late early worst
-  incr delay_cells
+proc imbalance_cost {} {
+  lassign [clock_imbalance] late early
+  return [expr {max(abs($late), abs($early))}]
 }
+
+lassign [clock_imbalance] late early
+puts [format "cts: core_clk minus cfg_clk at the registers: %.1f ps late, %.1f ps early" $late $early]
+set cfg_net [[$block findBTerm cfg_clk] getNet]
+set delay_cells [add_delay_cells [list -net [$cfg_net getName]] imbalance_cost cfg_clk_delay]
+lassign [clock_imbalance] late early
 puts [format "cts: %d delay cells on cfg_clk leave %.1f ps late and %.1f ps early" $delay_cells $late $early]
 detailed_placement
 estimate_parasitics -placement
 
 # repair
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_timing -hold -hold_margin $hold_margin
 
 # The functional mode holds scan_en at 0, which leaves the shift paths
 # (flop to next flop's scan input) without hold checks. Hold is the same for
@@ -285,19 +285,10 @@ estimate_parasitics -placement
 check_constraints 4_cts
 check_supply_pins
 report_stage 4_cts
-set file $reports_dir/4_cts.rpt
 report_clock_skew > $reports_dir/4_cts_skew.rpt
 report_clock_skew -hold >> $reports_dir/4_cts_skew.rpt
 report_clock_latency >> $reports_dir/4_cts_skew.rpt
-set summary {}
-foreach analysis {max min} {
-  set core_arrival [sink_arrival core_clk register $analysis]
-  set cfg_arrival [sink_arrival cfg_clk register $analysis]
-  set macro_arrival [sink_arrival core_clk macro $analysis]
-  lappend summary [format "clock arrival (mean, %s): core_clk registers %.1f ps, cfg_clk registers %.1f ps, macros %.1f ps (lead %.1f ps)" \
-    $analysis $core_arrival $cfg_arrival $macro_arrival [expr {$core_arrival - $macro_arrival}]]
-}
-set summary [join $summary "\n"]
+set summary [report_macro_leads cts]
 puts $summary
 set out [open $reports_dir/4_cts_skew.rpt a]
 puts $out $summary

@@ -242,6 +242,49 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Lanes
+# The placer let the lanes spread west into channel B, which pushed slice 5
+# out into channel A and left its write data and the solver's bank reads to
+# cross the macro columns, where only M6 runs east-west. A region holds the
+# three lanes in the centre, east of the syndrome columns and south of the
+# north-edge logic, and in the strip under the reconstruction block. Other
+# cells keep out of it. The lanes get no band each: with three bands the
+# routed setup slack came out 17 ps lower and routing no better, since the
+# lanes share nothing but the descriptor copies.
+proc snap_box {left bottom right top} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x0 [um [$core xMin]]
+  set y0 [um [$core yMin]]
+  return [list \
+    [expr {$x0 + ceil(($left - $x0) / $::site_width - 1e-6) * $::site_width}] \
+    [expr {$y0 + ceil(($bottom - $y0) / $::row_height - 1e-6) * $::row_height}] \
+    [expr {$x0 + floor(($right - $x0) / $::site_width + 1e-6) * $::site_width}] \
+    [expr {$y0 + floor(($top - $y0) / $::row_height + 1e-6) * $::row_height}]]
+}
+
+set context_box [[lindex $context_macros 0] getBBox]
+lassign $recon_box recon_left recon_bottom recon_right recon_top
+set lane_boxes [list \
+  [snap_box [expr {[lindex $synd_box 2] + $lane_margin}] [um [$core yMin]] \
+    [expr {$recon_left - $lane_margin}] [expr {[um [$context_box yMin]] - $lane_margin}]] \
+  [snap_box [expr {$recon_left - $lane_margin}] [um [$core yMin]] $recon_right [expr {$recon_bottom - $lane_margin}]]]
+set lane_region [odb::dbRegion_create $block lanes]
+$lane_region setRegionType INCLUSIVE
+foreach box $lane_boxes {
+  lassign $box left bottom right top
+  odb::dbBox_create $lane_region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+}
+set lane_group [odb::dbGroup_create $lane_region lanes]
+set lane_cells 0
+foreach inst [$block getInsts] {
+  if {[string match {u_solver.g_lane\[*} [string map {\\ {}} [$inst getName]]]} {
+    $lane_group addInst $inst
+    incr lane_cells
+  }
+}
+puts "floorplan: $lane_cells lane cells in region [join $lane_boxes { and }]"
+
 # Soft blockages keep the placer out of the mouths of the macro channels, so
 # that the wires to the macro pins can get in.
 lassign $synd_box synd_left synd_bottom synd_right synd_top
@@ -252,7 +295,6 @@ set mouth_depth 4.0
 foreach x [list $channel_a $channel_b] {
   create_blockage -soft -region [list $x [expr {$synd_bottom - $mouth_depth}] [expr {$x + $channel_width}] $synd_bottom]
 }
-lassign $recon_box recon_left recon_bottom recon_right recon_top
 lassign [master_size [lindex $page_macros 0 0]] page_width page_height
 set channel_r [expr {$recon_left + $page_width}]
 create_blockage -soft -region [list $channel_r [expr {$recon_bottom - $mouth_depth}] [expr {$channel_r + $recon_channel_width}] $recon_bottom]

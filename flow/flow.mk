@@ -2,37 +2,64 @@
 
 LAYOUT_REPORTS := $(RESULTS)/reports
 LAYOUT_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) NETLIST=$(RESULTS)/1_synth.v SDC_FILE=$(FUNC_SDC)
-LAYOUT_COMMON := flow/setup.tcl $(FUNC_SDC)
 
-.PHONY: floorplan place cts route final layout check-floorplan check-m7 layout-image
+# Every stage reads the settings and the functional constraints, with the files that these source.
+SDC_SOURCES := $(shell sed -n 's/^source \([^ ]*\)$$/\1/p' $(FUNC_SDC))
+LAYOUT_COMMON := flow/setup.tcl $(FUNC_SDC) $(SDC_SOURCES)
+LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(PNR) $(PLATFORM_DIR) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS)
 
-# Each stage reads the database of the one before and saves its own, so a
-# change reruns only the stages from the one that it touches.
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+.PHONY: floorplan place cts route eco final layout check-floorplan check-m7 layout-image
+
+# Each stage reads the database of the one before and saves its own. Its stamp holds the sums of that database,
+# its scripts and the settings, so a stage reruns when one of these changes, and new dates alone rerun nothing.
+$(RESULTS)/2_floorplan.inputs: $(RESULTS)/1_synth.v FORCE
+	$(call stamp,$(RESULTS)/1_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl scripts/check_m7.py,$(LAYOUT_SETTINGS))
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.inputs
 	@mkdir -p $(LAYOUT_REPORTS)
 	$(LAYOUT_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(RESULTS)/2_floorplan.log
 	python3 scripts/check_m7.py --supply-only $(RESULTS)/2_floorplan.def --lef $(TECH_LEF) | tee -a $(RESULTS)/2_floorplan.log
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan.tcl
+$(RESULTS)/3_place.inputs: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_place.inputs
 	$(LAYOUT_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(RESULTS)/3_place.log
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl
+$(RESULTS)/4_cts.inputs: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(RESULTS)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.inputs
 	$(LAYOUT_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(RESULTS)/4_cts.log
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl
+$(RESULTS)/5_route.inputs: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl,$(LAYOUT_SETTINGS))
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_route.inputs
 	$(LAYOUT_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(RESULTS)/5_route.log
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(LAYOUT_COMMON) flow/final.tcl
+$(RESULTS)/5_eco.inputs: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(RESULTS)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))
+
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_eco.inputs
+	$(LAYOUT_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(RESULTS)/5_eco.log
+
+$(RESULTS)/6_final.inputs: $(RESULTS)/5_eco.odb FORCE
+	$(call stamp,$(RESULTS)/5_eco.odb $(LAYOUT_COMMON) flow/final.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.inputs
 	$(LAYOUT_ENV) $(PNR) flow/final.tcl 2>&1 | tee $(RESULTS)/6_final.log
 
 $(RESULTS)/2_floorplan.def: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/3_place.def $(RESULTS)/3_place.v $(RESULTS)/scan_chains.txt: $(RESULTS)/3_place.odb
 $(RESULTS)/5_route.def: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.odb
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_eco.odb
 final: $(RESULTS)/6_final.odb
 layout: final check-floorplan check-m7
 
@@ -44,11 +71,14 @@ check-floorplan: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def $(RESULTS)/sc
 	  --settings flow/setup.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
-check-m7: $(RESULTS)/5_route.def
-	python3 scripts/check_m7.py $(RESULTS)/5_route.def --lef $(TECH_LEF)
+check-m7: $(RESULTS)/6_final.def
+	python3 scripts/check_m7.py $(RESULTS)/6_final.def --lef $(TECH_LEF)
 
 # picture of the placed block for the documents
-$(RESULTS)/layout.png: $(RESULTS)/3_place.def flow/image.tcl
+$(RESULTS)/layout.inputs: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(RESULTS)/3_place.def flow/image.tcl,$(PLATFORM_DIR))
+
+$(RESULTS)/layout.png: $(RESULTS)/layout.inputs
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$@ openroad -exit -no_splash flow/image.tcl
 
 layout-image: $(RESULTS)/layout.png

@@ -8,19 +8,42 @@ read_constraints
 set block [ord::get_db_block]
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# The lanes' root search is the densest logic of the block, and the global
+# route overflowed inside it. A free site beside each of its cells spreads it.
+set search_cells [lmap inst [$block getInsts] {
+  if {![string match {u_solver.g_lane\[*\].u_lane.u_search.*} [string map {\\ {}} [$inst getName]]]} continue
+  $inst getName
+}]
+set_placement_padding -instances [get_cells $search_cells] -right $search_padding
 run_hook PRE_GLOBAL_PLACE_TCL
 
 # global placement
 global_placement -timing_driven -density $place_density
+
+# The lanes' region guides global placement only. Clock and repair buffers
+# join no group, so the legalizer would push those of the lanes out of it.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # Scan chains follow the placed flops, so they are stitched only now.
 scan_stitch_chains $results_dir/scan_chains.txt
 global_connect
 run_hook POST_GLOBAL_PLACE_TCL
 
+# port buffers
+# The port command leaves out scan_en, which the functional mode holds at 0,
+# so its buffer goes in by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+insert_buffer -buffer_cell $port_buffer_cell -net scan_en -buffer_name scan_en_port -net_name scan_en_buffered
+
 # repair
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement

@@ -8,19 +8,24 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_layer_adjustment
+set_route_layers
 run_hook PRE_GLOBAL_ROUTE_TCL
 
 # global route and repair on its wires
-global_route -congestion_report_file $reports_dir/5_route_congestion.rpt -verbose
+set overflow [global_route_overflow 5_route_congestion.rpt]
+puts "route: first global route leaves $overflow tracks of overflow"
 estimate_parasitics -global_routing
-repair_design
+repair_design_all_modes
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+# Hold is mended on extracted wires after routing, so here only what misses
+# on the global routes.
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
-global_route -congestion_report_file $reports_dir/5_route_congestion.rpt -verbose
+set overflow [global_route_overflow 5_route_congestion.rpt]
+if {$overflow > 0} {
+  error "global route leaves $overflow tracks of overflow, see $reports_dir/5_route_congestion.rpt"
+}
 estimate_parasitics -global_routing
 report_stage 5_global_route
 run_hook POST_GLOBAL_ROUTE_TCL
@@ -31,6 +36,7 @@ detailed_route -output_drc $reports_dir/5_route_drc.rpt \
   -top_routing_layer $max_signal_layer \
   -verbose 1
 
+puts "route: [drc_count $reports_dir/5_route_drc.rpt] violations left by the detailed route"
 run_hook POST_DETAIL_ROUTE_TCL
 
 check_supply_pins

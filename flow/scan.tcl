@@ -287,7 +287,8 @@ proc scan_stitch_chains {chain_file} {
   set cfg_x [expr {[llength $cfg_flops] > 0 ? $cfg_x / [llength $cfg_flops] : 0}]
   set core_by_x [lsort -integer -index 1 $core_flops]
   set cfg_chain 0
-  for {set pass 0} {$pass < 8} {incr pass} {
+  set visited {}
+  while {1} {
     set core_quotas $quotas
     lset core_quotas $cfg_chain [expr {[lindex $quotas $cfg_chain] - [llength $cfg_flops]}]
     if {[lindex $core_quotas $cfg_chain] < 1} {
@@ -302,9 +303,12 @@ proc scan_stitch_chains {chain_file} {
         break
       }
     }
-    if {$next == $cfg_chain} {
+    # Between two strips the choice can swing back and forth; the strips
+    # must stay those of the chain that takes the cfg_clk flops.
+    if {$next == $cfg_chain || [lsearch -exact $visited $next] >= 0} {
       break
     }
+    lappend visited $cfg_chain
     set cfg_chain $next
   }
 

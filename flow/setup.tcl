@@ -44,6 +44,7 @@ set recon_channel_width 16.0
 set record_strip_width 16.0
 set page_stack_gap 0.48
 set macro_halo 1.0
+set lane_margin 1.0
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set eco_reserve_pct 3.0
@@ -70,7 +71,7 @@ set max_signal_layer M7
 set min_clock_layer M4
 set reserved_layer M7
 set reserved_track_period 3
-set route_layer_adjustment 0.25
+set route_layer_adjustment {M2-M5 0.25 M6-M7 0.15}
 
 # scan
 set scan_chain_count 16
@@ -80,19 +81,31 @@ set lockup_master DLLx1_ASAP7_75t_L
 
 # placement and timing repair
 set place_density 0.62
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set search_padding 1
 set setup_margin 0
-set hold_margin 10
-set shift_hold_margin 10
-set extracted_hold_reserve 40
-# the SDC's hold uncertainty, which the reserve adds to
-set clock_hold_uncertainty 8
+# Hold is mended to 0 on the estimates behind the clock tree, only where it
+# misses on the global routes, and to the ECO's margin on extracted wires,
+# which alone read as sign-off reads them. Margins on the estimates cost
+# thousands of delay cells on paths that met.
+set hold_margin 0
+set shift_hold_margin 0
+set route_hold_margin -1
+
+# ECO on the routed database
+set eco_lead_tolerance 3
+set eco_hold_margin 5
+set eco_port_hold_margin 12
+set eco_setup_floor 20
+set eco_rounds 4
 
 # clock tree
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set macro_clock_pins {^(clk|rclk|wclk)$}
 set macro_clock_lead 40
-set clock_delay_cell BUFx4_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # fill
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -212,29 +225,139 @@ proc check_supply_grid {args} {
   }
 }
 
-# Hold on extracted wires came out up to 40 ps worse than on the estimates
-# that the repairs use, at FF on paths between core_clk and cfg_clk and into
-# the macros. Those paths get that much more hold uncertainty while hold is
-# repaired; a margin that large everywhere took 8,000 buffers.
-proc repair_hold {margin} {
-  set macro_clocks {}
+# M6 and M7 carry the long wires over the macro columns, where no cell pin
+# needs a track, so they keep more of their capacity than the layers below.
+proc set_route_layers {} {
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer -clock $::min_clock_layer-$::max_signal_layer
+  foreach {layers adjustment} $::route_layer_adjustment {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_arrival {iterm {analysis max}} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_${analysis}_rise]
+}
+
+proc group_arrival {pins {analysis max}} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin $analysis]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Clock pins of the registers by clock, and of the macros by the cell that
+# hooks them to the register tree: their clock gate, or the buffer that the
+# clock tree stage gave a macro of its own. Needs scan.tcl.
+proc collect_clock_pins {} {
+  set ::register_pins [dict create core_clk {} cfg_clk {}]
+  set ::macro_groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
       foreach iterm [$inst getITerms] {
         if {[regexp $::macro_clock_pins [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-          lappend macro_clocks "[$inst getName]/[[$iterm getMTerm] getName]"
+          dict lappend ::macro_groups [macro_clock_hook $iterm] $iterm
         }
+      }
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      set iterm [$inst findITerm CLK]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict lappend ::register_pins [scan_clock_root $iterm] $iterm
       }
     }
   }
-  set extra [expr {$::clock_hold_uncertainty + $::extracted_hold_reserve}]
-  set_clock_uncertainty -hold $extra -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-  set_clock_uncertainty -hold $extra -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-  set_clock_uncertainty -hold $extra [get_pins $macro_clocks]
-  repair_timing -hold -hold_margin $margin
-  unset_clock_uncertainty -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-  unset_clock_uncertainty -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-  unset_clock_uncertainty -hold [get_pins $macro_clocks]
+}
+
+proc macro_clock_hook {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match *_clock [$inst getName]]} {
+      return [pin_name [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "clock trace of [pin_name $iterm] is too deep"
+}
+
+# Mean arrival (max: late, min: early) at one clock's registers, or at all macros
+proc sink_arrival {clock kind {analysis max}} {
+  if {$kind eq "macro"} {
+    return [group_arrival [concat {*}[dict values $::macro_groups]] $analysis]
+  }
+  return [group_arrival [dict get $::register_pins $clock] $analysis]
+}
+
+# Lead of each macro group over the core_clk registers, late and early
+proc report_macro_leads {stage} {
+  set lines {}
+  foreach analysis {max min} {
+    set registers [sink_arrival core_clk register $analysis]
+    set cfg [sink_arrival cfg_clk register $analysis]
+    lappend lines [format "%s: clock arrival (mean, %s): core_clk registers %.1f ps, cfg_clk registers %.1f ps" \
+      $stage $analysis $registers $cfg]
+    dict for {hook pins} $::macro_groups {
+      lappend lines [format "%s: %2d macro clock pins behind %s: lead %.1f ps (%s)" \
+        $stage [llength $pins] $hook [expr {$registers - [group_arrival $pins $analysis]}] $analysis]
+    }
+  }
+  return [join $lines \n]
+}
+
+# The functional constraints hold scan_en at 0, and the repair passes a
+# constant net by, though the enable still switches in test and sign-off
+# holds its tree to the slew limit. It is repaired with the enable free.
+proc repair_design_all_modes {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Global route into the stage's congestion report. Returns the overflow
+# left, read from the router's table of layers; a run without that table is
+# an error.
+proc route_globally {} {
+  global_route -congestion_report_file $::reports_dir/$::route_report -verbose
+}
+
+proc global_route_overflow {report} {
+  set ::route_report $report
+  tee -variable ::route_messages -quiet route_globally
+  puts $::route_messages
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $::route_messages]
+  if {[llength $totals] == 0} {
+    error "global route: no table of layers to read the overflow from"
+  }
+  return [lindex $totals end]
+}
+
+# Violations that the detailed router left, from its report
+proc drc_count {report} {
+  if {![file exists $report]} {
+    error "no detailed route report $report"
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
 }
 
 proc write_stage {stage} {
