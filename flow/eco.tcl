@@ -140,7 +140,7 @@ proc size_lead_cells {cells pins} {
   return $best_error
 }
 
-# On extracted wires the syndrome banks' trees came out about 6 ps slower
+# On extracted wires the syndrome banks' trees came out 6 to 10 ps slower
 # than estimated, which took their lead under 30 ps. Each group's delay
 # cells are sized again here, and a cell is added in front of the hook or
 # the nearest one taken away where sizes alone cannot reach the lead. A step
@@ -206,8 +206,8 @@ proc trim_lead {hook pins} {
 }
 
 # The cfg_clk root's delay cells balance its registers to the core_clk
-# ones. After routing they were 10 ps late at SS, so each is sized again in
-# turn, while that lowers the larger of the SS and FF differences.
+# ones. After routing they came out about 10 ps late at SS, so each is sized
+# again in turn, while that lowers the larger of the SS and FF differences.
 proc clock_imbalance_cost {} {
   set late [expr {[sink_arrival core_clk register max] - [sink_arrival cfg_clk register max]}]
   set early [expr {[sink_arrival core_clk register min] - [sink_arrival cfg_clk register min]}]

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Setup and hold slack are at SS for setup and the worst of SS and FF for hold, in ps. The flow's own figures come from its estimates or its own extraction; sign-off's figures come from ``signoff run`` on the same layout and are marked so. Overflow is the global router's count of tracks over capacity at its last pass.
+One row per run that reached a stage worth recording. Setup and hold slack are at SS for setup and the worst of SS and FF for hold, in ps. The flow's own figures come from its estimates or its own extraction; sign-off's figures come from ``signoff run`` on the same layout and are marked so. Overflow is the global router's count of tracks over capacity at its last pass before detailed routing. Cells and cell area are those of the final netlist without taps and fill, except for the synthesis rows and ``layout-l3``'s placed count.
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +61,136 @@ One row per run that reached a stage worth recording. Setup and hold slack are a
      - 0
      - 55,818
      - 7,957
+   * - l3-fence
+     - 42ae49d
+     - 3
+     - detailed route
+     - +109.5 (global route)
+     - 0
+     - +9.9 (global route)
+     - 13
+     - 0
+     -
+     -
+   * - l3-region
+     - 42ae49d
+     - 3
+     - final
+     - +151.1 (flow), +154.1 (sign-off)
+     - 0
+     - +9.1 (flow), +9.3 (sign-off)
+     - 10
+     - 0
+     - 59,393
+     - 8,250.1
+   * - l3-pad
+     - 42ae49d
+     - 3
+     - final
+     - +154.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 58,918
+     - 8,243.0
+   * - l3-eco
+     - 42ae49d
+     - 3
+     - final
+     - +144.8
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 57,066
+     - 8,125.2
+   * - l3-tune
+     - 42ae49d
+     - 3
+     - final
+     - +164.8 (flow), +164.9 (sign-off)
+     - 0
+     - +3.2 (flow), +2.0 (sign-off)
+     - 0
+     - 0
+     - 57,648
+     - 8,167.8
+   * - l3-lead
+     - 42ae49d
+     - 3
+     - final
+     - +166.7
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 57,620
+     - 8,166.2
+   * - l3-scan
+     - 42ae49d
+     - 3
+     - final
+     - +164.4 (flow), +167.0 (sign-off)
+     - 0
+     - +3.0 (flow), +1.0 (sign-off)
+     - 0
+     - 0
+     - 57,212
+     - 8,148.1
+   * - l3-bands
+     - 42ae49d
+     - 3
+     - final
+     - +147.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 57,437
+     - 8,130.9
+   * - l3-margin
+     - 42ae49d
+     - 3
+     - final
+     - +164.4 (flow), +167.0 (sign-off)
+     - 0
+     - +5.0 (flow), +2.5 (sign-off)
+     - 0
+     - 0
+     - 57,354
+     - 8,156.4
+   * - l3-close
+     - 066051c
+     - 3
+     - final
+     - +125.7 (flow), +131.5 (sign-off)
+     - 0
+     - +5.0 (flow), -2.4 (sign-off, fails)
+     - 0
+     - 0
+     - 57,163
+     - 8,113.2
+   * - l3-close2
+     - 066051c
+     - 3
+     - final
+     - +125.7 (flow), +131.5 (sign-off)
+     - 0
+     - +5.0 (flow), +3.1 (sign-off)
+     - 0
+     - 0
+     - 57,262
+     - 8,119.0
 
 Records
 -------
 
 - ``2026-12-25-lanes.rst``: the lane count from the first synthesis.
 - ``2026-12-25-layout-l3.rst``: the first layout of the three-lane design, and what sign-off found on it.
+- ``2026-12-25-layout-congestion.rst``: the overflow over the syndrome columns, the lanes' region, the padding of the root search and the upper layers' adjustment.
+- ``2026-12-25-layout-hold.rst``: the final stage's timing without wires, the margins on the estimates and the hold ECO.
+- ``2026-12-25-layout-clocks.rst``: the macros' clock lead and the balance of cfg_clk to core_clk.
+- ``2026-12-25-layout-bands.rst``: one band for each lane, tried and dropped.
+- ``2026-12-25-layout-ports-scan.rst``: port buffers, the scan enable's tree and the chain lengths.
+- ``2026-12-25-layout-close.rst``: the closing run and what stays open.
