@@ -207,7 +207,7 @@ Floorplan
 
 The outline is a rectangle with width to height 1.3 at 46% starting utilization, counted as sign-off counts it: standard cells, taps and macros over the core area, on the floorplan with the scan-swapped netlist and the taps in. The macros take 7,537 um²: 16 x 8.36 x 33.6 um, 1 x 8.36 x 28 um and 4 x 16.72 x 42 um. The first synthesis fixes the cell area, and the outline is frozen at RTL freeze.
 
-The syndrome macros stand in four columns of four, west of centre. Columns A0 and A1 face each other across channel A, which holds slices 0 to 3, and B0 and B1 do the same across channel B for slices 4 to 7. So slice m's bank-0 and bank-1 macros sit in the same row on either side of its logic. Channels are at least 16 um wide, since rows under 14 um beside a macro get no taps. The stripe input pins are ordered by slice row along the west edge. The lanes lie in the centre, one band each, between the syndrome read on their west side and the staging logic on their east side. The reconstruction macros form a 2 x 2 block near the east edge, facing a channel with the staging and drain logic, and the record queue sits between them and the east pins. The context memory, erasure-locator unit, status and control lie along the north edge. About 3% of the core around the records, the lanes' output stage and the status logic is kept free for the late change.
+The syndrome macros stand in four columns of four, west of centre. Columns A0 and A1 face each other across channel A, which holds slices 0 to 3, and B0 and B1 do the same across channel B for slices 4 to 7. So slice m's bank-0 and bank-1 macros sit in the same row on either side of its logic. Channels are at least 16 um wide, since rows under 14 um beside a macro get no taps. The stripe input pins are ordered by slice row along the west edge. The lanes share one region in the centre, between the syndrome read on their west side and the staging logic on their east side. The region guides global placement only, and a band for each lane was tried and dropped (run records, lane bands). The reconstruction macros form a 2 x 2 block near the east edge, facing a channel with the staging and drain logic, and the record queue sits between them and the east pins. The context memory, erasure-locator unit, status and control lie along the north edge. About 3% of the core around the records, the lanes' output stage and the status logic is kept free for the late change.
 
 Power grid and routing
 ----------------------
@@ -217,7 +217,7 @@ Signals route on M1 to M7. Every third M7 track (index divisible by 3, counted f
 Timing
 ------
 
-Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 30 ps setup and 8 ps hold uncertainty. LVT is the base flavour, and SLVT is used where slack needs it, at most 35% of cells. The macros' 50 ps input hold is met mostly by clocking their pins about 40 ps ahead of the register tree, which costs the write paths only that much setup.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 30 ps setup and 8 ps hold uncertainty. LVT is the base flavour, and SLVT is used where slack needs it, at most 35% of cells. The macros' 50 ps input hold is met mostly by clocking their pins about 40 ps ahead of the register tree at SS (about 25 ps at FF), which costs the write paths only that much setup.
 
 .. list-table::
    :header-rows: 1
