@@ -2,6 +2,8 @@
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -61,7 +63,7 @@ latency:
 # run, and the target fails at the end if any failed.
 signoff: $(RESULTS)/6_final.gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

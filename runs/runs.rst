@@ -182,6 +182,17 @@ One row per run that reached a stage worth recording. Setup and hold slack are a
      - 0
      - 57,262
      - 8,119.0
+   * - signoff-1
+     - 320b7d6
+     - 3
+     - GDS, whole sign-off
+     - +131.5 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - 57,262
+     - 8,119.0
 
 Records
 -------
@@ -194,3 +205,4 @@ Records
 - ``2026-12-25-layout-bands.rst``: one band for each lane, tried and dropped.
 - ``2026-12-25-layout-ports-scan.rst``: port buffers, the scan enable's tree and the chain lengths.
 - ``2026-12-25-layout-close.rst``: the closing run and what stays open.
+- ``2026-12-25-signoff-1.rst``: the first whole sign-off, with the IR drop open.
