@@ -87,7 +87,7 @@ unit-tests:
 # continuous integration: function, the flow through global placement, equivalence of its netlist, the early
 # sign-off on the placed design and the floorplan and scan targets
 ci: unit-tests
-	signoff run signoff/rsd.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/rsd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) place
 	$(MAKE) equiv-place
 	signoff run signoff/rsd.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early

@@ -32,9 +32,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # floorplan
-# frozen_die takes {width height} in um once the outline is fixed; until then
-# the outline follows from the netlist's area.
-set frozen_die {}
+# The outline is frozen at RTL freeze: the die that the frozen netlist gave at
+# 46% on the floorplan.
+set frozen_die {211.464 162.540}
 set target_utilization 46.0
 set aspect_ratio 1.3
 set core_margin 1.08
