@@ -44,12 +44,12 @@ First review
      - The idle bank's gate stayed shut during reset, so its full flag kept a random value and the solver started on garbage.
      - medium
      - The synchronized reset is ORed into every clock-gate enable. Minimum reset length covers the synchronizer and one gated edge.
-     - bench run ``resets``; gate-level runs from random starts and all ones; four-state simulation after reset
+     - bench run ``resets``; sign-off's gate-level runs from random starts and all ones; ``make xprop`` (no control output unknown after reset)
    * - R7
      - The outline was sized before scan and taps, so the placed design started near 49% instead of 46%.
      - medium
      - Utilization is counted on the floorplan with the scan-swapped netlist and taps in.
-     - floorplan check on the placed design (46 ± 1%)
+     - ``make check-floorplan`` on the placed design (46 ± 1%, 46.18% in run signoff-1)
    * - R8
      - Two residual errors in every column give 4,096 records per segment. Decode k+1 waited for decode k's records, so the period was 4,113 cycles.
      - medium
@@ -59,17 +59,17 @@ First review
      - A 272-flop fail log on the one ``cfg_clk`` chain would make it 48 to 73% longer than the others.
      - medium
      - The log is on ``core_clk`` and its flops go onto the ends of all 16 chains.
-     - chain-balance check and shift simulation on the late change's layout
+     - not taken yet: the chain-balance check and the shift simulation will run on the late change's layout
    * - R10
      - The sizing rule could add a third lane only to reach the cell count.
      - low
      - No change: each lane does decode work, and the RTL supports 1 to 3 lanes.
-     - short bench runs at ``LANES`` = 1 and 3
+     - the size rule chose three lanes; short bench runs at ``LANES`` = 1 and 2 run beside the main bench
    * - R11
      - Sign-off adds the assumed macro power to the macros' own Liberty power.
      - note
      - No change: the drop is judged at more than the assumed power.
-     - sign-off's IR-drop check
+     - sign-off's IR-drop check (run signoff-1)
 
 Second review
 -------------
