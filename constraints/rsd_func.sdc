@@ -23,7 +23,10 @@ set_case_analysis 0 [get_ports scan_en]
 # drivers and loads
 # Every input, clocks included, comes from a neighbouring block's flop through a BUFx4. Every output drives 3 fF, a
 # BUFx4 input (0.5 fF) and a short wire to it.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without drivers because the model would add the clock port's driver to every arc.
+if {![info exists ::no_driving_cells] || !$::no_driving_cells} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 # port budgets
