@@ -22,7 +22,7 @@ export RTL_FILES
 .PHONY: all synth equiv equiv-place sdc-check sim ci unit-tests FORCE
 .DELETE_ON_ERROR:
 
-all: synth
+all: handoff layout-image
 
 # A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the inputs' sums and the
 # settings, and is rewritten only when these differ, so a fresh checkout rebuilds nothing that is up to date.
@@ -98,3 +98,4 @@ FORCE:
 
 -include flow/flow.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
