@@ -82,3 +82,4 @@ $(RESULTS)/layout.png: $(RESULTS)/layout.inputs
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$@ openroad -exit -no_splash flow/image.tcl
 
 layout-image: $(RESULTS)/layout.png
+	cp $(RESULTS)/layout.png doc/layout.png

@@ -15,7 +15,7 @@ foreach master {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
 read_def $::env(IMAGE_DEF)
 
 # Cells and macros only: wires and the grid hide them at this scale.
-save_image -resolution 0.1 \
+save_image -resolution 0.25 \
   -display_option {{Layers/*} false} \
   -display_option {{Nets/*} false} \
   -display_option {{Misc/Scale bar} false} \
