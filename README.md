@@ -32,7 +32,7 @@ Figures are from the runs in `runs/runs.rst`. "Sign-off" means the `signoff` com
 
 The design is not signed off. The static IR drop is over its limit and stands in `signoff/pending` with its figure. Flat timing across levels does not apply to a flat block. The SDC sets no slew limit on clock paths, so no clock-slew script of our own is needed; sign-off's clock-pin slew at TT is 28.4 ps against its 60 ps limit. Figures that involve the memories rest on the kit's typical-only views and are estimates.
 
-RTL freeze is at commit 662bdef, with the outline above (specification, section Floorplan).
+RTL freeze is at commit 662bdef, with the outline above (specification, section Floorplan). The late change (a column with fewer roots than L + f reported uncorrectable, and a 16-entry fail log) is not taken yet. The frozen design reserves its register window 0x100 to 0x17F, which reads zero.
 
 ## Build and test
 
