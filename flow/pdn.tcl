@@ -35,9 +35,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -max_columns 1 -min_width_layers M7 -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The macros' supply pins are M4 rails; the core grid's M5 straps cross them.
+# The memories draw nine tenths of the current through their M4 rails. Over
+# each one, M5 straps at a fifth of the core pitch take it from every rail to
+# the M6 straps, so that it does not run along the rails and the core's few M5
+# straps to reach them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_strap_width -spacing [expr {$macro_m5_strap_pitch / 2 - $macro_m5_strap_width}] \
+  -pitch $macro_m5_strap_pitch -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
