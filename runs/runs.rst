@@ -193,6 +193,17 @@ One row per run that reached a stage worth recording. Setup and hold slack are a
      - 0
      - 57,262
      - 8,119.0
+   * - signoff-2
+     - df72bab
+     - 3
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +91.9 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0
+     - 57,831
+     - 8,152.9
 
 Records
 -------
@@ -206,3 +217,4 @@ Records
 - ``2026-12-25-layout-ports-scan.rst``: port buffers, the scan enable's tree and the chain lengths.
 - ``2026-12-25-layout-close.rst``: the closing run and what stays open.
 - ``2026-12-25-signoff-1.rst``: the first whole sign-off, with the IR drop open.
+- ``2026-12-25-signoff-2.rst``: the power grid change and the whole sign-off that passed.

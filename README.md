@@ -1,38 +1,36 @@
 # antiparos-rsd
 
-`rsd` is the stripe-level Reed-Solomon erasure-and-error decoder of an SSD controller. Each byte column of a stripe of up to 32 NAND pages is a codeword over GF(2^8) with up to four parity pages. The block rebuilds the pages whose LDPC decode failed and corrects the byte errors that LDPC left in the others, with 2e + f <= P. Stripe segments come in on a 128-bit AXI4-Stream, rebuilt pages leave on a 64-bit AXI4-Stream and residual corrections as 32-bit records, and an AXI4-Lite slave on a half-rate clock holds counters and interrupts. It is one flat block in ASAP7 at 1.0 GHz with three solver lanes, about 57,000 placed cells and 21 SRAM macros.
+`rsd` is the stripe-level Reed-Solomon erasure-and-error decoder of an SSD controller. Each byte column of a stripe of up to 32 NAND pages is a codeword over GF(2^8) with up to four parity pages. The block rebuilds the pages whose LDPC decode failed and corrects the byte errors that LDPC left in the others, with 2e + f <= P. Stripe segments come in on a 128-bit AXI4-Stream, rebuilt pages leave on a 64-bit AXI4-Stream and residual corrections as 32-bit records, and an AXI4-Lite slave on a half-rate clock holds counters and interrupts. It is one flat block in ASAP7 at 1.0 GHz with three solver lanes, about 58,000 placed cells and 21 SRAM macros.
 
 ![Placed rsd](doc/layout.png)
 
-The picture shows the placed block (run `layout-l3`): the 16 syndrome macros in four columns west of centre with the accumulator slices in the channels between them, the context memory at the top of the last column, and the four reconstruction macros near the east edge.
+The picture, made by `make layout-image`, shows the placed block of run `signoff-2`: the 16 syndrome macros in four columns west of centre with the accumulator slices in the channels between them, the context memory at the top of the last column, and the four reconstruction macros near the east edge.
 
 ## Targets and results
 
-Figures are from the runs in `runs/runs.rst`. "Sign-off" means the `signoff` command on that layout; run `signoff-1` is `make signoff` on the scripts of commit 320b7d6 with the frozen RTL of 662bdef.
+Figures are from the runs in `runs/runs.rst`. Run `signoff-2` is `make signoff` from a clean checkout of commit df72bab (frozen RTL of 662bdef): it rebuilt the block from synthesis to GDS and ended in SIGNOFF PASS, and every own check passed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +131.5 ps (TT +302.5, FF +350.2) | signoff-1 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +3.1 ps at FF, +18.3 ps at SS | signoff-1 |
-| scan shift, 100 MHz | slack >= 0 | setup +4.81 ns, hold +3.1 ps | signoff-1 |
-| throughput, `segment_cycles` | <= 4,096 | 4,096 (`interface_cycles` 4,097, 15.996 GB/s) | signoff-1, bench `workload` |
-| records, two residual errors in every column | <= 4,096 cycles a segment | 4,096 | signoff-1, bench `records` |
-| column decode latency | <= 18 cycles | 12 cycles (lane 10) | `make latency` in signoff-1 |
-| cells after scan | about 48,000 | 52,767 synthesized with `LANES` = 3, 57,262 placed | synth-l3, signoff-1 |
-| SLVT share | <= 35% | 0.6% | `make check-vt` in signoff-1 |
-| outline | rectangle 1.3, 46% at start | 211.464 x 162.540 um (1.301), 46.18% on the floorplan, 47.21% final | signoff-1 |
-| pin edges | as the architecture | all 402 pins on their edges | `make check-floorplan` in signoff-1 |
-| scan chains | 16, within 10% | 16 of 407 to 408 flops; every bit shifted as predicted | signoff-1 |
-| routing layers and M7 reservation | signals M1 to M7, every third M7 track free | no signal above M7, none on a reserved track | `make check-m7` in signoff-1 |
-| static IR drop at the workload | <= 3% per rail | 6.74% VDD, 6.18% VSS (open) | signoff-1 |
-| DRC, LVS, router checks | clean | clean | signoff-1 |
-| equivalence, gate-level runs | pass | pass | signoff-1 |
-| coverage (lines, branches) | >= 90% | 100%, 100% | signoff-1 |
-| mutants (all, control) | >= 85%, >= 70% | 96.7%, 95% | signoff-1 |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +91.9 ps (TT +279.3, FF +329.9) | signoff-2 |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | +1.3 ps at FF, +18.6 ps at SS | signoff-2 |
+| scan shift, 100 MHz | slack >= 0 | setup +4.82 ns, hold +1.3 ps | signoff-2 |
+| throughput, `segment_cycles` | <= 4,096 | 4,096 (`interface_cycles` 4,097, 15.996 GB/s) | signoff-2, bench `workload` |
+| records, two residual errors in every column | <= 4,096 cycles a segment | 4,096 | signoff-2, bench `records` |
+| column decode latency | <= 18 cycles | 12 cycles (lane 10) | `make latency` in signoff-2 |
+| cells after scan | about 48,000 | 52,767 synthesized with `LANES` = 3, 57,831 placed | synth-l3, signoff-2 |
+| SLVT share | <= 35% | 0.4% | `make check-vt` in signoff-2 |
+| outline | rectangle 1.3, 46% at start | 211.464 x 162.540 um (1.301), 46.18% on the floorplan, 47.31% final | signoff-2 |
+| pin edges | as the architecture | all 402 pins on their edges | `make check-floorplan` in signoff-2 |
+| scan chains | 16, within 10% | 16 of 407 to 408 flops; every bit shifted as predicted | signoff-2 |
+| routing layers and M7 reservation | signals M1 to M7, every third M7 track free | no signal above M7, none on a reserved track | `make check-m7` in signoff-2 |
+| static IR drop at the workload | <= 3% per rail | 1.64% (11.5 mV) | signoff-2 |
+| DRC, LVS, router checks | clean | clean | signoff-2 |
+| equivalence, gate-level runs | pass | pass | signoff-2 |
+| coverage (lines, branches) | >= 90% | 100%, 100% | signoff-2 |
+| mutants (all, control) | >= 85%, >= 70% | 96.7%, 95% | signoff-2 |
 
-The design is not signed off. The static IR drop is over its limit and stands in `signoff/pending` with its figure. Flat timing across levels does not apply to a flat block. The SDC sets no slew limit on clock paths, so no clock-slew script of our own is needed; sign-off's clock-pin slew at TT is 28.4 ps against its 60 ps limit. Figures that involve the memories rest on the kit's typical-only views and are estimates.
-
-RTL freeze is at commit 662bdef, with the outline above (specification, section Floorplan). The late change (a column with fewer roots than L + f reported uncorrectable, and a 16-entry fail log) is not taken yet. The frozen design reserves its register window 0x100 to 0x17F, which reads zero.
+The frozen design is signed off: SIGNOFF PASS in run `signoff-2`, with `signoff/pending` empty. Flat timing across levels does not apply to a flat block. The SDC sets no slew limit on clock paths, so no clock-slew script of our own is needed; sign-off's clock-pin slew at TT is 24.2 ps against its 60 ps limit. Figures that involve the memories rest on the kit's typical-only views and are estimates, and sign-off's DRC reads the kit's deck on a sample of 75 of the die's 374 windows.
 
 ## Build and test
 
