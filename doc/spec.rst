@@ -224,14 +224,14 @@ The RTL is frozen at commit 662bdef. From there on an RTL change needs a reason 
    * - utilization on the floorplan, as sign-off counts it
      - 46.18% (cells 7,297 um², scan swap 476 um², taps 191 um², macros 7,537 um²)
    * - utilization of the final layout, as sign-off counts it
-     - 47.21% (run signoff-1)
+     - 47.31% (run signoff-2)
 
 The syndrome macros stand in four columns of four, west of centre. Columns A0 and A1 face each other across channel A, which holds slices 0 to 3, and B0 and B1 do the same across channel B for slices 4 to 7. So slice m's bank-0 and bank-1 macros sit in the same row on either side of its logic. Channels are at least 16 um wide, since rows under 14 um beside a macro get no taps. The stripe input pins are ordered by slice row along the west edge. The lanes share one region in the centre, between the syndrome read on their west side and the staging logic on their east side. The region guides global placement only, and a band for each lane was tried and dropped (run records, lane bands). The reconstruction macros form a 2 x 2 block near the east edge, facing a channel with the staging and drain logic, and the record queue sits between them and the east pins. The context memory, erasure-locator unit, status and control lie along the north edge. About 3% of the core around the records, the lanes' output stage and the status logic is kept free for the late change.
 
 Power grid and routing
 ----------------------
 
-Signals route on M1 to M7. Every third M7 track (index divisible by 3, counted from the die's first M7 track) is kept free for the controller's NAND-channel buses by routing blockages, and a script checks the routed layout for any wire on them. The grid has M1 and M2 rails, M5 and M6 straps (M5 also crosses the macros' M4 pins) and M8 and M9 straps, with the supply pins on M9. M7 holds only the landings of the M6 to M9 via stacks, off the reserved tracks. The static drop budget is 3% per rail at the workload's power, with 4 mW added for each two-port macro and 3 mW for each single-port macro.
+Signals route on M1 to M7. Every third M7 track (index divisible by 3, counted from the die's first M7 track) is kept free for the controller's NAND-channel buses by routing blockages, and a script checks the routed layout for any wire on them. The grid has M1 and M2 rails, M5 and M6 straps (M5 also crosses the macros' M4 pins) and M8 and M9 straps, with the supply pins on M9. The memories draw nine tenths of the power, so each gets its own M5 straps at a fifth of the core pitch, joined to M6, and the M9 straps stand 2.7 um apart, so that a memory's current runs at most 1.35 um along M6 to a via stack. M7 holds only the landings of the M6 to M9 via stacks, off the reserved tracks. The static drop budget is 3% per rail at the workload's power, with 4 mW added for each two-port macro and 3 mW for each single-port macro.
 
 Timing
 ------
