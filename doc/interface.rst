@@ -1,7 +1,7 @@
 Interface of rsd
 ================
 
-This page describes everything that can be seen at the ports and registers of ``rsd``. A testbench and a reference model can be written from it alone. The decoding rules themselves are in the specification (``spec.rst``, section Column decode); this page says what goes in and what comes out.
+This page describes everything that can be seen at the ports and registers of ``rsd``. A testbench and a reference model can be written from it alone. The decoding rules themselves are in the specification, section Column decode. This page says what goes in and what comes out.
 
 Ports
 -----

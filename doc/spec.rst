@@ -3,7 +3,7 @@ Specification of rsd
 
 ``rsd`` rebuilds the pages of an SSD stripe whose LDPC decode failed and corrects the byte errors that LDPC left in the other pages. Each byte column of a stripe, one byte from each of up to 32 NAND pages, is a Reed-Solomon codeword over GF(2^8) with up to four parity symbols. The block takes a stripe segment on a 128-bit AXI4-Stream, accumulates four syndromes per column in SRAM, solves each column in one of ``LANES`` solver lanes, and sends the rebuilt pages on a 64-bit AXI4-Stream and the residual corrections as 32-bit records. The controller carries one instance, shared by its 16 NAND channels.
 
-It is one flat block in ASAP7 at 1.0 GHz with about 48,000 cells and 21 SRAM macros. What is seen at the ports and registers is in the interface description (``interface.rst``). This page covers how the block works inside, and the sizes and margins behind the layout.
+It is one flat block in ASAP7 at 1.0 GHz with about 58,000 placed cells (48,000 were estimated) and 21 SRAM macros. What is seen at the ports and registers is in the interface description. This page covers how the block works inside, and the sizes and margins behind the layout.
 
 Code convention
 ---------------
