@@ -23,6 +23,11 @@ add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_s
 # tracks. The pitch is an even number of reservation periods, so that the
 # VSS straps half a pitch on land alike. The offset counts to a strap's
 # centre.
+#
+# The straps stand 2.7 um apart for each net, so that a memory's current runs
+# at most 1.35 um along the thin M6 straps to the next stack. They are 0.32 um
+# wide because the DRC deck wants 1 um between M9 edges longer than 1 um,
+# more than the LEF's 0.5 um.
 set reserved_period [expr {$reserved_track_period * $m7_pitch}]
 set m9_pitch [expr {2 * round($m9_strap_pitch / (2 * $reserved_period)) * $reserved_period}]
 set m9_centre [expr {$m7_offset + $m7_pitch + ceil(([um [$core xMin]] + 4.0) / $reserved_period) * $reserved_period}]
