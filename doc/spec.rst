@@ -224,7 +224,7 @@ The RTL is frozen at commit 662bdef. From there on an RTL change needs a reason 
    * - utilization on the floorplan, as sign-off counts it
      - 46.18% (cells 7,297 um², scan swap 476 um², taps 191 um², macros 7,537 um²)
    * - utilization of the final layout, as sign-off counts it
-     - 47.31% (run signoff-2)
+     - 47.28% (run signoff-3)
 
 The syndrome macros stand in four columns of four, west of centre. Columns A0 and A1 face each other across channel A, which holds slices 0 to 3, and B0 and B1 do the same across channel B for slices 4 to 7. So slice m's bank-0 and bank-1 macros sit in the same row on either side of its logic. Channels are at least 16 um wide, since rows under 14 um beside a macro get no taps. The stripe input pins are ordered by slice row along the west edge. The lanes share one region in the centre, between the syndrome read on their west side and the staging logic on their east side. The region guides global placement only, and a band for each lane was tried and dropped (run records, lane bands). The reconstruction macros form a 2 x 2 block near the east edge, facing a channel with the staging and drain logic, and the record queue sits between them and the east pins. The context memory, erasure-locator unit, status and control lie along the north edge. About 3% of the core around the records, the lanes' output stage and the status logic is kept free for the late change.
 

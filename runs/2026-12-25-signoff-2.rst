@@ -41,3 +41,32 @@ The memories draw 134 of the 148 mW at the workload through their M4 supply rail
      - pass, 0.4%, 12
 
 The denser grid takes routing resources, and setup fell by 40 ps, to +91.9 ps. Hold at FF keeps only 1.3 ps after the ECO stage, which leaves the margin thin for the late change. The run wrote ``runs/signoff.csv``, against which later runs are held to 2%. Sign-off's DRC read 75 of the die's 374 windows, as it does by default, and noted 32,243 markers in 15 rules that stock blocks break too.
+
+Run ``signoff-3``
+-----------------
+
+The kit's DRC deck wants 1 um between M9 edges longer than 1 um, more than the LEF's 0.5 um, which the 0.8 um straps at 2.7 um do not leave. Commit e0e847f narrows the M9 straps to 0.32 um. The drop stays where it was, because every M9 strap is a pin fed over its whole length. ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of e0e847f ended in SIGNOFF PASS again, with every own check passing, and its figures replace those of ``signoff-2`` in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-2
+     - signoff-3
+   * - IR drop, worst rail
+     - 1.64% (11.5 mV)
+     - 1.64% (11.5 mV)
+   * - setup slack, SS
+     - +91.9 ps
+     - +103.4 ps
+   * - hold slack, FF
+     - +1.3 ps
+     - +3.2 ps
+   * - placed cells, cell area
+     - 57,831, 8,153 um²
+     - 57,719, 8,142 um²
+   * - clock-pin slew at TT
+     - 24.2 ps
+     - 27.7 ps
+
+Sign-off's DRC again read 75 of the 374 windows and noted 31,946 markers in 14 rules that stock blocks break too.

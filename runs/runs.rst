@@ -204,6 +204,17 @@ One row per run that reached a stage worth recording. Setup and hold slack are a
      - 0
      - 57,831
      - 8,152.9
+   * - signoff-3
+     - e0e847f
+     - 3
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +103.4 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 57,719
+     - 8,142.0
 
 Records
 -------
@@ -217,4 +228,5 @@ Records
 - ``2026-12-25-layout-ports-scan.rst``: port buffers, the scan enable's tree and the chain lengths.
 - ``2026-12-25-layout-close.rst``: the closing run and what stays open.
 - ``2026-12-25-signoff-1.rst``: the first whole sign-off, with the IR drop open.
-- ``2026-12-25-signoff-2.rst``: the power grid change and the whole sign-off that passed.
+- ``2026-12-25-ir.rst``: where the static drop lay and how the grid changed.
+- ``2026-12-25-signoff-2.rst``: the power grid change and the whole sign-offs that passed (signoff-2 and signoff-3).
