@@ -67,3 +67,9 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_segment_cycles"
 max = 4096
+
+# outline, fixed at RTL freeze: die 211.464 x 162.540 um (width to height 1.3, 46% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 34371.3
+max = 34371.4
