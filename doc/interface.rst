@@ -370,6 +370,55 @@ Counters are 32 bits wide and wrap. They count each event once, also when severa
 
 Counters, ``IRQ_STATUS`` and ``LAST_FAIL`` are kept on ``core_clk``, so events in consecutive core cycles are never merged. A write to ``IRQ_STATUS`` or ``COMMAND`` reaches the core as exactly one ``core_clk`` pulse, one to three ``core_clk`` cycles after the write's handshake.
 
+Fail log
+~~~~~~~~
+
+The late change (specification, section Late change) adds a fail log to the window 0x100 to 0x17F. The frozen design has no log, reads zero over the whole window and has ``ID`` 0x52534401. The revision with the log has ``ID`` 0x52534402, so firmware can tell the two apart.
+
+A column is logged when it passes the locator checks but its root search finds fewer roots below n than L + f. Its records and counters are those of any uncorrectable column (section Correction records), and it also takes the next free entry of the log. Entries fill in the order in which the columns leave the lanes, which is column order within a segment and segment order across segments. Up to ``LANES`` columns can be logged in one ``core_clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x010
+     - ``COMMAND``
+     - WO, reads 0
+     - 0
+     - bit 0 as before, bit 1: empty the fail log
+   * - 0x100
+     - ``FAIL_STATUS``
+     - RO
+     - 0
+     - bits 4:0 number of entries (0 to 16), bit 8 overflow
+   * - 0x140 + 4i
+     - ``FAIL_ENTRY[i]``, i = 0 to 15
+     - RO
+     - 0
+     - entry i, in the format below, or zero when i is not below the number of entries
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of an entry
+     - field
+   * - 4:0
+     - zero
+   * - 15:5
+     - column
+   * - 21:16
+     - stripe context
+   * - 24:22
+     - zero
+   * - 31:25
+     - segment tag
+
+Column and tag sit where a record has them, so an entry can be matched against the uncorrectable-column record of the same column. Entry 0 is the oldest. Entries are never moved or rewritten while the log holds them. When the log holds 16 entries, later columns to be logged are dropped and the overflow bit is set. They are still reported by their records and counted in ``COL_UNCORRECTABLE``. Writing 1 to ``COMMAND`` bit 1 empties the log: the number of entries and the overflow bit go to zero. Other addresses in the window read zero.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -392,6 +441,14 @@ Where requests meet
      - the older segment decodes with its own copy of mask and locator, taken when it was ingested; the order is free
    * - a register read while the core domain is in reset
      - core registers read their reset values (zero)
+   * - a fail-log write and a read of ``FAIL_STATUS`` or of the entry written, in the same ``core_clk`` cycle
+     - the read returns the log before or after that cycle, never a part of an entry; an entry below the number of entries that a read of ``FAIL_STATUS`` returned always reads its full value
+   * - a fail-log empty command and a column to be logged in the same ``core_clk`` cycle
+     - the log holds that cycle's columns only, from entry 0
+   * - a read of the log and a write to ``COMMAND`` that empties it, completing in the same ``cfg_clk`` cycle
+     - the read returns the log before it is emptied
+   * - a 17th column to be logged, and any after it
+     - dropped, overflow set, entries 0 to 15 unchanged
 
 The slave takes one write and one read at a time.
 
@@ -408,9 +465,9 @@ Each reset input is sampled by a two-flop synchronizer in its own domain, on bot
    * - reset
      - what it does
    * - ``core_rst_n`` alone
-     - Every core register is reset: segments in flight, the syndrome banks, the record queue, the counters, ``IRQ_STATUS``, ``LAST_FAIL`` and the context valid bits. Nothing more of the segments in flight is sent, so a page packet can end without ``m_axis_tlast``. ``s_axis_tready``, ``m_axis_tvalid`` and ``rec_valid`` are low from the third ``core_clk`` edge after the input falls until the domain runs again. The first beat accepted afterwards is a descriptor. ``IRQ_ENABLE`` keeps its value.
+     - Every core register is reset: segments in flight, the syndrome banks, the record queue, the counters, ``IRQ_STATUS``, ``LAST_FAIL``, the fail log and the context valid bits. Nothing more of the segments in flight is sent, so a page packet can end without ``m_axis_tlast``. ``s_axis_tready``, ``m_axis_tvalid`` and ``rec_valid`` are low from the third ``core_clk`` edge after the input falls until the domain runs again. The first beat accepted afterwards is a descriptor. ``IRQ_ENABLE`` keeps its value.
    * - ``cfg_rst_n`` alone
-     - The AXI4-Lite slave drops any transfer in progress, ``IRQ_ENABLE`` clears and ``irq`` falls. All ``s_axil_`` ready and valid outputs are low from the third ``cfg_clk`` edge after the input falls until the domain runs again. Decoding goes on, and no command reaches the core.
+     - The AXI4-Lite slave drops any transfer in progress, ``IRQ_ENABLE`` clears and ``irq`` falls. All ``s_axil_`` ready and valid outputs are low from the third ``cfg_clk`` edge after the input falls until the domain runs again. Decoding goes on, the fail log keeps its entries and goes on filling, and no command reaches the core.
    * - both
      - Both of the above.
 

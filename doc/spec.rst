@@ -262,4 +262,12 @@ The budgets also apply to each interface's ready signal, since the neighbour clo
 Late change
 -----------
 
-After closure, firmware asks that a column whose root search finds fewer roots than the errata locator's degree be reported uncorrectable, with its address in a 16-entry fail log readable over AXI4-Lite. The degree compared against is L + f, with L from the error locator (section Column decode), not the degree of σ read from its coefficients. The root flags and L + f are both present in the lane's error-value stages, so the compare runs beside them without a new stage. The log is on ``core_clk`` beside the other status logic, the address window 0x100 to 0x17F is reserved for it and reads zero in the frozen design, and free area is left beside that logic. The change is taken as an ECO on the frozen database: outline, pins and macro placement stay, new cells go into free space with the existing cells locked, and its new flops are stitched onto the ends of all 16 chains, about 18 each, so the chains stay within 10%.
+After closure, firmware asks that a column whose root search finds fewer roots than the errata locator's degree be reported uncorrectable, with its address in a 16-entry fail log readable over AXI4-Lite. The frozen design was planned for it, and the change is taken as an ECO on the frozen database.
+
+Rule. The degree compared against is L + f, with L from the error locator (section Column decode), not the degree of σ read from its coefficients. A column that passes the locator checks (2L <= N and σ_L != 0) but has fewer than L + f distinct roots below n is uncorrectable. Ψ' vanishing at a root means a repeated root, so such a column now fails the count as well. Take n = 8, P = 4, f = 0 and errors at pages 2, 4 and 5: the closed form gives L = 2 and σ = 1 + 0x20 x + 0xD4 x², whose roots lie at positions 15 and 26. The frozen design clears both flags and corrects nothing, so the column passes as clean. With the change it finds 0 roots against 2 and reports the column uncorrectable.
+
+Outcome. Such a column is reported exactly as the frozen design reports every uncorrectable column: one uncorrectable-column record, no correction record, zero bytes for its erased pages on the page output, a count in ``COL_UNCORRECTABLE`` and interrupt cause 1. It is also written to the fail log. Columns that fail the locator checks are not logged, because the frozen design already reports them and the log is meant for the columns that it passed (interface, section Fail log).
+
+Where it goes. The root flags and L + f are both present in the lane's error-value stages, so the count and the compare run beside them and the column latency stays at 12 cycles. The lane's uncorrectable flag gains one more term and a second flag marks a short root count. The context number joins the tag in each parameter copy of the solver, so the log entry names the stripe. The log sits in ``rsd_status`` on ``core_clk``, beside the other counters, and ``rsd_regs`` reads it through the same synchronous path. It takes up to ``LANES`` entries in one cycle, in lane order, which is column order.
+
+Physical plan. The frozen design reserves the address window 0x100 to 0x17F, which reads zero there, and leaves about 3% of the core free around ``rsd_records``, the lanes' output stage and ``rsd_status``. The ECO keeps the outline, pins and macro placement, places new cells in free space with every existing cell locked, and stitches the new flops onto the ends of all 16 chains, so the chains stay within 10% of each other. The log holds 16 x 24 bits and 6 bits of state, about 390 flops, or 25 a chain on chains of 407 to 408.
