@@ -85,14 +85,28 @@ unit-tests:
 	BUILD=$(BUILD)/back bash tests/back/run.sh verilator
 
 # continuous integration: function, the flow through global placement, equivalence of its netlist, the early
-# sign-off on the placed design and the floorplan and scan targets
-ci: unit-tests
+# sign-off on the placed design and the floorplan and scan targets. Every step runs, and the summary counts them.
+CI_STEPS := ci-unit ci-signoff ci-place ci-equiv ci-early ci-floorplan
+
+.PHONY: ci ci-unit ci-signoff ci-place ci-equiv ci-early ci-floorplan
+
+ci-unit: unit-tests
+ci-signoff:
 	signoff run signoff/rsd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) place
-	$(MAKE) equiv-place
+ci-place: place
+ci-equiv: equiv-place
+ci-early: place
 	signoff run signoff/rsd.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
-	$(MAKE) check-floorplan
-	@echo "ci: 9 passed, 0 failed"
+ci-floorplan: check-floorplan
+
+ci:
+	@passed=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "ci: $$passed passed, $$count failed$${failed:+ (}$${failed# }$${failed:+)}"; \
+	test $$count -eq 0
 
 FORCE:
 

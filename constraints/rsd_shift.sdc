@@ -43,12 +43,18 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # functional ports
 # The timer still checks the flops' D pins while scan_en is 1, so these ports keep their functional budgets and every
 # path stays constrained.
-set core_in [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid m_axis_tready rec_ready}]
-set core_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid rec_data[*] rec_valid}]
+set stripe_in [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set stripe_out [get_ports s_axis_tready]
+set core_in [get_ports {m_axis_tready rec_ready}]
+set core_out [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid rec_data[*] rec_valid}]
 set control_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
                            s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set control_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
                             s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq}]
+set_input_delay {*}$core -max 400 $stripe_in
+set_input_delay {*}$core -min 0 $stripe_in
+set_output_delay {*}$core -max 400 $stripe_out
+set_output_delay {*}$core -min 0 $stripe_out
 set_input_delay {*}$core -max 450 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 450 $core_out
