@@ -74,12 +74,18 @@ check-floorplan: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def $(RESULTS)/sc
 check-m7: $(RESULTS)/6_final.def
 	python3 scripts/check_m7.py $(RESULTS)/6_final.def --lef $(TECH_LEF)
 
-# picture of the placed block for the documents
-$(RESULTS)/layout.inputs: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$(RESULTS)/3_place.def flow/image.tcl,$(PLATFORM_DIR))
+# picture of the routed block for the documents, with a strip of M7 where the signal nets use it most
+IMAGE_RESOLUTION := 0.2
+
+$(RESULTS)/layout.inputs: $(RESULTS)/6_final.odb FORCE
+	$(call stamp,$(RESULTS)/6_final.def flow/image.tcl scripts/layout_image.py,$(PLATFORM_DIR) $(IMAGE_RESOLUTION))
 
 $(RESULTS)/layout.png: $(RESULTS)/layout.inputs
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_FILE=$@ openroad -exit -no_splash flow/image.tcl
+	area="$$(python3 scripts/layout_image.py window $(RESULTS)/6_final.def)"; \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=$(RESULTS)/layout_block.png \
+	  IMAGE_DETAIL_FILE=$(RESULTS)/layout_m7.png IMAGE_DETAIL_AREA="$$area" IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	  openroad -exit -no_splash -gui flow/image.tcl 2>&1 | tee $(RESULTS)/image.log
+	python3 scripts/layout_image.py stack $(RESULTS)/layout_block.png $(RESULTS)/layout_m7.png --out $@
 
 layout-image: $(RESULTS)/layout.png
 	cp $(RESULTS)/layout.png doc/layout.png
