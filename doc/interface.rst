@@ -375,7 +375,7 @@ Fail log
 
 The late change (specification, section Late change) adds a fail log to the window 0x100 to 0x17F. The frozen design has no log, reads zero over the whole window and has ``ID`` 0x52534401. The revision with the log has ``ID`` 0x52534402, so firmware can tell the two apart.
 
-A column is logged when it passes the locator checks but its root search finds fewer roots below n than L + f. Its records and counters are those of any uncorrectable column (section Correction records), and it also takes the next free entry of the log. Entries fill in the order in which the columns leave the lanes, which is column order within a segment and segment order across segments. Up to ``LANES`` columns can be logged in one ``core_clk`` cycle.
+A column is logged when its locator has 2L <= N (P - f) but its root search finds fewer distinct roots below n than L + f. Its records and counters are those of any uncorrectable column (section Correction records), and it also takes the next free entry of the log. Columns are logged in the order in which they leave the lanes, which is column order within a segment and segment order across segments. Up to ``LANES`` columns can be logged in one ``core_clk`` cycle. A column's entry is present no later than the cycle in which its uncorrectable-column record is first offered on ``rec_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -385,21 +385,21 @@ A column is logged when it passes the locator checks but its root search finds f
      - access
      - reset
      - contents
-   * - 0x010
-     - ``COMMAND``
-     - WO, reads 0
-     - 0
-     - bit 0 as before, bit 1: empty the fail log
    * - 0x100
      - ``FAIL_STATUS``
      - RO
      - 0
-     - bits 4:0 number of entries (0 to 16), bit 8 overflow
+     - bits 4:0 number of entries (0 to 16), bits 15:8 columns dropped because the log was full (wraps at 256)
+   * - 0x104
+     - ``FAIL_RELEASE``
+     - WO, reads 0
+     - 0
+     - bits 4:0: number of entries to release, oldest first
    * - 0x140 + 4i
      - ``FAIL_ENTRY[i]``, i = 0 to 15
      - RO
      - 0
-     - entry i, in the format below, or zero when i is not below the number of entries
+     - the i-th oldest entry, in the format below, or zero when i is not below the number of entries
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +417,9 @@ A column is logged when it passes the locator checks but its root search finds f
    * - 31:25
      - segment tag
 
-Column and tag sit where a record has them, so an entry can be matched against the uncorrectable-column record of the same column. Entry 0 is the oldest. Entries are never moved or rewritten while the log holds them. When the log holds 16 entries, later columns to be logged are dropped and the overflow bit is set. They are still reported by their records and counted in ``COL_UNCORRECTABLE``. Writing 1 to ``COMMAND`` bit 1 empties the log: the number of entries and the overflow bit go to zero. Other addresses in the window read zero.
+Column and tag sit where a record has them, so an entry can be matched with the uncorrectable-column record of the same column. ``FAIL_ENTRY[0]`` is always the oldest entry held. A write of k to ``FAIL_RELEASE`` removes the k oldest entries, and the others move down by k, so ``FAIL_ENTRY[0]`` is then the oldest that remains. A k above the number of entries releases them all, and k = 0 does nothing. Like a ``COMMAND`` write, it reaches the core as one ``core_clk`` pulse one to three cycles after its handshake. To read the log, firmware reads ``FAIL_STATUS``, reads that number of entries and writes that number to ``FAIL_RELEASE``. Columns logged meanwhile stay in the log.
+
+When the log holds 16 entries, a column to be logged is dropped and counted in bits 15:8 of ``FAIL_STATUS``. It is still reported by its record and counted in ``COL_UNCORRECTABLE``. The dropped count is never cleared but by a core reset, so firmware compares it with its last reading. Other addresses in the window read zero and ignore writes.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -441,14 +443,16 @@ Where requests meet
      - the older segment decodes with its own copy of mask and locator, taken when it was ingested; the order is free
    * - a register read while the core domain is in reset
      - core registers read their reset values (zero)
-   * - a fail-log write and a read of ``FAIL_STATUS`` or of the entry written, in the same ``core_clk`` cycle
-     - the read returns the log before or after that cycle, never a part of an entry; an entry below the number of entries that a read of ``FAIL_STATUS`` returned always reads its full value
-   * - a fail-log empty command and a column to be logged in the same ``core_clk`` cycle
-     - the log holds that cycle's columns only, from entry 0
-   * - a read of the log and a write to ``COMMAND`` that empties it, completing in the same ``cfg_clk`` cycle
-     - the read returns the log before it is emptied
-   * - a 17th column to be logged, and any after it
-     - dropped, overflow set, entries 0 to 15 unchanged
+   * - a column logged and a read of ``FAIL_STATUS`` or of an entry, in the same ``core_clk`` cycle
+     - the read returns the log before or after that cycle, never a part of an entry; every entry below the number that a read of ``FAIL_STATUS`` returned reads its full value until it is released
+   * - a release and a column logged in the same ``core_clk`` cycle
+     - both take effect: the k oldest entries go and the new column takes the first free entry after the others
+   * - a read of the log and a write to ``FAIL_RELEASE``, completing in the same ``cfg_clk`` cycle
+     - the read returns the log before the release
+   * - a column to be logged while the log holds 16 entries, also in the cycle of a release
+     - the release takes effect first, so a column is dropped only if the log is still full after it; otherwise the dropped count goes up by one for each column, and the entries stay as they are
+   * - a write whose AW and W handshakes have completed when ``cfg_rst_n`` falls
+     - it may still take effect (a ``COMMAND`` or ``FAIL_RELEASE`` pulse can reach the core) while its B response is dropped
 
 The slave takes one write and one read at a time.
 
@@ -467,7 +471,7 @@ Each reset input is sampled by a two-flop synchronizer in its own domain, on bot
    * - ``core_rst_n`` alone
      - Every core register is reset: segments in flight, the syndrome banks, the record queue, the counters, ``IRQ_STATUS``, ``LAST_FAIL``, the fail log and the context valid bits. Nothing more of the segments in flight is sent, so a page packet can end without ``m_axis_tlast``. ``s_axis_tready``, ``m_axis_tvalid`` and ``rec_valid`` are low from the third ``core_clk`` edge after the input falls until the domain runs again. The first beat accepted afterwards is a descriptor. ``IRQ_ENABLE`` keeps its value.
    * - ``cfg_rst_n`` alone
-     - The AXI4-Lite slave drops any transfer in progress, ``IRQ_ENABLE`` clears and ``irq`` falls. All ``s_axil_`` ready and valid outputs are low from the third ``cfg_clk`` edge after the input falls until the domain runs again. Decoding goes on, the fail log keeps its entries and goes on filling, and no command reaches the core.
+     - The AXI4-Lite slave drops any transfer in progress, ``IRQ_ENABLE`` clears and ``irq`` falls. All ``s_axil_`` ready and valid outputs are low from the third ``cfg_clk`` edge after the input falls until the domain runs again. Decoding goes on and the fail log keeps its entries and goes on filling. No command from a write accepted after the reset is sampled reaches the core (see section Where requests meet for a write caught at the reset).
    * - both
      - Both of the above.
 

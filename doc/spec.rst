@@ -127,7 +127,7 @@ Timeline and throughput
    * - drain
      - 256 beats for each erased page, 1,024 at most
 
-Segment k is decoded and drained while segment k+1 is ingested into the other bank. With one lane, decode and drain take 2,048 + 17 + 1,024 = 3,089 cycles, inside the 4,097 of the next ingest. With the planned two lanes they take 2,065. Decode of a segment with erased pages waits while the drain of the previous one is still reading the single-port macros. Otherwise its columns follow the previous segment's with no bubble.
+Segment k is decoded and drained while segment k+1 is ingested into the other bank. With one lane, decode and drain take 2,048 + 12 + 1,024 = 3,084 cycles, inside the 4,097 of the next ingest, and the 17 cycles that the plan allowed for the pipeline would still fit (3,089). Decode of a segment with erased pages waits while the drain of the previous one is still reading the single-port macros. Otherwise its columns follow the previous segment's with no bubble.
 
 The worst case for records is two residual errors in every column (f = 0, P = 4). That is 4,096 records per segment, one a cycle, so the record port alone needs 4,096 cycles per segment. It keeps up only because decode of one segment runs straight into the next.
 
@@ -264,10 +264,12 @@ Late change
 
 After closure, firmware asks that a column whose root search finds fewer roots than the errata locator's degree be reported uncorrectable, with its address in a 16-entry fail log readable over AXI4-Lite. The frozen design was planned for it, and the change is taken as an ECO on the frozen database.
 
-Rule. The degree compared against is L + f, with L from the error locator (section Column decode), not the degree of σ read from its coefficients. A column that passes the locator checks (2L <= N and σ_L != 0) but has fewer than L + f distinct roots below n is uncorrectable. Ψ' vanishing at a root means a repeated root, so such a column now fails the count as well. Take n = 8, P = 4, f = 0 and errors at pages 2, 4 and 5: the closed form gives L = 2 and σ = 1 + 0x20 x + 0xD4 x², whose roots lie at positions 15 and 26. The frozen design clears both flags and corrects nothing, so the column passes as clean. With the change it finds 0 roots against 2 and reports the column uncorrectable.
+Rule. The degree compared against is L + f, with L the recurrence length from the error locator (section Column decode), not the degree of σ read from its coefficients, and roots are counted once each. A column whose locator has 2L > N is uncorrectable as before and has no root search to judge. Every other column with fewer than L + f distinct roots below n is uncorrectable and logged. That takes in three kinds of column. The first is the one the change is asked for: n = 8, P = 4, f = 0 and errors 0x01, 0xA1 and 0xE7 at pages 2, 4 and 5 give L = 2 and σ = 1 + 0x20 x + 0xD4 x², whose roots lie at positions 15 and 26. The frozen design clears both flags and corrects nothing, so the column passes as clean. With the change it finds 0 roots against 2. The second is a column with σ_L = 0, such as the P = 2 example of section Column decode (L = 1, σ = 1, no root against 1). The frozen design already reports it uncorrectable, and now it is logged too. The third is a column whose Ψ has a repeated root, which is where Ψ' vanishes at a root: with n = 8, P = 4, f = 0 and errors 0x01, 0x82 and 0x09 at pages 2, 4 and 5, σ = (1 + α³x)² has one distinct root against 2. Among correctable columns (2e + f <= P) the count always equals L + f, so a clean or correctable workload logs nothing.
 
-Outcome. Such a column is reported exactly as the frozen design reports every uncorrectable column: one uncorrectable-column record, no correction record, zero bytes for its erased pages on the page output, a count in ``COL_UNCORRECTABLE`` and interrupt cause 1. It is also written to the fail log. Columns that fail the locator checks are not logged, because the frozen design already reports them and the log is meant for the columns that it passed (interface, section Fail log).
+Outcome. A logged column is reported exactly as the frozen design reports every uncorrectable column: one uncorrectable-column record, no correction record, zero bytes for its erased pages on the page output, a count in ``COL_UNCORRECTABLE`` and interrupt cause 1. It also takes the next free entry of the fail log (interface, section Fail log).
+
+The log is a ring of 16 entries with a head and a count. Firmware reads ``FAIL_STATUS``, reads that many entries and then releases exactly that many with ``FAIL_RELEASE``, so a column logged between the read and the release stays in the log. A full log drops further columns and counts them in a wrapping 8-bit counter, which firmware compares with its last reading to learn how many it has missed. The tag repeats every 128 segments, about 0.52 ms at one segment every 4,097 cycles, and the controller reuses context slots, so firmware must read the log before it reuses a logged column's tag.
 
 Where it goes. The root flags and L + f are both present in the lane's error-value stages, so the count and the compare run beside them and the column latency stays at 12 cycles. The lane's uncorrectable flag gains one more term and a second flag marks a short root count. The context number joins the tag in each parameter copy of the solver, so the log entry names the stripe. The log sits in ``rsd_status`` on ``core_clk``, beside the other counters, and ``rsd_regs`` reads it through the same synchronous path. It takes up to ``LANES`` entries in one cycle, in lane order, which is column order.
 
-Physical plan. The frozen design reserves the address window 0x100 to 0x17F, which reads zero there, and leaves about 3% of the core free around ``rsd_records``, the lanes' output stage and ``rsd_status``. The ECO keeps the outline, pins and macro placement, places new cells in free space with every existing cell locked, and stitches the new flops onto the ends of all 16 chains, so the chains stay within 10% of each other. The log holds 16 x 24 bits and 6 bits of state, about 390 flops, or 25 a chain on chains of 407 to 408.
+Physical plan. The frozen design reserves the address window 0x100 to 0x17F, which reads zero there, and leaves about 3% of the core free around ``rsd_records``, the lanes' output stage and ``rsd_status`` (three squares of 18.3 um, 1,007 um² in all). The ECO keeps the outline, pins and macro placement, places new cells in free space with every existing cell locked, and stitches the new flops onto the ends of all 16 chains, so the chains stay within 10% of each other. On the chain that ends with the ``cfg_clk`` flops, the new ``core_clk`` flops go ahead of its lockup latch and the new ``cfg_clk`` flops after the last ``cfg_clk`` flop. The change adds about 520 flops: 384 for the entries, 17 for head, count and dropped counter, about 100 for the lanes' flags, the context bits of the parameter copies and the event stages into ``rsd_status``, and a few for the release command. That is about 33 a chain on chains of 407 to 408, and 300 to 350 um² of cells, which is more than the north square holds at legal density but fits with the area around it, which is about 14% used. All chains start and end at the south edge, so taking each one to the north square and back adds about 6 mm of scan wire in all. Shift runs at 100 MHz, so this costs no timing, only routing.
