@@ -1,39 +1,84 @@
-# Hand-off views of rsd for chip integration, included by the top Makefile after flow/flow.mk and flow/signoff.mk
+# Hand-off views of a final database for chip integration, included by the top Makefile after flow/flow.mk and flow/signoff.mk
+# HANDOFF_RESULTS: folder of the final database (6_final.odb, .def, .gds) whose views are built, default $(RESULTS)
+# HANDOFF_DESIGN: top module of that database, which names every view (rsd, or rsd_eco for the ECO database), default $(DESIGN)
+# HANDOFF: folder that receives the views, default $(HANDOFF_RESULTS)/handoff
+# HANDOFF_CONFIG: sign-off configuration of that database, for its clocks and exempt ports, default $(SIGNOFF_CONFIG)
+# HANDOFF_FUNC_SDC, HANDOFF_SHIFT_SDC: constraints of the two modes for that database, default $(FUNC_SDC) and $(SHIFT_SDC)
+# HANDOFF_EXTRA: further databases that `make handoff` also builds, as FOLDER:DESIGN:CONFIG, e.g. $(BUILD)/rsd_eco:rsd_eco:signoff/rsd_eco.toml
 
-HANDOFF := $(RESULTS)/handoff
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_DESIGN ?= $(DESIGN)
+HANDOFF ?= $(HANDOFF_RESULTS)/handoff
+HANDOFF_CONFIG ?= $(SIGNOFF_CONFIG)
+HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
+HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
+HANDOFF_EXTRA ?=
+
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) HANDOFF_DIR=$(HANDOFF) SDC_FILE=$(FUNC_SDC)
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-HANDOFF_COPIES := $(addprefix $(HANDOFF)/$(DESIGN),.v .spef .sdc .gds)
+HANDOFF_MODES := func shift
+HANDOFF_REPORTS := $(HANDOFF_RESULTS)/reports
+HANDOFF_LOGS := $(HANDOFF_RESULTS)/handoff_logs
+HANDOFF_NAME := $(HANDOFF)/$(HANDOFF_DESIGN)
+HANDOFF_SDC_INPUTS := $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) $(SDC_SOURCES)
+HANDOFF_ENV = RESULTS_DIR=$(HANDOFF_RESULTS) REPORTS_DIR=$(HANDOFF_REPORTS) HANDOFF_DIR=$(HANDOFF) \
+              HANDOFF_DESIGN=$(HANDOFF_DESIGN)
 
-.PHONY: handoff handoff-lef handoff-lib handoff-files check-views
+# ASAP7 has one set of extraction rules, so sign-off extracts its three corners alike; a kit with a rules file for
+# each corner sets HANDOFF_RC_RULES_SS and so on.
+HANDOFF_RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+handoff_rc_rules = $(or $(HANDOFF_RC_RULES_$(1)),$(HANDOFF_RC_RULES))
 
-# abstract with the pins and the layers in use blocked
-$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/6_final.odb flow/handoff_lef.tcl
-	@mkdir -p $(HANDOFF)
-	$(HANDOFF_ENV) $(PNR) flow/handoff_lef.tcl 2>&1 | tee $(RESULTS)/handoff_lef.log
+HANDOFF_ABSTRACT := $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME)_pg.v
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).spef)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME)_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF_NAME).gds $(HANDOFF_ABSTRACT) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 
-# timing model, one corner a session
-$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(FUNC_SDC) $(SDC_SOURCES) flow/handoff.tcl
-	@mkdir -p $(HANDOFF)
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* $(PNR) flow/handoff.tcl 2>&1 | tee $(RESULTS)/handoff_$*.log
+.PHONY: handoff handoff-views check-views
 
-# the layout's own files under the design's name
-$(HANDOFF)/$(DESIGN).v: $(RESULTS)/6_final.v
-$(HANDOFF)/$(DESIGN).spef: $(RESULTS)/6_final.spef
-$(HANDOFF)/$(DESIGN).sdc: $(RESULTS)/6_final.sdc
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/6_final.gds
-$(HANDOFF_COPIES):
+# layout
+$(HANDOFF_NAME).gds: $(HANDOFF_RESULTS)/6_final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-handoff-lef: $(HANDOFF)/$(DESIGN).lef
-handoff-lib: $(HANDOFF_LIBS)
-handoff-files: $(HANDOFF_COPIES)
+# abstract with the pins and the layers in use blocked, and the netlists without and with supplies
+$(HANDOFF_ABSTRACT) &: $(HANDOFF_RESULTS)/6_final.odb flow/handoff_lef.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) $(PNR) flow/handoff_lef.tcl 2>&1 | tee $(HANDOFF_LOGS)/abstract.log
 
-check-views: handoff-lef handoff-lib handoff-files $(RESULTS)/6_final.def
-	python3 scripts/check_views.py --handoff $(HANDOFF) --design $(DESIGN) \
-	  --netlist $(HANDOFF)/$(DESIGN).v --def $(RESULTS)/6_final.def --tech-lef $(TECH_LEF) \
-	  --settings flow/setup.tcl --config $(SIGNOFF_CONFIG) --reports $(LAYOUT_REPORTS)
+# Parasitics are extracted by OpenROAD as sign-off extracts them: the router's own extraction read 9% more wire
+# capacitance than sign-off's on the same layout.
+$(HANDOFF_NAME)_%.spef: $(HANDOFF_RESULTS)/6_final.def flow/handoff_spef.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_RC_RULES=$(call handoff_rc_rules,$*) \
+	  openroad -exit -no_splash -threads $(PNR_THREADS) flow/handoff_spef.tcl 2>&1 | tee $(HANDOFF_LOGS)/spef_$*.log
 
-handoff: check-views
+# timing model, one corner a session
+$(HANDOFF_NAME)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_NAME)_%.spef $(HANDOFF_SDC_INPUTS) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* SDC_FILE=$(HANDOFF_FUNC_SDC) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/lib_$*.log
+
+# constraints of each mode as timed on the layout, with the reference pins of the port budgets written out
+$(HANDOFF_NAME)_%.sdc: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_SPEFS) $(HANDOFF_SDC_INPUTS) flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) HANDOFF_MODE=$* SDC_FILE=$(if $(filter shift,$*),$(HANDOFF_SHIFT_SDC),$(HANDOFF_FUNC_SDC)) \
+	  $(PNR) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/sdc_$*.log
+
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS)
+	cd $(HANDOFF) && sha256sum $(notdir $^) > SHA256SUMS
+
+check-views: $(HANDOFF)/SHA256SUMS $(HANDOFF_RESULTS)/6_final.def
+	@mkdir -p $(HANDOFF_LOGS)
+	python3 scripts/check_views.py --handoff $(HANDOFF) --design $(HANDOFF_DESIGN) \
+	  --def $(HANDOFF_RESULTS)/6_final.def --tech-lef $(TECH_LEF) --settings flow/setup.tcl \
+	  --config $(HANDOFF_CONFIG) --reports $(HANDOFF_REPORTS) 2>&1 | tee $(HANDOFF_LOGS)/check_views.log
+
+handoff-views: check-views
+
+# Each database in HANDOFF_EXTRA gets a make of its own, so that its folders and names stay apart.
+handoff: handoff-views
+	@for entry in $(HANDOFF_EXTRA); do \
+	  IFS=: read -r folder design config <<< "$$entry"; \
+	  $(MAKE) --no-print-directory handoff-views HANDOFF_EXTRA= HANDOFF_RESULTS=$$folder HANDOFF_DESIGN=$$design \
+	    HANDOFF=$$folder/handoff HANDOFF_CONFIG=$${config:-$(SIGNOFF_CONFIG)} || exit 1; \
+	done

@@ -1,6 +1,7 @@
-# Timing model of rsd at one corner, for chip integration
+# Timing model of a final database at one corner, for chip integration
 
 set corner $::env(HANDOFF_CORNER)
+set design $::env(HANDOFF_DESIGN)
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
@@ -13,7 +14,10 @@ foreach library [concat $::env(LIBS_$corner) $::env(MACRO_LIBS)] {
   read_liberty $library
 }
 read_db $results_dir/6_final.odb
-read_spef $results_dir/6_final.spef
+if {[[ord::get_db_block] getName] ne $design} {
+  error "the database holds [[ord::get_db_block] getName], not $design"
+}
+read_spef $handoff_dir/${design}_$corner.spef
 
 # The model would add the driver of the clock ports to every arc, so the
 # constraints are read without the input drivers.
@@ -29,9 +33,15 @@ if {[regexp -line {STA-036[0-9].*not found} $sdc_messages]} {
 }
 set_propagated_clock [all_clocks]
 
-# clock-to-output of the records, for the check of the view
+# One output and one input, timed inside the block with the SDC's derates,
+# for the check of the model's clock-to-output and setup and hold arcs
 set report $reports_dir/handoff_$corner.rpt
 report_checks -to [get_ports rec_valid] -path_delay max -digits 1 > $report
 report_checks -to [get_ports rec_valid] -path_delay min -digits 1 >> $report
+report_checks -from [get_ports rec_ready] -path_delay max -digits 1 >> $report
+report_checks -from [get_ports rec_ready] -path_delay min -digits 1 >> $report
 
-write_timing_model -library_name rsd_$corner -cell_name rsd $handoff_dir/rsd_$corner.lib
+# The model keeps the SDC's derates in its checks (setup, hold, pulse width,
+# period) and writes its clock-to-output arcs without them, for the top's
+# own derate to scale (integration notes, section Timing views).
+write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib

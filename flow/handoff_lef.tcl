@@ -1,16 +1,20 @@
-# Abstract of rsd for chip integration
+# Abstract and netlists of a final database for chip integration
 
 set results_dir $::env(RESULTS_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
+set design $::env(HANDOFF_DESIGN)
 file mkdir $handoff_dir
 
 read_db $results_dir/6_final.odb
 set block [ord::get_db_block]
+if {[$block getName] ne $design} {
+  error "the database holds [$block getName], not $design"
+}
 set die [$block getDieArea]
 set units [$block getDefUnits]
 
 # pins, and every used layer blocked over the whole die
-set abstract_file $handoff_dir/rsd.lef
+set abstract_file $handoff_dir/$design.lef
 write_abstract_lef -bloat_occupied_layers $abstract_file.full
 
 # The controller's buses cross the block on every third M7 track, which the
@@ -63,3 +67,21 @@ puts -nonewline $stream "[string range $text 0 [expr {$obstruction_start - 1}]]$
 close $stream
 file delete $abstract_file.full
 puts "abstract: [llength $open_spans] M7 tracks left open for the buses"
+
+# Fill and taps have no signal pin, so the netlist for timing and simulation
+# leaves them out; the one with supplies keeps every cell, for LVS.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signals [lmap mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set mterm
+    }]
+    if {[llength $signals] == 0} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+puts "netlist: physical-only masters left out: $physical_only"
+write_verilog -remove_cells $physical_only $handoff_dir/$design.v
+write_verilog -include_pwr_gnd $handoff_dir/${design}_pg.v
