@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Holds the hand-off abstract and timing models of a block to its netlist, pin plan, M7 reservation and corners."""
+"""Holds a block's hand-off views to its netlist, pin plan, M7 reservation, corners and derates."""
 
 import argparse
 import fnmatch
+import mmap
 import os
 import re
 import subprocess
@@ -14,11 +15,15 @@ from check_floorplan import PORT_EDGES, Report, read_settings  # noqa: E402
 from check_m7 import read_lef_layers  # noqa: E402
 
 CORNERS = ("SS", "TT", "FF")
+MODES = {"func": "0", "shift": "1"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 EDGE_UM = 0.001
-# The reports carry the SDC's 5% OCV and the model carries none.
-ARC_TOLERANCE = 0.10
-ARC_PORT = "rec_valid"
+# The clock-to-output arcs are nominal, so the SDC's derate must take them to the layout's report within this
+# share. A model that carried the derate, or none at all, misses by 5%.
+DELAY_TOLERANCE = 0.015
+# Setup and hold arcs carry the derate and must equal the report's within this many ps. Without it a check moves
+# by 5% of its clock and data paths, about 7 ps at FF and 15 ps at SS on the record port.
+CHECK_TOLERANCE_PS = 2.5
 
 
 class ViewError(Exception):
@@ -243,29 +248,28 @@ def numbers(values):
     return [float(value) for text in values for value in text.split(",") if value.strip()]
 
 
-def table_at(table, templates, slew, load):
-    """Value of a delay table at an input slew and an output load, interpolated linearly."""
-    template = templates[table["name"]]
-    axes = {}
-    for position in ("1", "2"):
-        variable = template["attributes"].get(f"variable_{position}")
-        index = table["attributes"].get(f"index_{position}") or template["attributes"].get(f"index_{position}")
-        if variable:
-            axes[variable] = numbers(index)
-    slews = axes.get("input_net_transition", [0.0])
-    loads = axes.get("total_output_net_capacitance", [0.0])
+def table_at(table, templates, point):
+    """Value of a table at a point {variable: value}, interpolated linearly; variables left out are 0."""
+    template = templates.get(table["name"], {"attributes": {}})["attributes"]
+    variables = [template.get("variable_1"), template.get("variable_2")]
+    axes = [numbers(table["attributes"].get(f"index_{position}") or template.get(f"index_{position}") or ["0"])
+            for position in ("1", "2")]
     rows = [numbers([row]) for row in table["attributes"]["values"]]
-    if template["attributes"].get("variable_1") == "total_output_net_capacitance":
-        rows = [list(column) for column in zip(*rows)]
+    if variables[1] is None:
+        rows = [[value] for value in rows[0]]
+        axes[1] = [0.0]
+    if len(rows) != len(axes[0]) or any(len(row) != len(axes[1]) for row in rows):
+        raise ViewError(f"table {table['type']} does not fit its indices")
 
     def locate(axis, value):
-        upper = next((i for i in range(1, len(axis)) if axis[i] >= value), len(axis) - 1) if len(axis) > 1 else 0
-        lower = max(upper - 1, 0)
-        share = 0.0 if upper == lower else (value - axis[lower]) / (axis[upper] - axis[lower])
-        return lower, upper, share
+        if len(axis) == 1:
+            return 0, 0, 0.0
+        upper = next((i for i in range(1, len(axis)) if axis[i] >= value), len(axis) - 1)
+        lower = upper - 1
+        return lower, upper, (value - axis[lower]) / (axis[upper] - axis[lower])
 
-    r0, r1, rs = locate(slews, slew)
-    c0, c1, cs = locate(loads, load)
+    r0, r1, rs = locate(axes[0], point.get(variables[0], 0.0))
+    c0, c1, cs = locate(axes[1], point.get(variables[1], 0.0))
 
     def row_at(row):
         return rows[row][c0] + cs * (rows[row][c1] - rows[row][c0])
@@ -302,14 +306,85 @@ def read_with_sta(path):
     return pins, problems
 
 
-def report_arrival(path, analysis):
-    """Data arrival at the endpoint of the first path of one analysis (max or min) in a timing report."""
+def arcs_of(pin, kind, related=None):
+    """Timing groups of a pin by timing type, split into late arcs and early arcs (those with an sdf_cond)."""
+    found = {"late": [], "early": []}
+    for timing in groups(pin, "timing"):
+        attributes = timing["attributes"]
+        if attributes.get("timing_type") == kind and related in (None, attributes.get("related_pin")):
+            found["early" if "sdf_cond" in attributes else "late"].append(timing)
+    return found
+
+
+def worst(arcs, templates, point, tables, pick):
+    values = [table_at(table, templates, point) for timing in arcs for kind in tables
+              for table in groups(timing, kind)]
+    if not values:
+        raise ViewError(f"no {' or '.join(tables)} table")
+    return pick(values)
+
+
+def global_derates(path):
+    """Early and late derates that an SDC sets on the whole design."""
+    found = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] != ["set_timing_derate"] or "[" in line:
+                continue
+            for side in ("early", "late"):
+                if f"-{side}" in words:
+                    found[side] = float(words[-1])
+    if set(found) != {"early", "late"}:
+        raise ViewError(f"{path}: no early and late derate on the whole design")
+    return found
+
+
+# timing reports
+
+def report_paths(path):
+    """Paths of a timing report, each with its type (max or min), start and end, and its text."""
     with open(path) as stream:
         text = stream.read()
-    match = re.search(rf"Path Type: {analysis}\b.*?^\s*([-\d.]+)\s+data arrival time", text, re.S | re.M)
-    if not match:
-        raise ViewError(f"{path}: no {analysis} path")
-    return float(match.group(1))
+    paths = []
+    for block in re.split(r"(?m)^Startpoint: ", text)[1:]:
+        end = re.search(r"(?m)^Endpoint: (\S+)", block)
+        kind = re.search(r"(?m)^Path Type: (max|min)\b", block)
+        if not end or not kind:
+            raise ViewError(f"{path}: a path without endpoint or type")
+        paths.append({"start": block.split()[0], "end": end.group(1), "type": kind.group(1), "text": block})
+    return paths
+
+
+def find_path(paths, path_name, kind, start=None, end=None):
+    for path in paths:
+        if path["type"] == kind and start in (None, path["start"]) and end in (None, path["end"]):
+            return path
+    raise ViewError(f"{path_name}: no {kind} path " + (f"from {start}" if start else f"to {end}"))
+
+
+def report_value(path, label, column=0, required=True):
+    """A column (0: delay, 1: time) of the first report line with this label; a line with one number has only 0."""
+    pattern = r"(?m)^\s*([-\d.]+)(?:\s+([-\d.]+))?\s+(?:[v^]\s+)?" + re.escape(label)
+    match = re.search(pattern, path["text"])
+    if not match or match.group(column + 1) is None:
+        if required:
+            raise ViewError(f"no '{label}' in the path from {path['start']} to {path['end']}")
+        return 0.0
+    return float(match.group(column + 1))
+
+
+def inner_constraint(path):
+    """Setup (max) or hold (min) of an input path inside the block: its data delay from the port against the
+    capturing register's clock latency and check, both as the report derates them."""
+    text = path["text"]
+    edges = re.findall(r"(?m)^\s*[-\d.]+\s+([-\d.]+)\s+clock \S+ \((?:rise|fall) edge\)", text)
+    if len(edges) < 2:
+        raise ViewError(f"no capture edge in the path from {path['start']}")
+    data = report_value(path, "data arrival time") - report_value(path, "input external delay", column=1)
+    clock = (report_value(path, "data required time") - float(edges[1]) - report_value(path, "clock uncertainty")
+             - report_value(path, "clock reconvergence pessimism", required=False))
+    return data - clock if path["type"] == "max" else clock - data
 
 
 def matches(name, pattern):
@@ -317,7 +392,7 @@ def matches(name, pattern):
     return fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))
 
 
-def check_model(report, corner, path, design, ports, config, report_path, load):
+def check_model(report, corner, path, design, ports, config, report_path, load, derates, output, input_port):
     sta_pins, problems = read_with_sta(path)
     report.result(f"{corner} OpenSTA read", not problems,
                   "no error or warning" if not problems else f"{len(problems)} messages, first: {problems[0]}")
@@ -360,73 +435,224 @@ def check_model(report, corner, path, design, ports, config, report_path, load):
                   f"{exempt} held, unread or constant"
                   + (f", without arcs: {untimed[:8]}" if untimed else ""))
 
-    # clock-to-output against the layout's own report at the same corner
-    if ARC_PORT not in pins:
-        report.result(f"{corner} {ARC_PORT}", False, "no such pin in the model")
-        return None
-    delays = {}
-    for analysis in ("max", "min"):
-        arcs = [timing for timing in groups(pins[ARC_PORT], "timing")
-                if timing["attributes"].get("timing_type") == "rising_edge"
-                and ("sdf_cond" in timing["attributes"]) == (analysis == "min")]
-        if not arcs:
-            report.result(f"{corner} {ARC_PORT} {analysis}", False, "no clock-to-output arc in the model")
+    paths = report_paths(report_path)
+    for name in (output, input_port):
+        if name not in pins:
+            report.result(f"{corner} {name}", False, "no such pin in the model")
             return None
-        tables = groups(arcs[0], "cell_rise") + groups(arcs[0], "cell_fall")
-        values = [table_at(table, templates, 0.0, load) for table in tables]
-        delays[analysis] = max(values) if analysis == "max" else min(values)
-        arrival = report_arrival(report_path, analysis)
-        ratio = arrival / delays[analysis]
-        report.result(f"{corner} {ARC_PORT} {analysis}", abs(ratio - 1.0) <= ARC_TOLERANCE,
-                      f"model {delays[analysis]:.1f} ps at {load:g} fF, layout report {arrival:.1f} ps"
-                      f" (ratio {ratio:.3f}, limit 1 +/- {ARC_TOLERANCE:g})")
-    figures = {f"{ARC_PORT} clock-to-output": delays["max"]}
+
+    # nominal clock-to-output, scaled by the SDC's derate, against the layout's report
+    point = {"input_net_transition": 0.0, "total_output_net_capacitance": load}
+    delays = {}
+    for analysis, side, pick in (("max", "late", max), ("min", "early", min)):
+        arcs = arcs_of(pins[output], "rising_edge")[side]
+        if not arcs:
+            report.result(f"{corner} {output} {analysis}", False, f"no {side} clock-to-output arc in the model")
+            return None
+        delays[analysis] = worst(arcs, templates, point, ("cell_rise", "cell_fall"), pick)
+        scaled = delays[analysis] * derates[side]
+        arrival = report_value(find_path(paths, report_path, analysis, end=output), "data arrival time")
+        ratio = arrival / scaled
+        report.result(f"{corner} {output} {analysis}", abs(ratio - 1.0) <= DELAY_TOLERANCE,
+                      f"model {delays[analysis]:.1f} ps at {load:g} fF x {derates[side]:g} = {scaled:.1f} ps, "
+                      f"layout report {arrival:.1f} ps (ratio {ratio:.3f}, limit 1 +/- {DELAY_TOLERANCE:g})")
+
+    # derated setup and hold against the same checks inside the block
+    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
+    for analysis, kind in (("max", "setup_rising"), ("min", "hold_rising")):
+        arcs = arcs_of(pins[input_port], kind)
+        arcs = arcs["late"] + arcs["early"]
+        if not arcs:
+            report.result(f"{corner} {input_port} {kind}", False, "no such arc in the model")
+            return None
+        model = worst(arcs, templates, point, ("rise_constraint", "fall_constraint"), max)
+        inside = inner_constraint(find_path(paths, report_path, analysis, start=input_port))
+        report.result(f"{corner} {input_port} {kind.split('_')[0]}", abs(model - inside) <= CHECK_TOLERANCE_PS,
+                      f"model {model:.1f} ps, layout report {inside:.1f} ps (limit +/- {CHECK_TOLERANCE_PS:g} ps)")
+
+    figures = {f"{output} clock-to-output": delays["max"]}
     for clock in sorted(clocks & set(pins)):
         period = [timing for timing in groups(pins[clock], "timing")
                   if timing["attributes"].get("timing_type") == "minimum_period"]
         if period:
-            tables = period[0]["groups"]
-            figures[f"{clock} minimum period"] = max(numbers(table["attributes"]["values"])[0] for table in tables)
+            figures[f"{clock} minimum period"] = max(numbers(table["attributes"]["values"])[0]
+                                                     for table in period[0]["groups"])
+        latency = arcs_of(pins[clock], "max_clock_tree_path")["late"]
+        if latency:
+            figures[f"{clock} latency"] = worst(latency, templates, {}, ("cell_rise", "cell_fall"), max)
     return figures
+
+
+# parasitics, constraints, layout
+
+def check_parasitics(report, corner, path, design, ports):
+    """Design, ports and nets of a SPEF file; returns its wire capacitance in pF."""
+    names = {}
+    port_names = set()
+    nets = 0
+    capacitance = 0.0
+    section = None
+    header = {}
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*D_NET"):
+                words = line.split()
+                nets += 1
+                capacitance += float(words[2])
+                continue
+            if nets:
+                continue
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("*NAME_MAP", "*PORTS"):
+                section = words[0]
+            elif words[0] in ("*DESIGN", "*C_UNIT"):
+                header[words[0]] = words[1:]
+            elif section == "*NAME_MAP" and len(words) == 2 and words[0].startswith("*"):
+                names[words[0]] = words[1]
+            elif section == "*PORTS" and len(words) >= 2:
+                port_names.add(names.get(words[0], words[0]).replace("\\", ""))
+    unit = {"PF": 1.0, "FF": 1e-3}.get(header.get("*C_UNIT", ["", ""])[1].upper())
+    design_name = " ".join(header.get("*DESIGN", [])).strip('"')
+    missing = sorted(set(ports) - port_names)
+    faults = []
+    if design_name != design:
+        faults.append(f"design {design_name or 'missing'}")
+    if unit is None:
+        faults.append(f"capacitance unit {header.get('*C_UNIT')}")
+    if missing:
+        faults.append(f"ports missing {missing[:8]}")
+    if not nets:
+        faults.append("no nets")
+    total = capacitance * float(header.get("*C_UNIT", ["1"])[0]) * (unit or 0.0)
+    report.result(f"{corner} parasitics", not faults,
+                  f"{nets} nets, {total:.3f} pF of wire, {len(port_names)} ports"
+                  + (", " + ", ".join(faults) if faults else ""))
+    return total if not faults else None
+
+
+def check_constraints(report, mode, path, clocks):
+    """A mode's SDC stands alone, creates every clock, holds scan_en for its mode and sets the derates."""
+    with open(path) as stream:
+        text = stream.read()
+    faults = []
+    if re.search(r"(?m)^\s*source\s", text):
+        faults.append("sources another file")
+    created = set(re.findall(r"(?m)^create_clock\s.*-name\s+(\S+)", text))
+    if clocks - created:
+        faults.append(f"no clock {sorted(clocks - created)}")
+    case = re.search(r"(?m)^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?scan_en\}?\]", text)
+    if not case or case.group(1) != MODES[mode]:
+        faults.append(f"scan_en held at {case.group(1) if case else 'nothing'}, not {MODES[mode]}")
+    derates = None
+    try:
+        derates = global_derates(path)
+    except ViewError as error:
+        faults.append(str(error))
+    report.result(f"{mode} constraints", not faults,
+                  f"clocks {', '.join(sorted(created & clocks))}, scan_en {case.group(1) if case else '-'}"
+                  + (f", derates early {derates['early']:g} late {derates['late']:g}" if derates else "")
+                  + (", " + ", ".join(faults) if faults else ""))
+    return derates
+
+
+def check_layout(report, path, design):
+    """The GDS starts as a stream file and holds a structure of the design's name."""
+    name = design.encode()
+    name += b"\0" * (len(name) % 2)
+    record = (4 + len(name)).to_bytes(2, "big") + b"\x06\x06" + name
+    with open(path, "rb") as stream, mmap.mmap(stream.fileno(), 0, access=mmap.ACCESS_READ) as data:
+        header = data[:4] == b"\x00\x06\x00\x02"
+        found = data.find(record) >= 0
+        size = len(data)
+    report.result("layout", header and found,
+                  f"{size / 1e6:.1f} MB, " + ("stream header" if header else "no stream header")
+                  + f", structure {design} " + ("present" if found else "missing"))
+
+
+def check_netlists(report, handoff, design, ports):
+    """The netlist with supplies has the same signal ports, VDD and VSS, and more cells (fill and taps)."""
+    supplied = netlist_ports(os.path.join(handoff, f"{design}_pg.v"), design)
+    signals = {name: direction for name, direction in supplied.items() if name not in SUPPLIES}
+    counts = []
+    for name in (f"{design}.v", f"{design}_pg.v"):
+        with open(os.path.join(handoff, name)) as stream:
+            counts.append(sum(1 for line in stream if re.match(r"\s*\S+\s+\S+\s*\(", line)))
+    faults = []
+    if signals != ports:
+        faults.append("signal ports differ")
+    if set(SUPPLIES) - set(supplied):
+        faults.append("no VDD or VSS port")
+    if counts[1] <= counts[0]:
+        faults.append("no physical-only cells left out of the timing netlist")
+    report.result("netlists", not faults,
+                  f"{len(ports)} ports, {counts[0]} instances for timing, {counts[1]} with fill and taps"
+                  + (", " + ", ".join(faults) if faults else ""))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="folder of the views")
     parser.add_argument("--design", default="rsd")
-    parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the track grid")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--settings", required=True, help="layout settings (flow/setup.tcl)")
     parser.add_argument("--config", required=True, help="sign-off configuration, for the clocks and exempt ports")
     parser.add_argument("--reports", required=True, help="folder of the layout reports with handoff_CORNER.rpt")
+    parser.add_argument("--output", default="rec_valid", help="output whose clock-to-output arcs are compared")
+    parser.add_argument("--input", default="rec_ready", help="input whose setup and hold arcs are compared")
     args = parser.parse_args()
 
     report = Report()
     print(f"check_views: {args.handoff}")
+    view = os.path.join(args.handoff, args.design)
     try:
-        ports = netlist_ports(args.netlist, args.design)
+        ports = netlist_ports(f"{view}.v", args.design)
         settings = read_settings(args.settings)
         tech_layers, _ = read_lef_layers(args.tech_lef)
         with open(args.config, "rb") as stream:
             config = tomllib.load(stream)
         load = float(next(entry["load_ff"] for entry in config["timing"]["port"] if entry.get("name") == "*"))
+        clocks = {name for group in config.get("related_clocks", []) for name in group}
         for name in ("frozen_die", "supply_pin_layer", "max_signal_layer", "reserved_track_period"):
             if name not in settings:
                 raise ViewError(f"the settings have no {name}")
 
-        macro = read_abstract(os.path.join(args.handoff, f"{args.design}.lef"), args.design)
+        check_layout(report, f"{view}.gds", args.design)
+        check_netlists(report, args.handoff, args.design, ports)
+        macro = read_abstract(f"{view}.lef", args.design)
         tracks = def_tracks(args.def_file, settings["max_signal_layer"])
         check_abstract(report, macro, ports, settings, tech_layers, tracks)
 
+        derates = {}
+        for mode in MODES:
+            path = f"{view}_{mode}.sdc"
+            if not os.path.exists(path):
+                report.result(f"{mode} constraints", False, f"no {path}")
+                continue
+            derates[mode] = check_constraints(report, mode, path, clocks)
+
+        wire = {}
+        for corner in CORNERS:
+            path = f"{view}_{corner}.spef"
+            if not os.path.exists(path):
+                report.result(f"{corner} parasitics", False, f"no {path}")
+                continue
+            wire[corner] = check_parasitics(report, corner, path, args.design, ports)
+
         by_figure = {}
         for corner in CORNERS:
-            path = os.path.join(args.handoff, f"{args.design}_{corner}.lib")
+            path = f"{view}_{corner}.lib"
             if not os.path.exists(path):
                 report.result(f"{corner} view", False, f"no {path}")
                 continue
+            if not derates.get("func"):
+                report.result(f"{corner} view", False, "no derates from the functional constraints")
+                continue
             report_path = os.path.join(args.reports, f"handoff_{corner}.rpt")
-            figures = check_model(report, corner, path, args.design, ports, config, report_path, load)
+            figures = check_model(report, corner, path, args.design, ports, config, report_path, load,
+                                  derates["func"], args.output, args.input)
             for name, value in (figures or {}).items():
                 by_figure.setdefault(name, {})[corner] = value
 
@@ -437,6 +663,9 @@ def main():
             report.result(f"corner order of {name}", ordered, f"{listed} ps, slowest first expected")
         if not by_figure:
             report.result("corner order", False, "no figures to compare")
+        if wire and all(value is not None for value in wire.values()):
+            listed = ", ".join(f"{corner} {value:.3f}" for corner, value in wire.items())
+            print(f"  wire capacitance: {listed} pF")
     except (ViewError, OSError, ValueError, KeyError, IndexError, StopIteration, subprocess.SubprocessError,
             tomllib.TOMLDecodeError) as error:
         print(f"check_views: cannot check: {error!r}")

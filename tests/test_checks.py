@@ -106,3 +106,244 @@ def test_m7_cannot_check_an_unknown_via():
     code, output = m7("m7_unknown_via.def")
     assert code == 2, output
     assert "cannot check" in output
+
+
+# hand-off views: a small block with one port of each kind, written for each test
+
+VIEW_PORTS = {"core_clk": ("input", "north"), "core_rst_n": ("input", "north"), "s_axis_tvalid": ("input", "west"),
+              "rec_ready": ("input", "east"), "rec_valid": ("output", "east"), "scan_en": ("input", "south")}
+VIEW_DIE = (20.0, 16.0)
+VIEW_SCALE = {"SS": 1.0, "TT": 0.75, "FF": 0.6}
+M7_FIRST, M7_STEP, M7_COUNT, M7_KEEP = 16, 64, 312, 48
+
+
+def view_abstract(closed_track=None):
+    width, height = VIEW_DIE
+    lines = ["VERSION 5.8 ;", "MACRO rsd", "  CLASS BLOCK ;", f"  SIZE {width} BY {height} ;"]
+    for position, (name, (direction, edge)) in enumerate(VIEW_PORTS.items()):
+        offset = 2.0 + 2.0 * position
+        box = {"west": (0, offset, 0.024, offset + 0.024), "east": (width - 0.024, offset, width, offset + 0.024),
+               "north": (offset, height - 0.024, offset + 0.024, height), "south": (offset, 0, offset + 0.024, 0.024)}
+        layer = "M4" if edge in ("west", "east") else "M5"
+        lines += [f"  PIN {name}", f"    DIRECTION {direction.upper()} ;", "    USE SIGNAL ;", "    PORT",
+                  f"      LAYER {layer} ;", "        RECT {:.3f} {:.3f} {:.3f} {:.3f} ;".format(*box[edge]),
+                  "    END", f"  END {name}"]
+    for name, use, x in (("VDD", "POWER", 1.0), ("VSS", "GROUND", 3.0)):
+        lines += [f"  PIN {name}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M9 ;",
+                  f"        RECT {x:.3f} 1.000 {x + 0.32:.3f} 15.000 ;", "    END", f"  END {name}"]
+    lines.append("  OBS")
+    for layer in ("M1", "M2", "M3", "M4", "M5", "M6"):
+        lines += [f"    LAYER {layer} ;", f"     RECT 0 0 {width} {height} ;"]
+
+    # M7 blocked between the keep-outs of every third track
+    lines.append("    LAYER M7 ;")
+    start = 0
+    for index in range(0, M7_COUNT, 3):
+        x = M7_FIRST + index * M7_STEP
+        if index == closed_track:
+            continue
+        if x - M7_KEEP > start:
+            lines.append(f"     RECT {start / 1000:.3f} 0 {(x - M7_KEEP) / 1000:.3f} {height} ;")
+        start = x + M7_KEEP
+    lines.append(f"     RECT {start / 1000:.3f} 0 {width} {height} ;")
+    lines += ["  END", "END rsd", "END LIBRARY"]
+    return "\n".join(lines) + "\n"
+
+
+def view_netlist(supplies=False):
+    names = list(VIEW_PORTS) + (["VDD", "VSS"] if supplies else [])
+    lines = ["module rsd (" + ", ".join(names) + ");"]
+    lines += [f" {direction} {name};" for name, (direction, _) in VIEW_PORTS.items()]
+    lines += [" inout VDD;", " inout VSS;"] if supplies else []
+    lines += [" wire held;", " BUFx2_ASAP7_75t_L u_ready (.A(rec_ready), .Y(held));"]
+    lines += [" FILLER_ASAP7_75t_L FILLER_0_0 (.VDD(VDD), .VSS(VSS));"] if supplies else []
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+def view_library(corner, clock_to_output=1.0, checks=1.0):
+    """A model as the router writes it: nominal clock-to-output, early arcs under an sdf_cond, derated checks."""
+    scale = VIEW_SCALE[corner]
+
+    def table(kind, template, value):
+        return f"        {kind}({template}) {{ values(\"{value:.2f},{value:.2f}\", \"{value:.2f},{value:.2f}\"); }}\n"
+
+    def arcs(related, kind, value, tables, early=False):
+        text = f"      timing() {{\n        related_pin : \"{related}\";\n        timing_type : {kind};\n"
+        text += "        sdf_cond : \"1'b1\";\n" if early else ""
+        for name in tables:
+            text += table(name, "delay" if name.startswith("cell") else "check", value)
+            if name.startswith("cell"):
+                text += table(name.replace("cell_", "") + "_transition", "delay", 20.0)
+        return text + "      }\n"
+
+    clock = ("    pin(core_clk) {\n      direction : input;\n      clock : true;\n      capacitance : 0.5;\n"
+             "      timing() {\n        related_pin : \"core_clk\";\n        timing_type : minimum_period;\n"
+             f"        rise_constraint(scalar) {{ values(\"{800 * scale:.2f}\"); }}\n"
+             f"        fall_constraint(scalar) {{ values(\"{800 * scale:.2f}\"); }}\n      }}\n"
+             "      timing() {\n        timing_sense : positive_unate;\n        timing_type : max_clock_tree_path;\n"
+             f"        cell_rise(latency) {{ values(\"{240 * scale:.2f},{250 * scale:.2f}\"); }}\n"
+             f"        cell_fall(latency) {{ values(\"{240 * scale:.2f},{250 * scale:.2f}\"); }}\n      }}\n    }}\n")
+    inputs = ""
+    for name in ("rec_ready", "s_axis_tvalid", "core_rst_n", "scan_en"):
+        inputs += f"    pin({name}) {{\n      direction : input;\n      capacitance : 0.6;\n"
+        if name != "scan_en":
+            inputs += arcs("core_clk", "setup_rising", 50 * scale * checks, ("rise_constraint", "fall_constraint"))
+        if name in ("rec_ready", "s_axis_tvalid"):
+            inputs += arcs("core_clk", "hold_rising", 120 * scale * checks, ("rise_constraint", "fall_constraint"))
+        inputs += "    }\n"
+    output = ("    pin(rec_valid) {\n      direction : output;\n      max_capacitance : 20;\n"
+              + arcs("core_clk", "rising_edge", 280 * scale * clock_to_output, ("cell_rise", "cell_fall"), True)
+              + arcs("core_clk", "rising_edge", 300 * scale * clock_to_output, ("cell_rise", "cell_fall"))
+              + "    }\n")
+    return (f"library (rsd_{corner}) {{\n  delay_model : table_lookup;\n  time_unit : \"1ps\";\n"
+            "  voltage_unit : \"1V\";\n  current_unit : \"1mA\";\n  pulling_resistance_unit : \"1kohm\";\n"
+            "  leakage_power_unit : \"1pW\";\n  capacitive_load_unit (1,fF);\n"
+            "  input_threshold_pct_rise : 50;\n  input_threshold_pct_fall : 50;\n"
+            "  output_threshold_pct_rise : 50;\n  output_threshold_pct_fall : 50;\n"
+            "  slew_lower_threshold_pct_rise : 10;\n  slew_lower_threshold_pct_fall : 10;\n"
+            "  slew_upper_threshold_pct_rise : 90;\n  slew_upper_threshold_pct_fall : 90;\n"
+            "  nom_process : 1.0;\n  nom_temperature : 25.0;\n  nom_voltage : 0.7;\n"
+            "  lu_table_template(delay) {\n    variable_1 : input_net_transition;\n"
+            "    variable_2 : total_output_net_capacitance;\n    index_1(\"0,100\");\n    index_2(\"1,10\");\n  }\n"
+            "  lu_table_template(check) {\n    variable_1 : related_pin_transition;\n"
+            "    variable_2 : constrained_pin_transition;\n    index_1(\"0,100\");\n    index_2(\"0,100\");\n  }\n"
+            "  lu_table_template(latency) {\n    variable_1 : input_net_transition;\n    index_1(\"0,100\");\n  }\n"
+            "  cell (rsd) {\n    area : 320;\n" + clock + inputs + output + "  }\n}\n")
+
+
+def view_report(corner):
+    """The block's own paths through rec_valid and from rec_ready, derated 5% as the SDC sets."""
+    scale = VIEW_SCALE[corner]
+    late, early = 300 * scale * 1.05, 280 * scale * 0.95
+    latency, setup, hold = 200 * scale, 50 * scale, 120 * scale
+
+    def path(kind, start, end, lines):
+        return (f"Startpoint: {start} (port)\nEndpoint: {end} (flip-flop clocked by core_clk)\n"
+                f"Path Group: core_clk\nPath Type: {kind}\n\n Delay   Time   Description\n"
+                + "".join(f"{line}\n" for line in lines) + "\n")
+
+    text = path("max", "u_rec/CLK", "rec_valid", [f"{late:7.1f} {late:7.1f}   data arrival time"])
+    text += path("min", "u_rec/CLK", "rec_valid", [f"{early:7.1f} {early:7.1f}   data arrival time"])
+
+    # setup: data from the port against the capture clock less its library setup of 15 ps
+    external = latency + 450.0
+    required = 1000.0 + latency - 30.0 - 15.0
+    arrival = external + setup + latency - 15.0
+    text += path("max", "rec_ready", "u_skid/D", [
+        "   0.0    0.0   clock core_clk (rise edge)", f"{external:7.1f} {external:7.1f} v input external delay",
+        f"        {arrival:7.1f}   data arrival time", "1000.0 1000.0   clock core_clk (rise edge)",
+        "  -30.0  970.0   clock uncertainty", "    0.0  970.0   clock reconvergence pessimism",
+        f"        {required:7.1f}   data required time"])
+
+    # hold: the capture clock and its library hold of 5 ps against the data
+    external = latency
+    required = latency + 8.0 + 5.0
+    arrival = external + latency + 5.0 - hold
+    text += path("min", "rec_ready", "u_skid/D", [
+        "   0.0    0.0   clock core_clk (rise edge)", f"{external:7.1f} {external:7.1f} v input external delay",
+        f"        {arrival:7.1f}   data arrival time", "   0.0    0.0   clock core_clk (rise edge)",
+        "    8.0    8.0   clock uncertainty", "    0.0    8.0   clock reconvergence pessimism",
+        f"        {required:7.1f}   data required time"])
+    return text
+
+
+def view_parasitics():
+    lines = ['*SPEF "ieee 1481-1999"', '*DESIGN "rsd"', "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "",
+             "*NAME_MAP"]
+    lines += [f"*{index} {name}" for index, name in enumerate(VIEW_PORTS, start=1)]
+    lines += ["", "*PORTS"]
+    lines += [f"*{index} {'O' if direction == 'output' else 'I'}"
+              for index, (direction, _) in enumerate(VIEW_PORTS.values(), start=1)]
+    for index in range(1, len(VIEW_PORTS) + 1):
+        lines += ["", f"*D_NET *{index} 0.001", "*CONN", "*END"]
+    return "\n".join(lines) + "\n"
+
+
+def view_constraints(mode, derates=True):
+    lines = ["current_design rsd", "create_clock -name core_clk -period 1000.0000 [get_ports {core_clk}]",
+             f"set_case_analysis {0 if mode == 'func' else 1} [get_ports {{scan_en}}]"]
+    lines += ["set_timing_derate -early 0.9500", "set_timing_derate -late 1.0500"] if derates else []
+    return "\n".join(lines) + "\n"
+
+
+VIEW_CONFIG = """related_clocks = [["core_clk"]]
+
+[[inserted]]
+hold = { scan_en = 0 }
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+
+[[timing.port]]
+name = "*"
+load_ff = 3
+"""
+
+
+def write_views(folder, closed_track=None, clock_to_output=1.0, checks=1.0, slow_fast_view=False,
+                missing=(), derates=True, missing_report=None):
+    handoff = folder / "handoff"
+    reports = folder / "reports"
+    handoff.mkdir()
+    reports.mkdir()
+    files = {
+        "rsd.lef": view_abstract(closed_track), "rsd.v": view_netlist(), "rsd_pg.v": view_netlist(True),
+        "rsd_func.sdc": view_constraints("func", derates), "rsd_shift.sdc": view_constraints("shift", derates),
+    }
+    for corner in VIEW_SCALE:
+        files[f"rsd_{corner}.spef"] = view_parasitics()
+        view_corner = "SS" if slow_fast_view and corner == "FF" else corner
+        files[f"rsd_{corner}.lib"] = view_library(view_corner, clock_to_output, checks)
+        if corner != missing_report:
+            (reports / f"handoff_{corner}.rpt").write_text(view_report(view_corner))
+    for name, text in files.items():
+        if name not in missing:
+            (handoff / name).write_text(text)
+    (handoff / "rsd.gds").write_bytes(b"\x00\x06\x00\x02\x02\x58" + b"\x00\x08\x06\x06rsd\x00" + b"\x00\x04\x04\x00")
+    (folder / "rsd.toml").write_text(VIEW_CONFIG)
+    (folder / "settings.tcl").write_text(
+        f"set frozen_die {{{VIEW_DIE[0]} {VIEW_DIE[1]}}}\nset supply_pin_layer M9\nset max_signal_layer M7\n"
+        "set reserved_track_period 3\n")
+    (folder / "final.def").write_text(
+        "VERSION 5.8 ;\nDESIGN rsd ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 20000 16000 ) ;\n"
+        f"TRACKS X {M7_FIRST} DO {M7_COUNT} STEP {M7_STEP} LAYER M7 ;\nCOMPONENTS 0 ;\nEND COMPONENTS\nEND DESIGN\n")
+    return run("check_views.py", "--handoff", str(handoff), "--design", "rsd", "--def", str(folder / "final.def"),
+               "--tech-lef", case("tech.lef"), "--settings", str(folder / "settings.tcl"),
+               "--config", str(folder / "rsd.toml"), "--reports", str(reports))
+
+
+def failed_checks(output):
+    return sorted({line.split(":")[0].replace("FAIL", "").strip() for line in output.splitlines()
+                   if line.strip().startswith("FAIL ")})
+
+
+def test_views_pass_on_good_views(tmp_path):
+    code, output = write_views(tmp_path)
+    assert code == 0, output
+    assert "check_views: PASS" in output
+
+
+@pytest.mark.parametrize("arguments, failing", [
+    ({"closed_track": 30}, ["abstract M7 reservation"]),
+    ({"clock_to_output": 1.05}, ["FF rec_valid max", "FF rec_valid min", "SS rec_valid max", "SS rec_valid min",
+                                 "TT rec_valid max", "TT rec_valid min"]),
+    ({"checks": 0.8}, ["FF rec_ready hold", "FF rec_ready setup", "SS rec_ready hold", "SS rec_ready setup",
+                       "TT rec_ready hold", "TT rec_ready setup"]),
+    ({"slow_fast_view": True}, ["corner order of core_clk latency", "corner order of core_clk minimum period",
+                                "corner order of rec_valid clock-to-output"]),
+    ({"missing": ("rsd_TT.spef",)}, ["TT parasitics"]),
+    ({"derates": False}, ["FF view", "SS view", "TT view", "corner order", "func constraints",
+                          "shift constraints"]),
+])
+def test_views_fail_on_bad_views(tmp_path, arguments, failing):
+    code, output = write_views(tmp_path, **arguments)
+    assert code == 1, output
+    assert failed_checks(output) == failing, output
+
+
+def test_views_cannot_check_without_a_report(tmp_path):
+    code, output = write_views(tmp_path, missing_report="TT")
+    assert code == 2, output
+    assert "cannot check" in output
