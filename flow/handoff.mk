@@ -1,5 +1,5 @@
 # Hand-off views of a final database for chip integration, included by the top Makefile after flow/flow.mk and flow/signoff.mk
-# HANDOFF_RESULTS: folder of the final database (6_final.odb, .def, .gds) whose views are built, default $(RESULTS)
+# HANDOFF_RESULTS: folder of the final database (6_final.odb, .def, .gds, scan_chains.txt) whose views are built, default $(RESULTS)
 # HANDOFF_DESIGN: top module of that database, which names every view (rsd, or rsd_eco for the ECO database), default $(DESIGN)
 # HANDOFF: folder that receives the views, default $(HANDOFF_RESULTS)/handoff
 # HANDOFF_CONFIG: sign-off configuration of that database, for its clocks and exempt ports, default $(SIGNOFF_CONFIG)
@@ -32,12 +32,15 @@ HANDOFF_ABSTRACT := $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME)_pg.v
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).spef)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME)_$(mode).sdc)
-HANDOFF_VIEWS := $(HANDOFF_NAME).gds $(HANDOFF_ABSTRACT) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+HANDOFF_VIEWS := $(HANDOFF_NAME).gds $(HANDOFF_ABSTRACT) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) \
+                 $(HANDOFF_NAME)_scan_chains.txt
 
 .PHONY: handoff handoff-views check-views
 
-# layout
+# layout and scan chains
 $(HANDOFF_NAME).gds: $(HANDOFF_RESULTS)/6_final.gds
+$(HANDOFF_NAME)_scan_chains.txt: $(HANDOFF_RESULTS)/scan_chains.txt
+$(HANDOFF_NAME).gds $(HANDOFF_NAME)_scan_chains.txt:
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 

@@ -591,6 +591,29 @@ def check_netlists(report, handoff, design, ports):
                   + (", " + ", ".join(faults) if faults else ""))
 
 
+def check_chains(report, path, ports):
+    """Every scan port of the design starts or ends exactly one chain of the list."""
+    chains = []
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["chain"]:
+                if len(words) != 5:
+                    raise ViewError(f"{path}: unread chain line {line.strip()}")
+                chains.append((words[2], words[3], int(words[4])))
+    ends = [name for chain in chains for name in chain[:2]]
+    scan_ports = sorted(name for name in ports if re.match(r"scan_(in|out)\[", name))
+    faults = []
+    if sorted(ends) != scan_ports:
+        faults.append("chain ends and scan ports differ")
+    if any(ports.get(chain[0]) != "input" or ports.get(chain[1]) != "output" for chain in chains):
+        faults.append("a chain starts at no input or ends at no output")
+    lengths = [chain[2] for chain in chains]
+    report.result("scan chains", bool(chains) and not faults,
+                  f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops"
+                  + (", " + ", ".join(faults) if faults else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="folder of the views")
@@ -621,6 +644,7 @@ def main():
 
         check_layout(report, f"{view}.gds", args.design)
         check_netlists(report, args.handoff, args.design, ports)
+        check_chains(report, f"{view}_scan_chains.txt", ports)
         macro = read_abstract(f"{view}.lef", args.design)
         tracks = def_tracks(args.def_file, settings["max_signal_layer"])
         check_abstract(report, macro, ports, settings, tech_layers, tracks)

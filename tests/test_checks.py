@@ -111,7 +111,8 @@ def test_m7_cannot_check_an_unknown_via():
 # hand-off views: a small block with one port of each kind, written for each test
 
 VIEW_PORTS = {"core_clk": ("input", "north"), "core_rst_n": ("input", "north"), "s_axis_tvalid": ("input", "west"),
-              "rec_ready": ("input", "east"), "rec_valid": ("output", "east"), "scan_en": ("input", "south")}
+              "rec_ready": ("input", "east"), "rec_valid": ("output", "east"), "scan_en": ("input", "south"),
+              "scan_in[0]": ("input", "south"), "scan_out[0]": ("output", "south")}
 VIEW_DIE = (20.0, 16.0)
 VIEW_SCALE = {"SS": 1.0, "TT": 0.75, "FF": 0.6}
 M7_FIRST, M7_STEP, M7_COUNT, M7_KEEP = 16, 64, 312, 48
@@ -151,9 +152,10 @@ def view_abstract(closed_track=None):
 
 
 def view_netlist(supplies=False):
-    names = list(VIEW_PORTS) + (["VDD", "VSS"] if supplies else [])
+    names = [name.replace("[0]", "") for name in VIEW_PORTS] + (["VDD", "VSS"] if supplies else [])
     lines = ["module rsd (" + ", ".join(names) + ");"]
-    lines += [f" {direction} {name};" for name, (direction, _) in VIEW_PORTS.items()]
+    lines += [f" {direction} [0:0] {name[:-3]};" if name.endswith("[0]") else f" {direction} {name};"
+              for name, (direction, _) in VIEW_PORTS.items()]
     lines += [" inout VDD;", " inout VSS;"] if supplies else []
     lines += [" wire held;", " BUFx2_ASAP7_75t_L u_ready (.A(rec_ready), .Y(held));"]
     lines += [" FILLER_ASAP7_75t_L FILLER_0_0 (.VDD(VDD), .VSS(VSS));"] if supplies else []
@@ -185,17 +187,25 @@ def view_library(corner, clock_to_output=1.0, checks=1.0):
              f"        cell_rise(latency) {{ values(\"{240 * scale:.2f},{250 * scale:.2f}\"); }}\n"
              f"        cell_fall(latency) {{ values(\"{240 * scale:.2f},{250 * scale:.2f}\"); }}\n      }}\n    }}\n")
     inputs = ""
-    for name in ("rec_ready", "s_axis_tvalid", "core_rst_n", "scan_en"):
-        inputs += f"    pin({name}) {{\n      direction : input;\n      capacitance : 0.6;\n"
+    for name in ("rec_ready", "s_axis_tvalid", "core_rst_n", "scan_en", "scan_in[0]"):
+        bus = name.endswith("[0]")
+        inputs += (f"    bus(\"{name[:-3]}\") {{\n      bus_type : {name[:-3]};\n      direction : input;\n"
+                   if bus else "")
+        inputs += f"    pin(\"{name}\") {{\n      direction : input;\n      capacitance : 0.6;\n"
         if name != "scan_en":
             inputs += arcs("core_clk", "setup_rising", 50 * scale * checks, ("rise_constraint", "fall_constraint"))
-        if name in ("rec_ready", "s_axis_tvalid"):
+        if name in ("rec_ready", "s_axis_tvalid", "scan_in[0]"):
             inputs += arcs("core_clk", "hold_rising", 120 * scale * checks, ("rise_constraint", "fall_constraint"))
-        inputs += "    }\n"
-    output = ("    pin(rec_valid) {\n      direction : output;\n      max_capacitance : 20;\n"
-              + arcs("core_clk", "rising_edge", 280 * scale * clock_to_output, ("cell_rise", "cell_fall"), True)
-              + arcs("core_clk", "rising_edge", 300 * scale * clock_to_output, ("cell_rise", "cell_fall"))
-              + "    }\n")
+        inputs += "    }\n    }\n" if bus else "    }\n"
+    output = ""
+    for name in ("rec_valid", "scan_out[0]"):
+        bus = name.endswith("[0]")
+        output += (f"    bus(\"{name[:-3]}\") {{\n      bus_type : {name[:-3]};\n      direction : output;\n"
+                   if bus else "")
+        output += (f"    pin(\"{name}\") {{\n      direction : output;\n      max_capacitance : 20;\n"
+                   + arcs("core_clk", "rising_edge", 280 * scale * clock_to_output, ("cell_rise", "cell_fall"), True)
+                   + arcs("core_clk", "rising_edge", 300 * scale * clock_to_output, ("cell_rise", "cell_fall"))
+                   + ("    }\n    }\n" if bus else "    }\n"))
     return (f"library (rsd_{corner}) {{\n  delay_model : table_lookup;\n  time_unit : \"1ps\";\n"
             "  voltage_unit : \"1V\";\n  current_unit : \"1mA\";\n  pulling_resistance_unit : \"1kohm\";\n"
             "  leakage_power_unit : \"1pW\";\n  capacitive_load_unit (1,fF);\n"
@@ -209,7 +219,9 @@ def view_library(corner, clock_to_output=1.0, checks=1.0):
             "  lu_table_template(check) {\n    variable_1 : related_pin_transition;\n"
             "    variable_2 : constrained_pin_transition;\n    index_1(\"0,100\");\n    index_2(\"0,100\");\n  }\n"
             "  lu_table_template(latency) {\n    variable_1 : input_net_transition;\n    index_1(\"0,100\");\n  }\n"
-            "  cell (rsd) {\n    area : 320;\n" + clock + inputs + output + "  }\n}\n")
+            + "".join(f"  type ({bus}) {{\n    base_type : array;\n    data_type : bit;\n    bit_width : 1;\n"
+                      "    bit_from : 0;\n    bit_to : 0;\n  }\n" for bus in ("scan_in", "scan_out"))
+            + "  cell (rsd) {\n    area : 320;\n" + clock + inputs + output + "  }\n}\n")
 
 
 def view_report(corner):
@@ -283,7 +295,7 @@ load_ff = 3
 
 
 def write_views(folder, closed_track=None, clock_to_output=1.0, checks=1.0, slow_fast_view=False,
-                missing=(), derates=True, missing_report=None):
+                missing=(), derates=True, missing_report=None, chain_ports=("scan_in[0]", "scan_out[0]")):
     handoff = folder / "handoff"
     reports = folder / "reports"
     handoff.mkdir()
@@ -291,6 +303,8 @@ def write_views(folder, closed_track=None, clock_to_output=1.0, checks=1.0, slow
     files = {
         "rsd.lef": view_abstract(closed_track), "rsd.v": view_netlist(), "rsd_pg.v": view_netlist(True),
         "rsd_func.sdc": view_constraints("func", derates), "rsd_shift.sdc": view_constraints("shift", derates),
+        "rsd_scan_chains.txt": "# chain INDEX IN OUT FLOPS\nchain 0 {} {} 1\n  u_rec SDFHx1_ASAP7_75t_L core_clk\n".format(
+            *chain_ports),
     }
     for corner in VIEW_SCALE:
         files[f"rsd_{corner}.spef"] = view_parasitics()
@@ -334,6 +348,7 @@ def test_views_pass_on_good_views(tmp_path):
     ({"slow_fast_view": True}, ["corner order of core_clk latency", "corner order of core_clk minimum period",
                                 "corner order of rec_valid clock-to-output"]),
     ({"missing": ("rsd_TT.spef",)}, ["TT parasitics"]),
+    ({"chain_ports": ("scan_out[0]", "scan_in[0]")}, ["scan chains"]),
     ({"derates": False}, ["FF view", "SS view", "TT view", "corner order", "func constraints",
                           "shift constraints"]),
 ])
