@@ -1,0 +1,276 @@
+Integration notes for rsd
+=========================
+
+``rsd`` is delivered to the controller's top as a hard block of 211.464 x 162.540 um in ASAP7, with signal pins on M4 and M5 at the die edge, supply pins on M9, and every third M7 track left free for the controller's NAND-channel buses. It runs on two clocks from one source, ``core_clk`` at 1.0 GHz and ``cfg_clk`` at 500 MHz, and has 16 scan chains. This page tells the top's team how to place, feed, route and time it. What the ports mean is in the interface description, and why the block is built as it is in the specification.
+
+Unless a figure names another run, it comes from run ``handoff-1``: ``make handoff`` on the database of run ``signoff-3`` (the layout that sign-off passed, commit e0e847f), whose DEF and GDS match the ones that sign-off read, byte for byte.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/rsd/handoff/``, each in a session of its own, and then runs the views check on them. A file ``SHA256SUMS`` lists the sums of all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - use at the top
+     - size (``handoff-1``)
+   * - ``rsd.lef``
+     - abstract: outline, pins, supply pins on M9, M1 to M9 blocked but for the reserved M7 tracks
+     - floorplan, placement and routing
+     - 118 kB
+   * - ``rsd.gds``
+     - layout with the kit's cells; the memories are empty cells of their own names
+     - stream-out, DRC and LVS of the top
+     - 120.2 MB
+   * - ``rsd_SS.lib``, ``rsd_TT.lib``, ``rsd_FF.lib``
+     - timing model in the functional mode, one per corner
+     - timing of the top with the block as one cell
+     - 994, 964, 955 kB
+   * - ``rsd.v``
+     - final netlist without fill, decap and taps
+     - flat timing, gate-level simulation
+     - 15.0 MB
+   * - ``rsd_pg.v``
+     - final netlist with supplies and every cell
+     - LVS
+     - 53.4 MB
+   * - ``rsd_SS.spef``, ``rsd_TT.spef``, ``rsd_FF.spef``
+     - parasitics of the routed block, one per corner
+     - flat timing with ``rsd.v``
+     - 103.3 MB each
+   * - ``rsd_func.sdc``, ``rsd_shift.sdc``
+     - the block's own constraints in each mode, as timed on the layout
+     - timing the block alone, checking the budgets
+     - 3.4 MB, 197 kB
+   * - ``rsd_scan_chains.txt``
+     - the 16 chains, element by element in shift order
+     - pattern generation
+     - 485 kB
+
+Pins
+----
+
+Every signal pin is a 0.084 x 0.024 um rectangle on M4 (west and east) or 0.024 x 0.084 um on M5 (north and south), flush with the die edge. Positions below are along the edge, in um from the die's lower-left corner with the block in orientation N. The pin script places the stripe data by accumulator slice and the scan pins by chain. Every other group is spread by the pin placer over its stretch, at least two tracks apart, so take single positions from ``rsd.lef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - layer
+     - position
+   * - west
+     - ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - 11
+     - M4
+     - y 24.060 to 25.020, under the syndrome memory columns
+   * - west
+     - ``s_axis_tdata[127:0]``
+     - 128
+     - M4
+     - y 27.564 to 160.956, four rows of 32 from the top, each with slice m's 16 bits above slice m+4's, highest bit first
+   * - east
+     - ``rec_valid``, ``rec_ready``, ``rec_data[31:0]``
+     - 34
+     - M4
+     - y 34.044 to 37.212
+   * - east
+     - ``m_axis_*``
+     - 83
+     - M4
+     - y 43.644 to 106.812, beside the reconstruction memories
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``cfg_rst_n``, ``cfg_clk``
+     - 4
+     - M5
+     - x 95.196, 99.804, 109.788 and 109.884
+   * - north
+     - ``s_axil_*``, ``irq``
+     - 107
+     - M5
+     - x 116.316 to 205.116
+   * - south
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 32
+     - M5
+     - pairs in chain order from the west, ``scan_in[i]`` at about x 6.11 + 13.217 i and ``scan_out[i]`` 1.008 um east of it
+   * - south
+     - ``scan_en``
+     - 1
+     - M5
+     - x 107.244
+
+The supply pins are described under Power.
+
+Clocks and resets
+-----------------
+
+Both clocks come from the same source. ``cfg_clk`` rises on every other rising edge of ``core_clk``, and paths between the two are timed as synchronous paths (interface, section Clocks and resets). The top must deliver them in that phase, with their rising edges aligned at the block's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - waveform
+     - mean register arrival SS, TT, FF (``signoff-3``)
+     - insertion, earliest to latest register, SS (``handoff-1``)
+     - pin capacitance, SS
+   * - ``core_clk``
+     - 1,000 ps
+     - rise 0, fall 500
+     - 246.1, 181.0, 144.8 ps
+     - 175 to 253 ps
+     - 17.0 fF
+   * - ``cfg_clk``
+     - 2,000 ps
+     - rise 0, fall 1,000
+     - 248.1, 182.5, 143.7 ps
+     - 240 to 286 ps
+     - 0.66 fF
+
+``core_clk`` drives the root buffer of its tree and the two buffers that clock the memories ahead of it, hence its larger load. The port budgets below count from the mean register arrival, so the top's registers that talk to the block must be clocked at about that arrival. The timing models give the block's insertion as clock-tree paths, which a top's clock tree builder can take as the delay behind each clock pin.
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each goes only to the two-flop synchronizer of its own domain. Each must stay low for at least four cycles of its own clock, that is 4 ns for ``core_rst_n`` and 8 ns for ``cfg_rst_n``. They may come in any order and may overlap. Inside the block, the wire from each pin to its synchronizer is bounded by ``set_max_delay`` to one period of its clock, 1,000 ps and 2,000 ps. In the shift mode both must be held high.
+
+Port budgets
+------------
+
+Every budget is the delay outside the block, counted from the mean register arrival of its clock. The block keeps the rest of the period, less 30 ps of setup uncertainty. The minimum delay is 0 in every case: an input may change from the mean register arrival on, and an output changes no earlier than that arrival. These are sign-off's bars (the ``[[timing.port]]`` entries of the sign-off configuration) and the SDC's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - functional mode, in and out
+     - shift mode, in and out
+   * - stripe input
+     - ``s_axis_*``
+     - ``core_clk``
+     - 400 ps
+     - 450 ps
+   * - page output
+     - ``m_axis_*``
+     - ``core_clk``
+     - 450 ps
+     - 450 ps
+   * - records
+     - ``rec_*``
+     - ``core_clk``
+     - 450 ps
+     - 450 ps
+   * - control
+     - ``s_axil_*``, ``irq``
+     - ``cfg_clk``
+     - 1,000 ps
+     - 1,000 ps
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 400 ps
+     - 2,000 ps of the 10 ns shift period
+   * - resets
+     - ``core_rst_n``, ``cfg_rst_n``
+     - own clock
+     - bounded inside, see above
+     - held high
+   * - scan enable
+     - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+
+The budgets assume that every input, clocks included, is driven by a ``BUFx4_ASAP7_75t_L`` (a neighbour's flop through a buffer), and that every output drives 3 fF (a buffer's input and about 20 um of wire). A stronger load or a weaker driver at the top eats into the outside share. Every port has its own buffer next to the pin, and every stream port is registered close to it (specification, section Timing).
+
+Timing views
+------------
+
+Sign-off timed the block at SS, TT and FF, setup at SS and hold at SS and FF, with 5% on-chip variation on cells and wires (0.95 early, 1.05 late) and 10% on the memories. There is one timing model for each corner. Use SS for setup and SS and FF for hold, as the block was signed off.
+
+The models carry the variation as follows, and the views check holds them to it.
+
+- Setup, hold, pulse-width and period checks carry the block's derates. Such a check joins an internal data path and an internal clock path that need opposite derates, which the top cannot apply to one arc.
+- Clock-to-output arcs are nominal. The clock and the data of such an arc take the same derate along their whole length, which is exactly what the top's own ``set_timing_derate -cell_delay`` does to a cell's delay arcs.
+
+So the top keeps its usual 5% ``-cell_delay`` derate, early and late, and it reaches the block's outputs once. The top must set no ``-cell_check`` derate on the block's instance, or the checks are derated twice. In ``handoff-1`` the views check found, at every corner, the nominal clock-to-output of ``rec_valid`` times 1.05 or 0.95 within 0.5% of the block's own derated report, and the setup and hold arcs of ``rec_ready`` within 0.1 ps of the block's own derated checks. We also read the SS model into a top of one instance in OpenSTA with propagated clocks and the global 5% derate: ``rec_valid`` arrived at 398.9 ps late and 336.5 ps early, against the block's 398.4 and 336.7 ps, and the ``rec_ready`` setup arc stayed at 96.9 ps with or without the derate.
+
+Each model was written in a session with its corner alone and from the constraints without drivers, so that no arc holds the clock port's driver. With ideal clocks OpenSTA takes the block's insertion off its clock-to-output arcs, so time the top with propagated clocks.
+
+.. list-table:: Model figures (``handoff-1``)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``rec_valid`` clock-to-output at 3 fF, nominal, late
+     - 377.9 ps
+     - 273.3 ps
+     - 213.4 ps
+   * - ``core_clk`` minimum period
+     - 896.6 ps
+     - 644.5 ps
+     - 505.8 ps
+   * - ``cfg_clk`` minimum period
+     - 454.3 ps
+     - 324.9 ps
+     - 255.9 ps
+
+The ``core_clk`` minimum period at SS is the period less sign-off's setup slack of 103.4 ps in ``signoff-3``.
+
+For flat timing, read ``rsd.v`` and the SPEF of the corner under analysis with ``read_spef -path`` on the block's instance. The SPEF files are extracted as sign-off extracts them, with the kit's rules file and the platform's via resistances, and equal sign-off's own to the byte but for the date line. ASAP7 has one set of extraction rules, so the three files hold the same parasitics (56.954 pF of wire), named by corner so that each corner's session reads its own.
+
+``rsd_func.sdc`` and ``rsd_shift.sdc`` are the block's constraints as sign-off read them, written back after reading them on the layout with every corner loaded. Each port budget therefore names its reference register pin, the one nearest the mean clock arrival at all three corners, and the files need none of the project's helper scripts. They create clocks on the block's own ports, so a top reads them only to time the block alone or to compare its budgets.
+
+Routing over the block
+----------------------
+
+Signals inside the block use M1 to M7. Every third M7 track is kept free from the block's own wiring: the M7 tracks start at x = 0.016 um from the die's left edge with a pitch of 0.064 um, and the tracks of index 0, 3, 6 and so on are reserved, at x = 0.016 + 0.192 k um for k = 0 to 1101 (1,102 tracks). The abstract leaves a channel of 0.096 um centred on each, a 0.032 um wire and its 0.032 um spacing on either side, over the full height of the die, and blocks M7 between them. M1 to M6, M8 and M9 are blocked over the whole die, apart from the supply pins on M9.
+
+The top's buses can therefore cross the block north to south on M7, one wire of minimum width on each reserved track. The block's origin must sit on the top's M7 grid (a multiple of 0.064 um from the top's track offset), so that its tracks are the top's. Orientations N and FS keep the reserved tracks where they are. FN and S mirror them to x = 211.448 - 0.192 k, which lies off the M7 grid, because the die is not a whole number of M7 pitches wide.
+
+Power
+-----
+
+The supply pins are M9 straps over the full height of the core, y 1.071 to 161.469 um, 0.32 um wide: 76 for VDD and 77 for VSS, alternating every 1.344 um, so that each net repeats every 2.688 um. There are no supply pins on any other layer.
+
+.. warning::
+
+   The block's grid and the feed it assumes are being reworked at the time of writing (specification, section Power grid and routing). The figures in this section are those of run ``signoff-3`` and the run record Static IR drop at the memories (run ``ir-2``), and will change.
+
+Sign-off analysed the static drop at TT (0.7 V) with every M9 strap fed over its whole length, as if the top held each strap at the ideal supply. At the workload's 148.4 mW, of which the memories draw 133.9 mW, the block's own drop was 1.64% on VDD (11.5 mV, at the context memory) and 1.64% on VSS in ``signoff-3``. The static drop budget is 3% per rail, so the top has 1.36% (9.5 mV at TT) left for everything between its bumps and the block's M9 straps. A feed over a few points, or along straps to bumps some way off, adds its own drop to the block's, and the M8 straps then share the current.
+
+Scan
+----
+
+All flops but those of the two reset synchronizers are scan flops, stitched by location into 16 chains (specification, section Test). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds 407 flops and chains 1 to 15 hold 408. The 59 ``cfg_clk`` flops close chain 11, behind a lockup latch. ASAP7's scan flop has only an inverted output, so every flop inverts the bit that passes it, and ``rsd_scan_chains.txt`` lists each chain's elements in shift order for pattern generation. In ``signoff-3`` the project's own shift check moved a random pattern through every chain of the final netlist and found every bit as predicted.
+
+In the shift mode both clocks run at 10 ns from the same source, ``scan_en`` is 1 and both resets are held high. Each clock gate's test enable is ``scan_en``. The scan ports take 2 ns of the shift period outside the block in each direction. The functional ports keep budgets like their functional ones (450 ps on ``core_clk``, 1,000 ps on ``cfg_clk``), because the block's timing still checks those paths while it shifts.
+
+Memories
+--------
+
+The block holds 21 memories: 16 ``fakeregfile_128x64``, one ``fakeregfile_64x64`` and four ``fakeram_256x64`` (specification, section Memories). The kit ships only typical timing views and no layout for them. The block's timing therefore uses the typical view at every corner with 10% derates either way in place of 5%, and every figure that rests on them, setup and hold at the memory pins included, is an estimate. The power analysis adds 4 mW for each two-port and 3 mW for each single-port memory. In ``rsd.gds`` each memory is an empty cell of its own name, so the top's DRC and LVS see nothing inside them.
+
+The ECO database
+----------------
+
+The late change (specification, section Late change) will be built as an ECO on this database, with the same outline, pins and M7 reservation. ``make handoff`` builds its views too once it exists: ``HANDOFF_EXTRA`` names it as its folder, design name and sign-off configuration, for example ``build/rsd_eco:rsd_eco:signoff/rsd_eco.toml``, and the views land in ``build/rsd_eco/handoff/``, named after the design. The variables are listed at the top of the hand-off make include. Until then every view here is of the frozen design, whose ``ID`` register reads 0x52534401 and which has no fail log.
+
+Open points
+-----------
+
+- The ECO's views are not built yet, since its database has not landed.
+- The grid and its feed are being reworked, so the supply pins, the drop and the top's share of it (section Power) will change. The abstract will change with the pins.
+- The memories have typical views only and no layout (section Memories).
+- Hold at FF is +3.2 ps inside the block (``signoff-3``). A flat analysis at the top that reads the block's wires or clock differently can show small misses there, which the models cannot show.
+- The timing models cover the functional mode only. The shift mode is in ``rsd_shift.sdc`` and needs flat timing at the top.
+- The three SPEF files are equal, because the kit has one set of extraction rules. No corner of wire variation is modelled beyond the 5% derate.
+- The views check compares one output (``rec_valid``) and one input (``rec_ready``) against the block's own reports at each corner. For every other port it checks only that the model has its clock, its arcs or a listed reason for having none.
+- The router's own extraction reads 9% more wire capacitance than sign-off's on this layout. The views use sign-off's way, and the flow's own final figures keep the router's.
