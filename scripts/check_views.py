@@ -19,10 +19,10 @@ MODES = {"func": "0", "shift": "1"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 EDGE_UM = 0.001
 # The clock-to-output arcs are nominal, so the SDC's derate must take them to the layout's report within this
-# share. A model that carried the derate, or none at all, misses by 5%.
+# share. A model that already carried the derate would miss by 5%.
 DELAY_TOLERANCE = 0.015
 # Setup and hold arcs carry the derate and must equal the report's within this many ps. Without it a check moves
-# by 5% of its clock and data paths, about 7 ps at FF and 15 ps at SS on the record port.
+# by 5% of its clock and data paths, 10 to 14 ps at FF and 17 to 25 ps at SS on rec_ready.
 CHECK_TOLERANCE_PS = 2.5
 
 
