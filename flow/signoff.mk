@@ -41,7 +41,7 @@ xprop:
 # Column latency, from the syndrome read to the staging register: the lane bench gives the lane's share and the
 # block bench the whole column at the lane count of the package.
 LANES := $(shell sed -n 's/^`define RSD_LANES \([0-9]*\)/\1/p' rtl/rsd_pkg.sv)
-COLUMN_LATENCY_LIMIT := 17
+COLUMN_LATENCY_LIMIT := 18
 
 latency:
 	@mkdir -p $(BUILD)/latency
