@@ -13,8 +13,6 @@ set netlist $::env(NETLIST)
 set sdc_file $::env(SDC_FILE)
 file mkdir $results_dir $reports_dir
 
-set_thread_count 8
-
 # libraries
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
