@@ -4,22 +4,25 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan.tcl
 
 load_stage 5_route
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_route_layers
-collect_clock_pins
-
 set cells_per_pin 4
 set spef $results_dir/5_eco.spef
 
 proc time_extracted {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::spef
-  read_spef $::spef
+  write_def $::results_dir/5_eco.def
+  extract_wires $::results_dir/5_eco.def $::spef
 }
+
+# The wires are read before the SDC, as in the final stage, so that the port
+# budgets take their reference registers from routed clock arrivals.
+time_extracted
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_wires $spef
+set_route_layers
+collect_clock_pins
 
 # Scan shift is timed by flipping scan_en in the functional constraints, as
 # in the clock tree stage. The shift mode's own file also holds the resets,
@@ -324,7 +327,6 @@ proc mend_pin {name margin} {
   return [llength $added]
 }
 
-time_extracted
 puts [report_macro_leads routed]
 report_timing_state routed
 

@@ -3,10 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan.tcl
 
-load_stage 5_eco
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+load_stage 5_eco $final_corners
 set block [ord::get_db_block]
 
 # fill
@@ -16,17 +13,33 @@ check_placement -verbose
 check_supply_pins
 check_supply_grid
 
-# The database and DEF are written ahead of the extraction, which drops the
-# router's patches.
 write_stage 6_final
 write_def $results_dir/6_final.def
 
-# Timing on extracted wires. The timer sees them only once the SPEF is read
-# back, at both corners.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/6_final.spef
-read_spef $results_dir/6_final.spef
+# Timing as sign-off times it: the extracted wires are read first, so that the
+# port budgets take their reference registers from routed clock arrivals, and
+# again after the SDC, whose loads the timer sees only then.
+set spef $results_dir/6_final.spef
+extract_wires $results_dir/6_final.def $spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_wires $spef
+
 report_stage 6_final
+report_corner_slacks 6_final
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]
+foreach corner $final_corners {
+  set worst 1e6
+  foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  puts [format "stage 6_final: shift mode, %s hold wns %.1f" $corner_tag($corner) $worst]
+}
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+
 report_clock_skew > $reports_dir/6_final_skew.rpt
 report_clock_skew -hold >> $reports_dir/6_final_skew.rpt
 report_clock_latency >> $reports_dir/6_final_skew.rpt

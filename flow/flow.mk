@@ -39,13 +39,13 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_route.inputs
 	$(LAYOUT_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(RESULTS)/5_route.log
 
 $(RESULTS)/5_eco.inputs: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$(RESULTS)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$(RESULTS)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/extract.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))
 
 $(RESULTS)/5_eco.odb: $(RESULTS)/5_eco.inputs
 	$(LAYOUT_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(RESULTS)/5_eco.log
 
 $(RESULTS)/6_final.inputs: $(RESULTS)/5_eco.odb FORCE
-	$(call stamp,$(RESULTS)/5_eco.odb $(LAYOUT_COMMON) flow/final.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$(RESULTS)/5_eco.odb $(LAYOUT_COMMON) flow/final.tcl flow/extract.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))
 
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.inputs
 	$(LAYOUT_ENV) $(PNR) flow/final.tcl 2>&1 | tee $(RESULTS)/6_final.log

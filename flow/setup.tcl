@@ -12,6 +12,7 @@ set reports_dir $::env(REPORTS_DIR)
 set netlist $::env(NETLIST)
 set sdc_file $::env(SDC_FILE)
 file mkdir $results_dir $reports_dir
+set flow_dir [file dirname [file normalize [info script]]]
 
 # libraries
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -20,8 +21,12 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64}
 set vt_flavours {LVT SLVT}
+# The stages repair at SS and FF. The final stage times TT as well, as
+# sign-off does.
 set corner_names {ss ff}
+set final_corners {ss tt ff}
 set corner_tag(ss) SS
+set corner_tag(tt) TT
 set corner_tag(ff) FF
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
@@ -73,6 +78,11 @@ set reserved_layer M7
 set reserved_track_period 3
 set route_layer_adjustment {M2-M5 0.25 M6-M7 0.15}
 
+# extraction
+# The technology LEF gives the vias no resistance. These are the platform's
+# values, in ohms a cut, which sign-off also sets before it extracts.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # scan
 set scan_chain_count 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -121,9 +131,13 @@ proc run_hook {name} {
   }
 }
 
-proc read_libraries {} {
-  define_corners {*}$::corner_names
-  foreach corner $::corner_names {
+proc read_libraries {{corners {}}} {
+  if {$corners eq ""} {
+    set corners $::corner_names
+  }
+  set ::session_corners $corners
+  define_corners {*}$corners
+  foreach corner $corners {
     set tag $::corner_tag($corner)
     foreach vt $::vt_flavours {
       foreach file [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF,SEQ}_${vt}_${tag}_nldm_*.lib*]] {
@@ -165,6 +179,29 @@ proc apply_wire_values {} {
   set_wire_rc -clock -layer M5
 }
 
+# Routed wires are extracted as sign-off extracts them, by OpenROAD's
+# extractor on the DEF, in a session of its own. The router's extractor gave
+# 8% more capacitance from the same rules, and read hold up to 2 ps better
+# than sign-off. The kit has one set of rules, so one file serves every
+# corner.
+proc extract_wires {def spef} {
+  set log [file rootname $spef]_extract.log
+  file delete -force $spef
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec openroad -no_splash -exit -threads [ord::thread_count] $::flow_dir/extract.tcl > $log 2>@1} message]
+      || ![file exists $spef]} {
+    error "extraction of $def failed, see $log"
+  }
+  read_wires $spef
+}
+
+proc read_wires {spef} {
+  foreach corner $::session_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc load_netlist {} {
   read_physical_libraries
   read_libraries
@@ -173,8 +210,8 @@ proc load_netlist {} {
   apply_dont_use
 }
 
-proc load_stage {stage} {
-  read_libraries
+proc load_stage {stage {corners {}}} {
+  read_libraries $corners
   read_db $::results_dir/$stage.odb
   apply_dont_use
 }
@@ -375,4 +412,24 @@ proc report_stage {stage} {
   report_design_area >> $file
   report_check_types -max_slew -max_capacitance -max_fanout >> $file
   puts "stage $stage: setup wns [format %.1f [sta::worst_slack -max]] tns [format %.1f [sta::total_negative_slack -max]] hold wns [format %.1f [sta::worst_slack -min]]"
+}
+
+# Worst setup and hold at each corner, and every endpoint's slack in a table
+# (corner, check, slack in ps, endpoint, startpoint) for the comparison with
+# sign-off
+proc report_corner_slacks {stage} {
+  set table [open $::reports_dir/${stage}_slack.tsv w]
+  foreach corner $::session_corners {
+    foreach side {max min} check {setup hold} {
+      set worst 1e6
+      foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1] {
+        set slack [get_property $end slack]
+        set worst [expr {min($worst, $slack)}]
+        puts $table [join [list $::corner_tag($corner) $check [format %.2f $slack] \
+          [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]] \t]
+      }
+      puts [format "stage %s: %s %s wns %.1f" $stage $::corner_tag($corner) $check $worst]
+    }
+  }
+  close $table
 }
