@@ -362,3 +362,60 @@ def test_views_cannot_check_without_a_report(tmp_path):
     code, output = write_views(tmp_path, missing_report="TT")
     assert code == 2, output
     assert "cannot check" in output
+
+
+# flow against sign-off timing: a small run folder and slack table written for each test
+
+SIGNOFF_SLACKS = {
+    "SS": {"max": [("u_a.q_reg/D", 0.1034), ("u_b.q_reg/D", 0.1083)], "min": [("u_c.q_reg/SI", 0.0188)]},
+    "FF": {"max": [("u_a.q_reg/D", 0.3331)], "min": [("u_m.u_macro/wdata_in[7]", 0.0034), ("u_c.q_reg/SI", 0.0046)]},
+}
+
+
+def timing_run(tmp_path, changes=None, extra_line=None):
+    folder = tmp_path / "signoff"
+    rows = []
+    for corner, sides in SIGNOFF_SLACKS.items():
+        lines = ["cell\tBUFx2_ASAP7_75t_L\t1"]
+        for side, ends in sides.items():
+            for endpoint, slack in ends:
+                lines.append(f"slack\t{side}\t{'setup' if side == 'max' else 'hold'}\t0\t{slack:.6f}\t{endpoint}\tu_s.q_reg/QN")
+                flow = slack * 1000 + (changes or {}).get((corner, endpoint), 0.0)
+                rows.append(f"{corner}\t{'setup' if side == 'max' else 'hold'}\t{flow:.2f}\t{endpoint}\tu_s.q_reg/QN")
+            lines.append(f"worst\t{side}\t{min(slack for _, slack in ends):.6f}")
+        path = folder / "timing" / "func" / corner
+        path.mkdir(parents=True)
+        (path / "sta.tsv").write_text("\n".join(lines) + "\n")
+    if extra_line:
+        rows.append(extra_line)
+    table = tmp_path / "6_final_slack.tsv"
+    table.write_text("\n".join(rows) + "\n")
+    return run("compare_timing.py", str(table), str(folder))
+
+
+def test_timing_comparison_passes_when_the_flow_agrees(tmp_path):
+    code, output = timing_run(tmp_path, {("FF", "u_m.u_macro/wdata_in[7]"): 0.5})
+    assert code == 0, output
+    assert "compare-timing: PASS" in output
+
+
+def test_timing_comparison_fails_on_an_optimistic_flow(tmp_path):
+    code, output = timing_run(tmp_path, {("FF", "u_m.u_macro/wdata_in[7]"): 2.5})
+    assert code == 1, output
+    failed = [line for line in output.splitlines() if line.startswith("compare-timing: FAIL")]
+    assert failed == ["compare-timing: FAIL: FF hold: u_m.u_macro/wdata_in[7] differs by +2.50 ps"], output
+
+
+def test_timing_comparison_fails_on_a_missing_endpoint(tmp_path):
+    code, output = timing_run(tmp_path)
+    table = tmp_path / "6_final_slack.tsv"
+    table.write_text("".join(line + "\n" for line in table.read_text().splitlines() if "u_b.q_reg" not in line))
+    code, output = run("compare_timing.py", str(table), str(tmp_path / "signoff"))
+    assert code == 1, output
+    assert "compare-timing: FAIL: SS setup: the flow does not time u_b.q_reg/D" in output
+
+
+def test_timing_comparison_cannot_read_a_broken_table(tmp_path):
+    code, output = timing_run(tmp_path, extra_line="FF\thold\tabout 3\tu_c.q_reg/SI\tu_s.q_reg/QN")
+    assert code == 2, output
+    assert "cannot compare" in output
