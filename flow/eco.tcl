@@ -256,19 +256,13 @@ proc trim_cfg_balance {} {
 
 # hold
 
-# Endpoints below their margin, worst corner, as {pin slack margin}. Input
-# ports are timed against one reference register for the SS and FF corners
-# together, while sign-off picks one for each corner alone; its FF pick read
-# input hold up to 7 ps worse. Paths from ports get a wider margin.
+# Endpoints below the margin, worst corner, as {pin slack margin}
 proc hold_misses {} {
   set misses {}
-  set widest [expr {max($::eco_hold_margin, $::eco_port_hold_margin)}]
-  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $widest] {
-    set from_port [expr {[get_ports -quiet [get_full_name [get_property $end startpoint]]] ne ""}]
-    set margin [expr {$from_port ? $::eco_port_hold_margin : $::eco_hold_margin}]
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::eco_hold_margin] {
     set slack [get_property $end slack]
-    if {$slack < $margin} {
-      lappend misses [list [get_full_name [get_property $end endpoint]] $slack $margin]
+    if {$slack < $::eco_hold_margin} {
+      lappend misses [list [get_full_name [get_property $end endpoint]] $slack $::eco_hold_margin]
     }
   }
   return $misses

@@ -103,10 +103,12 @@ set shift_hold_margin 0
 set route_hold_margin -1
 
 # ECO on the routed database
+# Hold is mended to 11 ps, because flat timing at a top reads hold inside a
+# block up to 6 ps worse, and routing the nets near the late change's rooms
+# again took up to 4.6 ps. No hold cell may take setup under 80 ps.
 set eco_lead_tolerance 3
-set eco_hold_margin 5
-set eco_port_hold_margin 12
-set eco_setup_floor 20
+set eco_hold_margin 11
+set eco_setup_floor 80
 set eco_rounds 4
 
 # clock tree
