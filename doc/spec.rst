@@ -236,7 +236,7 @@ Signals route on M1 to M7. Every third M7 track (index divisible by 3, counted f
 Timing
 ------
 
-Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 30 ps setup and 8 ps hold uncertainty. LVT is the base flavour, and SLVT is used where slack needs it, at most 35% of cells. The macros' 50 ps input hold is met mostly by clocking their pins about 40 ps ahead of the register tree at SS (about 25 ps at FF), which costs the write paths only that much setup.
+Setup and hold are signed off at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Setup binds at SS and hold at FF. LVT is the base flavour, and SLVT is used where slack needs it, at most 35% of cells. The macros' 50 ps input hold is met mostly by clocking their pins about 40 ps ahead of the register tree at SS (about 25 ps at FF), which costs the write paths only that much setup.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +258,57 @@ Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 30
      - 1.0 ns
 
 The budgets also apply to each interface's ready signal, since the neighbour closes that path in the same cycle. So every stream port is registered next to its pin, and ready inputs go through skid buffers. Every input is driven by a ``BUFx4_ASAP7_75t_L`` (a neighbouring block's flop through a buffer) and every output drives 3 fF (a buffer's input and about 20 um of wire). The resets are bounded by ``set_max_delay`` into their synchronizers.
+
+Hold margin
+~~~~~~~~~~~
+
+Hold is closed by the hold ECO on the routed layout. The ECO and the final stage time the block as sign-off does, on OpenROAD's extraction of the routed DEF with the kit's rules and via resistances, and with the port budgets referred to routed clock arrivals. The ECO puts delay cells in front of every endpoint whose hold slack at its worst corner is under 11 ps, unless a cell would take that endpoint's setup under 80 ps. The margin covers what the block's own sign-off cannot see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - allowance
+     - ps
+     - basis
+   * - flat timing at the top
+     - 6.0
+     - On ASAP7, hold inside a block has read 4 to 6 ps worse in a flat timing of its top than in the block alone. This is not measured on rsd, which has no top yet.
+   * - routing near the late change
+     - 4.6
+     - All signal nets within 2 um of the three rooms kept for the late change were ripped up and routed again, and both versions timed on sign-off's extraction (runs reroute-1 to reroute-3). The worst hold loss at FF was 3.7 ps on the first layout and 4.6 ps on the other two, on the lanes' output registers and the status logic.
+   * - the flow against sign-off
+     - 0.2
+     - On the endpoints that lost over 1 ps in those runs, the flow reads hold at most 0.1 ps better than sign-off (run timing-2).
+
+The sum on one endpoint is at most 10.8 ps, so the margin is 11 ps. The flow reads up to 0.7 ps better than sign-off only at the memories' write pins, and their hold moved by less than 0.9 ps in the rerouting runs, so they stay inside the margin too.
+
+The margin costs delay cells and no setup. With the same layout up to the ECO, a margin of 5 ps placed 352 delay cells, 10 ps placed 588 and 11 ps placed 801 (47 um², 0.6% of the cell area). Setup at SS stayed at +103.4 ps in all three, because the endpoints near the margin keep 180 ps or more of setup at SS, and the 80 ps floor left no endpoint under the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ECO margin (ps)
+     - ECO delay cells
+     - hold at FF, sign-off (ps)
+     - setup at SS, sign-off (ps)
+   * - timing-1
+     - 5 (12 from input ports)
+     - 352
+     - +4.4
+     - +103.4
+   * - timing-2
+     - 10
+     - 588
+     - +10.0
+     - +103.4
+   * - timing-3
+     - 11
+     - 801
+     - +10.8
+     - +103.4
+
+The rerouting runs do not cover the late change's own cells. Its new flops hang on existing ``core_clk`` leaves and move the arrival at the registers there, and its logic loads existing nets. The ECO that makes the change must time both on sign-off's extraction.
 
 Late change
 -----------
