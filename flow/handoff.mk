@@ -23,11 +23,6 @@ HANDOFF_SDC_INPUTS := $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) $(SDC_SOURCES)
 HANDOFF_ENV = RESULTS_DIR=$(HANDOFF_RESULTS) REPORTS_DIR=$(HANDOFF_REPORTS) HANDOFF_DIR=$(HANDOFF) \
               HANDOFF_DESIGN=$(HANDOFF_DESIGN)
 
-# ASAP7 has one set of extraction rules, so sign-off extracts its three corners alike; a kit with a rules file for
-# each corner sets HANDOFF_RC_RULES_SS and so on.
-HANDOFF_RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
-handoff_rc_rules = $(or $(HANDOFF_RC_RULES_$(1)),$(HANDOFF_RC_RULES))
-
 HANDOFF_ABSTRACT := $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME)_pg.v
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).spef)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib)
@@ -49,12 +44,11 @@ $(HANDOFF_ABSTRACT) &: $(HANDOFF_RESULTS)/6_final.odb flow/handoff_lef.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) $(PNR) flow/handoff_lef.tcl 2>&1 | tee $(HANDOFF_LOGS)/abstract.log
 
-# Parasitics are extracted by OpenROAD as sign-off extracts them: the router's own extraction read 9% more wire
-# capacitance than sign-off's on the same layout.
-$(HANDOFF_NAME)_%.spef: $(HANDOFF_RESULTS)/6_final.def flow/handoff_spef.tcl
-	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_RC_RULES=$(call handoff_rc_rules,$*) \
-	  openroad -exit -no_splash -threads $(PNR_THREADS) flow/handoff_spef.tcl 2>&1 | tee $(HANDOFF_LOGS)/spef_$*.log
+# The final stage extracts the routed wires as sign-off does. The kit has one set of extraction rules, so sign-off's
+# three corners read the same parasitics, and each corner's file is a copy of that extraction.
+$(HANDOFF_SPEFS): $(HANDOFF_RESULTS)/6_final.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
 
 # timing model, one corner a session
 $(HANDOFF_NAME)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_NAME)_%.spef $(HANDOFF_SDC_INPUTS) flow/handoff.tcl
