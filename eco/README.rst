@@ -8,19 +8,32 @@ repository in the build folder, ``rtl.patch`` first, and works on that copy only
 
 ``rtl.patch`` holds the design change:
 
-- ``rsd_lane`` counts the root points of a column in stage 9 and compares them with L + f. A short count makes the
-  column uncorrectable, and ``out_logged`` marks it when the locator checks had passed. The column latency stays at
-  12 cycles.
+- ``rsd_lane_locator`` gains a second flag beside ``fail`` that tells a locator with 2L > N from one whose top
+  coefficient vanishes.
+- ``rsd_lane`` counts the distinct root points of a column in stage 9 and compares them with L + f. A column with
+  2L <= N that has fewer roots, or whose top coefficient vanishes, is uncorrectable and marked by ``out_logged``.
+  The column latency stays at 12 cycles.
 - ``rsd_solver`` keeps the stripe context beside the tag in both parameter copies and passes ``out_logged`` on.
-- ``rsd_fail_log`` is new. It holds 16 entries of tag, context and column on ``core_clk``, with the count, the
-  overflow bit and the edge of the empty command.
-- ``rsd_regs`` reads ``FAIL_STATUS`` and ``FAIL_ENTRY[i]`` directly from the log, sends ``COMMAND`` bit 1 and
-  reads ``ID`` as 0x52534402.
+  The context copy loads while its copy is free, so its flops are not on the late enable of the other copies.
+- ``rsd_fail_log`` is new. It is a ring of 16 entries of tag, context and column on ``core_clk``, with head,
+  tail, count and the dropped count. The lanes' flags are registered once on arrival, so the late ``advance``
+  reaches three flops only, and an entry is still written one cycle before the column's record can first be
+  offered on ``rec_valid``.
+- ``rsd_regs`` reads ``FAIL_STATUS`` and ``FAIL_ENTRY[i]``, counted from the head, straight from the log. A write
+  to ``FAIL_RELEASE`` goes to the core as its amount, held for one ``cfg_clk`` cycle. ``ID`` reads 0x52534402, and
+  ``COMMAND`` is as frozen.
 - ``rsd`` wires the log in, and ``rtl/files.f`` and ``design.json`` list the new file.
 
-``unit.patch`` holds the unit benches of the changed copy. The lane bench's reference decoder applies the root
-count rule and checks the new flag, with directed short counts with and without erasures. The front end gains a
-fail log bench against a cycle model at one, two and three lanes, and the register bench reads the log window. The
-back-end bench ends with twenty short-count columns that fill the log until it overflows.
+``unit.patch`` holds the unit benches of the changed copy:
+
+- The lane bench's reference decoder applies the rule to every column with 2L <= N. Its directed columns are the
+  short count of the specification, σ_L = 0 at P = 2 and at P = 4, and the repeated root of errors 01, 82 and 09
+  at pages 2, 4 and 5, with and without erasures.
+- ``tb_fail_log`` checks the ring against a cycle model at one, two and three lanes, with releases of every size,
+  releases in the cycle of new columns and on a full log, and a dropped count that wraps.
+- ``tb_regs`` reads the log window relative to the head and checks the release command.
+- ``tb_back`` ends with 24 logged columns of the three kinds, of which four find the log full. Two releases and a
+  ``COMMAND`` write follow, each with the whole window read back. It also checks that every logged column is in
+  the log, or counted as dropped, when its record is first offered.
 
 Both files are written by ``git diff`` in a patched copy of the repository and are not edited by hand.
