@@ -321,6 +321,6 @@ Outcome. A logged column is reported exactly as the frozen design reports every 
 
 The log is a ring of 16 entries with a head and a count. Firmware reads ``FAIL_STATUS``, reads that many entries and then releases exactly that many with ``FAIL_RELEASE``, so a column logged between the read and the release stays in the log. A full log drops further columns and counts them in a wrapping 8-bit counter, which firmware compares with its last reading to learn how many it has missed. The tag repeats every 128 segments, about 0.52 ms at one segment every 4,097 cycles, and the controller reuses context slots, so firmware must read the log before it reuses a logged column's tag.
 
-Where it goes. The root flags and L + f are both present in the lane's error-value stages, so the count and the compare run beside them and the column latency stays at 12 cycles. The lane's uncorrectable flag gains one more term and a second flag marks a short root count. The context number joins the tag in each parameter copy of the solver, so the log entry names the stripe. The log sits in ``rsd_status`` on ``core_clk``, beside the other counters, and ``rsd_regs`` reads it through the same synchronous path. It takes up to ``LANES`` entries in one cycle, in lane order, which is column order.
+Where it goes. The root flags and f are present in the lane's error-value stages, and L is computed in its locator. The frozen synthesis removed L's pipeline registers because nothing read them, so the ECO brings back about 40 flops in the lanes to carry it. The count of the four root points and the compare with L + f sit in lane stage 9, beside the error values, so the column latency stays at 12 cycles. A σ_L = 0 column cannot be found by the count alone: the lane keeps σ scaled by its denominator, which is zero there, so Ψ is zero and every page below n would count as a root. The locator therefore gets a second flag that tells σ_L = 0 apart from 2L > N, and the lane logs a column on that flag or on a short count. The context number joins the tag in each parameter copy of the solver, loaded while the copy is free, so the entry names the stripe. The log is a module of its own, ``rsd_fail_log``, beside ``rsd_status`` on ``core_clk``. It registers the lanes' flags once before it writes, which keeps the record FIFO's late advance signal off the entry enables and still leaves each entry present a cycle before its record can first be offered. ``rsd_regs`` reads the log through the synchronous path that it uses for the counters.
 
 Physical plan. The frozen design reserves the address window 0x100 to 0x17F, which reads zero there, and leaves about 3% of the core free around ``rsd_records``, the lanes' output stage and ``rsd_status`` (three squares of 18.3 um, 1,007 um² in all). The ECO keeps the outline, pins and macro placement, places new cells in free space with every existing cell locked, and stitches the new flops onto the ends of all 16 chains, so the chains stay within 10% of each other. On the chain that ends with the ``cfg_clk`` flops, the new ``core_clk`` flops go ahead of its lockup latch and the new ``cfg_clk`` flops after the last ``cfg_clk`` flop. The change adds about 520 flops: 384 for the entries, 17 for head, count and dropped counter, about 100 for the lanes' flags, the context bits of the parameter copies and the event stages into ``rsd_status``, and a few for the release command. That is about 33 a chain on chains of 407 to 408, and 300 to 350 um² of cells, which is more than the north square holds at legal density but fits with the area around it, which is about 14% used. All chains start and end at the south edge, so taking each one to the north square and back adds about 6 mm of scan wire in all. Shift runs at 100 MHz, so this costs no timing, only routing.
