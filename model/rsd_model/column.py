@@ -19,6 +19,7 @@ class ColumnResult:
     psi: list = field(default_factory=list)
     omega: list = field(default_factory=list)
     roots: list = field(default_factory=list)
+    logged: bool = False                              # late change: passed the locator checks, roots short
 
 
 def erased_pages(mask):
@@ -80,8 +81,12 @@ def berlekamp_massey(sequence):
     return current, length
 
 
-def decode_column(received, n, parity, mask):
-    """Decode one column. received holds n bytes indexed by page; erased pages are taken as zero."""
+def decode_column(received, n, parity, mask, late_change=False):
+    """Decode one column. received holds n bytes indexed by page; erased pages are taken as zero.
+
+    With late_change, a column that passes the locator checks but has fewer distinct roots below n than L + f is
+    uncorrectable and marked logged (specification, section Late change).
+    """
     result = ColumnResult()
     erased = erased_pages(mask)
     word = [0 if (mask >> page) & 1 else received[page] for page in range(n)]
@@ -105,6 +110,16 @@ def decode_column(received, n, parity, mask):
     derivative = gf.poly_derivative(psi)
     result.psi = psi
     result.omega = omega
+
+    # Root count against L + f. A repeated root leaves fewer distinct roots than the degree, so this also takes
+    # every column whose Psi' vanishes at a root.
+    if late_change:
+        result.roots = [page for page in range(n) if gf.poly_eval(psi, gf.alpha_power(-page)) == 0]
+        if len(result.roots) < length + len(erased):
+            result.uncorrectable = True
+            result.logged = True
+            return result
+        result.roots = []
 
     # root search below n, then values
     for page in range(n):

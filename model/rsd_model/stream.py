@@ -38,7 +38,17 @@ REG_COL_CORRECTED = 0x028
 REG_COL_UNCORRECTABLE = 0x02C
 REG_SYM_CORRECTED = 0x030
 REG_LAST_FAIL = 0x034
+REG_FAIL_STATUS = 0x100
+REG_FAIL_ENTRY = 0x140
+FAIL_WINDOW_END = 0x180
 ID_VALUE = 0x52534401
+ID_LATE_CHANGE = 0x52534402
+
+# COMMAND bits
+COMMAND_CLEAR = 1
+COMMAND_EMPTY_LOG = 2
+
+FAIL_ENTRIES = 16
 MASK32 = 0xFFFFFFFF
 
 
@@ -80,6 +90,10 @@ def record_word(page, column, value, uncorrectable, tag):
     return (page & 0x1F) | ((column & 0x7FF) << 5) | ((value & 0xFF) << 16) | (int(uncorrectable) << 24) | ((tag & 0x7F) << 25)
 
 
+def fail_entry(column, context, tag):
+    return ((column & 0x7FF) << 5) | ((context & 0x3F) << 16) | ((tag & 0x7F) << 25)
+
+
 def page_user(page, tag):
     return (page & 0x1F) | ((tag & 0x7F) << 5)
 
@@ -107,6 +121,7 @@ class SegmentResult:
     col_uncorrectable: int = 0
     sym_corrected: int = 0
     status: int = 0
+    logged: list = field(default_factory=list)   # fail-log entries, column order
 
     @property
     def fail_word(self):
@@ -131,17 +146,19 @@ def check_descriptor(desc, contexts):
     return 0
 
 
-def decode_segment(desc, pages):
+def decode_segment(desc, pages, late_change=False):
     """Decode the columns of a framed segment. pages maps page index -> 2048 received bytes."""
     result = SegmentResult(tag=desc.tag, n=desc.n, parity=desc.parity, mask=desc.mask)
     erased = [p for p in range(desc.n) if (desc.mask >> p) & 1]
     rebuilt = {p: [0] * COLUMNS for p in erased}
     for column in range(COLUMNS):
         received = [pages[p][column] for p in range(desc.n)]
-        outcome = decode_column(received, desc.n, desc.parity, desc.mask)
+        outcome = decode_column(received, desc.n, desc.parity, desc.mask, late_change)
         if outcome.uncorrectable:
             result.records.append(record_word(0, column, 0, 1, desc.tag))
             result.col_uncorrectable += 1
+            if outcome.logged:
+                result.logged.append(fail_entry(column, desc.context, desc.tag))
             continue
         for page, value in outcome.corrections:
             result.records.append(record_word(page, column, value, 0, desc.tag))
@@ -163,10 +180,14 @@ def decode_segment(desc, pages):
 
 
 class Block:
-    """The block as seen at its ports: contexts, counters and interrupt status."""
+    """The block as seen at its ports: contexts, counters and interrupt status.
 
-    def __init__(self, lanes=2):
+    late_change selects the revision with the root count and the fail log; the default is the frozen design.
+    """
+
+    def __init__(self, lanes=2, late_change=False):
         self.lanes = lanes
+        self.late_change = late_change
         self.irq_enable = 0
         self.reset_core()
 
@@ -182,6 +203,7 @@ class Block:
         self.last_fail = 0
         self.irq_status = 0
         self.pending = []
+        self.empty_log()
 
     def reset_cfg(self):
         self.irq_enable = 0
@@ -197,6 +219,27 @@ class Block:
     def clear_status(self, bits):
         self.irq_status &= ~bits & 0x7
 
+    # fail log
+
+    def empty_log(self):
+        self.fail_log = []
+        self.fail_overflow = False
+
+    def log_columns(self, entries):
+        """Entries logged in one cycle, in lane order. Those beyond the sixteenth are dropped."""
+        for entry in entries:
+            if len(self.fail_log) < FAIL_ENTRIES:
+                self.fail_log.append(entry)
+            else:
+                self.fail_overflow = True
+
+    @property
+    def fail_status(self):
+        return len(self.fail_log) | (int(self.fail_overflow) << 8)
+
+    def fail_entry(self, index):
+        return self.fail_log[index] if index < len(self.fail_log) else 0
+
     @property
     def irq(self):
         return bool(self.irq_status & self.irq_enable)
@@ -205,8 +248,14 @@ class Block:
 
     def read(self, address):
         address &= 0xFFC
+        if self.late_change and REG_FAIL_STATUS <= address < FAIL_WINDOW_END:
+            if address == REG_FAIL_STATUS:
+                return self.fail_status
+            if address >= REG_FAIL_ENTRY:
+                return self.fail_entry((address - REG_FAIL_ENTRY) // 4)
+            return 0
         values = {
-            REG_ID: ID_VALUE,
+            REG_ID: ID_LATE_CHANGE if self.late_change else ID_VALUE,
             REG_PARAM: self.lanes,
             REG_IRQ_ENABLE: self.irq_enable,
             REG_IRQ_STATUS: self.irq_status,
@@ -229,8 +278,11 @@ class Block:
             self.irq_enable = ((self.irq_enable & ~byte_mask) | (data & byte_mask)) & 0x7
         elif address == REG_IRQ_STATUS:
             self.clear_status(data & byte_mask)
-        elif address == REG_COMMAND and data & byte_mask & 1:
-            self.clear_counters()
+        elif address == REG_COMMAND:
+            if data & byte_mask & COMMAND_CLEAR:
+                self.clear_counters()
+            if self.late_change and data & byte_mask & COMMAND_EMPTY_LOG:
+                self.empty_log()
 
     # stream
 
@@ -243,6 +295,7 @@ class Block:
             self.col_corrected = (self.col_corrected + result.col_corrected) & MASK32
             self.col_uncorrectable = (self.col_uncorrectable + result.col_uncorrectable) & MASK32
             self.sym_corrected = (self.sym_corrected + result.sym_corrected) & MASK32
+            self.log_columns(result.logged)
         self.irq_status |= result.status
 
     def segment(self, beats):
@@ -286,7 +339,7 @@ class Block:
             result.records.append(record_word(0, 0, cause, 1, desc.tag))
             result.status = 1 << IRQ_SEGMENT_FAILED
         else:
-            result = decode_segment(desc, pages)
+            result = decode_segment(desc, pages, self.late_change)
         result.beats = len(beats)
         self._account(result)
         return result
