@@ -550,7 +550,7 @@ BUILDERS = [workload, records, decode, decode_short, range_check, events, errors
 # runs of the revision with the fail log
 
 def short_roots(rng, n, parity, erased):
-    """Errors that pass the locator checks but leave fewer roots below n than L + f (f = 0 or small n)."""
+    """Errors whose locator has 2L <= N and fewer distinct roots below n than L + f."""
     while True:
         errors = residual(rng, n, erased, min(n - len(erased), (parity - len(erased)) // 2 + 1))
         if outcome(n, parity, erased, errors, late_change=True).logged:
@@ -590,33 +590,39 @@ def faillog():
                         erased) if background else {}
         plan.update(logged)
         result = case.add(segment(case, context, True, n, parity, erased, plan))
-        assert [(entry >> 5) & 0x7FF for entry in result.logged] == sorted(logged), case.segments.index(result)
+        assert [(entry >> 5) & 0x7FF for entry in result.logged] == sorted(logged), len(case.segments) - 1
         return result
 
     def short(n, parity, erased, columns):
         return {column: short_roots(rng, n, parity, erased) for column in columns}
 
-    # 0, 1: clean traffic, corrections, erasures and locator failures, nothing logged
+    # 0, 1: clean traffic, corrections, erasures and locators with 2L > N, nothing logged
     add(1, 8, 4, [1, 6], {}, background=0.4)
     add(2, 12, 3, [], {}, background=0.4)
 
-    # 2: f = 0, the specification's example in column 0, three columns back to back and one alone
+    # 2: f = 0: the specification's example with its values and with those of design review R2, a repeated root,
+    # sigma_L = 0, three columns back to back and one alone
     logged = short(8, 4, [], [100, 101, 102, 500])
-    logged[0] = [(2, 0xFF), (4, 0x0B), (5, 0x02)]
+    logged[0] = [(2, 0x01), (4, 0xA1), (5, 0xE7)]
+    logged[1] = [(2, 0xFF), (4, 0x0B), (5, 0x02)]
+    logged[7] = [(2, 0x01), (4, 0x82), (5, 0x09)]
+    logged[8] = forced_syndromes(rng, 8, [], [0, 0x5B, 0, 0])
     add(3, 8, 4, [], logged, background=0.3)
 
-    # 3 to 5: erasures, with roots at n, above it, and repeated on an erased page
+    # 3 to 5: erasures, with roots at n, above it, and repeated on an erased page; P = 2 with sigma_L = 0
     add(4, 20, 4, [4, 13], {7: single_root(rng, 20, [4, 13], 25), 8: single_root(rng, 20, [4, 13], 31),
                             9: single_root(rng, 20, [4, 13], 13), 1500: single_root(rng, 20, [4, 13], 20),
                             2047: single_root(rng, 20, [4, 13], 4)}, background=0.3)
     add(5, 6, 4, [2], {30: single_root(rng, 6, [2], 6), 31: single_root(rng, 6, [2], 19),
                        1024: single_root(rng, 6, [2], 2)}, background=0.3)
-    add(6, 3, 2, [], short(3, 2, [], [3, 1999]), background=0.3)
+    logged = short(3, 2, [], [3, 1999])
+    logged.update({1000: [(0, 0x04), (1, 0x01)], 1001: [(0, 0x04), (1, 0x01)]})
+    add(6, 3, 2, [], logged, background=0.3)
 
-    # 6: overflow, 40 more columns
+    # 6: 40 more, the log fills and drops
     add(7, 8, 4, [], short(8, 4, [], sorted(rng.sample(range(COLUMNS), 40))), background=0.2)
 
-    # 7 to 10: back to back in every lane, each after an empty log
+    # 7 to 10: back to back in every lane, each after releases
     add(8, 5, 4, [], short(5, 4, [], range(COLUMNS)))
     add(9, 6, 4, [0], {column: single_root(rng, 6, [0], rng.choice([6, 7, 30, 0])) for column in range(1001, 1041)})
     add(10, 5, 2, [], short(5, 2, [], range(1, 64, 2)), background=0.2)
@@ -627,16 +633,26 @@ def faillog():
     add(12, 5, 4, [], short(5, 4, [], range(60, COLUMNS, 37)), background=0.2)
     add(13, 5, 4, [], short(5, 4, [], range(7, 400, 9)), background=0.2)
 
-    # 13 to 20: the empty command meeting a column in every fourth, at eight offsets
-    for context in range(14, 22):
-        add(context, 5, 4, [], short(5, 4, [], range(0, COLUMNS, 4)))
+    # 13: read and release while columns are logged, one in 100
+    add(14, 6, 4, [], short(6, 4, [], range(100, 1300, 100)), background=0.2)
 
-    # 21 to 25: resets; a configuration reset idle and in traffic, a core reset idle and in traffic
-    add(22, 6, 4, [], short(6, 4, [], sorted(rng.sample(range(COLUMNS), 20))), background=0.2)
-    add(23, 6, 4, [], short(6, 4, [], range(30, COLUMNS, 68)), background=0.2)
-    add(24, 6, 4, [], short(6, 4, [], sorted(rng.sample(range(COLUMNS), 10))), background=0.2)
-    add(25, 8, 4, [], short(8, 4, [], range(0, COLUMNS, 50)), background=0.2)
-    add(26, 6, 4, [3], {column: single_root(rng, 6, [3], rng.choice([6, 3, 29])) for column in range(5, 30, 2)},
+    # 14: a release while the record port is stalled, columns 100 and 101
+    add(15, 5, 4, [], short(5, 4, [], [100, 101]))
+
+    # 15 to 22: a release of every entry meeting one column in four, at eight offsets
+    for context in range(16, 24):
+        add(context, 5, 4, [], short(5, 4, [], range(296, 344, 4)))
+
+    # 23 to 30: a full log, and a release of eight meeting one column in four, at eight offsets
+    for context in range(24, 32):
+        add(context, 5, 4, [], short(5, 4, [], list(range(20)) + list(range(296, 456, 4))))
+
+    # 31 to 35: resets
+    add(32, 6, 4, [], short(6, 4, [], sorted(rng.sample(range(COLUMNS), 20))), background=0.2)
+    add(33, 6, 4, [], short(6, 4, [], range(30, COLUMNS, 68)), background=0.2)
+    add(34, 6, 4, [], short(6, 4, [], sorted(rng.sample(range(COLUMNS), 10))), background=0.2)
+    add(35, 8, 4, [], short(8, 4, [], range(0, COLUMNS, 50)), background=0.2)
+    add(36, 6, 4, [3], {column: single_root(rng, 6, [3], rng.choice([6, 3, 29])) for column in range(5, 30, 2)},
         background=0.2)
     return case
 

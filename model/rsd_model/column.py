@@ -19,7 +19,7 @@ class ColumnResult:
     psi: list = field(default_factory=list)
     omega: list = field(default_factory=list)
     roots: list = field(default_factory=list)
-    logged: bool = False                              # late change: passed the locator checks, roots short
+    logged: bool = False                              # late change: 2L <= N with fewer roots than L + f
 
 
 def erased_pages(mask):
@@ -84,8 +84,8 @@ def berlekamp_massey(sequence):
 def decode_column(received, n, parity, mask, late_change=False):
     """Decode one column. received holds n bytes indexed by page; erased pages are taken as zero.
 
-    With late_change, a column that passes the locator checks but has fewer distinct roots below n than L + f is
-    uncorrectable and marked logged (specification, section Late change).
+    With late_change, a column with 2L <= N but fewer distinct roots below n than L + f is uncorrectable and marked
+    logged (specification, section Late change). That takes in sigma_L = 0 and repeated roots.
     """
     result = ColumnResult()
     erased = erased_pages(mask)
@@ -100,8 +100,8 @@ def decode_column(received, n, parity, mask, late_change=False):
     result.sigma = sigma
     result.length = length
 
-    # locator checks
-    if 2 * length > len(xi) or sigma[length] == 0:
+    # locator checks; with the late change sigma_L = 0 is left to the root count
+    if 2 * length > len(xi) or (sigma[length] == 0 and not late_change):
         result.uncorrectable = True
         return result
 
@@ -111,8 +111,8 @@ def decode_column(received, n, parity, mask, late_change=False):
     result.psi = psi
     result.omega = omega
 
-    # Root count against L + f. A repeated root leaves fewer distinct roots than the degree, so this also takes
-    # every column whose Psi' vanishes at a root.
+    # Root count against L + f. A repeated root or sigma_L = 0 leaves fewer distinct roots than L + f, so this also
+    # takes every column whose Psi' vanishes at a root.
     if late_change:
         result.roots = [page for page in range(n) if gf.poly_eval(psi, gf.alpha_power(-page)) == 0]
         if len(result.roots) < length + len(erased):

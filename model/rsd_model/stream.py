@@ -39,14 +39,11 @@ REG_COL_UNCORRECTABLE = 0x02C
 REG_SYM_CORRECTED = 0x030
 REG_LAST_FAIL = 0x034
 REG_FAIL_STATUS = 0x100
+REG_FAIL_RELEASE = 0x104
 REG_FAIL_ENTRY = 0x140
 FAIL_WINDOW_END = 0x180
 ID_VALUE = 0x52534401
 ID_LATE_CHANGE = 0x52534402
-
-# COMMAND bits
-COMMAND_CLEAR = 1
-COMMAND_EMPTY_LOG = 2
 
 FAIL_ENTRIES = 16
 MASK32 = 0xFFFFFFFF
@@ -219,23 +216,24 @@ class Block:
     def clear_status(self, bits):
         self.irq_status &= ~bits & 0x7
 
-    # fail log
+    # fail log: the entries held, oldest first, and the 8-bit count of columns dropped while it was full
 
     def empty_log(self):
         self.fail_log = []
-        self.fail_overflow = False
+        self.fail_dropped = 0
 
-    def log_columns(self, entries):
-        """Entries logged in one cycle, in lane order. Those beyond the sixteenth are dropped."""
+    def log_columns(self, entries, release=0):
+        """A release and the entries logged in one cycle, in lane order. The release acts first."""
+        del self.fail_log[:release]
         for entry in entries:
             if len(self.fail_log) < FAIL_ENTRIES:
                 self.fail_log.append(entry)
             else:
-                self.fail_overflow = True
+                self.fail_dropped = (self.fail_dropped + 1) & 0xFF
 
     @property
     def fail_status(self):
-        return len(self.fail_log) | (int(self.fail_overflow) << 8)
+        return len(self.fail_log) | (self.fail_dropped << 8)
 
     def fail_entry(self, index):
         return self.fail_log[index] if index < len(self.fail_log) else 0
@@ -278,11 +276,10 @@ class Block:
             self.irq_enable = ((self.irq_enable & ~byte_mask) | (data & byte_mask)) & 0x7
         elif address == REG_IRQ_STATUS:
             self.clear_status(data & byte_mask)
-        elif address == REG_COMMAND:
-            if data & byte_mask & COMMAND_CLEAR:
-                self.clear_counters()
-            if self.late_change and data & byte_mask & COMMAND_EMPTY_LOG:
-                self.empty_log()
+        elif address == REG_COMMAND and data & byte_mask & 1:
+            self.clear_counters()
+        elif address == REG_FAIL_RELEASE and self.late_change and strobe & 1:
+            self.log_columns([], release=data & 0x1F)
 
     # stream
 

@@ -44,21 +44,26 @@ def all_roots(psi):
     return [p for p in range(255) if gf.poly_eval(psi, gf.alpha_power(-p)) == 0]
 
 
-def spec_example():
-    received = [0] * 8
-    received[2] = 0xFF
-    received[4] = 0x0B
-    received[5] = 0x02
+def error_column(n, errors):
+    received = [0] * n
+    for page, value in errors:
+        received[page] ^= value
     return received
+
+
+SPEC_EXAMPLE = [(2, 0x01), (4, 0xA1), (5, 0xE7)]
+DESIGN_REVIEW_R2 = [(2, 0xFF), (4, 0x0B), (5, 0x02)]
+REPEATED_ROOT = [(2, 0x01), (4, 0x82), (5, 0x09)]
 
 
 # column rule
 
-def test_spec_example_is_uncorrectable_and_logged():
-    frozen = decode_column(spec_example(), 8, 4, 0)
+@pytest.mark.parametrize("errors", [SPEC_EXAMPLE, DESIGN_REVIEW_R2])
+def test_spec_example_is_uncorrectable_and_logged(errors):
+    frozen = decode_column(error_column(8, errors), 8, 4, 0)
     assert not frozen.uncorrectable and frozen.corrections == [] and not frozen.logged
 
-    result = decode_column(spec_example(), 8, 4, 0, late_change=True)
+    result = decode_column(error_column(8, errors), 8, 4, 0, late_change=True)
     assert result.length == 2
     assert result.sigma[:3] == [1, 0x20, 0xD4]
     assert all_roots(result.psi) == [15, 26]
@@ -70,8 +75,28 @@ def test_spec_example_is_uncorrectable_and_logged():
 def test_spec_example_on_a_codeword():
     rng = random.Random(3)
     word = encode([rng.randrange(256) for _ in range(8)], 4)
-    received = [w ^ e for w, e in zip(word, spec_example())]
+    received = [w ^ e for w, e in zip(word, error_column(8, SPEC_EXAMPLE))]
     result = decode_column(received, 8, 4, 0, late_change=True)
+    assert result.uncorrectable and result.logged
+
+
+def test_sigma_top_coefficient_zero_is_logged():
+    # specification, section Column decode: P = 2, 0x04 in page 0 and 0x01 in page 1 give L = 1 and sigma = 1
+    frozen = decode_column(error_column(6, [(0, 0x04), (1, 0x01)]), 6, 2, 0)
+    assert frozen.uncorrectable and not frozen.logged
+    result = decode_column(error_column(6, [(0, 0x04), (1, 0x01)]), 6, 2, 0, late_change=True)
+    assert result.length == 1 and result.sigma[:2] == [1, 0]
+    assert result.roots == []
+    assert result.uncorrectable and result.logged
+
+
+def test_repeated_root_without_erasures_is_logged():
+    frozen = decode_column(error_column(8, REPEATED_ROOT), 8, 4, 0)
+    assert frozen.uncorrectable
+    result = decode_column(error_column(8, REPEATED_ROOT), 8, 4, 0, late_change=True)
+    assert result.length == 2
+    assert result.sigma[:3] == [1, 0, gf.alpha_power(6)]
+    assert all_roots(result.psi) == [3]
     assert result.uncorrectable and result.logged
 
 
@@ -102,12 +127,15 @@ def test_repeated_root_is_logged():
     assert result.uncorrectable and result.logged
 
 
-def test_locator_failures_are_not_logged():
-    received = [0] * 6
-    received[0] = 0x04
-    received[1] = 0x01
-    result = decode_column(received, 6, 2, 0, late_change=True)
-    assert result.uncorrectable and not result.logged
+def test_long_locators_are_not_logged():
+    # Forney syndromes (0, x, 0) leave L = 2 with N = 3, so 2L > N
+    rng = random.Random(8)
+    for _ in range(20):
+        synd = syndromes_for_forney([0, rng.randrange(1, 256), 0], [0x42], [5])
+        received = column_with_syndromes(synd, [0, 1, 2, 3], 9)
+        result = decode_column(received, 9, 4, mask_of([5]), late_change=True)
+        assert 2 * result.length > len(result.forney)
+        assert result.uncorrectable and not result.logged
 
 
 @pytest.mark.parametrize("seed", range(3))
@@ -146,8 +174,7 @@ def test_columns_beyond_capability(seed):
         mask = mask_of(pages[:erasures])
         frozen = decode_column(received, n, parity, mask)
         result = decode_column(received, n, parity, mask, late_change=True)
-        locator_passed = 2 * result.length <= len(result.forney) and result.sigma[result.length] != 0
-        if locator_passed:
+        if 2 * result.length <= len(result.forney):
             below_n = [p for p in all_roots(result.psi) if p < n]
             assert result.logged == (len(below_n) < result.length + erasures)
         else:
@@ -199,7 +226,8 @@ def test_frozen_block_passes_the_columns_and_has_no_log():
     assert block.col_uncorrectable == 0 and block.irq_status == 0b001
     assert block.read(stream.REG_ID) == 0x52534401
     block.fail_log = [1]
-    block.write(stream.REG_COMMAND, stream.COMMAND_EMPTY_LOG)
+    block.write(stream.REG_FAIL_RELEASE, 1)
+    assert block.fail_log == [1]
     assert all(block.read(a) == 0 for a in range(0x100, 0x180, 4))
 
 
@@ -207,6 +235,10 @@ def test_frozen_block_passes_the_columns_and_has_no_log():
 
 def entries(count, start=0):
     return [fail_entry(start + i, 17, 5) for i in range(count)]
+
+
+def log_reads(block, count=16):
+    return [block.read(stream.REG_FAIL_ENTRY + 4 * i) for i in range(count)]
 
 
 def test_entry_layout():
@@ -218,65 +250,81 @@ def test_entry_layout():
     assert (entry >> 16) & 0x3F == 0x2A
 
 
-def test_log_order_and_overflow():
+def test_log_order_and_dropped_count():
     block = Block(lanes=3, late_change=True)
     assert block.read(stream.REG_ID) == 0x52534402
     logged = entries(20)
     for first in range(0, 20, 3):
         block.log_columns(logged[first:first + 3])
-        expected = min(16, first + len(logged[first:first + 3]))
-        assert block.read(stream.REG_FAIL_STATUS) & 0x1F == expected
-    assert block.read(stream.REG_FAIL_STATUS) == 16 | 0x100
-    assert [block.read(stream.REG_FAIL_ENTRY + 4 * i) for i in range(16)] == logged[:16]
+        assert block.read(stream.REG_FAIL_STATUS) & 0x1F == min(16, first + len(logged[first:first + 3]))
+    assert block.read(stream.REG_FAIL_STATUS) == 16 | (4 << 8)
+    assert log_reads(block) == logged[:16]
     block.log_columns(entries(3, 100))
-    assert [block.read(stream.REG_FAIL_ENTRY + 4 * i) for i in range(16)] == logged[:16]
+    assert log_reads(block) == logged[:16]
+    assert block.read(stream.REG_FAIL_STATUS) == 16 | (7 << 8)
     assert all(block.read(a) == 0 for a in range(0x104, 0x140, 4))
     assert block.read(0x180) == 0
 
 
-def test_sixteenth_entry_does_not_set_overflow():
+def test_dropped_count_wraps():
+    block = Block(lanes=3, late_change=True)
+    block.log_columns(entries(16 + 255))
+    assert block.read(stream.REG_FAIL_STATUS) == 16 | (255 << 8)
+    block.log_columns(entries(2, 400))
+    assert block.read(stream.REG_FAIL_STATUS) == 16 | (1 << 8)
+
+
+def test_release():
+    block = Block(lanes=3, late_change=True)
+    block.log_columns(entries(18))
+    block.write(stream.REG_FAIL_RELEASE, 5)
+    assert block.read(stream.REG_FAIL_STATUS) == 11 | (2 << 8)
+    assert log_reads(block) == entries(11, 5) + [0] * 5
+    block.write(stream.REG_FAIL_RELEASE, 0)
+    block.write(stream.REG_FAIL_RELEASE, 3, strobe=0xE)
+    assert block.read(stream.REG_FAIL_STATUS) & 0x1F == 11
+    block.write(stream.REG_FAIL_RELEASE, 0xE2)
+    assert log_reads(block, 10) == entries(9, 7) + [0]
+    assert block.read(stream.REG_FAIL_RELEASE) == 0
+    block.log_columns(entries(9, 50))
+    assert block.read(stream.REG_FAIL_STATUS) == 16 | (4 << 8)
+    assert log_reads(block) == entries(9, 7) + entries(7, 50)
+    block.write(stream.REG_FAIL_RELEASE, 31)
+    assert block.read(stream.REG_FAIL_STATUS) == 4 << 8
+    assert log_reads(block) == [0] * 16
+
+
+def test_release_meeting_columns_acts_first():
     block = Block(lanes=3, late_change=True)
     block.log_columns(entries(16))
-    assert block.read(stream.REG_FAIL_STATUS) == 16
-    block.log_columns(entries(1, 16))
-    assert block.read(stream.REG_FAIL_STATUS) == 16 | 0x100
+    block.log_columns(entries(3, 30), release=2)
+    assert block.read(stream.REG_FAIL_STATUS) == 16 | (1 << 8)
+    assert log_reads(block) == entries(14, 2) + entries(2, 30)
+    block.log_columns(entries(3, 40), release=31)
+    assert block.read(stream.REG_FAIL_STATUS) == 3 | (1 << 8)
+    assert log_reads(block, 4) == entries(3, 40) + [0]
 
 
-def test_empty_command():
+def test_command_leaves_the_log():
     block = Block(lanes=3, late_change=True)
     block.log_columns(entries(18))
     block.col_uncorrectable = 18
-    block.write(stream.REG_COMMAND, stream.COMMAND_EMPTY_LOG, strobe=0x0)
-    assert block.read(stream.REG_FAIL_STATUS) == 16 | 0x100
-    block.write(stream.REG_COMMAND, stream.COMMAND_CLEAR)
-    assert block.read(stream.REG_FAIL_STATUS) == 16 | 0x100 and block.col_uncorrectable == 0
-    block.col_uncorrectable = 18
-    block.write(stream.REG_COMMAND, stream.COMMAND_EMPTY_LOG)
-    assert block.read(stream.REG_FAIL_STATUS) == 0 and block.col_uncorrectable == 18
-    assert all(block.read(stream.REG_FAIL_ENTRY + 4 * i) == 0 for i in range(16))
-    block.log_columns(entries(2, 40))
-    block.write(stream.REG_COMMAND, stream.COMMAND_CLEAR | stream.COMMAND_EMPTY_LOG)
-    assert block.read(stream.REG_FAIL_STATUS) == 0 and block.col_uncorrectable == 0
-
-
-def test_empty_meeting_columns_keeps_that_cycle():
-    block = Block(lanes=3, late_change=True)
-    block.log_columns(entries(16))
-    block.log_columns(entries(1, 16))
-    block.empty_log()
-    block.log_columns(entries(3, 30))
-    assert block.read(stream.REG_FAIL_STATUS) == 3
-    assert [block.read(stream.REG_FAIL_ENTRY + 4 * i) for i in range(4)] == entries(3, 30) + [0]
+    block.write(stream.REG_COMMAND, 0xFFFFFFFF)
+    assert block.col_uncorrectable == 0
+    assert block.read(stream.REG_FAIL_STATUS) == 16 | (2 << 8)
+    block.write(stream.REG_FAIL_STATUS, 0xFFFFFFFF)
+    block.write(stream.REG_FAIL_ENTRY, 0xFFFFFFFF)
+    assert log_reads(block) == entries(16)
 
 
 def test_resets():
     block = Block(lanes=3, late_change=True)
     block.log_columns(entries(17))
     block.reset_cfg()
-    assert block.read(stream.REG_FAIL_STATUS) == 16 | 0x100
+    assert block.read(stream.REG_FAIL_STATUS) == 16 | (1 << 8)
     block.reset_core()
     assert block.read(stream.REG_FAIL_STATUS) == 0
     block.log_columns(entries(2, 50))
     block.reset_cfg()
     block.log_columns(entries(1, 60))
-    assert [block.read(stream.REG_FAIL_ENTRY + 4 * i) for i in range(3)] == entries(2, 50) + entries(1, 60)
+    assert log_reads(block, 3) == entries(2, 50) + entries(1, 60)
