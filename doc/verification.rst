@@ -53,3 +53,70 @@ Known limits of the bench
 - The stored erasure locator of a context is read back only for contexts that get full follow-on segments.
 - No run comes near the 32-bit counter wrap.
 - The scan outputs are driven only after layout, so the RTL bench does not check them. The scan shift simulation covers them on the final netlist.
+
+Late change
+-----------
+
+The late change (specification, section Late change, and interface, section Fail log) is tested by the same top-level bench, changed by the patch ``eco/tests.patch``. The frozen design must keep passing its bench as it stands, so the repository's bench is left alone and the patch is applied with ``patch -p1`` to a copy that already holds ``eco/rtl.patch``. The patched bench reads the expected outputs of every run from ``tests/cases/eco/``, which ``tests/gen_cases.py --late-change`` writes from the model of the revised block. Each run sends the same beats as its frozen version, and a twelfth run, ``faillog``, has stimulus of its own. The patch adds ``faillog`` to the runs of ``design.json`` and ``tests/run_bench.sh`` and to the benches at one and two lanes.
+
+The bench keeps its own copy of the log, with the entries held and the dropped count. A segment's logged columns are added to it once the segment's outputs are complete, and a release or a core reset changes it where the outcome is known. Where the outcome depends on timing that the ports do not show, the bench reads the log, checks that it is one of the allowed outcomes and goes on from what it read. The bench also notes the cycle in which each record is first offered on ``rec_valid``, because a logged column's entry must be present by then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks of the late change
+   * - every run
+     - records, page output and counters under the new rule, and ``FAIL_STATUS`` with all 16 entries at every register check
+   * - ``range``
+     - the three-error columns at n = 8 and n = 20, each segment on its own with a release of the log after it
+   * - ``resets``
+     - ``FAIL_STATUS`` reads zero during a core reset, and the log is empty after each core reset
+   * - ``random``
+     - ``FAIL_STATUS`` read while the log changes: the count and the dropped count never fall or pass their final values, and every logged column whose record was first offered two cycles before the read is counted
+   * - ``axil``
+     - ``ID`` reads 0x52534402, and the window reads the empty log and ignores writes
+   * - ``faillog``
+     - the rule, the ring, the release and the resets, in the steps below
+
+The ``faillog`` run goes through 36 segments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segments
+     - what is checked
+   * - 0, 1
+     - clean traffic with corrections, erasures and locators with 2L > N logs nothing
+   * - 2 to 5
+     - the specification's example with its values and with those of design review R2, the repeated root 0x01, 0x82, 0x09, σ_L = 0 at P = 4 and at P = 2, roots at n and above n with one and two erasures, and a root repeated on an erased page
+   * - 6
+     - 40 more columns, so the log fills and counts the rest as dropped
+   * - between 6 and 7
+     - ``ID``, the rest of the window reads zero, writes to ``FAIL_STATUS`` and the entries, ``COMMAND`` and a release without its strobe leave the log, and releases of 0, 5, 3 (with bits 31:5 set) and 31 entries
+   * - 7
+     - every column logged, back to back in every lane, so the dropped count wraps
+   * - 8 to 10
+     - runs of logged columns in every lane, every other column and a mix with erasures; after each of 7 to 10, a read and a release completing in the same ``cfg_clk`` cycle, one before it, and two and six core cycles after it
+   * - 11, 12
+     - ``FAIL_STATUS`` and entries read while the log fills: counts never fall, an entry reads zero or its whole value, an entry below a count already read stays whole, and the first offer of each record bounds the count
+   * - 13
+     - firmware's reading of the log while columns are logged: ``FAIL_STATUS``, that many entries, a release of that many, and the columns logged meanwhile stay
+   * - 14
+     - a release with the record port stalled: the entry of the one record offered is present, and a release of one removes exactly it
+   * - 15 to 22
+     - a release of every entry meeting a column logged in every fourth, at eight consecutive core cycles: the log then holds the columns after the release, in order, and none that was offered before it
+   * - 23 to 30
+     - the same on a full log with a release of eight: the eight newest entries stay, the next eight columns after the release follow, and the dropped count is exact
+   * - 31 to 35
+     - a configuration reset idle and in traffic (the log keeps its entries and goes on filling), a release caught by a configuration reset at ten offsets (it acts in whole or not at all), a core reset idle (the log reads zero during it, and the entries and the dropped count are empty after it) and the shortest core reset in traffic, whose restarted descriptor is taken in the first cycle after it and logs from entry 0, with ``FAIL_STATUS`` read in the first cycle after each reset
+
+Against the frozen RTL the patched bench fails 14 of its 16 runs, as it should. ``ID`` reads 0x52534401, the window reads zero where entries are due, and the short-root columns come out passed or miscorrected where uncorrectable-column records are due (``faillog``, segment 2, columns 0 and 1). Only ``errors`` and ``records`` pass, because nothing in them is logged. With ``eco/rtl.patch`` as of commit 43a6d07 applied first, all 16 runs pass in Verilator and in the simulator.
+
+Known limits of the late change's runs:
+
+- A release that meets a logged column in the same core cycle must act first. A design that appended the column first would look at the ports like one whose release came a cycle later, so only the outcome around the meeting is checked, not the order inside it. The sweep over eight consecutive cycles puts releases on cycles that log a column at ``LANES`` = 3.
+- The interface bounds only how late an entry may appear (by its record's first offer). The bench does not bound how early, so the lower limit of where the log starts after a release comes from the offers alone.
+- The offer check allows two cycles of margin, and the reads that follow the dropped count across its wrap need fewer than 256 drops between two reads.
+- The interface states the offer rule for entries only. The bench takes a column dropped from a full log to be counted by its record's first offer as well.
+- A release cut by a configuration reset is tried with two entries, so a release that acted on one of them would show, but a partial release of larger sizes is not tried.
