@@ -111,7 +111,7 @@ The ``faillog`` run goes through 36 segments:
    * - 31 to 35
      - a configuration reset idle and in traffic (the log keeps its entries and goes on filling), a release caught by a configuration reset at ten offsets (it acts in whole or not at all), a core reset idle (the log reads zero during it, and the entries and the dropped count are empty after it) and the shortest core reset in traffic, whose restarted descriptor is taken in the first cycle after it and logs from entry 0, with ``FAIL_STATUS`` read in the first cycle after each reset
 
-Against the frozen RTL the patched bench fails 14 of its 16 runs, as it should. ``ID`` reads 0x52534401, the window reads zero where entries are due, and the short-root columns come out passed or miscorrected where uncorrectable-column records are due (``faillog``, segment 2, columns 0 and 1). Only ``errors`` and ``records`` pass, because nothing in them is logged. With ``eco/rtl.patch`` as of commit 43a6d07 applied first, all 16 runs pass in Verilator and in the simulator.
+Against the frozen RTL the patched bench fails 14 of its 16 runs, as it should. ``ID`` reads 0x52534401, the window reads zero where entries are due, and the short-root columns come out passed or miscorrected where uncorrectable-column records are due (``faillog``, segment 2, columns 0 and 1). Only ``errors`` and ``records`` pass, because nothing in them is logged. With ``eco/rtl.patch`` as of commit 43a6d07 applied first, all 16 runs pass in Verilator and in the simulator. Sign-off's groups design, bench, coverage and mutants on that copy passed: 100% of lines and branches, and 29 of 30 drawn mutants and 19 of 20 in control logic caught, the survivors being the two listed above. The drawn mutants in ``rsd_fail_log`` and in the lane's new flag were caught by ``faillog`` and ``axil``.
 
 Known limits of the late change's runs:
 
