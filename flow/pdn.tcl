@@ -44,8 +44,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # each one, M5 straps at a fifth of the core pitch take it from every rail to
 # the M6 straps, so that it does not run along the rails and the core's few M5
 # straps to reach them.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width $macro_m5_strap_width -spacing [expr {$macro_m5_strap_pitch / 2 - $macro_m5_strap_width}] \
+#
+# The straps are 0.216 um wide, the width of the kit's wide M4-to-M5 via,
+# whose bar cut spans the strap as the deck's V4.M5.AUX.2 wants. The grid
+# spans each memory's supply pins rather than its outline and a halo: where
+# the halos of two memories overlapped, pdngen cut both grids back and left
+# strap ends a few nanometres over a rail or an M6 strap, with no via.
+set macro_m5_width 0.216
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -grid_over_pg_pins
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing [expr {$macro_m5_strap_pitch / 2 - $macro_m5_width}] \
   -pitch $macro_m5_strap_pitch -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
