@@ -11,12 +11,14 @@ set m7_offset 0.016
 set m7_pitch 0.064
 
 # core grid
+# VDD and VSS M6 straps alternate at half the pitch, so that each can carry
+# an M8 strap of its own net (see below).
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -pitch $m8_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing [expr {$m6_strap_pitch / 2 - $m6_strap_width}] \
+  -pitch $m6_strap_pitch -offset 0.513
 
 # The M9 straps are centred on free M7 tracks, so that each M6-to-M9 via
 # stack lands on M7 in one column of minimum width between two reserved
@@ -38,7 +40,6 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -max_columns 1 -min_width_layers M7 -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The memories draw nine tenths of the current through their M4 rails. Over
 # each one, M5 straps at a fifth of the core pitch take it from every rail to
@@ -58,6 +59,33 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# M8 straps over the M6 straps
+# pdngen drops every via stack whose M8 landing meets an M8 strap, even one of
+# its own net, so the M8 straps are drawn here, one over each M6 strap of the
+# same net. Every stack then lands inside a strap, and the straps join M9
+# through the stacks' V8 cuts. They are 1.02 um apart, over the deck's 1 um
+# between M8 edges longer than 1 um.
+set m8 [[ord::get_db_tech] findLayer M8]
+set m8_width [expr {round(($m6_strap_pitch / 2 - 1.02) * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set m6_straps {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M6" && [$sbox getWireShapeType] eq "STRIPE"} {
+        lappend m6_straps [list [$sbox xMin] [$sbox xMax] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+      }
+    }
+  }
+  set swire [lindex [$net getSWires] 0]
+  foreach strap $m6_straps {
+    lassign $strap x_min x_max y
+    set bottom [expr {$y - $m8_width / 2}]
+    odb::dbSBox_create $swire $m8 $x_min $bottom $x_max [expr {$bottom + $m8_width}] STRIPE
+  }
+  puts "pdn: [llength $m6_straps] M8 straps on $net_name"
+}
 
 # M7 reservation: obstructions over every third track, for the router only
 set m7 [[ord::get_db_tech] findLayer $reserved_layer]
