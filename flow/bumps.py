@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Write the supply feed points of the top's bumps, or of the M9 strap ends, as sign-off's power.sources."""
+
+import argparse
+import re
+import sys
+
+# The top's flip-chip bumps (specification, section Power grid and routing):
+# each rail on a 50 um square lattice, VDD at (25 + 50i, 50j) and VSS at
+# (50i, 25 + 50j) from the die's centre, 16 um pads.
+PITCH = 50.0
+PAD = 16.0
+STEP = 2.0
+OFFSETS = {"VDD": (PITCH / 2, 0.0), "VSS": (0.0, PITCH / 2)}
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", metavar="DEF", help="the routed DEF")
+    parser.add_argument("--ends", action="store_true",
+                        help="feed each M9 strap at its two ends only, as a top with no bumps over the block")
+    return parser.parse_args()
+
+
+def read_straps(path):
+    """Die size, and the M9 supply straps of VDD and VSS as (layer, x, bottom, top)."""
+    die = None
+    units = None
+    straps = {"VDD": [], "VSS": []}
+    net = None
+    wire = re.compile(r"(?:ROUTED|NEW) (M9) (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)")
+    with open(path) as stream:
+        in_special = False
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = (numbers[2] - numbers[0], numbers[3] - numbers[1])
+            elif line.startswith("SPECIALNETS"):
+                in_special = True
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif in_special:
+                found = re.match(r"\s*- (\S+)", line)
+                if found:
+                    net = found.group(1)
+                    continue
+                found = wire.search(line)
+                if found and net in straps:
+                    layer, _, x1, y1, x2, y2 = found.groups()
+                    x1, y1 = int(x1), int(y1)
+                    x2 = x1 if x2 == "*" else int(x2)
+                    y2 = y1 if y2 == "*" else int(y2)
+                    if x1 == x2:
+                        straps[net].append(("M9", x1, min(y1, y2), max(y1, y2)))
+    if units is None or die is None:
+        sys.exit("bumps: %s has no UNITS or DIEAREA" % path)
+    scale = 1.0 / units
+    for net in straps:
+        straps[net] = [(layer, centre * scale, low * scale, high * scale) for layer, centre, low, high in straps[net]]
+        if not straps[net]:
+            sys.exit("bumps: no M9 straps on %s in %s" % (net, path))
+    return (die[0] * scale, die[1] * scale), straps
+
+
+def bump_points(die, net, straps):
+    """Points every 2 um along each M9 strap of the net under a pad, where the pad's V9 cuts would land."""
+    width, height = die
+    offset_x, offset_y = OFFSETS[net]
+    steps = [STEP * (k + 0.5) - PAD / 2 for k in range(int(PAD / STEP))]
+    points = []
+    columns = int(width / PITCH) + 2
+    rows = int(height / PITCH) + 2
+    for i in range(-columns, columns + 1):
+        for j in range(-rows, rows + 1):
+            bump_x = width / 2 + offset_x + PITCH * i
+            bump_y = height / 2 + offset_y + PITCH * j
+            for _, x, y_low, y_high in straps:
+                if abs(x - bump_x) > PAD / 2:
+                    continue
+                points += [(x, bump_y + step) for step in steps if y_low <= bump_y + step <= y_high]
+    return sorted(set(points))
+
+
+def end_points(straps):
+    points = []
+    for _, x, y_low, y_high in straps:
+        points += [(x, y_low + 0.1), (x, y_high - 0.1)]
+    return points
+
+
+# one line for each run of points along a strap
+def runs(points):
+    group = []
+    for point in points:
+        if group and (point[0] != group[-1][0] or point[1] - group[-1][1] > STEP + 0.01):
+            yield group
+            group = []
+        group.append(point)
+    if group:
+        yield group
+
+
+def main():
+    arguments = parse_arguments()
+    die, straps = read_straps(arguments.def_file)
+    feed = "the M9 strap ends" if arguments.ends else "the top's bumps"
+    print("# feed points at %s, written by flow/bumps.py from %s" % (feed, arguments.def_file))
+    for net in ("VDD", "VSS"):
+        if arguments.ends:
+            points = end_points(straps[net])
+        else:
+            points = bump_points(die, net, straps[net])
+        if not points:
+            sys.exit("bumps: no feed points on %s" % net)
+        print("sources.%s = [" % net)
+        for group in runs(points):
+            print("  " + " ".join('["M9", %.3f, %.3f],' % point for point in group))
+        print("]")
+        print("bumps: %d points on %s" % (len(points), net), file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()
