@@ -231,7 +231,56 @@ The syndrome macros stand in four columns of four, west of centre. Columns A0 an
 Power grid and routing
 ----------------------
 
-Signals route on M1 to M7. Every third M7 track (index divisible by 3, counted from the die's first M7 track) is kept free for the controller's NAND-channel buses by routing blockages, and a script checks the routed layout for any wire on them. The grid has M1 and M2 rails, M5 and M6 straps (M5 also crosses the macros' M4 pins) and M8 and M9 straps, with the supply pins on M9. The memories draw nine tenths of the power, so each gets its own M5 straps at a fifth of the core pitch, joined to M6, and the M9 straps stand 2.7 um apart, so that a memory's current runs at most 1.35 um along M6 to a via stack. M7 holds only the landings of the M6 to M9 via stacks, off the reserved tracks. The static drop budget is 3% per rail at the workload's power, with 4 mW added for each two-port macro and 3 mW for each single-port macro.
+Signals route on M1 to M7. Every third M7 track (index divisible by 3, counted from the die's first M7 track) is kept free for the controller's NAND-channel buses by routing blockages, and a script checks the routed layout for any wire on them. M7 holds only the landings of the supply via stacks, off the reserved tracks.
+
+The memories draw nine tenths of the power through the M4 rails that cross them, so the grid is built to take that current up to M9 close to where it enters. Widths and pitches below are those of one net. VDD and VSS straps alternate at half the pitch, except on the core's M5, where they run in pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - why
+   * - M1, M2
+     - rails on every row
+     - the cells' supply pins
+   * - M5, core
+     - 0.12 um straps every 5.4 um
+     - joins the rails to M6
+   * - M5, over each memory
+     - 0.216 um straps every 1.08 um, over its supply pins
+     - takes the current from every M4 rail; the width of the kit's wide M4-to-M5 via
+   * - M6
+     - 0.288 um straps every 5.4 um
+     - carries the current to the via stacks
+   * - M8
+     - 1.68 um straps, one over each M6 strap
+     - spreads the current across the block; 1.02 um apart for the deck's 1 um between long M8 edges
+   * - M9
+     - 0.32 um straps every 2.688 um, centred on free M7 tracks
+     - supply pins; 1.02 um apart for the same rule on M9
+
+A via stack (3, 4 and 3 cuts on V6, V7 and V8) joins M6 to M9 at every crossing of two straps of the same net. It has one column, so that its M7 landing fits between two reserved tracks, and it lands inside the M8 strap of its net. So a memory's current runs at most 1.35 um along M6 to a stack. The static drop budget is 3% per rail at the workload's power, with 4 mW added for each two-port macro and 3 mW for each single-port macro.
+
+The top must feed the block from flip-chip bumps over it, in this pattern:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement
+   * - lattice
+     - each rail on a 50 um square lattice, the two offset by 25 um in x and y
+   * - VDD bumps
+     - at (25 + 50i, 50j) um from the block's centre
+   * - VSS bumps
+     - at (50i, 25 + 50j) um from the block's centre
+   * - pads
+     - 16 um, each joined by V9 to the M9 straps of its rail beneath it
+   * - placement
+     - within 3 um of these positions in x and y
+
+Sign-off feeds each rail at points every 2 um along the M9 straps under its pads, and reads 2.16% on VDD and 1.97% on VSS (run grid-2). Shifted by 3 um in x and y, the pattern kept our own analysis of the drop under 2.7%, and 6 um took it to 3.3%. Fed only at the ends of its M9 straps, as by a top with no bumps over the block, the grid drops 9.7% (run ir-6), so side feeding is not enough.
 
 Timing
 ------
