@@ -13,7 +13,7 @@ LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(PNR) $(PLATFORM_DIR) $(TECH_LEF) $(CELL_LEF
 # Each stage reads the database of the one before and saves its own. Its stamp holds the sums of that database,
 # its scripts and the settings, so a stage reruns when one of these changes, and new dates alone rerun nothing.
 $(RESULTS)/2_floorplan.inputs: $(RESULTS)/1_synth.v FORCE
-	$(call stamp,$(RESULTS)/1_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl scripts/check_m7.py,$(LAYOUT_SETTINGS))
+	$(call stamp,$(RESULTS)/1_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl tools/pdn_stacks.tcl flow/scan.tcl scripts/check_m7.py,$(LAYOUT_SETTINGS))
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.inputs
 	@mkdir -p $(LAYOUT_REPORTS)

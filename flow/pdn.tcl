@@ -39,7 +39,7 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {$m9_p
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -max_columns 1 -min_width_layers M7 -cut_pitch {0.34 0.08}
+source [file join [file dirname [info script]] .. tools pdn_stacks.tcl]
 
 # The memories draw nine tenths of the current through their M4 rails. Over
 # each one, M5 straps at a fifth of the core pitch take it from every rail to

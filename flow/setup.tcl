@@ -63,11 +63,8 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
-set m8_strap_width 1.6
-set m8_strap_pitch 21.6
 set m9_strap_width 0.32
 set m9_strap_pitch 2.7
-set macro_m5_strap_width 0.12
 set macro_m5_strap_pitch 1.08
 
 # routing
