@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Setup and hold slack are at SS for setup and the worst of SS and FF for hold, in ps. The flow's own figures come from its estimates or its own extraction; sign-off's figures come from ``signoff run`` on the same layout and are marked so. Overflow is the global router's count of tracks over capacity at its last pass before detailed routing. Cells and cell area are those of the final netlist without taps and fill, except for the synthesis rows and ``layout-l3``'s placed count.
+One row per run that reached a stage worth recording. The IR study's layouts ``ir-0`` to ``ir-2`` are those of ``signoff-1`` to ``signoff-3``. Setup and hold slack are at SS for setup and the worst of SS and FF for hold, in ps. The flow's own figures come from its estimates or its own extraction; sign-off's figures come from ``signoff run`` on the same layout and are marked so. Overflow is the global router's count of tracks over capacity at its last pass before detailed routing. Cells and cell area are those of the final netlist without taps and fill, except for the synthesis rows and ``layout-l3``'s placed count.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +215,72 @@ One row per run that reached a stage worth recording. Setup and hold slack are a
      - 0
      - 57,719
      - 8,142.0
+   * - timing-1
+     - 56a5ea1
+     - 3
+     - final, sign-off timing (layout of signoff-3, hold ECO redone)
+     - +103.4 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0
+     - -
+     - -
+   * - timing-2
+     - 56a5ea1, ECO margin 10 ps
+     - 3
+     - final, sign-off timing
+     - +103.4 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - -
+     - -
+   * - timing-3
+     - 61994ae
+     - 3
+     - final, sign-off timing
+     - +103.4 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 0
+     - 0
+     - -
+     - -
+   * - grid-1
+     - abe4d1b
+     - 3
+     - final
+     - +131.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - -
+     - -
+   * - grid-2
+     - ed0def5
+     - 3
+     - GDS, whole sign-off (all but record)
+     - +124.3 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0
+     - -
+     - -
+   * - signoff-4
+     - d515b72
+     - 3
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +124.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 58,205
+     - 8,174.0
 
 Records
 -------
@@ -230,3 +296,5 @@ Records
 - ``2026-12-25-signoff-1.rst``: the first whole sign-off, with the IR drop open.
 - ``2026-12-25-ir.rst``: where the static drop lay and how the grid changed.
 - ``2026-12-25-signoff-2.rst``: the power grid change and the whole sign-offs that passed (signoff-2 and signoff-3).
+- ``2026-12-25-timing.rst``: the flow's timing against sign-off's and the hold ECO's margin (timing-1 to timing-3, and the rerouting probes reroute-1 to reroute-3, which leave the layout as it was).
+- ``2026-12-25-grid.rst``: the grid's own DRC markers, the top's bump feed, and the grid of grid-1 and grid-2.
