@@ -122,22 +122,22 @@ The late change's plan (specification, section Late change, and interface, secti
      - P = 2, f = 0, errors 0x04 in page 0 and 0x01 in page 1: L = 1, σ = 1, no root against L + f = 1. The plan logged only columns that passed the locator checks, so this column, which has fewer roots than the degree, was never logged.
      - high
      - Every column whose locator has 2L <= N and fewer distinct roots below n than L + f is logged, σ_L = 0 included.
-     - lane bench; the late change's bench (σ_L = 0 columns)
+     - lane bench (directed σ_L = 0 columns); bench run ``faillog``
    * - L2
      - n = 8, P = 4, f = 0, errors 0x01, 0x82 and 0x09 at pages 2, 4 and 5: σ = (1 + α³x)², a double root. The specification excluded such columns and the interface logged them, and neither said whether roots are counted once.
      - medium
      - Roots are counted once each, and both documents log a repeated root.
-     - lane bench; the late change's bench (repeated root, with and without erasures)
+     - lane bench; bench run ``faillog`` (repeated roots with and without erasures)
    * - L3
      - LANES = 3, ``rec_ready`` held low, columns 100 and 101 logged, then an empty command. From the ports a testbench could not tell whether they were logged before the empty or after it.
      - medium
      - The empty command is replaced by a release of k entries (L4). An entry is present no later than its record's first offer, so the outcome is stated at the ports.
-     - the late change's bench (release while the record port is stalled)
+     - bench run ``faillog`` (a release with the record port stalled); the back-end bench checks each entry at its record's first offer
    * - L4
      - The log holds 2 entries, firmware reads both, column X is logged as entry 2, firmware empties the log: X is lost and nothing counts the loss.
      - medium
      - The log is a ring. ``FAIL_RELEASE`` removes only the k entries that firmware has read, and a wrapping count of dropped columns replaces the overflow bit.
-     - the late change's bench (a column logged between the read and the release)
+     - bench run ``faillog`` (firmware's read-then-release while columns are logged, the dropped count wrapping); fail-log unit bench
    * - L5
      - Every chain starts and ends at the south edge and the log lies in the north, so the new flops at the chain ends add about 6 mm of scan wire. The chain that ends with the ``cfg_clk`` flops would take ``core_clk`` flops after them with no lockup latch.
      - medium
@@ -147,7 +147,7 @@ The late change's plan (specification, section Late change, and interface, secti
      - ``cfg_rst_n`` falls just before a write's handshake: the command pulse still reaches the core while the B response is dropped, against "no command reaches the core".
      - low
      - Interface, section Where requests meet, states it.
-     - bench run ``resets``
+     - bench run ``faillog`` (a release cut by a configuration reset acts in whole or not at all)
    * - L7
      - The plan counted about 390 new flops and left out the lanes' flags, the context bits, the event stages and the command, about 520 in all, 300 to 350 um² of cells, more than the north square.
      - low
@@ -157,7 +157,7 @@ The late change's plan (specification, section Late change, and interface, secti
      - The specification's example gave no error values, and its timeline used 17 pipeline cycles where the design takes 12.
      - low
      - Values 0x01, 0xA1 and 0xE7 are given, and the timeline uses 12.
-     - model tests
+     - model tests of the late change
    * - L9
      - A 7-bit tag repeats every 128 segments, so an old entry could match a later segment.
      - low
