@@ -3,7 +3,7 @@ Integration notes for rsd
 
 ``rsd`` is delivered to the controller's top as a hard block of 211.464 x 162.540 um in ASAP7, with signal pins on M4 and M5 at the die edge, supply pins on M9, and every third M7 track left free for the controller's NAND-channel buses. It runs on two clocks from one source, ``core_clk`` at 1.0 GHz and ``cfg_clk`` at 500 MHz, and has 16 scan chains. This page tells the top's team how to place, feed, route and time it. What the ports mean is in the interface description, and why the block is built as it is in the specification.
 
-Unless a figure names another run, it comes from run ``handoff-1``: ``make handoff`` on the database of run ``signoff-3`` (the layout that sign-off passed, commit e0e847f), whose DEF and GDS match the ones that sign-off read, byte for byte.
+Unless a figure names another run, it comes from run ``handoff-2``: ``make handoff`` on the frozen database of run ``signoff-4`` (commit d515b72, which sign-off passed). Figures marked ``handoff-1`` or ``signoff-3`` are of the earlier layout with the first grid, which differs from the delivered one only in its power grid, placement and repair.
 
 Views
 -----
@@ -202,7 +202,7 @@ So the top keeps its usual 5% ``-cell_delay`` derate, early and late, and it rea
 
 Each model was written in a session with its corner alone and from the constraints without drivers, so that no arc holds the clock port's driver. With ideal clocks OpenSTA takes the block's insertion off its clock-to-output arcs, so time the top with propagated clocks.
 
-.. list-table:: Model figures (``handoff-1``)
+.. list-table:: Model figures (``handoff-2``)
    :header-rows: 1
 
    * - figure
@@ -210,21 +210,25 @@ Each model was written in a session with its corner alone and from the constrain
      - TT
      - FF
    * - ``rec_valid`` clock-to-output at 3 fF, nominal, late
-     - 377.9 ps
-     - 273.3 ps
-     - 213.4 ps
+     - 384.8 ps
+     - 282.3 ps
+     - 222.8 ps
    * - ``core_clk`` minimum period
-     - 896.6 ps
-     - 644.5 ps
-     - 505.8 ps
+     - 875.7 ps
+     - 631.0 ps
+     - 495.9 ps
    * - ``cfg_clk`` minimum period
-     - 454.3 ps
-     - 324.9 ps
-     - 255.9 ps
+     - 446.6 ps
+     - 321.8 ps
+     - 252.7 ps
+   * - clock latency in the model, ``core_clk``, ``cfg_clk``
+     - 253.5, 292.4 ps
+     - 192.0, 201.5 ps
+     - 157.5, 152.6 ps
 
-The ``core_clk`` minimum period at SS is the period less sign-off's setup slack of 103.4 ps in ``signoff-3``.
+The ``core_clk`` minimum period at SS is the period less sign-off's setup slack of 124.3 ps in ``signoff-4``.
 
-For flat timing, read ``rsd.v`` and the SPEF of the corner under analysis with ``read_spef -path`` on the block's instance. The SPEF files are extracted as sign-off extracts them, with the kit's rules file and the platform's via resistances, and equal sign-off's own to the byte but for the date line. ASAP7 has one set of extraction rules, so the three files hold the same parasitics (56.954 pF of wire), named by corner so that each corner's session reads its own.
+For flat timing, read ``rsd.v`` and the SPEF of the corner under analysis with ``read_spef -path`` on the block's instance. The SPEF files are extracted as sign-off extracts them, with the kit's rules file and the platform's via resistances, and equal sign-off's own to the byte but for the date line. ASAP7 has one set of extraction rules, so the three files hold the same parasitics (57.114 pF of wire in ``handoff-2``), named by corner so that each corner's session reads its own.
 
 ``rsd_func.sdc`` and ``rsd_shift.sdc`` are the block's constraints as sign-off read them, written back after reading them on the layout with every corner loaded. Each port budget therefore names its reference register pin, the one nearest the mean clock arrival at all three corners, and the files need none of the project's helper scripts. They create clocks on the block's own ports, so a top reads them only to time the block alone or to compare its budgets.
 
@@ -240,11 +244,9 @@ Power
 
 The supply pins are M9 straps over the full height of the core, y 1.071 to 161.469 um, 0.32 um wide: 76 for VDD and 77 for VSS, alternating every 1.344 um, so that each net repeats every 2.688 um. There are no supply pins on any other layer.
 
-.. warning::
+The block's drop assumes that the top feeds it from flip-chip bumps over it, and this is a requirement on the top. Each rail has its bumps on a 50 um square lattice, and the two lattices are offset by 25 um in x and y: VDD bumps at (25 + 50i, 50j) um and VSS bumps at (50i, 25 + 50j) um from the block's centre, each a 16 um pad joined by V9 to the M9 straps of its rail beneath it, placed within 3 um of these positions (specification, section Power grid and routing).
 
-   The block's grid and the feed it assumes are being reworked at the time of writing (specification, section Power grid and routing). The figures in this section are those of run ``signoff-3`` and the run record Static IR drop at the memories (run ``ir-2``), and will change.
-
-Sign-off analysed the static drop at TT (0.7 V) with every M9 strap fed over its whole length, as if the top held each strap at the ideal supply. At the workload's 148.4 mW, of which the memories draw 133.9 mW, the block's own drop was 1.64% on VDD (11.5 mV, at the context memory) and 1.64% on VSS in ``signoff-3``. The static drop budget is 3% per rail, so the top has 1.36% (9.5 mV at TT) left for everything between its bumps and the block's M9 straps. A feed over a few points, or along straps to bumps some way off, adds its own drop to the block's, and the M8 straps then share the current.
+Sign-off analysed the static drop at TT (0.7 V) with each rail fed at points every 2 um along its M9 straps under the pads. At the workload's 148.6 mW, of which the memories draw 133.9 mW, the block's drop was 2.18% (15.2 mV) on the worse rail in run ``signoff-4``. The budget is 3% per rail, so 0.82% (5.8 mV at TT) is left for the top, from its supply to the bumps. The pattern's position matters: in our own analysis of the drop, a shift of 3 um kept it under 2.7% and a shift of 6 um took it to 3.3%. A top that feeds the block only at the ends of its M9 straps, with no bumps over it, gives 9.7% (run ``ir-6``), so that is not an option.
 
 Scan
 ----
@@ -267,9 +269,9 @@ Open points
 -----------
 
 - The ECO's views are not built yet, since its database has not landed.
-- The grid and its feed are being reworked, so the supply pins, the drop and the top's share of it (section Power) will change. The abstract will change with the pins.
+- The drop leaves the top 0.82% of the supply and holds only with the bump pattern above, centred within 3 um.
 - The memories have typical views only and no layout (section Memories).
-- Hold at FF is +3.2 ps inside the block (``signoff-3``). A flat analysis at the top that reads the block's wires or clock differently can show small misses there, which the models cannot show.
+- Hold at FF is +10.3 ps inside the block (``signoff-4``), which the hold repair sets at 11 ps to leave about 6 ps for flat timing at the top (specification, section Timing). A flat analysis at the top that reads the block's wires or clock differently can show small misses there, which the models cannot show.
 - The timing models cover the functional mode only. The shift mode is in ``rsd_shift.sdc`` and needs flat timing at the top.
 - The three SPEF files are equal, because the kit has one set of extraction rules. No corner of wire variation is modelled beyond the 5% derate.
 - The views check compares one output (``rec_valid``) and one input (``rec_ready``) against the block's own reports at each corner. For every other port it checks only that the model has its clock, its arcs or a listed reason for having none.
