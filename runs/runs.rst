@@ -281,6 +281,17 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      - 0
      - 58,205
      - 8,174.0
+   * - signoff-5
+     - 90fae2a (clean checkout)
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF PASS
+     - +124.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 58,205
+     - 8,174.0
 
 Records
 -------
