@@ -113,3 +113,4 @@ FORCE:
 -include flow/flow.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+-include flow/late_change.mk

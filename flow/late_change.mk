@@ -1,0 +1,149 @@
+# The late change as an ECO of rsd's routed database, included by the top Makefile after the other flow files.
+# The frozen RTL and flow stay as they are. eco/*.patch go onto a copy, which is synthesized as the frozen RTL was,
+# and the stages below make its changes in the frozen routed database.
+
+include tools/eco.mk
+
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests constraints design.json
+ECO_SRC := $(BUILD)/eco/src
+ECO_RESULTS := $(BUILD)/$(DESIGN)_eco
+ECO_REPORTS := $(ECO_RESULTS)/reports
+ECO_FUNC_SDC := $(ECO_SRC)/$(FUNC_SDC)
+ECO_SHIFT_SDC := $(ECO_SRC)/$(SHIFT_SDC)
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_eco
+
+# The copy's file list is read when a recipe runs, once the copy is there.
+ECO_RTL_FILES = $(shell sed -e 's|//.*||' $(ECO_SRC)/files.f)
+ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
+           RTL_FILES="$(ECO_RTL_FILES)"
+
+# The synthesis and equivalence rules of the top Makefile serve the copy in a make of their own, with RESULTS set to
+# the ECO's folder, which must not see the rules below.
+ifneq ($(RESULTS),$(ECO_RESULTS))
+
+.PHONY: eco-copy eco-synth eco-equiv eco-netlist eco-place eco-repair eco-route eco-final eco-gds \
+        eco-check-floorplan eco-check-m7 eco-scan-shift eco-check-vt eco-xprop eco-latency eco-signoff
+
+# patched copy
+$(BUILD)/eco/src.inputs: FORCE
+	$(call stamp,$(sort $(shell find $(ECO_COPIED) -type f -not -name '*.pyc')) $(ECO_PATCHES) scripts/late_change_copy.py,$(ECO_PATCHES))
+
+$(ECO_SRC)/files.f: $(BUILD)/eco/src.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 -d $(ECO_SRC) --batch --fuzz=0 --no-backup-if-mismatch -i $$(realpath $$patch) || exit 1; \
+	done
+	python3 scripts/late_change_copy.py $(ECO_SRC)
+
+eco-copy: $(ECO_SRC)/files.f
+
+# synthesis and equivalence of the copy, by the frozen rules
+$(ECO_RESULTS)/1_synth.v: $(ECO_SRC)/files.f FORCE
+	@$(ECO_MAKE) $@
+
+$(ECO_RESULTS)/equiv/passed: $(ECO_RESULTS)/1_synth.v FORCE
+	@$(ECO_MAKE) $@
+
+eco-synth: $(ECO_RESULTS)/1_synth.v
+
+# Points whose function the change alters, by the equivalence checker on both synthesized netlists
+$(ECO_RESULTS)/points.inputs: $(RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v FORCE
+	$(call stamp,$(RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v $(ECO_POINTS_SCRIPT),$(TOOL_VERSIONS) $(LIBS_SS) $(MACRO_LIBS))
+
+$(ECO_RESULTS)/points.txt: $(ECO_RESULTS)/points.inputs
+	$(ECO_POINTS) --before $(RESULTS)/1_synth.v --after $(ECO_RESULTS)/1_synth.v --work $(ECO_RESULTS)/points --out $@
+
+# the edits: changed cones, with the frozen layout's gates where they serve
+$(RESULTS)/5_eco.def: $(RESULTS)/5_eco.odb
+
+$(ECO_RESULTS)/change.inputs: $(ECO_RESULTS)/points.txt $(RESULTS)/5_eco.def FORCE
+	$(call stamp,$(ECO_RESULTS)/points.txt $(RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v $(RESULTS)/5_eco.def \
+	  scripts/late_change_cones.py,$(CELL_LEFS) $(MACRO_LEFS) $(LIBS_SS))
+
+$(ECO_RESULTS)/change.tcl: $(ECO_RESULTS)/change.inputs
+	@mkdir -p $(ECO_REPORTS)
+	python3 scripts/late_change_cones.py --before $(RESULTS)/1_synth.v --after $(ECO_RESULTS)/1_synth.v \
+	  --layout $(RESULTS)/5_eco.def --points $(ECO_RESULTS)/points.txt --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --liberty $(LIBS_SS) --out $@ --report $(ECO_REPORTS)/change.rpt
+
+# Layout steps, each on the database of the one before, stamped as the frozen stages are
+ECO_ENV = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) NETLIST=$(ECO_RESULTS)/1_synth.v \
+          SDC_FILE=$(ECO_FUNC_SDC) FROZEN_DIR=$(RESULTS)
+ECO_SDC_SOURCES = $(shell sed -n 's/^source \([^ ]*\)$$/\1/p' $(ECO_FUNC_SDC))
+ECO_COMMON = flow/setup.tcl flow/scan.tcl flow/late_change.tcl $(ECO_FUNC_SDC) $(ECO_SDC_SOURCES)
+ECO_SETTINGS = $(TOOL_VERSIONS) $(PNR_ECO) $(PLATFORM_DIR) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS)
+
+$(ECO_RESULTS)/5_1_netlist.inputs: $(ECO_RESULTS)/change.tcl $(RESULTS)/5_eco.odb FORCE
+	$(call stamp,$(ECO_RESULTS)/change.tcl $(RESULTS)/5_eco.odb $(ECO_COMMON) flow/late_change_netlist.tcl,$(ECO_SETTINGS))
+
+$(ECO_RESULTS)/5_1_netlist.odb: $(ECO_RESULTS)/5_1_netlist.inputs
+	$(ECO_ENV) $(PNR_ECO) flow/late_change_netlist.tcl 2>&1 | tee $(ECO_RESULTS)/5_1_netlist.log
+
+eco-netlist: $(ECO_RESULTS)/5_1_netlist.odb
+
+$(ECO_RESULTS)/5_2_place.inputs: $(ECO_RESULTS)/5_1_netlist.odb $(RESULTS)/scan_chains.txt FORCE
+	$(call stamp,$(ECO_RESULTS)/5_1_netlist.odb $(RESULTS)/scan_chains.txt $(ECO_COMMON) flow/late_change_place.tcl,$(ECO_SETTINGS))
+
+$(ECO_RESULTS)/5_2_place.odb: $(ECO_RESULTS)/5_2_place.inputs
+	$(ECO_ENV) $(PNR_ECO) flow/late_change_place.tcl 2>&1 | tee $(ECO_RESULTS)/5_2_place.log
+
+$(ECO_RESULTS)/scan_chains.txt: $(ECO_RESULTS)/5_2_place.odb
+
+eco-place: $(ECO_RESULTS)/5_2_place.odb
+
+$(ECO_RESULTS)/5_3_repair.inputs: $(ECO_RESULTS)/5_2_place.odb FORCE
+	$(call stamp,$(ECO_RESULTS)/5_2_place.odb $(ECO_COMMON) flow/late_change_repair.tcl,$(ECO_SETTINGS))
+
+$(ECO_RESULTS)/5_3_repair.odb: $(ECO_RESULTS)/5_3_repair.inputs
+	$(ECO_ENV) $(PNR_ECO) flow/late_change_repair.tcl 2>&1 | tee $(ECO_RESULTS)/5_3_repair.log
+
+eco-repair: $(ECO_RESULTS)/5_3_repair.odb
+
+# The routed database of the change takes the frozen flow's name for the stage before fill, 5_eco.
+$(ECO_RESULTS)/5_eco.inputs: $(ECO_RESULTS)/5_3_repair.odb FORCE
+	$(call stamp,$(ECO_RESULTS)/5_3_repair.odb $(ECO_COMMON) flow/late_change_route.tcl,$(ECO_SETTINGS))
+
+$(ECO_RESULTS)/5_eco.odb: $(ECO_RESULTS)/5_eco.inputs
+	$(ECO_ENV) $(PNR_ECO) flow/late_change_route.tcl 2>&1 | tee $(ECO_RESULTS)/5_eco.log
+	python3 scripts/check_m7.py $(ECO_RESULTS)/5_eco.def --lef $(TECH_LEF) | tee -a $(ECO_RESULTS)/5_eco.log
+
+$(ECO_RESULTS)/5_eco.def: $(ECO_RESULTS)/5_eco.odb
+
+eco-route: $(ECO_RESULTS)/5_eco.odb
+
+# Fill, extraction and the hand-off files come from the frozen flow's final script.
+$(ECO_RESULTS)/6_final.inputs: $(ECO_RESULTS)/5_eco.odb FORCE
+	$(call stamp,$(ECO_RESULTS)/5_eco.odb $(ECO_COMMON) flow/final.tcl flow/late_change_hook.tcl,$(ECO_SETTINGS))
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.inputs
+	$(ECO_ENV) POST_READ_TCL=flow/late_change_hook.tcl $(PNR_ECO) flow/final.tcl 2>&1 | tee $(ECO_RESULTS)/6_final.log
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc: \
+  $(ECO_RESULTS)/6_final.odb
+
+eco-final: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def flow/gds.py
+	$(PYTHON_KLAYOUT) flow/gds.py $< --out $@ --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(KIT_GDS) --black-box $(MACRO_NAMES) \
+	  2>&1 | tee $(ECO_RESULTS)/gds.log
+
+eco-gds: $(ECO_RESULTS)/6_final.gds
+
+# The change's final netlist against the patched RTL, with scan held off as for the frozen placed netlist
+$(ECO_RESULTS)/equiv_final.inputs: $(ECO_RESULTS)/6_final.v FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(ECO_RESULTS)/6_final.v tools/equiv.py tools/equiv.yaml,$(TOOL_VERSIONS))
+
+$(ECO_RESULTS)/equiv_final/passed: $(ECO_RESULTS)/equiv_final.inputs
+	RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_RUNNER) --scan --netlist $(ECO_RESULTS)/6_final.v \
+	  --stages $(ECO_RESULTS)/synth/stages --work $(ECO_RESULTS)/equiv_final
+	@touch $@
+
+eco-equiv: $(ECO_RESULTS)/equiv/passed $(ECO_RESULTS)/equiv_final/passed
+
+endif

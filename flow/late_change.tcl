@@ -1,0 +1,348 @@
+# Settings and steps that the late change's stages share, on top of the frozen flow's
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
+
+set_thread_count $::env(PNR_ECO_THREADS)
+set frozen_dir $::env(FROZEN_DIR)
+
+# cells of the change carry this property, so that every later stage tells them from the frozen ones
+set change_property late_change
+set tap_cell BUFx2_ASAP7_75t_L
+set change_rounds 4
+
+proc load_change_stage {path} {
+  read_libraries
+  read_db $path
+  apply_dont_use
+}
+
+# Scan shift is timed by flipping scan_en in the functional constraints, as in the frozen flow.
+proc set_mode {mode} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+proc is_new {inst} {
+  set property [odb::dbBoolProperty_find $inst $::change_property]
+  return [expr {$property ne "NULL" && $property ne ""}]
+}
+
+proc mark_new {inst} {
+  if {![is_new $inst]} {
+    odb::dbBoolProperty_create $inst $::change_property 1
+  }
+}
+
+proc new_insts {} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_new $inst]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A net of the frozen layout: driven by a frozen cell or by a port
+proc is_old_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return [expr {[llength [$net getBTerms]] > 0}]
+  }
+  return [expr {![is_new [$driver getInst]]}]
+}
+
+proc signal_net {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
+}
+
+# Nets that carry one signal through buffers: up to the net that no buffer drives, then every net below it
+proc buffered_nets {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [is_buffer $inst] && ![is_new $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [lsearch -exact $nets $output] < 0} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc iterm_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# Distance from a point to the nearest pin of a net, in database units
+proc net_distance {net x y} {
+  set best -1
+  foreach iterm [$net getITerms] {
+    lassign [iterm_point $iterm] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc nearest_net {nets x y} {
+  set best ""
+  set best_distance -1
+  foreach net $nets {
+    set distance [net_distance $net $x $y]
+    if {$distance >= 0 && ($best_distance < 0 || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc drives_register_clock {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && [$master isSequential] && ![string match ICG* [$master getName]] &&
+        [[$iterm getMTerm] getName] eq "CLK" && ![is_new [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Moves a pin to another net, or off its net. A frozen net that loses a frozen pin loses its wires, which would
+# otherwise run on to a pin of another net. One that only gains pins keeps them, and the router extends them.
+proc move_pin {term net} {
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    $term disconnect
+    set frozen_pin [expr {[catch {$term getInst} inst] || ![is_new $inst]}]
+    if {$frozen_pin && [$old getWire] ne "NULL"} {
+      odb::dbWire_destroy [$old getWire]
+      incr ::dropped_wires
+    }
+  }
+  if {$net ne ""} {
+    $term connect $net
+  }
+}
+set dropped_wires 0
+
+# Taps: a new cell reads a frozen signal through a buffer of its own, so that a frozen net gains one pin at most
+# and no repair has to touch it. Returns the net behind the tap of a frozen net, made at the first call.
+proc tap_for {net} {
+  set name [$net getName]
+  if {![dict exists $::taps $name]} {
+    set tap [odb::dbInst_create $::block [[ord::get_db] findMaster $::tap_cell] "eco_tap_$::tap_count"]
+    set output [odb::dbNet_create $::block "eco_tap_net_$::tap_count"]
+    mark_new $tap
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $output
+    dict set ::taps $name $tap
+    incr ::tap_count
+  }
+  return [[[dict get $::taps $name] findITerm Y] getNet]
+}
+set taps [dict create]
+set tap_count 0
+
+# taps of an earlier step
+proc collect_taps {} {
+  foreach inst [new_insts] {
+    if {[regexp {^eco_tap_(\d+)$} [$inst getName] -> number]} {
+      dict set ::taps [[[$inst findITerm A] getNet] getName] $inst
+      set ::tap_count [expr {max($::tap_count, $number + 1)}]
+    }
+  }
+}
+
+proc is_tap {inst} {
+  return [string match eco_tap_* [$inst getName]]
+}
+
+# Puts a tap at the pin of its frozen net that lies nearest to the tap's loads, so that the frozen net grows least.
+proc place_tap {tap} {
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [iterm_point $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  if {$loads == 0} {
+    error "tap [$tap getName] has no loads"
+  }
+  set x [expr {$sum_x / $loads}]
+  set y [expr {$sum_y / $loads}]
+  set best ""
+  set best_distance -1
+  foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+    if {[is_new [$iterm getInst]]} {
+      continue
+    }
+    lassign [iterm_point $iterm] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best [list $px $py]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best [list $x $y]
+  }
+  $tap setLocation {*}$best
+  $tap setPlacementStatus PLACED
+  return [list $x $y]
+}
+
+# Repairs leave the frozen cells and nets as they are, and the taps and clock copies too, whose pins are on
+# frozen nets.
+proc hold_frozen {held} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_new $inst] || [is_tap $inst] || [string match eco_clock_* [$inst getName]]} {
+      $inst setDoNotTouch $held
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[signal_net $net] && [is_old_net $net]} {
+      $net setDoNotTouch $held
+    }
+  }
+}
+
+# Dead gates: a frozen gate none of whose outputs is read any more goes, and its inputs are looked at in turn.
+# Nets go by name, since a destroyed net leaves no handle to ask.
+proc sweep_dead {names} {
+  set removed 0
+  set queue $names
+  while {[llength $queue] > 0} {
+    set net [$::block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[is_new $inst] || [$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set read 0
+    set outputs {}
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set pin_net [$iterm getNet]
+      if {![signal_net $pin_net]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $pin_net
+        if {[llength [$pin_net getBTerms]] > 0 || [llength [$pin_net getITerms]] > 1} {
+          set read 1
+        }
+      } else {
+        lappend inputs $iterm
+      }
+    }
+    if {$read} {
+      continue
+    }
+    foreach iterm $inputs {
+      lappend queue [[$iterm getNet] getName]
+      move_pin $iterm ""
+    }
+    odb::dbInst_destroy $inst
+    foreach output $outputs {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+  return $removed
+}
+
+proc lock_old_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![is_new $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+# Legalizes the new cells with every frozen cell held, and fails if a frozen cell moved.
+proc place_new_cells {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_new $inst]} {
+      lappend before $inst [$inst getLocation]
+    }
+  }
+  set locked [lock_old_cells]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  foreach {inst location} $before {
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    error "$moved frozen cells moved in legalization"
+  }
+  check_placement -verbose
+}
+
+proc count_summary {label} {
+  set cells 0
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [new_insts] {
+    set master [$inst getMaster]
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  puts [format "late change: %s: %d new cells, %.1f um2" $label $cells $area]
+}

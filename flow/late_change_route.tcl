@@ -1,0 +1,130 @@
+# Late change, routing: the new and rewired nets around the frozen wires, then repair on extracted wires
+
+source [file dirname [info script]]/late_change.tcl
+
+load_change_stage $results_dir/5_3_repair.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_route_layers
+set spef $results_dir/5_eco.spef
+set drc_report $reports_dir/late_change_drc.rpt
+
+# Repairs estimate the nets that they change from the placement, the rest keeps its extracted wires.
+proc time_extracted {} {
+  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::spef
+  read_spef $::spef
+}
+
+proc unrouted_nets {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[signal_net $net] && ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The frozen wires stay; the router lays the nets that have none and moves others only to make way.
+proc route_open_nets {} {
+  puts "late change: [unrouted_nets] nets to route"
+  detailed_route -output_drc $::drc_report \
+    -bottom_routing_layer $::min_signal_layer \
+    -top_routing_layer $::max_signal_layer \
+    -verbose 1
+  set violations [drc_count $::drc_report]
+  puts "late change: $violations violations left by the detailed route, [unrouted_nets] nets without wire"
+  time_extracted
+  return $violations
+}
+
+proc report_timing_state {label} {
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach corner $::corner_names {
+      set worst 1e6
+      foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $end slack])}]
+      }
+      puts [format "late change: %s, %s mode, %s: hold wns %.1f ps" $label $mode $corner $worst]
+    }
+  }
+  set_mode func
+  puts [format "late change: %s: setup wns %.1f ps" $label [sta::worst_slack -max]]
+}
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# A round of repair on extracted wires: limits, setup and hold of the change's cells, with the frozen ones held.
+# Nets of cells that the round adds or sizes anew are routed again. Returns the number of such cells.
+proc repair_round {label} {
+  set before [cell_masters]
+  global_route -start_incremental
+  hold_frozen 1
+  repair_design_all_modes
+  repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves
+  foreach mode {func shift} {
+    set_mode $mode
+    repair_timing -hold -hold_margin $::eco_hold_margin -skip_cell_moves
+  }
+  set_mode func
+  hold_frozen 0
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      mark_new $inst
+      lappend changed $inst
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      if {[signal_net [$iterm getNet]]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  if {[llength $changed] > 0} {
+    place_new_cells
+    foreach net [lsort -unique $nets] {
+      if {![is_old_net $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "late change: $label: [llength $changed] cells added or sized"
+  return [llength $changed]
+}
+
+set overflow [global_route_overflow late_change_route_congestion.rpt]
+puts "late change: global route leaves $overflow tracks of overflow"
+route_open_nets
+report_timing_state routed
+
+for {set round 1} {$round <= $change_rounds} {incr round} {
+  if {[repair_round "round $round"] == 0} {
+    break
+  }
+  route_open_nets
+  report_timing_state "round $round"
+}
+
+count_summary routed
+check_supply_pins
+write_db $results_dir/5_eco.odb
+write_def $results_dir/5_eco.def
