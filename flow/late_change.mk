@@ -38,7 +38,7 @@ $(ECO_SRC)/files.f: $(BUILD)/eco/src.inputs
 	  echo "eco: applying $$patch"; \
 	  patch -p1 -d $(ECO_SRC) --batch --fuzz=0 --no-backup-if-mismatch -i $$(realpath $$patch) || exit 1; \
 	done
-	python3 scripts/late_change_copy.py $(ECO_SRC)
+	python3 scripts/late_change_copy.py $(ECO_SRC) --list $(XPROP_BENCH)
 
 eco-copy: $(ECO_SRC)/files.f
 
@@ -145,5 +145,51 @@ $(ECO_RESULTS)/equiv_final/passed: $(ECO_RESULTS)/equiv_final.inputs
 	@touch $@
 
 eco-equiv: $(ECO_RESULTS)/equiv/passed $(ECO_RESULTS)/equiv_final/passed
+
+# own checks of the change's layout, as for the frozen one
+ECO_OWN_CHECKS := eco-scan-shift eco-check-vt eco-xprop eco-latency eco-check-floorplan eco-check-m7
+ECO_MACRO_MODELS := $(foreach macro,$(MACRO_NAMES),$(ECO_SRC)/rtl/models/$(macro).v)
+
+eco-scan-shift: $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt
+	python3 scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_RESULTS)/scan_chains.txt \
+	  --liberty $(LIBS_TT) --models $(ECO_MACRO_MODELS) --work $(BUILD)/eco/scan_shift --jobs $(SIM_THREADS)
+
+eco-check-vt: $(ECO_RESULTS)/6_final.v
+	python3 scripts/check_vt.py $(ECO_RESULTS)/6_final.v
+
+eco-xprop: $(ECO_SRC)/files.f
+	@$(MAKE) --no-print-directory xprop XPROP_RTL=$(ECO_SRC)/files.f XPROP_BENCH=$(ECO_SRC)/$(notdir $(XPROP_BENCH)) \
+	  XPROP_BUILD=$(BUILD)/eco/xprop
+
+eco-latency: $(ECO_SRC)/files.f
+	@$(MAKE) --no-print-directory latency LATENCY_ROOT=$(ECO_SRC) LATENCY_BUILD=$(abspath $(BUILD))/eco/latency
+
+# The outline and utilization are the frozen floorplan's, and every macro must stand where the frozen layout has it.
+eco-check-floorplan: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/scan_chains.txt $(RESULTS)/2_floorplan.def $(RESULTS)/5_eco.def
+	python3 scripts/check_floorplan.py $(ECO_RESULTS)/6_final.def \
+	  --floorplan $(RESULTS)/2_floorplan.def \
+	  --frozen $(RESULTS)/5_eco.def \
+	  --chains $(ECO_RESULTS)/scan_chains.txt \
+	  --settings flow/setup.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+eco-check-m7: $(ECO_RESULTS)/6_final.def
+	python3 scripts/check_m7.py $(ECO_RESULTS)/6_final.def --lef $(TECH_LEF)
+
+# Sign-off of the change: its GDS, the sign-off command on its own configuration and its own checks. make signoff
+# runs it after the frozen design's.
+eco-signoff: $(ECO_RESULTS)/6_final.gds
+	@failed=""; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "eco-signoff: failed:$$failed"; exit 1; \
+	fi; \
+	echo "eco-signoff: the sign-off command and all own checks of the late change passed"
+
+SIGNOFF_EXTRA += eco-signoff
+signoff: $(ECO_RESULTS)/6_final.gds
 
 endif

@@ -238,6 +238,9 @@ proc hold_frozen {held} {
     if {![is_new $inst] || [is_tap $inst] || [string match eco_clock_* [$inst getName]]} {
       $inst setDoNotTouch $held
     }
+    if {![is_new $inst] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+      $inst setPlacementStatus [expr {$held ? "LOCKED" : "PLACED"}]
+    }
   }
   foreach net [[ord::get_db_block] getNets] {
     if {[signal_net $net] && [is_old_net $net]} {
@@ -248,7 +251,7 @@ proc hold_frozen {held} {
 
 # Dead gates: a frozen gate none of whose outputs is read any more goes, and its inputs are looked at in turn.
 # Nets go by name, since a destroyed net leaves no handle to ask.
-proc sweep_dead {names} {
+proc sweep_dead {names reason} {
   set removed 0
   set queue $names
   while {[llength $queue] > 0} {
@@ -290,6 +293,7 @@ proc sweep_dead {names} {
       lappend queue [[$iterm getNet] getName]
       move_pin $iterm ""
     }
+    lappend ::removed_cells [list [$inst getName] [$master getName] $reason]
     odb::dbInst_destroy $inst
     foreach output $outputs {
       odb::dbNet_destroy $output
@@ -297,6 +301,19 @@ proc sweep_dead {names} {
     incr removed
   }
   return $removed
+}
+
+set removed_cells {}
+
+# The frozen cells that a step removed, a line each: name, master and reason
+proc write_removed {path} {
+  set out [open $path w]
+  puts $out "# frozen cells that the late change removes: instance master reason"
+  foreach cell $::removed_cells {
+    lassign $cell name master reason
+    puts $out "[string map {\\ {}} $name] $master $reason"
+  }
+  close $out
 }
 
 proc lock_old_cells {} {
@@ -333,6 +350,39 @@ proc place_new_cells {} {
     error "$moved frozen cells moved in legalization"
   }
   check_placement -verbose
+}
+
+# Places of the frozen cells when a step begins, and the check at its end that none moved or went, but those
+# that the step removed on purpose
+proc frozen_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_new $inst]} {
+      dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+  }
+  return $places
+}
+
+proc check_frozen_places {places} {
+  set removed [dict create]
+  foreach cell $::removed_cells {
+    dict set removed [lindex $cell 0] 1
+  }
+  set faults {}
+  dict for {name place} $places {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      if {![dict exists $removed $name]} {
+        lappend faults "$name removed"
+      }
+    } elseif {[list [$inst getLocation] [[$inst getMaster] getName]] ne $place} {
+      lappend faults "$name moved or resized"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] frozen cells changed, first [lrange $faults 0 4]"
+  }
 }
 
 proc count_summary {label} {

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/late_change.tcl
 
 load_change_stage $frozen_dir/5_eco.odb
+set frozen [frozen_places]
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $results_dir/change.tcl
@@ -118,7 +119,7 @@ foreach output $change_outputs {
   move_pin $iterm [ref_net $ref]
 }
 puts "late change: [llength $change_connects] register and macro inputs and [llength $change_outputs] outputs rewired"
-set removed [sweep_dead $swept_from]
+set removed [sweep_dead $swept_from "dead behind a rewired input"]
 
 # A register that the change removes is read by its chain alone once its cones are gone. Its place in the chain
 # (the next flop's scan input, the lockup latch or the buffers to the scan port) takes its scan input.
@@ -142,6 +143,7 @@ foreach name $change_removed {
     move_pin $iterm $scan_in
   }
   lappend swept_from [[[$inst findITerm D] getNet] getName]
+  lappend removed_cells [list $name [[$inst getMaster] getName] "register that the change removes"]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] && [signal_net [$iterm getNet]]} {
       move_pin $iterm ""
@@ -150,7 +152,7 @@ foreach name $change_removed {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
-incr removed [sweep_dead $swept_from]
+incr removed [sweep_dead $swept_from "dead behind a removed register"]
 puts "late change: $removed dead gates and [llength $change_removed] registers removed"
 
 # First places: each new cell at the mean of the cells that it is wired to, first over nets of up to 16 pins, so
@@ -342,6 +344,8 @@ dict for {name leaves} $by_parent {
 puts "late change: [dict size $clock_refs] clock pins on $copies copies of leaf clock buffers, $branches copies of their parents"
 
 puts "late change: [dict size $taps] taps on frozen nets, wires of $dropped_wires frozen nets taken away"
+write_removed $reports_dir/5_1_netlist_removed.rpt
 count_summary netlist
 check_supply_pins
+check_frozen_places $frozen
 write_db $results_dir/5_1_netlist.odb

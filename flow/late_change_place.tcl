@@ -3,6 +3,7 @@
 source [file dirname [info script]]/late_change.tcl
 
 load_change_stage $results_dir/5_1_netlist.odb
+set frozen [frozen_places]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 collect_taps
@@ -148,7 +149,7 @@ proc stitch {end_inst target flops} {
   }
   set cut [[$load getNet] getName]
   move_pin $load $previous
-  incr ::removed [sweep_dead [list $cut]]
+  incr ::removed [sweep_dead [list $cut] "buffer of the old chain end, left without loads"]
   return [lmap flop $ordered {lindex $flop 0}]
 }
 
@@ -240,5 +241,7 @@ place_new_cells
 global_connect
 check_supply_pins
 puts "late change: wires of $dropped_wires frozen nets taken away"
+write_removed $reports_dir/5_2_place_removed.rpt
 count_summary placed
+check_frozen_places $frozen
 write_db $results_dir/5_2_place.odb

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/late_change.tcl
 
 load_change_stage $results_dir/5_2_place.odb
+set frozen [frozen_places]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -54,4 +55,5 @@ foreach mode {func shift} {
 set_mode func
 count_summary repaired
 check_supply_pins
+check_frozen_places $frozen
 write_db $results_dir/5_3_repair.odb

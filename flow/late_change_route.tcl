@@ -3,6 +3,7 @@
 source [file dirname [info script]]/late_change.tcl
 
 load_change_stage $results_dir/5_3_repair.odb
+set frozen [frozen_places]
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -126,5 +127,6 @@ for {set round 1} {$round <= $change_rounds} {incr round} {
 
 count_summary routed
 check_supply_pins
+check_frozen_places $frozen
 write_db $results_dir/5_eco.odb
 write_def $results_dir/5_eco.def

@@ -29,26 +29,32 @@ scan-shift: $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt
 check-vt: $(RESULTS)/6_final.v
 	python3 scripts/check_vt.py $(RESULTS)/6_final.v
 
-# Four-state run of the RTL from an unknown start. XPROP_RTL names another file list, such as a changed copy.
+# Four-state run of the RTL from an unknown start. XPROP_RTL and XPROP_BENCH name other file lists, such as those
+# of a changed copy.
 XPROP_RTL ?= rtl/files.f
+XPROP_BENCH ?= tests/xprop/xprop.f
+XPROP_BUILD ?= $(BUILD)/xprop
 XPROP_SEED ?= 1
 
 xprop:
-	@mkdir -p $(BUILD)/xprop
-	$(call sim_bench,$(XPROP_RTL) tests/xprop/xprop.f,xprop_tb,$(XPROP_SEED)) 2>&1 | tee $(BUILD)/xprop/xprop.log
-	@grep -qx 'XPROP PASS' $(BUILD)/xprop/xprop.log || { echo "xprop: FAIL, see $(BUILD)/xprop/xprop.log"; exit 1; }
+	@mkdir -p $(XPROP_BUILD)
+	$(call sim_bench,$(XPROP_RTL) $(XPROP_BENCH),xprop_tb,$(XPROP_SEED)) 2>&1 | tee $(XPROP_BUILD)/xprop.log
+	@grep -qx 'XPROP PASS' $(XPROP_BUILD)/xprop.log || { echo "xprop: FAIL, see $(XPROP_BUILD)/xprop.log"; exit 1; }
 
 # Column latency, from the syndrome read to the staging register: the lane bench gives the lane's share and the
-# block bench the whole column at the lane count of the package.
-LANES := $(shell sed -n 's/^`define RSD_LANES \([0-9]*\)/\1/p' rtl/rsd_pkg.sv)
+# block bench the whole column at the lane count of the package. LATENCY_ROOT names another tree with the RTL and
+# the benches, such as a changed copy.
+LATENCY_ROOT ?= .
+LATENCY_BUILD ?= $(BUILD)/latency
+LANES := $(shell sed -n 's/^`define RSD_LANES \([0-9]*\)/\1/p' $(LATENCY_ROOT)/rtl/rsd_pkg.sv)
 COLUMN_LATENCY_LIMIT := 18
 
 latency:
-	@mkdir -p $(BUILD)/latency
-	BUILD=$(BUILD)/latency/lane bash tests/lane/run.sh 2>&1 | tee $(BUILD)/latency/lane.log
-	BUILD=$(BUILD)/latency/back LANES=$(LANES) bash tests/back/run.sh verilator 2>&1 | tee $(BUILD)/latency/back.log
-	@lane=$$(sed -n 's/^FIGURE lane_latency \([0-9]*\)$$/\1/p' $(BUILD)/latency/lane.log); \
-	column=$$(sed -n 's/^column latency [0-9]* to \([0-9]*\) cycles.*/\1/p' $(BUILD)/latency/back.log); \
+	@mkdir -p $(LATENCY_BUILD)
+	BUILD=$(LATENCY_BUILD)/lane bash $(LATENCY_ROOT)/tests/lane/run.sh 2>&1 | tee $(LATENCY_BUILD)/lane.log
+	BUILD=$(LATENCY_BUILD)/back LANES=$(LANES) bash $(LATENCY_ROOT)/tests/back/run.sh verilator 2>&1 | tee $(LATENCY_BUILD)/back.log
+	@lane=$$(sed -n 's/^FIGURE lane_latency \([0-9]*\)$$/\1/p' $(LATENCY_BUILD)/lane.log); \
+	column=$$(sed -n 's/^column latency [0-9]* to \([0-9]*\) cycles.*/\1/p' $(LATENCY_BUILD)/back.log); \
 	if [ -z "$$lane" ] || [ -z "$$column" ]; then \
 	  echo "latency: FAIL, a bench printed no latency"; exit 1; \
 	fi; \
@@ -59,12 +65,15 @@ latency:
 	fi; \
 	echo "latency: PASS, column latency $$column cycles, limit $(COLUMN_LATENCY_LIMIT)"
 
-# Sign-off from a clean checkout: every stage to GDS, then the sign-off command and every own check. All of them
-# run, and the target fails at the end if any failed.
+# Sign-off from a clean checkout: every stage to GDS, then the sign-off command and every own check, then the
+# further sign-offs of SIGNOFF_EXTRA (the late change's, from flow/late_change.mk). All of them run, and the target
+# fails at the end if any failed.
+SIGNOFF_EXTRA ?=
+
 signoff: $(RESULTS)/6_final.gds
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) $(SIGNOFF_EXTRA); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then \

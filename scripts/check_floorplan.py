@@ -409,6 +409,26 @@ def check_chains(report, path, components, settings):
                   else "; ".join(faults[:6]))
 
 
+def check_frozen_macros(report, components, frozen_path, lef):
+    """Every macro of the frozen layout stands exactly where it stood, and no other is there."""
+    frozen, _, _, _ = read_placed_def(frozen_path)
+
+    def macros(found):
+        return {name: (component["master"], component.get("x"), component.get("y"), component.get("orient"))
+                for name, component in found.items() if lef.get(component["master"], {}).get("class") == "BLOCK"}
+
+    before = macros(frozen)
+    after = macros(components)
+    moved = [name for name in before if name in after and after[name] != before[name]]
+    missing = sorted(before.keys() - after.keys())
+    added = sorted(after.keys() - before.keys())
+    faults = [f"{name} moved" for name in moved] + [f"{name} missing" for name in missing] + \
+             [f"{name} added" for name in added]
+    report.result("frozen macros", bool(before) and not faults,
+                  f"{len(before)} macros where {os.path.basename(frozen_path)} has them" if before and not faults
+                  else "; ".join(faults[:6]) or f"no macros in {frozen_path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
@@ -416,6 +436,7 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain file of the layout flow")
     parser.add_argument("--settings", required=True, help="layout settings (flow/setup.tcl)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--frozen", help="DEF of a frozen layout, whose macros the checked one must keep in place")
     args = parser.parse_args()
 
     report = Report()
@@ -436,6 +457,8 @@ def main():
         check_chains(report, args.chains, components, settings)
         check_layers(report, pins, settings, layer_order)
         check_reservation(report, args.def_file, blockages, settings, units, die)
+        if args.frozen:
+            check_frozen_macros(report, components, args.frozen, lef)
     except (DefError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error!r}")
         return 2

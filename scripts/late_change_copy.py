@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the file list and design.json of the patched copy, with paths from the repository root."""
+"""Write the file lists and design.json of the patched copy, with paths from the repository root."""
 
 import argparse
 import json
@@ -26,6 +26,8 @@ def in_copy(copy, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("copy", help="folder of the patched copy, from the repository root")
+    parser.add_argument("--list", action="append", default=[],
+                        help="a bench's file list, written into the copy's folder with the copy's paths")
     args = parser.parse_args()
 
     copy = os.path.normpath(args.copy)
@@ -37,6 +39,12 @@ def main():
     with open(os.path.join(copy, "files.f"), "w") as stream:
         stream.write(f"// RTL of the patched copy, paths from the repository root; written by {sys.argv[0]}\n")
         stream.write("\n".join(rtl) + "\n")
+
+    for name in args.list:
+        paths = [in_copy(copy, path) for path in read_file_list(os.path.join(copy, name))]
+        with open(os.path.join(copy, os.path.basename(name)), "w") as stream:
+            stream.write(f"// {name} of the patched copy, paths from the repository root; written by {sys.argv[0]}\n")
+            stream.write("\n".join(paths) + "\n")
 
     with open(os.path.join(copy, "design.json")) as stream:
         design = json.load(stream)

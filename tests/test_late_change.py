@@ -1,0 +1,90 @@
+"""The late change's helpers: the copy's file lists, the edits worked out from two netlists, the frozen macros."""
+
+import json
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases", "late_change")
+LAYOUT = os.path.join(ROOT, "tests", "cases", "layout")
+
+
+def run(script, *args, cwd=ROOT):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", script), *args],
+                            capture_output=True, text=True, timeout=120, cwd=cwd)
+    return result.returncode, result.stdout + result.stderr
+
+
+def cones(points, out):
+    return run("late_change_cones.py", "--before", os.path.join(CASES, "before.v"),
+               "--after", os.path.join(CASES, "after.v"), "--layout", os.path.join(CASES, "layout.def"),
+               "--points", os.path.join(CASES, points), "--lef", os.path.join(CASES, "cells.lef"),
+               "--liberty", os.path.join(CASES, "cells.lib"), "--out", str(out))
+
+
+def test_cones_build_the_changed_cone_and_reuse_the_layout(tmp_path):
+    out = tmp_path / "change.tcl"
+    code, output = cones("points.txt", out)
+    assert code == 0, output
+    text = out.read_text()
+    # r2 takes a new NAND of r1 and c; r3 reads r2 through the layout's own inverter _3_
+    assert "{{r2$_DFF_P_} D {{new} {eco_m2}}}" in text
+    assert "{{eco_8} NAND2x1_ASAP7_75t_L {{A {{pin} {r1$_DFF_P_} {QN}}} {B {{port} {c}}}" in text
+    assert "{D {{pin} {_3_} {Y}}}" in text
+    assert "gates added: 1 (NAND2 1)" in output
+
+
+def test_cones_refuse_a_point_whose_cone_is_unchanged(tmp_path):
+    code, output = cones("points_wrong.txt", tmp_path / "change.tcl")
+    assert code == 1, output
+    assert "r1/D altered, but its cone is the same" in output
+
+
+def make_copy(tmp_path, files):
+    copy = tmp_path / "src"
+    (copy / "rtl").mkdir(parents=True)
+    (copy / "tb").mkdir()
+    (copy / "rtl" / "files.f").write_text("".join(f"{name}\n" for name in files))
+    (copy / "rtl" / "a.sv").write_text("module a; endmodule\n")
+    (copy / "tb" / "a_tb.sv").write_text("module a_tb; endmodule\n")
+    design = {"files": files, "inc": [], "bench": {"files": ["tb/a_tb.sv"], "inc": [], "data": ["tests/cases"]},
+              "flow": {"sdc": ["constraints/a.sdc"]}}
+    (copy / "design.json").write_text(json.dumps(design))
+    return copy
+
+
+def test_copy_lists_point_into_the_copy(tmp_path):
+    copy = make_copy(tmp_path, ["rtl/a.sv"])
+    code, output = run("late_change_copy.py", "src", cwd=tmp_path)
+    assert code == 0, output
+    design = json.loads((copy / "design.json").read_text())
+    assert design["files"] == ["src/rtl/a.sv"]
+    assert design["bench"]["files"] == ["src/tb/a_tb.sv"]
+    assert design["bench"]["data"] == ["tests/cases"]
+    assert (copy / "files.f").read_text().splitlines()[1:] == ["src/rtl/a.sv"]
+
+
+def test_copy_fails_on_a_missing_source(tmp_path):
+    make_copy(tmp_path, ["rtl/a.sv", "rtl/missing.sv"])
+    code, output = run("late_change_copy.py", "src", cwd=tmp_path)
+    assert code != 0
+    assert "missing.sv" in output
+
+
+def floorplan(def_name, frozen):
+    return run("check_floorplan.py", os.path.join(LAYOUT, def_name), "--chains", os.path.join(LAYOUT, "good_chains.txt"),
+               "--settings", os.path.join(LAYOUT, "settings.tcl"), "--lef", os.path.join(LAYOUT, "tech.lef"),
+               os.path.join(LAYOUT, "cells.lef"), "--frozen", os.path.join(LAYOUT, frozen))
+
+
+def test_frozen_macros_pass_where_they_stand():
+    code, output = floorplan("good.def", "good.def")
+    assert code == 0, output
+    assert "PASS frozen macros" in output
+
+
+def test_frozen_macros_fail_on_a_turned_macro():
+    code, output = floorplan("bad_orientation.def", "good.def")
+    assert code == 1, output
+    assert "FAIL frozen macros" in output
