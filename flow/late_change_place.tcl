@@ -224,10 +224,14 @@ foreach tap [new_insts] {
   }
   set source [[$tap findITerm A] getNet]
   lassign [place_tap $tap] x y
+  # An input that the frozen design left unread has no buffer of its own, and its tap becomes that buffer.
   set nets [lmap candidate [buffered_nets $source] {if {[llength [$candidate getBTerms]] > 0} continue; set candidate}]
   set nearest [nearest_net $nets $x $y]
   if {$nearest eq ""} {
-    error "no net carries the signal of [$source getName] to tap [$tap getName]"
+    if {[llength [$source getBTerms]] == 0} {
+      error "no net carries the signal of [$source getName] to tap [$tap getName]"
+    }
+    continue
   }
   if {$nearest ne $source} {
     move_pin [$tap findITerm A] $nearest
