@@ -24,7 +24,8 @@ ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) FUNC_SDC=$(ECO_FU
 ifneq ($(RESULTS),$(ECO_RESULTS))
 
 .PHONY: eco-copy eco-synth eco-equiv eco-netlist eco-place eco-repair eco-route eco-final eco-gds \
-        eco-check-floorplan eco-check-m7 eco-scan-shift eco-check-vt eco-xprop eco-latency eco-signoff
+        eco-check-floorplan eco-check-m7 eco-check-except eco-except eco-scan-shift eco-check-vt eco-xprop eco-latency \
+        eco-signoff
 
 # patched copy
 $(BUILD)/eco/src.inputs: FORCE
@@ -147,7 +148,8 @@ $(ECO_RESULTS)/equiv_final/passed: $(ECO_RESULTS)/equiv_final.inputs
 eco-equiv: $(ECO_RESULTS)/equiv/passed $(ECO_RESULTS)/equiv_final/passed
 
 # own checks of the change's layout, as for the frozen one
-ECO_OWN_CHECKS := eco-scan-shift eco-check-vt eco-xprop eco-latency eco-check-floorplan eco-check-m7
+ECO_OWN_CHECKS := eco-scan-shift eco-check-vt eco-xprop eco-latency eco-check-floorplan eco-check-m7 eco-check-except
+ECO_REMOVED := $(ECO_REPORTS)/5_1_netlist_removed.rpt $(ECO_REPORTS)/5_2_place_removed.rpt
 ECO_MACRO_MODELS := $(foreach macro,$(MACRO_NAMES),$(ECO_SRC)/rtl/models/$(macro).v)
 
 eco-scan-shift: $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt
@@ -175,6 +177,16 @@ eco-check-floorplan: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/scan_chains.txt $
 
 eco-check-m7: $(ECO_RESULTS)/6_final.def
 	python3 scripts/check_m7.py $(ECO_RESULTS)/6_final.def --lef $(TECH_LEF)
+
+# The [frozen] except list of the sign-off configuration names exactly the frozen cells that the steps removed.
+# make eco-except prints the list to paste there after a change of the patches or of the frozen layout.
+$(ECO_REMOVED): $(ECO_RESULTS)/5_2_place.odb
+
+eco-check-except: $(ECO_REMOVED)
+	python3 scripts/late_change_except.py $(ECO_REMOVED) --config $(ECO_SIGNOFF_CONFIG)
+
+eco-except: $(ECO_REMOVED)
+	@python3 scripts/late_change_except.py $(ECO_REMOVED) --write
 
 # Sign-off of the change: its GDS, the sign-off command on its own configuration and its own checks. make signoff
 # runs it after the frozen design's.

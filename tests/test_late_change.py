@@ -1,4 +1,4 @@
-"""The late change's helpers: the copy's file lists, the edits worked out from two netlists, the frozen macros."""
+"""The late change's helpers: the copy's file lists, the edits worked out from two netlists, the except list, the frozen macros."""
 
 import json
 import os
@@ -88,3 +88,26 @@ def test_frozen_macros_fail_on_a_turned_macro():
     code, output = floorplan("bad_orientation.def", "good.def")
     assert code == 1, output
     assert "FAIL frozen macros" in output
+
+
+def write_except(tmp_path, names):
+    removed = tmp_path / "removed.rpt"
+    removed.write_text("# frozen cells that the late change removes: instance master reason\n"
+                       "u_regs._1_ INVx1_ASAP7_75t_L dead behind a rewired input\n"
+                       "load_slew2 BUFx2_ASAP7_75t_L buffer of the old chain end, left without loads\n")
+    config = tmp_path / "config.toml"
+    config.write_text("[frozen]\nexcept = [" + ", ".join(f'"{name}"' for name in names) + "]\n")
+    return str(removed), str(config)
+
+
+def test_except_list_passes_when_it_names_the_removed_cells(tmp_path):
+    removed, config = write_except(tmp_path, ["load_slew2", "u_regs._1_"])
+    code, output = run("late_change_except.py", removed, "--config", config)
+    assert code == 0, output
+
+
+def test_except_list_fails_when_it_names_a_kept_cell(tmp_path):
+    removed, config = write_except(tmp_path, ["load_slew2", "u_regs._1_", "u_regs._2_"])
+    code, output = run("late_change_except.py", removed, "--config", config)
+    assert code == 1, output
+    assert "listed but not removed: u_regs._2_" in output
