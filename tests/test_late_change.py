@@ -1,4 +1,4 @@
-"""The late change's helpers: the copy's file lists, the edits worked out from two netlists, the except list, the frozen macros."""
+"""The late change's helpers: copy lists, edits from two netlists, the except list and the frozen macros."""
 
 import json
 import os
