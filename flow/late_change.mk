@@ -129,8 +129,10 @@ $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef 
 
 eco-final: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def flow/gds.py
-	$(PYTHON_KLAYOUT) flow/gds.py $< --out $@ --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+# The DEF comes with the database, and the GDS depends on both, so that one make call that remakes the database
+# also streams the GDS again.
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def flow/gds.py
+	$(PYTHON_KLAYOUT) flow/gds.py $(ECO_RESULTS)/6_final.def --out $@ --top $(DESIGN) --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(KIT_GDS) --black-box $(MACRO_NAMES) \
 	  2>&1 | tee $(ECO_RESULTS)/gds.log
 
