@@ -4,7 +4,8 @@
 Registers pair by name. Registers that only one netlist has get a stand-in of the same name in the other, a flop
 that loads a constant, so that the checker compares every other point and lists those that differ. The list has one
 point a line: 'register NAME' (its data input), 'clock NAME', 'output PORT', 'pin INSTANCE.PIN' (a macro input) or
-'open NAME' for a point that the checker left undecided.
+'open NAME' for a point that the checker left undecided. With --hold and --drop-output it also compares a netlist with
+stitched scan chains, scan held off.
 """
 
 import argparse
@@ -22,7 +23,7 @@ liberty_files: {liberty_files}
 registers: paired
 clock: ['core_clk', 'cfg_clk']
 control_rule: off
-search: points
+{constants}search: points
 max_reported_differences: 1000000
 threads: {threads}
 budget_wall_s: {budget}
@@ -63,6 +64,19 @@ def renamed(text, names):
     return text
 
 
+def without_output(text, port):
+    """The netlist with an output port turned into a plain wire, so that it is not compared."""
+    start = re.search(r"^\s*module\s+rsd\s*\(", text, re.M)
+    end = text.index(");", start.end())
+    ports = [word for word in text[start.end():end].split(",") if word.strip() != port]
+    text = text[:start.end()] + ",".join(ports) + text[end:]
+    text, count = re.subn(rf"^(\s*)output(\s+(\[\d+:\d+\]\s+)?{re.escape(port)}\s*;)", r"\1wire\2", text, count=1,
+                          flags=re.M)
+    if count != 1:
+        sys.exit(f"late_change_points: no output {port} to leave out")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--before", required=True, help="synthesized netlist of the frozen RTL")
@@ -70,6 +84,8 @@ def main():
     parser.add_argument("--work", required=True, help="working folder, below which the inputs are copied")
     parser.add_argument("--out", required=True, help="list of the points that differ")
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
+    parser.add_argument("--hold", action="append", default=[], help="an input held at a value, NAME=VALUE")
+    parser.add_argument("--drop-output", action="append", default=[], help="an output that is not compared")
     args = parser.parse_args()
 
     libs = env_words("LIBS_SS") + env_words("MACRO_LIBS")
@@ -83,6 +99,9 @@ def main():
         before = stream.read()
     with open(args.after) as stream:
         after = stream.read()
+    for port in args.drop_output:
+        before = without_output(before, port)
+        after = without_output(after, port)
     before_registers = registers(before)
     after_registers = registers(after)
     added = {after_registers[base] for base in after_registers.keys() - before_registers.keys()}
@@ -94,8 +113,10 @@ def main():
     with open(os.path.join(work, "in", "after.v"), "w") as stream:
         stream.write(with_stand_ins(renamed(after, suffixes), removed, "points_removed"))
     with open(os.path.join(work, "job.yaml"), "w") as stream:
+        held = ", ".join(item.replace("=", ": ") for item in args.hold)
         stream.write(JOB.format(liberty_files="[" + ", ".join(f"'{lib}'" for lib in libs) + "]",
-                                threads=threads, budget=args.budget))
+                                constants=f"constants: {{{held}}}\n" if held else "", threads=threads,
+                                budget=args.budget))
     print(f"late_change_points: {len(added)} registers added, {len(removed)} removed, "
           f"{len(suffixes)} renamed by suffix alone")
 
