@@ -64,13 +64,30 @@ $(RESULTS)/5_eco.def: $(RESULTS)/5_eco.odb
 
 $(ECO_RESULTS)/change.inputs: $(ECO_RESULTS)/points.txt $(RESULTS)/5_eco.def FORCE
 	$(call stamp,$(ECO_RESULTS)/points.txt $(RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v $(RESULTS)/5_eco.def \
-	  scripts/late_change_cones.py,$(CELL_LEFS) $(MACRO_LEFS) $(LIBS_SS))
+	  scripts/late_change_cones.py $(ECO_POINTS_SCRIPT),$(CELL_LEFS) $(MACRO_LEFS) $(LIBS_SS) $(TOOL_VERSIONS))
+
+# Gates of the new cones are also taken from frozen nets with the same values under random patterns. The checker
+# compares the layout's netlist with the edits against the new netlist before any step touches the layout, and the
+# cones of the points where a match proved wrong are built again by structure alone; a second check must then find
+# nothing.
+ECO_CONES = python3 scripts/late_change_cones.py --before $(RESULTS)/1_synth.v --after $(ECO_RESULTS)/1_synth.v \
+            --layout $(RESULTS)/5_eco.def --points $(ECO_RESULTS)/points.txt --lef $(CELL_LEFS) $(MACRO_LEFS) \
+            --liberty $(LIBS_SS)
+ECO_EDIT_CHECK = $(ECO_POINTS) --before $(ECO_RESULTS)/1_synth.v --hold scan_en=0 --drop-output scan_out
 
 $(ECO_RESULTS)/change.tcl: $(ECO_RESULTS)/change.inputs
 	@mkdir -p $(ECO_REPORTS)
-	python3 scripts/late_change_cones.py --before $(RESULTS)/1_synth.v --after $(ECO_RESULTS)/1_synth.v \
-	  --layout $(RESULTS)/5_eco.def --points $(ECO_RESULTS)/points.txt --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --liberty $(LIBS_SS) --out $@ --report $(ECO_REPORTS)/change.rpt
+	$(ECO_CONES) --out $(ECO_RESULTS)/change_first.tcl --netlist-out $(ECO_RESULTS)/change_first.v
+	$(ECO_EDIT_CHECK) --after $(ECO_RESULTS)/change_first.v --work $(ECO_RESULTS)/change_first_check \
+	  --out $(ECO_RESULTS)/change_unmatched.txt
+	$(ECO_CONES) --unmatched $(ECO_RESULTS)/change_unmatched.txt --out $(ECO_RESULTS)/change_next.tcl \
+	  --netlist-out $(ECO_RESULTS)/change.v --report $(ECO_REPORTS)/change.rpt
+	$(ECO_EDIT_CHECK) --after $(ECO_RESULTS)/change.v --work $(ECO_RESULTS)/change_check \
+	  --out $(ECO_RESULTS)/change_check.txt
+	@if grep -qv '^#' $(ECO_RESULTS)/change_check.txt; then \
+	  echo "eco: the edited netlist still differs from the new one, see $(ECO_RESULTS)/change_check.txt"; exit 1; \
+	fi
+	mv $(ECO_RESULTS)/change_next.tcl $@
 
 # Layout steps, each on the database of the one before, stamped as the frozen stages are
 ECO_ENV = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) NETLIST=$(ECO_RESULTS)/1_synth.v \

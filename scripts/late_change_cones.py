@@ -12,6 +12,7 @@ import argparse
 import collections
 import gzip
 import os
+import random
 import re
 import sys
 
@@ -133,6 +134,46 @@ def swap_classes(text):
             if swapped:
                 parent[root(names[second])] = root(names[first])
     return {name: root(name) for name in names}
+
+
+def bitwise_function(text):
+    """A Liberty function over pin values held as bits of integers, one bit a pattern."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!'()*&+|^]|[01]", text)
+    words = []
+    previous = None
+    for token in tokens:
+        if token == "'":
+            words[-1] = f"(~{words[-1]})"
+            previous = "value"
+            continue
+        starts_value = re.match(r"[A-Za-z_01(!]", token)
+        if previous == "value" and starts_value:
+            words.append("&")
+        if token == "!":
+            words.append("~")
+            previous = None
+        elif token in ("*", "&"):
+            words.append("&")
+            previous = None
+        elif token in ("+", "|"):
+            words.append("|")
+            previous = None
+        elif token == "^":
+            words.append("^")
+            previous = None
+        elif token == "(":
+            words.append("(")
+            previous = None
+        elif token == ")":
+            words.append(")")
+            previous = "value"
+        elif token in ("0", "1"):
+            words.append("0" if token == "0" else "mask")
+            previous = "value"
+        else:
+            words.append(f"values[{token!r}]")
+            previous = "value"
+    return eval("lambda values, mask: (" + " ".join(words) + ") & mask")
 
 
 def read_liberty_functions(paths):
@@ -417,6 +458,8 @@ def read_def(path, library):
                 words = []
         for statement in def_statements(stream, "PINS"):
             raw = statement[1]
+            if "USE" in statement and statement[statement.index("USE") + 1] in ("POWER", "GROUND"):
+                continue
             direction = statement[statement.index("DIRECTION") + 1] if "DIRECTION" in statement else "INPUT"
             name = raw.replace("\\", "")
             netlist.ports[name] = direction
@@ -558,9 +601,80 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+class Simulation:
+    """Values of nets under random patterns, one bit a pattern, with the same values on registers, ports and macro
+    outputs in every netlist. Nets with equal values are taken as the same function, which the proof of the whole
+    changed layout against the RTL then confirms."""
+
+    def __init__(self, netlist, leaves, width):
+        self.netlist = netlist
+        self.leaves = leaves
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.memo = {}
+        self.functions = {}
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = random.Random(repr(key)).getrandbits(self.width)
+        return self.leaves[key]
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.functions:
+            text = self.netlist.library.functions.get(master, {}).get(pin)
+            if text is None:
+                raise NetlistError(f"no function for {master}/{pin}")
+            self.functions[key] = bitwise_function(text)
+        return self.functions[key]
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            driver = self.netlist.drivers.get(current)
+            if driver is None:
+                self.memo[current] = 0
+                stack.pop()
+                continue
+            inst, pin = driver
+            if inst == "port":
+                self.memo[current] = self.leaf(("port", pin))
+                stack.pop()
+                continue
+            kind = self.netlist.kind(inst)
+            master, connections = self.netlist.insts[inst]
+            if kind == "register":
+                self.memo[current] = self.leaf(("register", register_base(inst), pin))
+            elif kind == "macro":
+                self.memo[current] = self.leaf(("macro", inst, pin))
+            elif kind == "tie":
+                self.memo[current] = self.mask if "HI" in family(master) else 0
+            else:
+                inputs = [name for name in self.netlist.library.signal_pins(master)
+                          if not self.netlist.library.is_output(master, name)]
+                waiting = [connections[name] for name in inputs if connections.get(name) is not None
+                           and connections[name] not in self.memo]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                values = {name: self.memo[connections[name]] if connections.get(name) is not None else 0
+                          for name in inputs}
+                if kind == "buffer":
+                    self.memo[current] = values["A"]
+                else:
+                    self.memo[current] = self.function(master, pin)(values, self.mask)
+            stack.pop()
+        return self.memo[net]
+
+
 class Change:
-    def __init__(self, before, after, layout, points):
+    def __init__(self, before, after, layout, points, unmatched=(), width=4096):
         self.points = points
+        self.unmatched = unmatched
         self.before = before
         self.after = after
         self.layout = layout
@@ -574,7 +688,13 @@ class Change:
         self.net_names = {}
         self.realized = {}
         self.reused = 0
+        self.matched = 0
         self.layout_nets = self.index_layout()
+        leaves = {}
+        self.sim_after = Simulation(after, leaves, width)
+        self.sim_layout = Simulation(layout, leaves, width)
+        self.layout_values = None
+        self.inverter = "INVx1_ASAP7_75t_L"
 
     def index_layout(self):
         """A net of the layout for each signature that a gate (not a buffer) drives."""
@@ -586,6 +706,19 @@ class Change:
             signature = self.sig_layout.of(net)
             index.setdefault(signature, driver)
         return index
+
+    def value_index(self):
+        """A net of the layout for each value under the patterns that a gate drives, constants aside."""
+        if self.layout_values is None:
+            self.layout_values = {}
+            for net, driver in sorted(self.layout.drivers.items()):
+                inst, _ = driver
+                if inst == "port" or self.layout.kind(inst) != "gate":
+                    continue
+                value = self.sim_layout.of(net)
+                if value not in (0, self.sim_layout.mask):
+                    self.layout_values.setdefault(value, driver)
+        return self.layout_values
 
     def new_name(self, name, names):
         parts = name.rsplit(".", 1)
@@ -631,6 +764,20 @@ class Change:
                 layout_inst, layout_pin = self.layout_nets[signature]
                 result = ("pin", self.layout.raw[layout_inst], layout_pin)
                 self.reused += 1
+            elif kind == "gate" and net not in self.no_match and self.sim_after.of(net) in self.value_index():
+                layout_inst, layout_pin = self.value_index()[self.sim_after.of(net)]
+                result = ("pin", self.layout.raw[layout_inst], layout_pin)
+                self.matched += 1
+            elif kind == "gate" and net not in self.no_match and \
+                    self.sim_after.of(net) ^ self.sim_after.mask in self.value_index():
+                # the complement of a layout net: an inverter of it
+                layout_inst, layout_pin = self.value_index()[self.sim_after.of(net) ^ self.sim_after.mask]
+                result = ("new", odb_name(self.net_name(net)))
+                name = self.new_name(inst, self.cell_names)
+                self.cell_names[inst] = name
+                self.cells.append((odb_name(name), self.inverter,
+                                   [("A", ("pin", self.layout.raw[layout_inst], layout_pin)), ("Y", result)]))
+                self.matched += 1
             else:
                 result = ("new", odb_name(self.net_name(net)))
                 self.realized[net] = result
@@ -652,7 +799,23 @@ class Change:
                 pins.append((pin, self.ref(net)))
         self.cells.append((odb_name(name), master, pins))
 
-    def point_keys(self, point, after_points):
+    def cone(self, net):
+        """Nets of the new netlist behind an endpoint's net, up to registers, ports and macros."""
+        nets = set()
+        stack = [net] if net is not None else []
+        while stack:
+            current = stack.pop()
+            if current in nets:
+                continue
+            nets.add(current)
+            driver = self.after.drivers.get(current)
+            if driver is None or driver[0] == "port" or self.after.kind(driver[0]) in ("register", "macro", "tie"):
+                continue
+            master, connections = self.after.insts[driver[0]]
+            stack.extend(net for pin, net in connections.items() if not self.after.library.is_output(master, pin))
+        return nets
+
+    def point_keys(self, point, after_points, new_too=False):
         """Endpoints of one line of the checker's list."""
         words = point.split()
         if words[0] == "open":
@@ -666,7 +829,7 @@ class Change:
                 return []
             raise NetlistError(f"the clock of register {name} changes, which the change does not take")
         if kind == "register":
-            if name in self.new_registers or name in self.removed_registers:
+            if not new_too and name in self.new_registers or name in self.removed_registers:
                 return []
             keys = [key for key in after_points if key[0] == name]
             if not keys:
@@ -746,6 +909,14 @@ class Change:
         self.changed = sorted(set(self.changed))
         self.structural = len(differ)
 
+        # Nets in the cones of endpoints whose build from equal values proved wrong are built by structure alone.
+        self.no_match = set()
+        for point in self.unmatched:
+            if point.split()[-1] in self.removed_registers:
+                continue
+            for key in self.point_keys(point, after_points, new_too=True):
+                self.no_match.update(self.cone(after_points[key]))
+
         # new registers first, so that cones can read them
         self.registers = []
         for base in self.new_registers:
@@ -801,6 +972,96 @@ class Change:
             out.write("\n# registers that the change removes\n")
             out.write("set change_removed {\n" + "\n".join(f"  {tcl_word(name)}" for name in self.removed) + "\n}\n")
 
+    def write_netlist(self, path):
+        """The layout's netlist with the edits made and the scan lockup latches tied off, as Verilog, for the checker
+        to compare with the new netlist before the layout is touched."""
+        layout = self.layout
+        alias = {layout.port_net.get(port, port): port for port in layout.ports}
+        # A lockup latch only passes the chain on, which scan_en = 0 leaves unread; a tie stands in for it.
+        insts = {}
+        for name, (master, connections) in layout.insts.items():
+            if layout.kind(name) == "physical":
+                continue
+            if stem(master).startswith("DLL"):
+                insts[name] = ("TIELOx1_ASAP7_75t_L", {"L": connections["Q"]})
+            else:
+                insts[name] = (master, dict(connections))
+        for raw in self.removed:
+            insts.pop(raw.replace("\\", ""), None)
+        fresh = iter(range(1 << 30))
+
+        def net_of(reference):
+            kind, name = reference[0], reference[1].replace("\\", "")
+            if kind == "new":
+                return name
+            if kind == "port":
+                return layout.port_net.get(name, name)
+            pin = reference[2] if kind == "pin" else "CLK"
+            net = layout.insts[name][1].get(pin)
+            return net if net is not None else f"open_{next(fresh)}"
+
+        for raw, pin, reference in self.connects:
+            insts[raw.replace("\\", "")][1][pin] = net_of(reference)
+        for port, reference in self.outputs:
+            driver = layout.drivers[layout.port_net.get(port.replace("\\", ""), port.replace("\\", ""))]
+            insts[driver[0]][1]["A"] = net_of(reference)
+        for name, master, pins in self.registers + self.cells:
+            insts[name.replace("\\", "")] = (master, {pin: net_of(reference) for pin, reference in pins})
+
+        def word(net):
+            net = alias.get(net, net)
+            base = re.sub(r"\[\d+\]$", "", net)
+            if net in layout.ports and (base != net) and re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", base):
+                return net
+            if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", net):
+                return net
+            return "\\" + net + " "
+
+        buses = collections.defaultdict(dict)
+        for port, direction in layout.ports.items():
+            match = re.fullmatch(r"([A-Za-z_][A-Za-z0-9_]*)\[(\d+)\]", port)
+            base, index = (match.group(1), int(match.group(2))) if match else (port, None)
+            buses[base][index] = direction
+        used = set()
+
+        def use(net):
+            used.add(net)
+            return word(net)
+
+        lines = []
+        for name in sorted(insts):
+            master, connections = insts[name]
+            pins = collections.defaultdict(dict)
+            for pin, net in connections.items():
+                match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+                if match:
+                    pins[match.group(1)][int(match.group(2))] = net
+                else:
+                    pins[pin][None] = net
+            words = []
+            for pin, bits in sorted(pins.items()):
+                if None in bits:
+                    words.append(f".{pin}({use(bits[None])})")
+                else:
+                    parts = [use(bits[index]) if index in bits else use(f"open_{next(fresh)}")
+                             for index in range(max(bits), -1, -1)]
+                    words.append(f".{pin}({{ {', '.join(parts)} }})")
+            lines.append(f"  {master} {word(name)} ({', '.join(words)});\n")
+        with open(path, "w") as out:
+            out.write(f"// the layout's netlist with the late change's edits; written by {sys.argv[0]}\n")
+            out.write("module rsd(" + ", ".join(sorted(buses)) + ");\n")
+            for base, bits in sorted(buses.items()):
+                direction = {"INPUT": "input", "OUTPUT": "output"}.get(next(iter(bits.values())), "inout")
+                if None in bits:
+                    out.write(f"  {direction} {base};\n")
+                else:
+                    out.write(f"  {direction} [{max(bits)}:{min(bits)}] {base};\n")
+            for net in sorted(used):
+                if alias.get(net, net) not in layout.ports:
+                    out.write(f"  wire {word(net)};\n")
+            out.writelines(lines)
+            out.write("endmodule\n")
+
     def summary(self):
         lines = []
         units = collections.Counter()
@@ -816,7 +1077,8 @@ class Change:
                      f"({', '.join(f'{unit} {count}' for unit, count in sorted(new_units.items()))})")
         lines.append(f"registers removed: {len(self.removed_registers)}")
         lines.append(f"gates added: {len(self.cells)} ({', '.join(f'{name} {count}' for name, count in cells.most_common())})")
-        lines.append(f"gates of the layout reused in new cones: {self.reused}")
+        lines.append(f"gates of the layout reused in new cones: {self.reused} of the same structure, "
+                     f"{self.matched} of the same values under {self.sim_after.width} random patterns")
         return "\n".join(lines)
 
 
@@ -835,6 +1097,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="cell Liberty, for the pins that a cell may swap")
     parser.add_argument("--out", required=True, help="Tcl file of the edits")
     parser.add_argument("--report", help="file for the summary")
+    parser.add_argument("--netlist-out", help="the layout's netlist with the edits, as Verilog, for the checker")
+    parser.add_argument("--unmatched", help="points whose cones are built by structure alone, as the checker lists "
+                        "them")
     args = parser.parse_args()
 
     try:
@@ -844,8 +1109,14 @@ def main():
         layout = read_def(args.layout, library)
         with open(args.points) as stream:
             points = [line.strip() for line in stream if line.strip() and not line.startswith("#")]
-        change = Change(before, after, layout, points)
+        unmatched = []
+        if args.unmatched:
+            with open(args.unmatched) as stream:
+                unmatched = [line.strip() for line in stream if line.strip() and not line.startswith("#")]
+        change = Change(before, after, layout, points, unmatched)
         change.work_out()
+        if args.netlist_out:
+            change.write_netlist(args.netlist_out)
     except (NetlistError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"late_change_cones: FAIL: {error}")
         return 1

@@ -35,6 +35,23 @@ def test_cones_build_the_changed_cone_and_reuse_the_layout(tmp_path):
     assert "gates added: 1 (NAND2 1)" in output
 
 
+def test_cones_write_the_edited_netlist(tmp_path):
+    netlist = tmp_path / "edited.v"
+    code, output = run("late_change_cones.py", "--before", os.path.join(CASES, "before.v"),
+                       "--after", os.path.join(CASES, "after.v"), "--layout", os.path.join(CASES, "layout.def"),
+                       "--points", os.path.join(CASES, "points.txt"), "--lef", os.path.join(CASES, "cells.lef"),
+                       "--liberty", os.path.join(CASES, "cells.lib"), "--out", str(tmp_path / "change.tcl"),
+                       "--netlist-out", str(netlist))
+    assert code == 0, output
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import late_change_cones
+    library = late_change_cones.Library([os.path.join(CASES, "cells.lef")], [os.path.join(CASES, "cells.lib")])
+    edited = late_change_cones.read_verilog(str(netlist), library)
+    assert edited.insts["r2$_DFF_P_"][1]["D"] == "eco_m2"
+    assert edited.insts["eco_8"][1] == {"A": "q1", "B": "c", "Y": "eco_m2"}
+    assert edited.insts["r3$_DFF_P_"][1]["D"] == "y"
+
+
 def test_cones_refuse_a_point_whose_cone_is_unchanged(tmp_path):
     code, output = cones("points_wrong.txt", tmp_path / "change.tcl")
     assert code == 1, output
