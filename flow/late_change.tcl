@@ -328,11 +328,15 @@ proc lock_old_cells {} {
 }
 
 # Legalizes the new cells with every frozen cell held, and fails if a frozen cell moved.
+# Returns the new cells that moved, whose wires no longer reach their pins once they are routed.
 proc place_new_cells {} {
   set before {}
+  set new_before {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_new $inst]} {
       lappend before $inst [$inst getLocation]
+    } elseif {[$inst getPlacementStatus] ne "NONE"} {
+      lappend new_before $inst [$inst getLocation]
     }
   }
   set locked [lock_old_cells]
@@ -350,6 +354,13 @@ proc place_new_cells {} {
     error "$moved frozen cells moved in legalization"
   }
   check_placement -verbose
+  set moved_new {}
+  foreach {inst location} $new_before {
+    if {[$inst getLocation] ne $location} {
+      lappend moved_new $inst
+    }
+  }
+  return $moved_new
 }
 
 # Places of the frozen cells when a step begins, and the check at its end that none moved or went, but those

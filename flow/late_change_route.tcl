@@ -71,6 +71,10 @@ proc cell_masters {} {
 # Nets of cells that the round adds or sizes anew are routed again. Returns the number of such cells.
 proc repair_round {label} {
   set before [cell_masters]
+  set places [dict create]
+  foreach inst [new_insts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
   global_route -start_incremental
   hold_frozen 1
   repair_design_all_modes
@@ -82,13 +86,21 @@ proc repair_round {label} {
   set_mode func
   hold_frozen 0
   set changed {}
+  set kept [dict create]
   foreach inst [$::block getInsts] {
     set name [$inst getName]
+    dict set kept $name 1
     if {![dict exists $before $name]} {
       mark_new $inst
       lappend changed $inst
     } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
       lappend changed $inst
+    }
+  }
+  set removed 0
+  foreach name [dict keys $before] {
+    if {![dict exists $kept $name]} {
+      incr removed
     }
   }
   set nets {}
@@ -100,16 +112,29 @@ proc repair_round {label} {
     }
   }
   if {[llength $changed] > 0} {
-    place_new_cells
     foreach net [lsort -unique $nets] {
       if {![is_old_net $net] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    # A new cell that the repair or legalization moves leaves its wires behind, on frozen nets too.
+    place_new_cells
+    foreach inst [new_insts] {
+      set name [$inst getName]
+      if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[signal_net $net] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
   }
   global_route -end_incremental
-  puts "late change: $label: [llength $changed] cells added or sized"
-  return [llength $changed]
+  puts "late change: $label: [llength $changed] cells added or sized, $removed removed"
+  return [expr {[llength $changed] + $removed}]
 }
 
 set overflow [global_route_overflow late_change_route_congestion.rpt]
@@ -117,12 +142,17 @@ puts "late change: global route leaves $overflow tracks of overflow"
 route_open_nets
 report_timing_state routed
 
+# The repairs also take wires off nets that they change without adding or sizing a cell (a buffer removed, pins
+# swapped), so a round routes whatever has no wire.
 for {set round 1} {$round <= $change_rounds} {incr round} {
-  if {[repair_round "round $round"] == 0} {
+  if {[repair_round "round $round"] == 0 && [unrouted_nets] == 0} {
     break
   }
   route_open_nets
   report_timing_state "round $round"
+}
+if {[unrouted_nets] > 0} {
+  error "[unrouted_nets] nets are left without wire after $change_rounds rounds"
 }
 
 count_summary routed
