@@ -5,7 +5,7 @@
 include tools/eco.mk
 
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb tests constraints design.json
+ECO_COPIED := rtl tb tests constraints signoff design.json
 ECO_SRC := $(BUILD)/eco/src
 ECO_RESULTS := $(BUILD)/$(DESIGN)_eco
 ECO_REPORTS := $(ECO_RESULTS)/reports

@@ -1,6 +1,9 @@
 # Sign-off configuration of rsd with the late change, made as an ECO of the frozen routed database
 include = "signoff/rsd.limits.toml"
 name = "rsd-eco"
+# The lanes keep the frozen gates, which the resynthesized netlist builds otherwise; proving the two equal takes
+# longer than the default time-outs allow.
+patience = 4
 design = "build/eco/src/design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
@@ -65,13 +68,13 @@ reason = "asynchronous reset inputs, each sampled by the two-flop synchronizer o
 top = "rsd_tb"
 files = ["build/eco/src/tb/rsd_tb.sv"]
 defines = ["RSD_LANES=1"]
-plusargs = ["+test=decode +short=1"]
+plusargs = ["+test=decode +short=1", "+test=faillog"]
 
 [[extra_bench]]
 top = "rsd_tb"
 files = ["build/eco/src/tb/rsd_tb.sv"]
 defines = ["RSD_LANES=2"]
-plusargs = ["+test=decode +short=1"]
+plusargs = ["+test=decode +short=1", "+test=faillog"]
 
 # every port: a neighbour's flop through a BUFx4, and a BUFx4 input plus about 20 um of wire
 [[timing.port]]
