@@ -231,6 +231,15 @@ proc place_tap {tap} {
   return [list $x $y]
 }
 
+# Limits on the change's nets are repaired with 10% of slew and load in hand: sign-off's extraction read a hold
+# buffer at the end of a 150 um scan return 0.8 ps over the slew limit where the router's read it within. The enable
+# is free during the repair, as in the frozen flow.
+proc repair_change_design {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Repairs leave the frozen cells and nets as they are, and the taps and clock copies too, whose pins are on
 # frozen nets.
 proc hold_frozen {held} {

@@ -23,7 +23,7 @@ read_spef $spef
 report_stage 5_3_repair_before
 
 set before [lmap inst [$block getInsts] {$inst getName}]
-repair_design_all_modes
+repair_change_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 foreach mode {func shift} {
   set_mode $mode

@@ -77,7 +77,7 @@ proc repair_round {label} {
   }
   global_route -start_incremental
   hold_frozen 1
-  repair_design_all_modes
+  repair_change_design
   repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves
   foreach mode {func shift} {
     set_mode $mode

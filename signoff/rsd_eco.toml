@@ -1,9 +1,6 @@
 # Sign-off configuration of rsd with the late change, made as an ECO of the frozen routed database
 include = "signoff/rsd.limits.toml"
 name = "rsd-eco"
-# The lanes keep the frozen gates, which the resynthesized netlist builds otherwise; proving the two equal takes
-# longer than the default time-outs allow.
-patience = 4
 design = "build/eco/src/design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
