@@ -2,9 +2,10 @@ Late change patches
 ===================
 
 The late change (specification, section Late change, and interface, section Fail log) is kept as patches, so that
-the files under ``rtl/`` stay as frozen and the frozen targets still rebuild the frozen database. Both patches are
-unified diffs against the repository root. The ECO build applies them with ``patch -p1`` to a copy of the
-repository in the build folder, ``rtl.patch`` first, and works on that copy only.
+the files under ``rtl/``, ``tb/`` and ``tests/`` stay as frozen and the frozen targets still rebuild the frozen
+database. The patches are unified diffs against the repository root. The ECO build applies them with
+``patch -p1 --fuzz=0`` to a copy of the repository in the build folder, in the order of their names, and works on
+that copy only.
 
 ``rtl.patch`` holds the design change:
 
@@ -36,4 +37,15 @@ repository in the build folder, ``rtl.patch`` first, and works on that copy only
   ``COMMAND`` write follow, each with the whole window read back. It also checks that every logged column is in
   the log, or counted as dropped, when its record is first offered.
 
-Both files are written by ``git diff`` in a patched copy of the repository and are not edited by hand.
+``tests.patch`` holds the top testbench of the changed copy, written from the specification apart from the RTL:
+
+- ``tb/rsd_tb.sv`` reads ``FAIL_STATUS`` and all 16 entries at every register check and compares them with its
+  own copy of the log, checks ``ID`` 0x52534402, and adds the run ``faillog`` (clean traffic, the three kinds of
+  logged column with and without erasures, overflow and the dropped count wrapping, reads while the log fills,
+  releases with the record port stalled and on consecutive cycles, and resets of each domain with an access in the
+  first cycle after each).
+- ``design.json``, ``tests/run_bench.sh`` and the extra benches in ``signoff/rsd.toml`` gain the run ``faillog``.
+- The expected outputs come from the reference model with the late change (``tests/gen_cases.py --late-change``,
+  into ``tests/cases/eco/``).
+
+The files are written by ``git diff`` in a patched copy of the repository and are not edited by hand.
