@@ -263,12 +263,13 @@ The block holds 21 memories: 16 ``fakeregfile_128x64``, one ``fakeregfile_64x64`
 The ECO database
 ----------------
 
-The late change (specification, section Late change) will be built as an ECO on this database, with the same outline, pins and M7 reservation. ``make handoff`` builds its views too once it exists: ``HANDOFF_EXTRA`` names it as its folder, design name and sign-off configuration, for example ``build/rsd_eco:rsd_eco:signoff/rsd_eco.toml``, and the views land in ``build/rsd_eco/handoff/``, named after the design. The variables are listed at the top of the hand-off make include. Until then every view here is of the frozen design, whose ``ID`` register reads 0x52534401 and which has no fail log.
+The late change (specification, section Late change) is built by make as an ECO on the frozen routed database, into ``build/rsd_eco/``. It has the frozen outline, pins, pin order, macro places and M7 reservation, and every frozen cell stays where it was, so the abstract, the pin plan and the supply feed above serve both databases. Its ``ID`` register reads 0x52534402, and the fail log sits at 0x100 to 0x17F (interface, section Fail log). Its scan chains hold 440 or 441 flops each, with the new flops at the end of each chain, and its scan chain list comes with its views. ``make handoff`` builds the ECO's views into ``build/rsd_eco/handoff/`` when ``HANDOFF_EXTRA`` names its folder, design name and sign-off configuration, for example ``build/rsd_eco:rsd_eco:signoff/rsd_eco.toml``. The variables are listed at the top of the hand-off make include. In run ``eco-2`` its setup slack at SS is +51.5 ps and its hold slack at FF +5.9 ps, so the ECO's timing models have less margin than the frozen design's.
 
 Open points
 -----------
 
-- The ECO's views are not built yet, since its database has not landed.
+- The ECO's equivalence with its resynthesized netlist is left undecided by sign-off's solver on 212 lane registers. The final netlist is proved equal to the patched RTL by our own check, and sign-off's check against the RTL passes (run record of the late change).
+- Hold at FF in the ECO database is +5.9 ps (run ``eco-2``), under the 11 ps that the frozen design keeps for flat timing at the top.
 - The drop leaves the top 0.82% of the supply and holds only with the bump pattern above, centred within 3 um.
 - The memories have typical views only and no layout (section Memories).
 - Hold at FF is +10.3 ps inside the block (``signoff-4``), which the hold repair sets at 11 ps to leave about 6 ps for flat timing at the top (specification, section Timing). A flat analysis at the top that reads the block's wires or clock differently can show small misses there, which the models cannot show.
