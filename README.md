@@ -4,41 +4,48 @@
 
 ![Routed rsd](doc/layout.png)
 
-The picture, made by `make layout-image`, shows the routed frozen block of run `signoff-4`: the 16 syndrome macros in four columns (A0, A1, B0, B1) west of centre with the accumulator slices in the channels between them, the context memory at the top of the last column, the three solver lanes in colour in the centre, the four reconstruction macros (R0 to R3) near the east edge with the record queue between them, and the status and register logic at the north edge. M7 signal wiring is drawn in pink. The strip below it is a 10 x 2.5 um window of M7 where the signal nets use it most: wires run on two of every three tracks, and the dim lines are the blockages that keep every third track free for the controller's buses.
+The picture, made by `make layout-image`, shows the routed frozen block of runs `signoff-4` to `signoff-6`: the 16 syndrome macros in four columns (A0, A1, B0, B1) west of centre with the accumulator slices in the channels between them, the context memory at the top of the last column, the three solver lanes in colour in the centre, the four reconstruction macros (R0 to R3) near the east edge with the record queue between them, and the status and register logic at the north edge. M7 signal wiring is drawn in pink. The strip below it is a 10 x 2.5 um window of M7 where the signal nets use it most: wires run on two of every three tracks, and the dim lines are the blockages that keep every third track free for the controller's buses.
 
 ## Targets and results
 
-Every figure below comes from a whole sign-off from a clean checkout. Run `signoff-5` is `make signoff` from a clean checkout of commit 90fae2a (frozen RTL of 662bdef): it rebuilt the block from synthesis to GDS and ended in SIGNOFF PASS (29 checks, the recorded figures included), and every own check passed. Its layout is the same, byte for byte, as that of run `signoff-4` (commit d515b72), whose figures are in `runs/signoff.csv`.
+Release 1.0 of the block is commit 4339a02 with the documents that follow it. Run `signoff-6` is `make signoff` from a clean checkout of 4339a02: it rebuilt both databases from synthesis to GDS, the frozen design and the late change's ECO on it, and ran sign-off and every own check on each. The frozen design ended in SIGNOFF PASS, and `signoff run --release` on it passed too (run `release-rsd`, on a clean checkout of 90fae2a, whose frozen database is the same, byte for byte). The ECO ended in SIGNOFF OPEN with one item on `signoff/pending` (below). Every own check passed on both.
 
-| target | limit | frozen design, `signoff-5` |
-|---|---|---|
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +124.3 ps (TT +285.1, FF +338.0) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.3 ps at FF (TT +13.3, SS +22.4) |
-| scan shift, 100 MHz | slack >= 0 | setup +4.80 ns, hold +10.3 ps |
-| throughput, `segment_cycles` | <= 4,096 | 4,096 (`interface_cycles` 4,097, 15.996 GB/s) |
-| records, two residual errors in every column | <= 4,096 cycles a segment | 4,096 |
-| column decode latency | <= 18 cycles | 12 cycles (lane 10), `make latency` |
-| cells after scan | about 48,000 | 53,041 synthesized, 58,205 placed |
-| SLVT share | <= 35% | 0.4%, `make check-vt` |
-| outline (locked goal `die_area_um2`) | 211.464 x 162.540 um, 46% at start | 34,371.36 um² (1.301), 46.18% on the floorplan, 47.37% final |
-| pin edges | as the architecture | all 402 pins on their edges, `make check-floorplan` |
-| scan chains | 16, within 10% | 16 of 407 to 408 flops; every bit shifted as predicted, `make scan-shift` |
-| routing layers and M7 reservation | signals M1 to M7, every third M7 track free | no signal above M7, none of 1,102 reserved tracks used, `make check-m7` |
-| static IR drop at the workload, fed at the top's bumps | <= 3% per rail | 2.18% (15.2 mV) |
-| DRC, LVS, router checks | clean | clean |
-| equivalence, gate-level runs | pass | pass |
-| coverage (lines, branches) | >= 90% | 100%, 100% |
-| mutants (all, control) | >= 85%, >= 70% | 96.7%, 95% |
+| target | limit | frozen design | late change (ECO) |
+|---|---|---|---|
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +124.3 ps (TT +285.1, FF +338.0) | +51.5 ps (TT +284.5, FF +326.3) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.3 ps at FF (TT +13.3, SS +22.4) | +5.9 ps at FF (TT +13.3, SS +22.9) |
+| scan shift, 100 MHz | slack >= 0 | setup +4.80 ns, hold +10.3 ps | setup +4.71 ns, hold +5.9 ps |
+| throughput, `segment_cycles` | <= 4,096 | 4,096 (`interface_cycles` 4,097, 15.996 GB/s) | 4,096 (4,097) |
+| records, two residual errors in every column | <= 4,096 cycles a segment | 4,096 | 4,096 |
+| column decode latency | <= 18 cycles | 12 cycles (lane 10) | 12 cycles |
+| cells after scan | about 48,000 | 53,041 synthesized, 58,205 placed | 54,548 synthesized, 61,342 placed |
+| SLVT share | <= 35% | 0.4% | 0.7% |
+| outline (locked goal `die_area_um2`) | 211.464 x 162.540 um, 46% at start | 34,371.36 um² (1.301), 46.18% on the floorplan, 47.37% final | unchanged, 48.66% final |
+| pins, pin order, macros, placement | ECO: as frozen | all 402 pins on their edges | unchanged; 3,429 cells added, 292 removed, none moved or resized |
+| scan chains | 16, within 10% | 407 to 408 flops, every bit shifted as predicted | 440 to 441 flops, every bit shifted as predicted |
+| routing layers and M7 reservation | signals M1 to M7, every third M7 track free | no signal above M7, none of 1,102 reserved tracks used | the same |
+| static IR drop at the workload, fed at the top's bumps | <= 3% per rail | 2.18% (15.2 mV) | 2.17% |
+| DRC, LVS, router checks | clean | clean | clean |
+| equivalence | pass | pass | to the RTL: pass (sign-off's `rtl`, `make eco-equiv`); to the resynthesized netlist: open, see below |
+| gate-level runs | pass | pass | pass |
+| coverage (lines, branches) | >= 90% | 100%, 100% | 100%, 100% |
+| mutants (all, control) | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% |
 
-The frozen design is signed off, with `signoff/pending` empty. Flat timing across levels does not apply to a flat block. The SDC sets no slew limit on clock paths, so no clock-slew script of our own is needed. Figures that involve the memories rest on the kit's typical-only views and are estimates, and sign-off's DRC reads the kit's deck on a sample of 75 of the die's 374 windows.
+The frozen design is signed off. The ECO is not: sign-off's equivalence check of the final netlist with the resynthesized one leaves registers of the lanes undecided (212 at the default time-outs, 16 at `patience = 16`). The final netlist keeps the frozen gates of the lanes' unchanged cones, which resynthesis built in other shapes, and the check's solver stops at its conflict limit on the GF multiply trees between them. It stands in `signoff/pending` as a fault of the tool; sign-off's own `rtl` check of the final netlist against the patched RTL passes, and `make eco-equiv` proves the two equal. `signoff run --release` on the ECO therefore fails on that open item (run `release-eco`). Flat timing across levels does not apply to a flat block. Figures that involve the memories rest on the kit's typical-only views and are estimates, and sign-off's DRC reads the kit's deck on a sample of 75 of the die's 374 windows.
 
-The block's drop holds only if the top feeds it from flip-chip bumps over it, in the pattern that the specification (section Power grid and routing) and the integration notes give: fed at the ends of its M9 straps alone it drops 9.7%.
+What is open or weak:
 
-Known deviations from the kit's DRC deck, in rules that stock blocks also break and that sign-off does not judge (run record of the grid, sampled windows of `grid-2`): V7.M8.AUX.2 marks every V7 of the grid's M6-to-M9 stacks (3,854 markers), because the deck wants each V7 as wide as its M8 in x while the kit's only V7 is a 32 nm square and a wider one would need an M7 landing wider than the reservation allows. V5.M6.AUX.2 rose from 7,388 to 8,481 markers with the wider memory straps. M8.W.2 and the sliver crossings without a via are gone, and V4.M5.AUX.2 is below the first layout's count.
+- The ECO's equivalence check, above.
+- Hold at FF in the ECO is +5.9 ps, under the 11 ps that the frozen design keeps for flat timing at a top (specification, section Timing), because new loads moved frozen paths that the ECO's repair may not touch. Its setup fell from +124.3 to +51.5 ps on the new logic.
+- Only 39 of the ECO's 3,429 new cells lie in the three squares kept free for it: the legalizer put them beside the logic they join, and pulling them into the squares cost 75 ps of setup (run record of the late change).
+- The block's drop holds only if the top feeds it from flip-chip bumps over it, in the pattern that the specification (section Power grid and routing) and the integration notes give. Fed at the ends of its M9 straps alone it drops 9.7%.
+- The hand-off timing models carry the block's derates on checks only and are nominal on clock-to-output arcs, and the three SPEF files are one extraction, because the kit has one set of rules (integration notes).
+
+Known deviations from the kit's DRC deck, in rules that stock blocks also break and that sign-off does not judge (run record of the grid, sampled windows of `grid-2`): V7.M8.AUX.2 marks every V7 of the grid's M6-to-M9 stacks (3,854 markers), because the deck wants each V7 as wide as its M8 in x while the kit's only V7 is a 32 nm square, and a wider one would need an M7 landing wider than the reservation allows. V5.M6.AUX.2 rose from 7,388 to 8,481 markers with the wider memory straps. M8.W.2 and the sliver crossings without a via are gone, and V4.M5.AUX.2 is below the first layout's count.
 
 ### Late change
 
-The late change (specification, section Late change) is taken as an ECO on the frozen routed database, with its RTL and test changes as patches in `eco/` and its own sign-off configuration `signoff/rsd_eco.toml`. Its results are being recorded.
+A column whose root search finds fewer distinct roots below n than L + f is reported uncorrectable, and its address goes into a 16-entry fail log read over AXI4-Lite (specification, section Late change; interface, section Fail log). It is taken as an ECO on the frozen routed database: the RTL and test changes are patches in `eco/` that make applies to a copy, the stage in `flow/late_change.mk` copies the changed logic into the database with every frozen cell locked, and `signoff/rsd_eco.toml` signs it off to the same locked limits with a `[frozen]` table on the frozen layout.
 
 ## Build and test
 
