@@ -314,6 +314,39 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      - 0
      - 61,342 placed
      - 8,606.3
+   * - signoff-6
+     - 4339a02 (clean checkout), frozen
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF PASS
+     - +124.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 58,205
+     - 8,174.0
+   * - signoff-6 ECO
+     - 4339a02 (clean checkout), late change
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF OPEN (equiv pending)
+     - +51.5 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 61,342
+     - 8,606.3
+   * - release-rsd
+     - 90fae2a (clean checkout), frozen
+     - 3
+     - signoff --release, SIGNOFF PASS
+     - +124.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 58,205
+     - 8,174.0
 
 Records
 -------
@@ -330,5 +363,6 @@ Records
 - ``2026-12-25-ir.rst``: where the static drop lay and how the grid changed.
 - ``2026-12-25-signoff-2.rst``: the power grid change and the whole sign-offs that passed (signoff-2 and signoff-3).
 - ``2026-12-25-timing.rst``: the flow's timing against sign-off's and the hold ECO's margin (timing-1 to timing-3, and the rerouting probes reroute-1 to reroute-3, which leave the layout as it was).
+- ``2026-12-25-release.rst``: the release runs of both configurations (signoff-6, release-rsd, release-eco), with the verdict lines in ``signoff-6/``.
 - ``2026-12-25-eco.rst``: the late change's ECO stage and its sign-offs (eco-1, eco-2).
 - ``2026-12-25-grid.rst``: the grid's own DRC markers, the top's bump feed, and the grid of grid-1 and grid-2.
