@@ -263,7 +263,7 @@ The block holds 21 memories: 16 ``fakeregfile_128x64``, one ``fakeregfile_64x64`
 The ECO database
 ----------------
 
-The late change (specification, section Late change) is built by make as an ECO on the frozen routed database, into ``build/rsd_eco/``. It has the frozen outline, pins, pin order, macro places and M7 reservation, and every frozen cell stays where it was, so the abstract, the pin plan and the supply feed above serve both databases. Its ``ID`` register reads 0x52534402, and the fail log sits at 0x100 to 0x17F (interface, section Fail log). Its scan chains hold 440 or 441 flops each, with the new flops at the end of each chain, and its scan chain list comes with its views. ``make handoff`` builds the ECO's views into ``build/rsd_eco/handoff/`` when ``HANDOFF_EXTRA`` names its folder, design name and sign-off configuration, for example ``build/rsd_eco:rsd_eco:signoff/rsd_eco.toml``. The variables are listed at the top of the hand-off make include. In run ``eco-2`` its setup slack at SS is +51.5 ps and its hold slack at FF +5.9 ps, so the ECO's timing models have less margin than the frozen design's.
+The late change (specification, section Late change) is built by make as an ECO on the frozen routed database, into ``build/rsd_eco/``. It has the frozen outline, pins, pin order, macro places and M7 reservation, and every frozen cell stays where it was, so the abstract, the pin plan and the supply feed above serve both databases. Its ``ID`` register reads 0x52534402, and the fail log sits at 0x100 to 0x17F (interface, section Fail log). Its scan chains hold 440 or 441 flops each, with the new flops at the end of each chain, and its scan chain list comes with its views. ``make handoff`` (and so ``make``) builds the ECO's views into ``build/rsd_eco/handoff/``, named ``rsd`` like the frozen ones, because ``HANDOFF_EXTRA`` names its folder, design name and sign-off configuration (``build/rsd_eco:rsd:signoff/rsd_eco.toml``). The variables are listed at the top of the hand-off make include. In run ``eco-2`` its setup slack at SS is +51.5 ps and its hold slack at FF +5.9 ps, so the ECO's timing models have less margin than the frozen design's. In run ``handoff-3`` (``make handoff`` on the build of run ``signoff-6``) the views check passed on both databases. The ECO's models give a ``core_clk`` minimum period of 948.9 ps at SS and a ``rec_valid`` clock-to-output of 388.7 ps, against 875.7 ps and 384.8 ps for the frozen design, and its SPEF holds 68.083 pF of wire.
 
 Open points
 -----------

@@ -224,3 +224,6 @@ SIGNOFF_EXTRA += eco-signoff
 signoff: $(ECO_RESULTS)/6_final.gds
 
 endif
+
+# hand-off views of the ECO database, beside the frozen design's; its top keeps the name rsd
+HANDOFF_EXTRA += $(ECO_RESULTS):$(DESIGN):signoff/rsd_eco.toml
