@@ -79,7 +79,7 @@ sdc-check: $(RESULTS)/1_synth.v
 
 # unit benches and the model's and checks' own tests
 unit-tests:
-	python3 -m pytest -q model/tests tests/test_checks.py tests/test_late_change.py
+	python3 -m pytest -q model/tests tests/test_checks.py tests/test_eco_stage.py
 	BUILD=$(BUILD)/lane bash tests/lane/run.sh
 	BUILD=$(BUILD)/front bash tests/front/run.sh
 	BUILD=$(BUILD)/back bash tests/back/run.sh verilator

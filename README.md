@@ -8,7 +8,7 @@ The picture, made by `make layout-image`, shows the routed frozen block of runs 
 
 ## Targets and results
 
-Release 1.0 of the block is commit 4339a02. The commits after it change documents and run records, the wording of the pending row, and make's hand-off default, so that `make` also builds the ECO database's views (run `handoff-3`, on the build of `signoff-6`, where the views check passed on both databases). Run `signoff-6` is `make signoff` from a clean checkout of 4339a02: it rebuilt both databases from synthesis to GDS, the frozen design and the late change's ECO on it, and ran sign-off and every own check on each. The frozen design ended in SIGNOFF PASS, and `signoff run --release` on it passed too (run `release-rsd`, on a clean checkout of 90fae2a, whose frozen database is the same, byte for byte). The ECO ended in SIGNOFF OPEN with one item on `signoff/pending` (below). Every own check passed on both.
+Release 1.0 of the block is commit 4339a02. The commits after it change documents and run records, the wording of the pending row, the name of the ECO stage's test file (which clashed with the model's in one test run), and make's hand-off default, so that `make` also builds the ECO database's views (run `handoff-3`, on the build of `signoff-6`, where the views check passed on both databases). Run `signoff-6` is `make signoff` from a clean checkout of 4339a02: it rebuilt both databases from synthesis to GDS, the frozen design and the late change's ECO on it, and ran sign-off and every own check on each. The frozen design ended in SIGNOFF PASS, and `signoff run --release` on it passed too (run `release-rsd`, on a clean checkout of 90fae2a, whose frozen database is the same, byte for byte). The ECO ended in SIGNOFF OPEN with one item on `signoff/pending` (below). Every own check passed on both.
 
 | target | limit | frozen design | late change (ECO) |
 |---|---|---|---|
