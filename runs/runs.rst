@@ -347,6 +347,17 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      - 0
      - 58,205
      - 8,174.0
+   * - release-eco
+     - 4339a02 (build of signoff-6), late change
+     - 3
+     - signoff --release, SIGNOFF FAIL on equiv (pending item not allowed)
+     - +51.5 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 61,342
+     - 8,606.3
 
 Records
 -------
