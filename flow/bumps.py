@@ -19,6 +19,10 @@ def parse_arguments():
     parser.add_argument("def_file", metavar="DEF", help="the routed DEF")
     parser.add_argument("--ends", action="store_true",
                         help="feed each M9 strap at its two ends only, as a top with no bumps over the block")
+    parser.add_argument("--write", nargs="+", metavar="CONFIG", default=[],
+                        help="put the lists into these sign-off configurations in place of theirs")
+    parser.add_argument("--check", nargs="+", metavar="CONFIG", default=[],
+                        help="fail if the lists of any of these sign-off configurations differ")
     return parser.parse_args()
 
 
@@ -102,23 +106,63 @@ def runs(points):
         yield group
 
 
-def main():
-    arguments = parse_arguments()
-    die, straps = read_straps(arguments.def_file)
-    feed = "the M9 strap ends" if arguments.ends else "the top's bumps"
-    print("# feed points at %s, written by flow/bumps.py from %s" % (feed, arguments.def_file))
+def source_lines(die, straps, ends):
+    lines = []
     for net in ("VDD", "VSS"):
-        if arguments.ends:
+        if ends:
             points = end_points(straps[net])
         else:
             points = bump_points(die, net, straps[net])
         if not points:
             sys.exit("bumps: no feed points on %s" % net)
-        print("sources.%s = [" % net)
+        lines.append("sources.%s = [" % net)
         for group in runs(points):
-            print("  " + " ".join('["M9", %.3f, %.3f],' % point for point in group))
-        print("]")
+            lines.append("  " + " ".join('["M9", %.3f, %.3f],' % point for point in group))
+        lines.append("]")
         print("bumps: %d points on %s" % (len(points), net), file=sys.stderr)
+    return lines
+
+
+# The lists of a configuration run from the line that opens sources.VDD to the line that closes sources.VSS.
+def source_block(lines, path):
+    starts = [index for index, line in enumerate(lines) if line.startswith("sources.VDD = [")]
+    vss = [index for index, line in enumerate(lines) if line.startswith("sources.VSS = [")]
+    if len(starts) != 1 or len(vss) != 1 or vss[0] < starts[0]:
+        sys.exit("bumps: %s has no single sources.VDD list followed by a sources.VSS list" % path)
+    ends = [index for index in range(vss[0], len(lines)) if lines[index] == "]"]
+    if not ends:
+        sys.exit("bumps: the sources.VSS list of %s is not closed" % path)
+    return starts[0], ends[0] + 1
+
+
+def main():
+    arguments = parse_arguments()
+    die, straps = read_straps(arguments.def_file)
+    lines = source_lines(die, straps, arguments.ends)
+    if not arguments.write and not arguments.check:
+        feed = "the M9 strap ends" if arguments.ends else "the top's bumps"
+        print("# feed points at %s, written by flow/bumps.py from %s" % (feed, arguments.def_file))
+        print("\n".join(lines))
+        return
+    for path in arguments.write:
+        with open(path) as stream:
+            text = stream.read().splitlines()
+        start, end = source_block(text, path)
+        with open(path, "w") as stream:
+            stream.write("\n".join(text[:start] + lines + text[end:]) + "\n")
+        print("bumps: wrote the feed points into %s" % path)
+    differing = []
+    for path in arguments.check:
+        with open(path) as stream:
+            text = stream.read().splitlines()
+        start, end = source_block(text, path)
+        if text[start:end] != lines:
+            differing.append(path)
+    if differing:
+        sys.exit("bumps: FAIL, the feed points of %s differ from those of %s; run flow/bumps.py %s --write %s"
+                 % (" and ".join(differing), arguments.def_file, arguments.def_file, " ".join(arguments.check)))
+    if arguments.check:
+        print("bumps: PASS, %s feed the points of %s" % (" and ".join(arguments.check), arguments.def_file))
 
 
 if __name__ == "__main__":

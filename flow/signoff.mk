@@ -8,9 +8,9 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 MACRO_MODELS := $(foreach macro,$(MACRO_NAMES),rtl/models/$(macro).v)
-OWN_CHECKS := scan-shift check-vt xprop latency check-floorplan check-m7
+OWN_CHECKS := scan-shift check-vt xprop latency check-floorplan check-m7 check-bumps
 
-.PHONY: gds scan-shift check-vt xprop latency signoff
+.PHONY: gds scan-shift check-vt xprop latency signoff check-bumps bumps
 
 # GDS: the routed DEF with the kit's cells; the memories have no layout and stay black boxes
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py
@@ -19,6 +19,16 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py
 	  2>&1 | tee $(RESULTS)/gds.log
 
 gds: $(RESULTS)/6_final.gds
+
+# Both sign-off configurations feed the grid at the bump points that flow/bumps.py finds on the routed M9 straps.
+# The late change keeps M8 and M9, so the frozen layout serves both.
+BUMP_CONFIGS := signoff/rsd.toml signoff/rsd_eco.toml
+
+check-bumps: $(RESULTS)/6_final.def
+	python3 flow/bumps.py $< --check $(BUMP_CONFIGS)
+
+bumps: $(RESULTS)/6_final.def
+	python3 flow/bumps.py $< --write $(BUMP_CONFIGS)
 
 # scan shift through every chain of the final netlist
 scan-shift: $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt

@@ -17,7 +17,8 @@ name = "shift"
 sdc = ["constraints/rsd_shift.sdc"]
 
 # supply feed: the top's flip-chip bumps (specification, section Power grid and routing)
-# The points are written by flow/bumps.py from build/rsd/6_final.def; run it again after a change of the M9 straps.
+# The points are written by make bumps (flow/bumps.py on build/rsd/6_final.def) into this file and the late change's,
+# and make check-bumps fails when either differs from the routed straps.
 [power]
 sources.VDD = [
   ["M9", 22.736, 24.270], ["M9", 22.736, 26.270], ["M9", 22.736, 28.270], ["M9", 22.736, 30.270], ["M9", 22.736, 32.270], ["M9", 22.736, 34.270], ["M9", 22.736, 36.270], ["M9", 22.736, 38.270],

@@ -18,7 +18,8 @@ name = "shift"
 sdc = ["build/eco/src/constraints/rsd_shift.sdc"]
 
 # supply feed: the top's flip-chip bumps (specification, section Power grid and routing)
-# The points are the frozen configuration's, copied from it: the change leaves M8 and M9 as they are ([frozen] layers).
+# The change leaves M8 and M9 as they are ([frozen] layers), so make bumps writes the frozen layout's points here too,
+# and make check-bumps fails when they differ from the frozen configuration's.
 [power]
 sources.VDD = [
   ["M9", 22.736, 24.270], ["M9", 22.736, 26.270], ["M9", 22.736, 28.270], ["M9", 22.736, 30.270], ["M9", 22.736, 32.270], ["M9", 22.736, 34.270], ["M9", 22.736, 36.270], ["M9", 22.736, 38.270],

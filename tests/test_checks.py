@@ -419,3 +419,64 @@ def test_timing_comparison_cannot_read_a_broken_table(tmp_path):
     code, output = timing_run(tmp_path, extra_line="FF\thold\tabout 3\tu_c.q_reg/SI\tu_s.q_reg/QN")
     assert code == 2, output
     assert "cannot compare" in output
+
+
+# bump feed points: a die of 100 x 100 um with one M9 strap of each rail under the centre bumps
+BUMP_DEF = """VERSION 5.8 ;
+DESIGN bumps ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 100000 ) ;
+SPECIALNETS 2 ;
+- VDD ( * VDD )
+  + ROUTED M9 320 + SHAPE STRIPE ( 75000 0 ) ( * 100000 )
+  NEW M9 320 + SHAPE STRIPE ( 25000 0 ) ( * 100000 ) ;
+- VSS ( * VSS )
+  + ROUTED M9 320 + SHAPE STRIPE ( 50000 0 ) ( * 100000 ) ;
+END SPECIALNETS
+END DESIGN
+"""
+
+BUMP_CONFIG = """name = "bumps"
+[power]
+sources.VDD = [
+]
+sources.VSS = [
+]
+"""
+
+
+def bumps(tmp_path, *args):
+    layout = tmp_path / "bumps.def"
+    layout.write_text(BUMP_DEF)
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "bumps.py"), str(layout), *args],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_bumps_write_both_configurations_and_check_them(tmp_path):
+    configs = [tmp_path / "frozen.toml", tmp_path / "eco.toml"]
+    for config in configs:
+        config.write_text(BUMP_CONFIG)
+    code, output = bumps(tmp_path, "--write", *map(str, configs))
+    assert code == 0, output
+    assert '["M9", 75.000, 43.000]' in configs[0].read_text()
+    assert configs[0].read_text() == configs[1].read_text()
+    code, output = bumps(tmp_path, "--check", *map(str, configs))
+    assert code == 0 and "bumps: PASS" in output, output
+
+
+def test_bumps_check_fails_on_a_drifted_copy(tmp_path):
+    configs = [tmp_path / "frozen.toml", tmp_path / "eco.toml"]
+    for config in configs:
+        config.write_text(BUMP_CONFIG)
+    bumps(tmp_path, "--write", *map(str, configs))
+    configs[1].write_text(configs[1].read_text().replace('["M9", 75.000, 43.000]', '["M9", 75.000, 43.010]'))
+    code, output = bumps(tmp_path, "--check", *map(str, configs))
+    assert code == 1 and "eco.toml" in output and "frozen.toml differ" not in output, output
+
+
+def test_bumps_check_cannot_read_a_configuration_without_lists(tmp_path):
+    config = tmp_path / "empty.toml"
+    config.write_text('name = "bumps"\n')
+    code, output = bumps(tmp_path, "--check", str(config))
+    assert code == 1 and "no single sources.VDD list" in output, output
