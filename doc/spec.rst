@@ -357,7 +357,7 @@ The margin costs delay cells and no setup. With the same layout up to the ECO, a
      - +10.8
      - +103.4
 
-The rerouting runs do not cover the late change's own cells. Its new flops hang on existing ``core_clk`` leaves and move the arrival at the registers there, and its logic loads existing nets. The ECO that makes the change must time both on sign-off's extraction.
+The rerouting runs do not cover the late change's own cells. Its new flops need clock from the existing trees, and its logic reads existing nets. The ECO that makes the change therefore keeps the same margin on every endpoint, existing ones included, and times both modes at SS, TT and FF on sign-off's extraction (section Late change).
 
 Late change
 -----------
@@ -373,3 +373,5 @@ The log is a ring of 16 entries with a head and a count. Firmware reads ``FAIL_S
 Where it goes. The root flags and f are present in the lane's error-value stages, and L is computed in its locator. The frozen synthesis removed L's pipeline registers because nothing read them, so the ECO brings back about 40 flops in the lanes to carry it. The count of the four root points and the compare with L + f sit in lane stage 9, beside the error values, so the column latency stays at 12 cycles. A σ_L = 0 column cannot be found by the count alone: the lane keeps σ scaled by its denominator, which is zero there, so Ψ is zero and every page below n would count as a root. The locator therefore gets a second flag that tells σ_L = 0 apart from 2L > N, and the lane logs a column on that flag or on a short count. The context number joins the tag in each parameter copy of the solver, loaded while the copy is free, so the entry names the stripe. The log is a module of its own, ``rsd_fail_log``, beside ``rsd_status`` on ``core_clk``. It registers the lanes' flags once before it writes, which keeps the record FIFO's late advance signal off the entry enables and still leaves each entry present a cycle before its record can first be offered. ``rsd_regs`` reads the log through the synchronous path that it uses for the counters.
 
 Physical plan. The frozen design reserves the address window 0x100 to 0x17F, which reads zero there, and leaves about 3% of the core free around ``rsd_records``, the lanes' output stage and ``rsd_status`` (three squares of 18.3 um, 1,007 um² in all). The ECO keeps the outline, pins and macro placement, places new cells in free space with every existing cell locked, and stitches the new flops onto the ends of all 16 chains, so the chains stay within 10% of each other. On the chain that ends with the ``cfg_clk`` flops, the new ``core_clk`` flops go ahead of its lockup latch and the new ``cfg_clk`` flops after the last ``cfg_clk`` flop. The change adds about 520 flops: 384 for the entries, 17 for head, count and dropped counter, about 100 for the lanes' flags, the context bits of the parameter copies and the event stages into ``rsd_status``, and a few for the release command. That is about 33 a chain on chains of 407 to 408, and 300 to 350 um² of cells, which is more than the north square holds at legal density but fits with the area around it, which is about 14% used. All chains start and end at the south edge, so taking each one to the north square and back adds about 6 mm of scan wire in all. Shift runs at 100 MHz, so this costs no timing, only routing.
+
+Timing of the change. The new flops get copies of the leaf clock buffers that stand nearest to them, and each existing clock net that those copies would load gets one ``BUFx4_ASAP7_75t_L`` at its driver instead, which carries them. A copy on an existing net adds a BUFx12 input and wire out to where its leaf stands. Four of them on the lanes' root net delayed the lane registers' clock by 3.5 ps on average at FF, and up to 6 ps. With the one small input at the driver the lane registers move by 1.1 ps on average and 2.5 ps at most. What is left comes mostly from the new wires that run beside existing clock wires, and the hold repair below covers it. New logic reads existing signals through a buffer of its own at the nearest existing pin, so an existing net gains one input at most. The change's own paths are repaired to 20 ps of setup at SS. Then every endpoint whose hold slack is under 12 ps at its worst corner gets delay cells in front of it, as in the frozen design's hold ECO and with its 80 ps setup floor: the 11 ps margin above, and 1 ps because sign-off reads the memories' write pins up to 0.75 ps below the flow. A delay cell in front of an existing pin adds a cell and moves or resizes none, and only that pin's net is routed again.

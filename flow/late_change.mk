@@ -93,7 +93,7 @@ $(ECO_RESULTS)/change.tcl: $(ECO_RESULTS)/change.inputs
 ECO_ENV = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) NETLIST=$(ECO_RESULTS)/1_synth.v \
           SDC_FILE=$(ECO_FUNC_SDC) FROZEN_DIR=$(RESULTS)
 ECO_SDC_SOURCES = $(shell sed -n 's/^source \([^ ]*\)$$/\1/p' $(ECO_FUNC_SDC))
-ECO_COMMON = flow/setup.tcl flow/scan.tcl flow/late_change.tcl $(ECO_FUNC_SDC) $(ECO_SDC_SOURCES)
+ECO_COMMON = flow/setup.tcl flow/scan.tcl flow/extract.tcl flow/late_change.tcl $(ECO_FUNC_SDC) $(ECO_SDC_SOURCES)
 ECO_SETTINGS = $(TOOL_VERSIONS) $(PNR_ECO) $(PLATFORM_DIR) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS)
 
 $(ECO_RESULTS)/5_1_netlist.inputs: $(ECO_RESULTS)/change.tcl $(RESULTS)/5_eco.odb FORCE

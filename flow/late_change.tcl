@@ -9,13 +9,24 @@ set frozen_dir $::env(FROZEN_DIR)
 # cells of the change carry this property, so that every later stage tells them from the frozen ones
 set change_property late_change
 set tap_cell BUFx2_ASAP7_75t_L
+# BUFx4 has the smallest input of the buffers that can drive a few clock buffers (0.60 fF, BUFx12 1.39 fF).
+set clock_tap_cell BUFx4_ASAP7_75t_L
 set change_rounds 4
 
-proc load_change_stage {path} {
-  read_libraries
+proc load_change_stage {path {corners {}}} {
+  read_libraries $corners
   read_db $path
   apply_dont_use
 }
+
+# Hold is mended to 12 ps on every endpoint, frozen ones included: the specification's 11 ps, and 1 ps because
+# sign-off read the macros' write pins up to 0.75 ps below this flow's extraction of the same layout.
+set change_hold_margin 12
+
+# The change's own paths are repaired to 50 ps of setup at SS, so that the block keeps about the slack that
+# release 1.0's ECO had, whose repair read the router's more pessimistic extraction. At no margin the fail log's
+# count logic was left at +3.5 ps, and at 20 ps sign-off read +25.0 ps.
+set change_setup_margin 50
 
 # Scan shift is timed by flipping scan_en in the functional constraints, as in the frozen flow.
 proc set_mode {mode} {
@@ -415,4 +426,32 @@ proc count_summary {label} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   puts [format "late change: %s: %d new cells, %.1f um2" $label $cells $area]
+}
+
+# The worst hold endpoints at FF in functional mode, with the clock arrival at the capturing and launching
+# registers, as a table for the run records
+proc clock_pin_arrival {pin} {
+  if {$pin eq "" || $pin eq "NULL"} {
+    return -
+  }
+  return [format %.2f [get_property $pin arrival_min_rise]]
+}
+
+proc report_worst_holds {path count} {
+  set out [open $path w]
+  puts $out [join {endpoint slack_ps capture_clock_ps launch_clock_ps startpoint} \t]
+  set ends [lmap end [find_timing_paths -path_delay min -scenes ff -group_path_count $count -endpoint_path_count 1] {
+    list [get_property $end slack] $end
+  }]
+  foreach item [lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]] {
+    set end [lindex $item 1]
+    set start [get_property $end startpoint]
+    set launch -
+    if {[get_ports -quiet [get_full_name $start]] eq ""} {
+      set launch [clock_pin_arrival [get_pins -quiet [get_full_name [get_cells -of_objects $start]]/CLK]]
+    }
+    puts $out [join [list [get_full_name [get_property $end endpoint]] [format %.2f [get_property $end slack]] \
+      [clock_pin_arrival [get_property $end endpoint_clock_pin]] $launch [get_full_name $start]] \t]
+  }
+  close $out
 }

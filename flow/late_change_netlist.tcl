@@ -343,6 +343,44 @@ dict for {name leaves} $by_parent {
 }
 puts "late change: [dict size $clock_refs] clock pins on $copies copies of leaf clock buffers, $branches copies of their parents"
 
+# Clock taps: the copies above load frozen clock nets with BUFx12 inputs and with wire out to where their leaves
+# stand. On the lanes' root net four of them delayed every lane register by 4.4 ps at FF and took hold on the
+# column registers under 6 ps. Each frozen clock net that they would load gets one buffer of the smallest input
+# at its driver instead, and they hang on that buffer's own net.
+set clock_taps 0
+set tapped [dict create]
+foreach inst [new_insts] {
+  if {![string match eco_clock_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {[is_old_net $net]} {
+    dict lappend tapped [$net getName] $inst
+  }
+}
+dict for {name loads} $tapped {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    error "clock net $name has no cell driver for a tap"
+  }
+  set tap [odb::dbInst_create $block [$db findMaster $clock_tap_cell] "eco_clock_tap_$clock_taps"]
+  set output [odb::dbNet_create $block "eco_clock_tap_net_$clock_taps"]
+  $output setSigType CLOCK
+  mark_new $tap
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $output
+  foreach load $loads {
+    set iterm [$load findITerm A]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $tap setLocation {*}[iterm_point $driver]
+  $tap setPlacementStatus PLACED
+  incr clock_taps
+}
+puts "late change: $clock_taps frozen clock nets carry the new clock buffers through one tap each"
+
 puts "late change: [dict size $taps] taps on frozen nets, wires of $dropped_wires frozen nets taken away"
 write_removed $reports_dir/5_1_netlist_removed.rpt
 count_summary netlist

@@ -24,10 +24,10 @@ report_stage 5_3_repair_before
 
 set before [lmap inst [$block getInsts] {$inst getName}]
 repair_change_design
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+repair_timing -setup -setup_margin $change_setup_margin -skip_cell_moves
 foreach mode {func shift} {
   set_mode $mode
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  repair_timing -hold -hold_margin $change_hold_margin -skip_cell_moves
 }
 set_mode func
 
