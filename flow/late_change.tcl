@@ -9,8 +9,10 @@ set frozen_dir $::env(FROZEN_DIR)
 # cells of the change carry this property, so that every later stage tells them from the frozen ones
 set change_property late_change
 set tap_cell BUFx2_ASAP7_75t_L
-# BUFx4 has the smallest input of the buffers that can drive a few clock buffers (0.60 fF, BUFx12 1.39 fF).
-set clock_tap_cell BUFx4_ASAP7_75t_L
+# A new clock buffer that takes over more than 16 others' loads is a BUFx24: a BUFx12 with the 30 leaf copies of
+# the fail log left their registers' clock with 64.7 ps of slew at TT, over the 60 ps limit.
+set clock_merge_fanout 16
+set clock_merge_cell BUFx24_ASAP7_75t_L
 set change_rounds 4
 
 proc load_change_stage {path {corners {}}} {

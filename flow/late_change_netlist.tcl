@@ -343,43 +343,57 @@ dict for {name leaves} $by_parent {
 }
 puts "late change: [dict size $clock_refs] clock pins on $copies copies of leaf clock buffers, $branches copies of their parents"
 
-# Clock taps: the copies above load frozen clock nets with BUFx12 inputs and with wire out to where their leaves
-# stand. On the lanes' root net four of them delayed every lane register by 4.4 ps at FF and took hold on the
-# column registers under 6 ps. Each frozen clock net that they would load gets one buffer of the smallest input
-# at its driver instead, and they hang on that buffer's own net.
-set clock_taps 0
-set tapped [dict create]
+# One new clock input on each frozen net: the copies above hang on frozen clock nets with wire out to where the buffers
+# that they copy stand, and on the lanes' root net four of them delayed the lane registers by 3.5 ps at FF. Each
+# frozen clock net keeps one new buffer, placed at its driver so that the net only gains a stub. Where several
+# share a net, one of them takes all their loads, so the new registers keep the depth of the frozen tree, which
+# a buffer in front of them would not: it put the fail log's chain-end flops 51 ps after the mean port register.
+set merged 0
+set sharing [dict create]
 foreach inst [new_insts] {
   if {![string match eco_clock_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm A] getNet]
   if {[is_old_net $net]} {
-    dict lappend tapped [$net getName] $inst
+    dict lappend sharing [$net getName] $inst
   }
 }
-dict for {name loads} $tapped {
-  set net [$block findNet $name]
-  set driver [net_driver $net]
+dict for {name buffers} $sharing {
+  set driver [net_driver [$block findNet $name]]
   if {$driver eq ""} {
-    error "clock net $name has no cell driver for a tap"
+    error "clock net $name has no cell driver"
   }
-  set tap [odb::dbInst_create $block [$db findMaster $clock_tap_cell] "eco_clock_tap_$clock_taps"]
-  set output [odb::dbNet_create $block "eco_clock_tap_net_$clock_taps"]
-  $output setSigType CLOCK
-  mark_new $tap
-  [$tap findITerm A] connect $net
-  [$tap findITerm Y] connect $output
-  foreach load $loads {
-    set iterm [$load findITerm A]
-    $iterm disconnect
-    $iterm connect $output
+  set keep [lindex $buffers 0]
+  foreach inst [lrange $buffers 1 end] {
+    if {[[$inst getMaster] getWidth] > [[$keep getMaster] getWidth]} {
+      set keep $inst
+    }
   }
-  $tap setLocation {*}[iterm_point $driver]
-  $tap setPlacementStatus PLACED
-  incr clock_taps
+  set output [[$keep findITerm Y] getNet]
+  foreach inst $buffers {
+    if {$inst eq $keep} {
+      continue
+    }
+    set other [[$inst findITerm Y] getNet]
+    foreach iterm [$other getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $other
+    incr merged
+  }
+  set loads [expr {[llength [$output getITerms]] - 1}]
+  if {$loads > $clock_merge_fanout} {
+    $keep swapMaster [$db findMaster $clock_merge_cell]
+  }
+  $keep setLocation {*}[iterm_point $driver]
+  $keep setPlacementStatus PLACED
 }
-puts "late change: $clock_taps frozen clock nets carry the new clock buffers through one tap each"
+puts "late change: [dict size $sharing] frozen clock nets carry one new clock buffer each, $merged merged into another"
 
 puts "late change: [dict size $taps] taps on frozen nets, wires of $dropped_wires frozen nets taken away"
 write_removed $reports_dir/5_1_netlist_removed.rpt
