@@ -263,17 +263,17 @@ The block holds 21 memories: 16 ``fakeregfile_128x64``, one ``fakeregfile_64x64`
 The ECO database
 ----------------
 
-The late change (specification, section Late change) is built by make as an ECO on the frozen routed database, into ``build/rsd_eco/``. It has the frozen outline, pins, pin order, macro places and M7 reservation, and every frozen cell stays where it was, so the abstract, the pin plan and the supply feed above serve both databases. Its ``ID`` register reads 0x52534402, and the fail log sits at 0x100 to 0x17F (interface, section Fail log). Its scan chains hold 440 or 441 flops each, with the new flops at the end of each chain, and its scan chain list comes with its views. ``make handoff`` (and so ``make``) builds the ECO's views into ``build/rsd_eco/handoff/``, named ``rsd`` like the frozen ones, because ``HANDOFF_EXTRA`` names its folder, design name and sign-off configuration (``build/rsd_eco:rsd:signoff/rsd_eco.toml``). The variables are listed at the top of the hand-off make include. In run ``eco-2`` its setup slack at SS is +51.5 ps and its hold slack at FF +5.9 ps, so the ECO's timing models have less margin than the frozen design's. In run ``handoff-3`` (``make handoff`` on the build of run ``signoff-6``) the views check passed on both databases. The ECO's models give a ``core_clk`` minimum period of 948.9 ps at SS and a ``rec_valid`` clock-to-output of 388.7 ps, against 875.7 ps and 384.8 ps for the frozen design, and its SPEF holds 68.083 pF of wire.
+The late change (specification, section Late change) is built by make as an ECO on the frozen routed database, into ``build/rsd_eco/``. It has the frozen outline, pins, pin order, macro places and M7 reservation, and every frozen cell stays where it was, so the abstract, the pin plan and the supply feed above serve both databases. Its ``ID`` register reads 0x52534402, and the fail log sits at 0x100 to 0x17F (interface, section Fail log). Its scan chains hold 440 or 441 flops each, with the new flops at the end of each chain, and its scan chain list comes with its views. ``make handoff`` (and so ``make``) builds the ECO's views into ``build/rsd_eco/handoff/``, named ``rsd`` like the frozen ones, because ``HANDOFF_EXTRA`` names its folder, design name and sign-off configuration (``build/rsd_eco:rsd:signoff/rsd_eco.toml``). The variables are listed at the top of the hand-off make include. In run ``signoff-8`` its setup slack at SS is +116.4 ps and its hold slack at FF +11.4 ps, so it keeps the specification's 11 ps of hold on every endpoint. The frozen design's sign-off reads down to +10.3 ps, on 38 endpoints, most of them memory write pins and stripe input registers, where the flow read 11 ps. In run ``handoff-4`` (``make handoff`` on the build of run ``signoff-8``) the views check passed on both databases. The ECO's models give a ``core_clk`` minimum period of 890.0 ps at SS and a ``rec_valid`` clock-to-output of 389.7 ps, against 875.7 ps and 384.8 ps for the frozen design, and its SPEF holds 68.941 pF of wire. Release 1.0's ECO database (commit 4339a02) kept +51.5 ps of setup and +5.9 ps of hold.
 
 Open points
 -----------
 
 - The ECO's equivalence with its resynthesized netlist is left undecided by sign-off's solver on 212 lane registers. The final netlist is proved equal to the patched RTL by our own check, and sign-off's check against the RTL passes (run record of the late change).
-- Hold at FF in the ECO database is +5.9 ps (run ``eco-2``), under the 11 ps that the frozen design keeps for flat timing at the top.
+- The ECO database's new registers hang on new clock buffers at the drivers of five frozen clock nets, which delay the frozen registers' clock by 1.3 to 1.9 ps on average at FF, up to 4.4 ps (run record of the late change at the hold margin). Its hold repair covers this inside the block, at 12 ps on every endpoint.
 - The drop leaves the top 0.82% of the supply and holds only with the bump pattern above, centred within 3 um.
 - The memories have typical views only and no layout (section Memories).
 - Hold at FF is +10.3 ps inside the block (``signoff-4``), which the hold repair sets at 11 ps to leave about 6 ps for flat timing at the top (specification, section Timing). A flat analysis at the top that reads the block's wires or clock differently can show small misses there, which the models cannot show.
 - The timing models cover the functional mode only. The shift mode is in ``rsd_shift.sdc`` and needs flat timing at the top.
 - The three SPEF files are equal, because the kit has one set of extraction rules. No corner of wire variation is modelled beyond the 5% derate.
 - The views check compares one output (``rec_valid``) and one input (``rec_ready``) against the block's own reports at each corner. For every other port it checks only that the model has its clock, its arcs or a listed reason for having none.
-- The router's own extraction reads 9% more wire capacitance than sign-off's on this layout. The views use sign-off's way, and the flow's own final figures keep the router's.
+- The router's own extraction reads 9% more wire capacitance than sign-off's on this layout. The views, the final stage, the hold ECO and the late change's routing stage all extract the routed DEF as sign-off does, so the flow's own final figures rest on the same parasitics as sign-off's (runs table, head note).

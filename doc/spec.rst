@@ -374,4 +374,6 @@ Where it goes. The root flags and f are present in the lane's error-value stages
 
 Physical plan. The frozen design reserves the address window 0x100 to 0x17F, which reads zero there, and leaves about 3% of the core free around ``rsd_records``, the lanes' output stage and ``rsd_status`` (three squares of 18.3 um, 1,007 um² in all). The ECO keeps the outline, pins and macro placement, places new cells in free space with every existing cell locked, and stitches the new flops onto the ends of all 16 chains, so the chains stay within 10% of each other. On the chain that ends with the ``cfg_clk`` flops, the new ``core_clk`` flops go ahead of its lockup latch and the new ``cfg_clk`` flops after the last ``cfg_clk`` flop. The change adds about 520 flops: 384 for the entries, 17 for head, count and dropped counter, about 100 for the lanes' flags, the context bits of the parameter copies and the event stages into ``rsd_status``, and a few for the release command. That is about 33 a chain on chains of 407 to 408, and 300 to 350 um² of cells, which is more than the north square holds at legal density but fits with the area around it, which is about 14% used. All chains start and end at the south edge, so taking each one to the north square and back adds about 6 mm of scan wire in all. Shift runs at 100 MHz, so this costs no timing, only routing.
 
-Timing of the change. The new flops get copies of the leaf clock buffers that stand nearest to them, and each existing clock net that those copies would load gets one ``BUFx4_ASAP7_75t_L`` at its driver instead, which carries them. A copy on an existing net adds a BUFx12 input and wire out to where its leaf stands. Four of them on the lanes' root net delayed the lane registers' clock by 3.5 ps on average at FF, and up to 6 ps. With the one small input at the driver the lane registers move by 1.1 ps on average and 2.5 ps at most. What is left comes mostly from the new wires that run beside existing clock wires, and the hold repair below covers it. New logic reads existing signals through a buffer of its own at the nearest existing pin, so an existing net gains one input at most. The change's own paths are repaired to 20 ps of setup at SS. Then every endpoint whose hold slack is under 12 ps at its worst corner gets delay cells in front of it, as in the frozen design's hold ECO and with its 80 ps setup floor: the 11 ps margin above, and 1 ps because sign-off reads the memories' write pins up to 0.75 ps below the flow. A delay cell in front of an existing pin adds a cell and moves or resizes none, and only that pin's net is routed again.
+Timing of the change. The new flops get copies of the leaf clock buffers that stand nearest to them. A copy, or a copy of its parent where several copies share one, hangs on the existing clock net that feeds the buffer it copies. Placed where the buffer it copies stands, it would add its input and a wire across the block to that net: four of them on the lanes' root net delayed the lane registers' clock by 3.5 ps on average at FF, and up to 6 ps. So each existing clock net keeps exactly one new buffer, placed at the net's driver, and where several would share a net one of them takes all their loads, a ``BUFx24_ASAP7_75t_L`` above 16 loads. The new flops then sit as deep in the tree as the existing ones. A buffer in front of them would have used a smaller input, but it put the fail log's chain-end flops, which are port registers through ``scan_out``, 51 ps after the mean port register at SS, over the 50 ps port skew limit. With the merged buffers the existing registers' clock moves by 1.9 ps on average in the lanes and 1.3 ps elsewhere. What is left comes from the 2.7 fF inputs at the drivers and from new wires that run beside existing clock wires, and the hold repair below covers it. New logic reads existing signals through a buffer of its own at the nearest existing pin, so an existing net gains one input at most.
+
+The change's own paths are repaired to 50 ps of setup at SS. Then every endpoint whose hold slack is under 12 ps at its worst corner gets delay cells in front of it, as in the frozen design's hold ECO and with its 80 ps setup floor: the 11 ps margin above, and 1 ps because sign-off reads the memories' write pins up to 0.75 ps below the flow. A delay cell in front of an existing pin adds a cell and moves or resizes none, and only that pin's net is routed again.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. The IR study's layouts ``ir-0`` to ``ir-2`` are those of ``signoff-1`` to ``signoff-3``. Setup and hold slack are at SS for setup and the worst of SS and FF for hold, in ps. The flow's own figures come from its estimates or its own extraction; sign-off's figures come from ``signoff run`` on the same layout and are marked so. Overflow is the global router's count of tracks over capacity at its last pass before detailed routing. Cells and cell area are those of the final netlist without taps and fill, except for the synthesis rows and ``layout-l3``'s placed count.
+One row per run that reached a stage worth recording. The IR study's layouts ``ir-0`` to ``ir-2`` are those of ``signoff-1`` to ``signoff-3``. Setup and hold slack are at SS for setup and the worst of SS and FF for hold, in ps. Sign-off's figures come from ``signoff run`` on the same layout and are marked so. The flow's own figures rest on one of three parasitic models, by run. Up to ``signoff-3`` the final stage and the hold ECO read the router's own extraction, which reads about 8% more wire capacitance than sign-off's. From ``timing-1`` (56a5ea1) on, both extract the routed DEF in OpenROAD as sign-off does. The late change's routing stage read the router's extraction in ``eco-1`` and ``eco-2``, and sign-off's way from ``eco-3`` on. Figures of stages before routing rest on placement estimates. Overflow is the global router's count of tracks over capacity at its last pass before detailed routing. Cells and cell area are those of the final netlist without taps and fill, except for the synthesis rows and ``layout-l3``'s placed count.
 
 .. list-table::
    :header-rows: 1
@@ -358,6 +358,116 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      - 0
      - 61,342
      - 8,606.3
+   * - eco-3
+     - late change, BUFx4 clock taps, setup margin 0
+     - 3
+     - final (flow)
+     - +3.5
+     - 0
+     - +12.0
+     - 138
+     - 0
+     - -
+     - -
+   * - eco-4
+     - late change, BUFx4 clock taps, setup margin 20 ps
+     - 3
+     - GDS, sign-off timing groups
+     - +25.0 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 138
+     - 0
+     - 61,764
+     - 8,630.8
+   * - eco-5
+     - cf4f2c8, late change
+     - 3
+     - GDS, sign-off timing groups
+     - +70.9 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 138
+     - 0
+     - 61,760
+     - 8,631.2
+   * - signoff-7
+     - cf4f2c8 (clean checkout), frozen
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF PASS
+     - +124.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 58,205
+     - 8,174.0
+   * - signoff-7 ECO
+     - cf4f2c8 (clean checkout), late change
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF FAIL (port skew 50.7 ps)
+     - +70.9 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 138
+     - 0
+     - 61,760
+     - 8,631.2
+   * - eco-6
+     - late change, merged clock buffers as BUFx12
+     - 3
+     - GDS, sign-off timing and clock groups, FAIL (clock slew 64.7 ps)
+     - +59.8 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 116
+     - 0
+     - 61,813
+     - 8,633.2
+   * - eco-7
+     - e2d59a7, late change
+     - 3
+     - GDS, sign-off timing and clock groups
+     - +116.4 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 83
+     - 0
+     - 62,061
+     - 8,661.1
+   * - signoff-8
+     - e2d59a7 (clean checkout), frozen
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF PASS
+     - +124.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 58,205
+     - 8,174.0
+   * - signoff-8 ECO
+     - e2d59a7 (clean checkout), late change
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF OPEN (equiv pending)
+     - +116.4 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 83
+     - 0
+     - 62,061
+     - 8,661.1
+   * - handoff-4
+     - e2d59a7 (build of signoff-8), both databases
+     - 3
+     - hand-off views, views check PASS on both
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -376,4 +486,5 @@ Records
 - ``2026-12-25-timing.rst``: the flow's timing against sign-off's and the hold ECO's margin (timing-1 to timing-3, and the rerouting probes reroute-1 to reroute-3, which leave the layout as it was).
 - ``2026-12-25-release.rst``: the release runs of both configurations (signoff-6, release-rsd, release-eco), with the verdict lines in ``signoff-6/``.
 - ``2026-12-25-eco.rst``: the late change's ECO stage and its sign-offs (eco-1, eco-2).
+- ``2026-12-25-eco-hold.rst``: the late change at the hold margin: clock buffers on frozen nets, hold repair on every endpoint, and the runs for release 1.1 (eco-3 to eco-7, signoff-7, signoff-8).
 - ``2026-12-25-grid.rst``: the grid's own DRC markers, the top's bump feed, and the grid of grid-1 and grid-2.

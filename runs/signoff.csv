@@ -20,16 +20,16 @@ rsd-eco,bench_backpressure_segment_cycles,4440
 rsd-eco,bench_interface_cycles,4097
 rsd-eco,bench_records_segment_cycles,4096
 rsd-eco,bench_segment_cycles,4096
-rsd-eco,cell_area_um2,8606.28
+rsd-eco,cell_area_um2,8661.06
 rsd-eco,core_area_um2,33568.2
 rsd-eco,die_area_um2,34371.4
 rsd-eco,excepted_endpoints,4
 rsd-eco,exceptions,6
-rsd-eco,hold_slack_ns,0.005859
+rsd-eco,hold_slack_ns,0.011359
 rsd-eco,max_delays_ns,3
 rsd-eco,period_ns,1
-rsd-eco,power_mw,149.499
-rsd-eco,setup_slack_ns,0.051537
+rsd-eco,power_mw,149.547
+rsd-eco,setup_slack_ns,0.116369
 rsd-eco,synth_cells,54548
 rsd-eco,timed_endpoints,31860
-rsd-eco,wire_length_um,425169
+rsd-eco,wire_length_um,428341
