@@ -32,3 +32,40 @@ Sign-off's equivalence check of the ECO left 212 of 7,056 registers undecided, a
    SIGNOFF FAIL rsd-eco (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
 
 Every other check of the ECO passed in the release run as in ``signoff-6``.
+
+Release 1.1 runs
+================
+
+Run ``signoff-8`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit e2d59a7, the last change of the late change's stage. It took 48 minutes on 15 cores and wrote ``runs/signoff.csv``. The frozen database came out the same, byte for byte, as those of ``signoff-4`` to ``signoff-6`` (the DEF's SHA-256 begins 8e096755), and the ECO database the same as that of ``eco-7``. Every own check passed on both, ``make check-bumps`` among them. The verdict lines of both sign-offs are in ``runs/signoff-8/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup SS
+     - hold FF
+     - IR drop
+     - own checks
+   * - ``rsd``
+     - SIGNOFF PASS, 28 checks (record written, not compared)
+     - +124.3 ps
+     - +10.3 ps
+     - 2.18%
+     - all passed
+   * - ``rsd-eco``
+     - SIGNOFF OPEN, 28 checks passed, equiv open
+     - +116.4 ps
+     - +11.4 ps
+     - 2.17%
+     - all passed
+
+Release 1.1 is commit 79dfb61, which adds the documents, the pending row's figures and ``runs/signoff.csv`` to e2d59a7, so its databases are those of ``signoff-8``. ``signoff run signoff/rsd.toml --release`` on a clean checkout of 79dfb61 with the build of ``signoff-8`` (run ``release-rsd-1.1``) ended in SIGNOFF PASS, with the record check comparing the run's figures with ``runs/signoff.csv``::
+
+   SIGNOFF PASS rsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/rsd_eco.toml --release`` on the same checkout and build (run ``release-eco-1.1``) cannot pass while the equivalence item stays open, as in release 1.0. Every other check passed, the record check among them, and it ended::
+
+   SIGNOFF FAIL rsd-eco (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+``make handoff`` on the same build (run ``handoff-4``) wrote the views of both databases, and the views check passed on both. A CI run (``bash .ci/run``, with an empty home folder) on a fresh clone of 79dfb61 ended in ``ci: 6 passed, 0 failed`` after 8.5 minutes.

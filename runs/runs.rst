@@ -468,6 +468,28 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      - -
      - -
      - -
+   * - release-rsd-1.1
+     - 79dfb61 (clean checkout, build of signoff-8), frozen
+     - 3
+     - signoff --release, SIGNOFF PASS
+     - +124.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 58,205
+     - 8,174.0
+   * - release-eco-1.1
+     - 79dfb61 (clean checkout, build of signoff-8), late change
+     - 3
+     - signoff --release, SIGNOFF FAIL on equiv (pending item not allowed)
+     - +116.4 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 83
+     - 0
+     - 62,061
+     - 8,661.1
 
 Records
 -------
@@ -484,7 +506,7 @@ Records
 - ``2026-12-25-ir.rst``: where the static drop lay and how the grid changed.
 - ``2026-12-25-signoff-2.rst``: the power grid change and the whole sign-offs that passed (signoff-2 and signoff-3).
 - ``2026-12-25-timing.rst``: the flow's timing against sign-off's and the hold ECO's margin (timing-1 to timing-3, and the rerouting probes reroute-1 to reroute-3, which leave the layout as it was).
-- ``2026-12-25-release.rst``: the release runs of both configurations (signoff-6, release-rsd, release-eco), with the verdict lines in ``signoff-6/``.
+- ``2026-12-25-release.rst``: the release runs of both configurations, for release 1.0 (signoff-6, release-rsd, release-eco) and release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1), with the verdict lines in ``signoff-6/`` and ``signoff-8/``.
 - ``2026-12-25-eco.rst``: the late change's ECO stage and its sign-offs (eco-1, eco-2).
 - ``2026-12-25-eco-hold.rst``: the late change at the hold margin: clock buffers on frozen nets, hold repair on every endpoint, and the runs for release 1.1 (eco-3 to eco-7, signoff-7, signoff-8).
 - ``2026-12-25-grid.rst``: the grid's own DRC markers, the top's bump feed, and the grid of grid-1 and grid-2.
