@@ -59,6 +59,32 @@ proc report_timing_state {label} {
   puts [format "late change: %s: setup wns %.1f ps" $label [sta::worst_slack -max]]
 }
 
+proc new_cell_places {} {
+  set places [dict create]
+  foreach inst [new_insts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+# Legalizes the new cells. A new cell that the repair or legalization moved since PLACES leaves its wires behind,
+# on frozen nets too, so they go.
+proc legalize_new_cells {places} {
+  place_new_cells
+  foreach inst [new_insts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[signal_net $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
 proc cell_masters {} {
   set masters [dict create]
   foreach inst [$::block getInsts] {
@@ -71,10 +97,7 @@ proc cell_masters {} {
 # Nets of cells that the round adds or sizes anew are routed again. Returns the number of such cells.
 proc repair_round {label} {
   set before [cell_masters]
-  set places [dict create]
-  foreach inst [new_insts] {
-    dict set places [$inst getName] [$inst getLocation]
-  }
+  set places [new_cell_places]
   global_route -start_incremental
   hold_frozen 1
   repair_change_design
@@ -117,20 +140,7 @@ proc repair_round {label} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    # A new cell that the repair or legalization moves leaves its wires behind, on frozen nets too.
-    place_new_cells
-    foreach inst [new_insts] {
-      set name [$inst getName]
-      if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[signal_net $net] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
+    legalize_new_cells $places
   }
   global_route -end_incremental
   puts "late change: $label: [llength $changed] cells added or sized, $removed removed"
@@ -233,10 +243,7 @@ report_timing_state "constraints on routed clocks"
 set mended 0
 set left {}
 for {set round 1} {$round <= $change_rounds} {incr round} {
-  set places [dict create]
-  foreach inst [new_insts] {
-    dict set places [$inst getName] [$inst getLocation]
-  }
+  set places [new_cell_places]
   set cells 0
   set left {}
   global_route -start_incremental
@@ -261,19 +268,7 @@ for {set round 1} {$round <= $change_rounds} {incr round} {
     break
   }
   incr mended $cells
-  place_new_cells
-  foreach inst [new_insts] {
-    set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[signal_net $net] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
+  legalize_new_cells $places
   global_route -end_incremental
   route_open_nets
   report_timing_state "hold round $round"
