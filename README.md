@@ -10,7 +10,7 @@ The picture, made by `make layout-image`, shows the routed frozen block of runs 
 
 Release 1.1 of the block is commit 79dfb61. It changes the late change's ECO stage only, so that the ECO database keeps the specification's hold margin: each frozen clock net that the new registers need keeps one new clock buffer at its driver, hold is repaired to 12 ps on every endpoint, frozen ones included, and the stage times both modes at SS, TT and FF on sign-off's extraction (run record of the late change at the hold margin). Both sign-off configurations now take their bump points from `make bumps`, and `make check-bumps` holds them to the routed straps. The frozen RTL, scripts and database are those of release 1.0 (commit 4339a02), which builds from its own checkout with `make signoff` as in run `signoff-6`.
 
-Run `signoff-8` is `make signoff` from a clean checkout of e2d59a7: it rebuilt both databases from synthesis to GDS and ran sign-off and every own check on each, and wrote `runs/signoff.csv`. The frozen design ended in SIGNOFF PASS with the figures of release 1.0, and `signoff run --release` on it passed (run `release-rsd-1.1`, on a clean checkout of 79dfb61 with the build of `signoff-8`, whose databases 79dfb61 builds, since it adds only documents, the pending row's figures and `runs/signoff.csv`). The ECO ended in SIGNOFF OPEN with one item on `signoff/pending` (below). Every own check passed on both. The commits after 79dfb61 change only the README and the run records.
+Run `signoff-8` is `make signoff` from a clean checkout of e2d59a7: it rebuilt both databases from synthesis to GDS and ran sign-off and every own check on each, and wrote `runs/signoff.csv`. The frozen design ended in SIGNOFF PASS with the figures of release 1.0, and `signoff run --release` on it passed (run `release-rsd-1.1`, on a clean checkout of 79dfb61 with the build of `signoff-8`, whose databases 79dfb61 builds, since it adds only documents, the pending row's figures and `runs/signoff.csv`). The ECO ended in SIGNOFF OPEN with one item on `signoff/pending` (below). Every own check passed on both. The commits after 79dfb61 change the README and the run records, and put two repeated steps of the late change's routing stage into one procedure, after which the stage wrote the same DEF, byte for byte.
 
 | target | limit | frozen design | late change (ECO) |
 |---|---|---|---|
