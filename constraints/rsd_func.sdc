@@ -1,9 +1,14 @@
 # rsd functional mode (ps, fF)
 
 # clocks
-create_clock -name core_clk -period 1000 -waveform {0 500} [get_ports core_clk]
+# A speed grade of the block sets rsd_core_period before it reads this file; the block itself runs at 1000 ps.
+if {![info exists rsd_core_period]} {
+  set rsd_core_period 1000
+}
+set rsd_cfg_period [expr {2 * $rsd_core_period}]
+create_clock -name core_clk -period $rsd_core_period -waveform [list 0 [expr {$rsd_core_period / 2}]] [get_ports core_clk]
 # cfg_clk comes from the same source and rises on every other core_clk edge, so paths between the two are timed.
-create_clock -name cfg_clk -period 2000 -waveform {0 1000} [get_ports cfg_clk]
+create_clock -name cfg_clk -period $rsd_cfg_period -waveform [list 0 $rsd_core_period] [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -83,7 +88,7 @@ set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 # The wire to each synchronizer is bounded to one period of its clock, so a reset edge is taken within a known count
 # of cycles. The bounds end at register data pins because a bound without -to makes the timer take every unread input
 # for an unconstrained endpoint.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n] -to [all_registers -data_pins]
-set_max_delay -ignore_clock_latency 2000 -from [get_ports cfg_rst_n] -to [all_registers -data_pins]
+set_max_delay -ignore_clock_latency $rsd_core_period -from [get_ports core_rst_n] -to [all_registers -data_pins]
+set_max_delay -ignore_clock_latency $rsd_cfg_period -from [get_ports cfg_rst_n] -to [all_registers -data_pins]
 # A hold check has no meaning for an asynchronous input.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
