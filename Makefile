@@ -35,7 +35,7 @@ endef
 
 # synthesis
 $(RESULTS)/synth.inputs: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(LIBS_SS) $(MACRO_LIBS) $(SYNTH_DONT_USE))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SDC_INCLUDES) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(LIBS_SS) $(MACRO_LIBS) $(SYNTH_DONT_USE))
 
 $(RESULTS)/1_synth.v: $(RESULTS)/synth.inputs
 	$(SYNTH) $(SYNTH_SCRIPT) $(RESULTS) $(FUNC_SDC) 2>&1 | tee $(RESULTS)/synth.log
@@ -68,7 +68,8 @@ equiv-place: $(RESULTS)/equiv_place/passed
 sdc-check: $(RESULTS)/1_synth.v
 	@for mode in func shift; do \
 	  report=$(RESULTS)/synth/timing_$$mode.txt; \
-	  if ! NETLIST=$(RESULTS)/1_synth.v SDC=constraints/rsd_$$mode.sdc $(PNR) tools/sdc_check.tcl > $$report 2>&1; then \
+	  sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	  if ! NETLIST=$(RESULTS)/1_synth.v SDC=$$sdc $(PNR) tools/sdc_check.tcl > $$report 2>&1; then \
 	    tail -5 $$report; echo "sdc-check: $$mode mode: the router stopped, see $$report"; exit 1; \
 	  fi; \
 	  if grep -E '^(Warning|Error|\[WARNING|\[ERROR)' $$report; then \
@@ -111,6 +112,9 @@ ci:
 FORCE:
 
 -include flow/flow.mk
+-include flow/checks.mk
+-include flow/ir.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
 -include flow/late_change.mk
+-include flow/grade.mk

@@ -131,6 +131,14 @@ dict for {name entries} $held_by_macro {
   lappend held_groups [list [$driver findITerm A] $pins]
 }
 
+# A speed grade can put delay cells between core_clk and the register tree's
+# root buffer, so that the macros' hooks above them reach a longer lead.
+foreach master $register_root_delay_cells {
+  set cell [insert_buffer -buffer_cell $master -load_pins [list clkbuf_0_core_clk/A] \
+    -buffer_name core_clk_root_delay -net_name core_clk_root_delay_net]
+  [[[$block findInst [get_full_name $cell]] findITerm Y] getNet] setSigType CLOCK
+}
+
 collect_clock_pins
 
 set_propagated_clock [all_clocks]
@@ -193,6 +201,35 @@ proc lead_cost {pins} {
   return [expr {abs([lead_error $pins])}]
 }
 
+# A hook that needs the clock straight from the port gets it from a buffer
+# of its own beside the register tree's root, one for each port. Hung on the
+# port's net, the hooks' wires across the die took the slew at the root
+# buffer's input to 70 ps at SS.
+proc macro_clock_root {port_net} {
+  set name "[$port_net getName]_macro_root"
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set root ""
+    foreach iterm [$port_net getITerms] {
+      if {[string match clkbuf_0_* [[$iterm getInst] getName]]} {
+        set root [$iterm getInst]
+      }
+    }
+    if {$root eq ""} {
+      error "no root buffer of the clock tree on [$port_net getName]"
+    }
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::macro_clock_root_buffer] $name]
+    $inst setLocation {*}[$root getLocation]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block "${name}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $net
+    puts "cts: [$port_net getName] feeds the macros' hooks through $name"
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
 # The macros' clock pins should see the clock macro_clock_lead ahead of the
 # registers, which covers most of their input hold and costs the write paths
 # as much setup. A group (the pins behind one clock gate, or one held-back
@@ -212,6 +249,9 @@ proc hang_group {hook pins} {
     set best [lindex $early 0 0]
   } else {
     set best [lindex [lsort -real -decreasing -index 1 $tried] 0 0]
+  }
+  if {$::macro_clock_root_buffer ne "" && [driver_iterm $best] eq ""} {
+    set best [macro_clock_root $best]
   }
   $hook disconnect
   $hook connect $best

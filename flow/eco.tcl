@@ -154,7 +154,7 @@ proc trim_lead {hook pins} {
   set start_masters [lmap cell $start_cells {get_property [get_cells $cell] ref_name}]
   for {set step 0} {$step < 3 && abs($error) > $::eco_lead_tolerance} {incr step} {
     set cells [lead_cells $hook]
-    if {[llength $cells] > 2} {
+    if {[llength $cells] > $::eco_lead_trim_cells} {
       error "$hook has [llength $cells] delay cells, more than the trim sizes in every combination"
     }
     set error [size_lead_cells $cells $pins]
@@ -287,6 +287,11 @@ proc near_pin {name} {
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
+proc is_macro_pin {name} {
+  set inst [$::block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+  return [[$inst getMaster] isBlock]
+}
+
 # Delay cells go in one by one right before the pin, and the last one grows
 # through the four sizes, until hold meets the margin. A step that would take
 # setup below eco_setup_floor is taken back and the pin stays a miss.
@@ -351,6 +356,7 @@ if {[llength $touched_nets] > 0} {
 set total_cells 0
 set left {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set macro_pins_left {}
   set changed_cells {}
   set touched_nets {}
   set left {}
@@ -364,6 +370,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         if {$slack < 0} {
           lappend left "$name (port, $mode)"
         }
+        continue
+      }
+      if {!$::eco_mend_macro_pins && [is_macro_pin $name]} {
+        lappend ::macro_pins_left [list $name $slack $mode]
         continue
       }
       incr cells [mend_pin $name $margin]
@@ -384,6 +394,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 puts "eco: $total_cells hold cells in all"
+if {!$eco_mend_macro_pins} {
+  puts "eco: [llength $macro_pins_left] macro pins below the margin, left to the clock lead"
+  foreach miss $macro_pins_left {
+    puts [format "eco: macro pin %s: hold %.1f ps (%s)" {*}$miss]
+  }
+}
 foreach miss $left {
   puts "eco: still below zero: $miss"
 }

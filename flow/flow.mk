@@ -1,11 +1,17 @@
 # Layout stages of rsd, included by the top Makefile after tools/tools.mk
 
 LAYOUT_REPORTS := $(RESULTS)/reports
-LAYOUT_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) NETLIST=$(RESULTS)/1_synth.v SDC_FILE=$(FUNC_SDC)
+LAYOUT_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) NETLIST=$(RESULTS)/1_synth.v SDC_FILE=$(FUNC_SDC) \
+             FLOW_SETTINGS=$(FLOW_SETTINGS) PIN_REFERENCE_DEF=$(PIN_REFERENCE_DEF)
 
-# Every stage reads the settings and the functional constraints, with the files that these source.
+# Every stage reads the settings and the functional constraints, with the files that these source. A speed grade
+# names its own settings (FLOW_SETTINGS) and the constraints that its own files read in (SDC_INCLUDES).
+FLOW_SETTINGS ?=
+SDC_INCLUDES ?=
+# A speed grade also takes its pins from the block's floorplan DEF (PIN_REFERENCE_DEF).
+PIN_REFERENCE_DEF ?=
 SDC_SOURCES := $(shell sed -n 's/^source \([^ ]*\)$$/\1/p' $(FUNC_SDC))
-LAYOUT_COMMON := flow/setup.tcl $(FUNC_SDC) $(SDC_SOURCES)
+LAYOUT_COMMON := flow/setup.tcl $(FUNC_SDC) $(SDC_SOURCES) $(SDC_INCLUDES) $(FLOW_SETTINGS)
 LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(PNR) $(PLATFORM_DIR) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS)
 
 .PHONY: floorplan place cts route eco final layout check-floorplan check-m7 layout-image
@@ -13,7 +19,7 @@ LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(PNR) $(PLATFORM_DIR) $(TECH_LEF) $(CELL_LEF
 # Each stage reads the database of the one before and saves its own. Its stamp holds the sums of that database,
 # its scripts and the settings, so a stage reruns when one of these changes, and new dates alone rerun nothing.
 $(RESULTS)/2_floorplan.inputs: $(RESULTS)/1_synth.v FORCE
-	$(call stamp,$(RESULTS)/1_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl tools/pdn_stacks.tcl flow/scan.tcl scripts/check_m7.py,$(LAYOUT_SETTINGS))
+	$(call stamp,$(RESULTS)/1_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl tools/pdn_stacks.tcl flow/scan.tcl scripts/check_m7.py $(PIN_REFERENCE_DEF),$(LAYOUT_SETTINGS))
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.inputs
 	@mkdir -p $(LAYOUT_REPORTS)

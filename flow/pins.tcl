@@ -1,9 +1,59 @@
 # Pin placement by edge; the stripe input is ordered by accumulator slice row
 
+
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set core [$block getCoreArea]
+
+# A speed grade takes every signal pin from the block's own floorplan DEF,
+# named by PIN_REFERENCE_DEF, so that both share one abstract. The pin
+# placer would otherwise place the constrained pins anew for another netlist.
+proc copy_reference_pins {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+    error "no PINS section in $path"
+  }
+  set copied 0
+  foreach entry [regexp -all -inline {\n\s*- [^;]*;} $pins] {
+    if {[string match "*+ SPECIAL*" $entry]} {
+      continue
+    }
+    set pattern {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    if {![regexp $pattern $entry -> name layer x1 y1 x2 y2 status x y]} {
+      error "pin entry not read in $path: [string range $entry 0 80]"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $path is not a port of the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    # The database calls a DEF pin's FIXED status FIRM.
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+    incr copied
+  }
+  set ports [llength [lmap bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set bterm
+  }]]
+  if {$copied != $ports} {
+    error "$path places $copied signal pins, the design has $ports"
+  }
+  puts "pins: $copied signal pins copied from $path"
+}
+
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+  copy_reference_pins $::env(PIN_REFERENCE_DEF)
+  return
+}
 
 proc port_names {pattern} {
   set names {}

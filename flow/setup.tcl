@@ -104,9 +104,15 @@ set route_hold_margin -1
 # block up to 6 ps worse, and routing the nets near the late change's rooms
 # again took up to 4.6 ps. No hold cell may take setup under 80 ps.
 set eco_lead_tolerance 3
+# most delay cells in front of a hook that the trim sizes together
+set eco_lead_trim_cells 2
 set eco_hold_margin 11
 set eco_setup_floor 80
 set eco_rounds 4
+# The memories' write pins get delay cells like any other endpoint. With 0,
+# they are left to the memories' clock lead (macro_clock_lead), and the stage
+# lists those below the margin.
+set eco_mend_macro_pins 1
 
 # clock tree
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -114,6 +120,11 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set macro_clock_pins {^(clk|rclk|wclk)$}
 set macro_clock_lead 40
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+# A buffer beside the tree's root for the macros' hooks that would hang on a
+# clock port's net; none if empty.
+set macro_clock_root_buffer ""
+# Delay cells in front of the core_clk register tree's root buffer
+set register_root_delay_cells {}
 set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # fill
@@ -121,6 +132,13 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 
 # reports
 set report_path_count 10
+
+# A speed grade of the block builds with these scripts and changes some of the
+# settings above, each with its reason, in a file of its own that
+# FLOW_SETTINGS names.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
 
 
 proc run_hook {name} {
