@@ -4,7 +4,8 @@
 # HANDOFF: folder that receives the views, default $(HANDOFF_RESULTS)/handoff
 # HANDOFF_CONFIG: sign-off configuration of that database, for its clocks and exempt ports, default $(SIGNOFF_CONFIG)
 # HANDOFF_FUNC_SDC, HANDOFF_SHIFT_SDC: constraints of the two modes for that database, default $(FUNC_SDC) and $(SHIFT_SDC)
-# HANDOFF_EXTRA: further databases that `make handoff` also builds, as FOLDER:DESIGN:CONFIG, e.g. $(BUILD)/rsd_eco:rsd_eco:signoff/rsd_eco.toml
+# HANDOFF_EXTRA: further databases that `make handoff` also builds, as FOLDER:DESIGN:CONFIG[:FUNC_SDC:SHIFT_SDC], e.g.
+# $(BUILD)/rsd_eco:rsd_eco:signoff/rsd_eco.toml
 
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_DESIGN ?= $(DESIGN)
@@ -75,7 +76,8 @@ handoff-views: check-views
 # Each database in HANDOFF_EXTRA gets a make of its own, so that its folders and names stay apart.
 handoff: handoff-views
 	@for entry in $(HANDOFF_EXTRA); do \
-	  IFS=: read -r folder design config <<< "$$entry"; \
+	  IFS=: read -r folder design config func_sdc shift_sdc <<< "$$entry"; \
 	  $(MAKE) --no-print-directory handoff-views HANDOFF_EXTRA= HANDOFF_RESULTS=$$folder HANDOFF_DESIGN=$$design \
-	    HANDOFF=$$folder/handoff HANDOFF_CONFIG=$${config:-$(SIGNOFF_CONFIG)} || exit 1; \
+	    HANDOFF=$$folder/handoff HANDOFF_CONFIG=$${config:-$(SIGNOFF_CONFIG)} \
+	    HANDOFF_FUNC_SDC=$${func_sdc:-$(FUNC_SDC)} HANDOFF_SHIFT_SDC=$${shift_sdc:-$(SHIFT_SDC)} || exit 1; \
 	done

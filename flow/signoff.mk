@@ -20,9 +20,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py
 
 gds: $(RESULTS)/6_final.gds
 
-# Both sign-off configurations feed the grid at the bump points that flow/bumps.py finds on the routed M9 straps.
-# The late change keeps M8 and M9, so the frozen layout serves both.
-BUMP_CONFIGS := signoff/rsd.toml signoff/rsd_eco.toml
+# Every sign-off configuration feeds the grid at the bump points that flow/bumps.py finds on the routed M9 straps.
+# The late change and the speed grade keep M8, M9 and the bumps, so the frozen layout serves all three, and the grade's
+# own check holds its configuration to its own straps too.
+BUMP_CONFIGS := signoff/rsd.toml signoff/rsd_eco.toml signoff/rsd_1g25.toml
 
 check-bumps: $(RESULTS)/6_final.def
 	python3 flow/bumps.py $< --check $(BUMP_CONFIGS)
