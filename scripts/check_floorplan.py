@@ -434,7 +434,8 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--floorplan", help="floorplan DEF, on which utilization is judged (default: the placed DEF)")
     parser.add_argument("--chains", required=True, help="scan chain file of the layout flow")
-    parser.add_argument("--settings", required=True, help="layout settings (flow/setup.tcl)")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="layout settings (flow/setup.tcl), then the files that change them, later ones winning")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--frozen", help="DEF of a frozen layout, whose macros the checked one must keep in place")
     args = parser.parse_args()
@@ -442,7 +443,9 @@ def main():
     report = Report()
     print(f"check_floorplan: {args.def_file}")
     try:
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         lef = read_lef_macros(args.lef)
         tech_layers, _ = read_lef_layers(args.lef[0])
         layer_order = [name for name, values in tech_layers.items() if values.get("type") == "ROUTING"]
