@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Write the supply feed points of the top's bumps, or of the M9 strap ends, as sign-off's power.sources."""
+"""Write the supply feed points of the top's bumps, or of the M9 strap ends, as sign-off's power.sources or as
+voltage-source files for our own drop analysis."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -23,7 +25,17 @@ def parse_arguments():
                         help="put the lists into these sign-off configurations in place of theirs")
     parser.add_argument("--check", nargs="+", metavar="CONFIG", default=[],
                         help="fail if the lists of any of these sign-off configurations differ")
-    return parser.parse_args()
+    parser.add_argument("--vsrc", metavar="FOLDER",
+                        help="write the points as OpenROAD voltage-source files FOLDER/VDD.vsrc and FOLDER/VSS.vsrc")
+    parser.add_argument("--shift", nargs=2, type=float, metavar=("DX", "DY"), default=(0.0, 0.0),
+                        help="move the bump pattern by DX, DY um, for --vsrc only")
+    parser.add_argument("--size", type=float, default=STEP,
+                        help="side of the square that each point feeds in the voltage-source files, in um")
+    parser.add_argument("--supply", type=float, default=0.7, help="voltage of the VDD sources, in V")
+    arguments = parser.parse_args()
+    if arguments.shift != (0.0, 0.0) and (arguments.vsrc is None or arguments.write or arguments.check):
+        parser.error("--shift is for --vsrc alone; sign-off's lists keep the centred pattern")
+    return arguments
 
 
 def read_straps(path):
@@ -68,10 +80,11 @@ def read_straps(path):
     return (die[0] * scale, die[1] * scale), straps
 
 
-def bump_points(die, net, straps):
+def bump_points(die, net, straps, shift=(0.0, 0.0)):
     """Points every 2 um along each M9 strap of the net under a pad, where the pad's V9 cuts would land."""
     width, height = die
-    offset_x, offset_y = OFFSETS[net]
+    offset_x = OFFSETS[net][0] + shift[0]
+    offset_y = OFFSETS[net][1] + shift[1]
     steps = [STEP * (k + 0.5) - PAD / 2 for k in range(int(PAD / STEP))]
     points = []
     columns = int(width / PITCH) + 2
@@ -106,15 +119,23 @@ def runs(points):
         yield group
 
 
-def source_lines(die, straps, ends):
-    lines = []
+def feed_points(die, straps, ends, shift=(0.0, 0.0)):
+    feeds = {}
     for net in ("VDD", "VSS"):
         if ends:
-            points = end_points(straps[net])
+            feeds[net] = end_points(straps[net])
         else:
-            points = bump_points(die, net, straps[net])
-        if not points:
+            feeds[net] = bump_points(die, net, straps[net], shift)
+        if not feeds[net]:
             sys.exit("bumps: no feed points on %s" % net)
+    return feeds
+
+
+def source_lines(die, straps, ends):
+    lines = []
+    feeds = feed_points(die, straps, ends)
+    for net in ("VDD", "VSS"):
+        points = feeds[net]
         lines.append("sources.%s = [" % net)
         for group in runs(points):
             lines.append("  " + " ".join('["M9", %.3f, %.3f],' % point for point in group))
@@ -135,9 +156,26 @@ def source_block(lines, path):
     return starts[0], ends[0] + 1
 
 
+# One source a line: x, y and the side of its square in um, then volts. The format has no room for a comment.
+def write_vsrc(folder, die, straps, ends, shift, size, supply):
+    os.makedirs(folder, exist_ok=True)
+    feeds = feed_points(die, straps, ends, shift)
+    for net, volts in (("VDD", supply), ("VSS", 0.0)):
+        path = os.path.join(folder, "%s.vsrc" % net)
+        with open(path, "w") as stream:
+            for x, y in feeds[net]:
+                stream.write("%.3f, %.3f, %.3f, %.3f\n" % (x, y, size, volts))
+        print("bumps: %d points on %s, pattern moved by %g, %g um, in %s"
+              % (len(feeds[net]), net, shift[0], shift[1], path))
+
+
 def main():
     arguments = parse_arguments()
     die, straps = read_straps(arguments.def_file)
+    if arguments.vsrc is not None:
+        write_vsrc(arguments.vsrc, die, straps, arguments.ends, arguments.shift, arguments.size, arguments.supply)
+        if not arguments.write and not arguments.check:
+            return
     lines = source_lines(die, straps, arguments.ends)
     if not arguments.write and not arguments.check:
         feed = "the M9 strap ends" if arguments.ends else "the top's bumps"

@@ -22,9 +22,10 @@ def run(script, *args):
     return result.returncode, result.stdout + result.stderr
 
 
-def floorplan(def_name="good.def", chains="good_chains.txt", cells="cells.lef"):
+def floorplan(def_name="good.def", chains="good_chains.txt", cells="cells.lef", settings=None):
+    settings = settings or [case("settings.tcl")]
     return run("check_floorplan.py", case(def_name), "--chains", case(chains),
-               "--settings", case("settings.tcl"), "--lef", case("tech.lef"), case(cells))
+               *[word for path in settings for word in ("--settings", path)], "--lef", case("tech.lef"), case(cells))
 
 
 def test_cases_match_their_generator(tmp_path):
@@ -61,6 +62,17 @@ def test_floorplan_fails_on_bad_case(arguments, failing):
     failed = [line.split(":")[0].replace("FAIL", "").strip() for line in output.splitlines()
               if line.strip().startswith("FAIL ")]
     assert failed == [failing], output
+
+
+def test_floorplan_reads_later_settings_over_earlier_ones(tmp_path):
+    grade = tmp_path / "grade.tcl"
+    grade.write_text("set target_utilization 30.0\n")
+    code, output = floorplan(settings=[case("settings.tcl"), str(grade)])
+    assert code == 1, output
+    assert failed_checks(output) == ["utilization"], output
+    assert "target 30 +/- 1%" in output
+    code, output = floorplan(settings=[str(grade), case("settings.tcl")])
+    assert code == 0, output
 
 
 def test_floorplan_cannot_check_a_missing_file():
@@ -480,3 +492,314 @@ def test_bumps_check_cannot_read_a_configuration_without_lists(tmp_path):
     config.write_text('name = "bumps"\n')
     code, output = bumps(tmp_path, "--check", str(config))
     assert code == 1 and "no single sources.VDD list" in output, output
+
+
+# drop-in: a die of 20 x 16 um with two pins on each edge, a supply strap and one macro
+
+DROP_IN_PINS = {
+    "s_axis_tvalid": ("INPUT", "W", 4000), "s_axis_tdata[0]": ("INPUT", "W", 6000),
+    "m_axis_tvalid": ("OUTPUT", "E", 5000), "rec_ready": ("INPUT", "E", 9000),
+    "core_clk": ("INPUT", "N", 9000), "irq": ("OUTPUT", "N", 12000),
+    "scan_in[0]": ("INPUT", "S", 3000), "scan_out[0]": ("OUTPUT", "S", 5000),
+}
+DROP_IN_MACRO_LEF = "MACRO fakeram_256x64\n  CLASS BLOCK ;\n  SIZE 5 BY 5 ;\nEND fakeram_256x64\nEND LIBRARY\n"
+
+
+def drop_in_def(die=(20000, 16000), pins=None, layers=None, shapes=None, macro=("u_ram.u_macro", 2000, 2000, "FN")):
+    width, height = die
+    pins = dict(DROP_IN_PINS, **(pins or {}))
+    lines = ["VERSION 5.8 ;", "DESIGN rsd ;", "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {width} {height} ) ;",
+             "COMPONENTS 2 ;"]
+    if macro:
+        lines.append("    - {} fakeram_256x64 + FIXED ( {} {} ) {} ;".format(*macro))
+    lines += ["    - u_buf BUFx2_ASAP7_75t_L + PLACED ( 8000 8000 ) N ;", "END COMPONENTS",
+              f"PINS {len([pin for pin in pins.values() if pin]) + 1} ;",
+              "    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER",
+              "      + PORT + LAYER M9 ( -160 -7000 ) ( 160 7000 ) + FIXED ( 10000 8000 ) N ;"]
+    for name, pin in pins.items():
+        if pin is None:
+            continue
+        direction, side, offset = pin
+        place = {"W": (42, offset), "E": (width - 42, offset), "S": (offset, 42), "N": (offset, height - 42)}[side]
+        layer = (layers or {}).get(name, "M4" if side in ("W", "E") else "M5")
+        shape = (shapes or {}).get(name, "( -42 -12 ) ( 42 12 )" if side in ("W", "E") else "( -12 -42 ) ( 12 42 )")
+        lines += [f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL",
+                  f"      + PORT + LAYER {layer} {shape} + PLACED ( {place[0]} {place[1]} ) N ;"]
+    lines += ["END PINS", "END DESIGN"]
+    return "\n".join(lines) + "\n"
+
+
+def drop_in(tmp_path, checked_def=None, *extra):
+    reference = tmp_path / "reference.def"
+    checked = tmp_path / "checked.def"
+    macro_lef = tmp_path / "macros.lef"
+    reference.write_text(drop_in_def())
+    checked.write_text(checked_def if checked_def is not None else drop_in_def())
+    macro_lef.write_text(DROP_IN_MACRO_LEF)
+    return run("check_drop_in.py", str(checked), "--reference", str(reference), "--macro-lef", str(macro_lef), *extra)
+
+
+def test_drop_in_passes_on_the_same_layout(tmp_path):
+    code, output = drop_in(tmp_path)
+    assert code == 0, output
+    assert "PASS pin order N: 2 pins" in output and "PASS macro places: 1 alike" in output
+    assert "check_drop_in: PASS" in output
+
+
+@pytest.mark.parametrize("changes, failing", [
+    ({"die": (20000, 16200)}, ["die area", "pin position"]),
+    ({"pins": {"scan_in[0]": ("INPUT", "S", 3500)}}, ["pin position"]),
+    ({"pins": {"s_axis_tvalid": ("INPUT", "W", 6000), "s_axis_tdata[0]": ("INPUT", "W", 4000)}},
+     ["pin order W", "pin position"]),
+    ({"pins": {"irq": ("INPUT", "N", 12000)}}, ["pin direction"]),
+    ({"layers": {"core_clk": "M7"}}, ["pin layer", "pin shape"]),
+    ({"shapes": {"scan_out[0]": "( -12 -60 ) ( 12 60 )"}}, ["pin shape"]),
+    ({"pins": {"rec_ready": ("INPUT", "N", 15000)}, "layers": {"rec_ready": "M4"},
+      "shapes": {"rec_ready": "( -42 -12 ) ( 42 12 )"}}, ["pin order E", "pin order N", "pin position", "pin side"]),
+    ({"pins": {"irq": None}}, ["pin order N", "pin set"]),
+    ({"macro": ("u_ram.u_macro", 2000, 2540, "FN")}, ["macro places"]),
+    ({"macro": ("u_ram.u_macro", 2000, 2000, "N")}, ["macro orientations"]),
+    ({"macro": ("u_ram.u_other", 2000, 2000, "FN")}, ["macro names"]),
+])
+def test_drop_in_fails_on_a_changed_layout(tmp_path, changes, failing):
+    code, output = drop_in(tmp_path, drop_in_def(**changes))
+    assert code == 1, output
+    assert failed_checks(output) == failing, output
+
+
+@pytest.mark.parametrize("edit, failing", [
+    (lambda text: text.replace("SIZE 20.0 BY 16.0", "SIZE 20.0 BY 16.2"), ["abstract size"]),
+    (lambda text: text.replace("RECT 0.000 6.000 0.024 6.024", "RECT 0.000 6.048 0.024 6.072"), ["abstract pin shapes"]),
+    (lambda text: text.replace("DIRECTION OUTPUT", "DIRECTION INOUT", 1), ["abstract pin direction"]),
+    (lambda text: view_abstract(closed_track=30), ["abstract obstructions"]),
+])
+def test_drop_in_fails_on_a_changed_abstract(tmp_path, edit, failing):
+    reference_lef = tmp_path / "reference.lef"
+    checked_lef = tmp_path / "checked.lef"
+    reference_lef.write_text(view_abstract())
+    checked_lef.write_text(view_abstract())
+    code, output = drop_in(tmp_path, None, "--lef", str(checked_lef), "--reference-lef", str(reference_lef))
+    assert code == 0 and "PASS abstract obstructions" in output, output
+    checked_lef.write_text(edit(view_abstract()))
+    code, output = drop_in(tmp_path, None, "--lef", str(checked_lef), "--reference-lef", str(reference_lef))
+    assert code == 1, output
+    assert failed_checks(output) == failing, output
+
+
+def test_drop_in_cannot_check_a_broken_input(tmp_path):
+    code, output = drop_in(tmp_path, drop_in_def().replace("( 42 12 )", "( 42 twelve )", 1))
+    assert code == 2 and "cannot check" in output, output
+    broken = tmp_path / "broken.lef"
+    broken.write_text(view_abstract()[:600])
+    code, output = drop_in(tmp_path, None, "--lef", str(broken), "--reference-lef", str(broken))
+    assert code == 2 and "cannot check" in output, output
+
+
+# clock-tree slew: the tables of six sessions, two clocks, a clock-path limit of 60 ps
+
+SLEW_LIMITS = ("set_max_transition -clock_path 60.0000 [get_clocks {core_clk}]",
+               "set_max_transition -clock_path 60.0000 [get_clocks {cfg_clk}]")
+SLEW_PINS = {"core_clk": (40.0, "core_clk"), "clkbuf_0_core_clk/A": (52.0, "core_clk"),
+             "macro_clock_delay1/A": (55.0, "core_clk"), "u_cfg.q_reg/CLK": (30.0, "cfg_clk")}
+
+
+def slew_tables(folder, slews=None, limits=SLEW_LIMITS, skip=None, extra_line=None):
+    paths = []
+    for corner in ("ss", "tt", "ff"):
+        for mode in ("func", "shift"):
+            path = folder / f"clock_slew_{corner}_{mode}.tsv"
+            paths.append(str(path))
+            if (corner, mode) == skip:
+                continue
+            rows = ["# generated by flow/check_clock_slew.tcl"]
+            rows += [f"limit\t{corner}\t{mode}\t{line}" for line in limits]
+            rows.append(f"nets\t{corner}\t{mode}\t3\t3\t3")
+            for pin, (slew, clock) in SLEW_PINS.items():
+                slew = (slews or {}).get((corner, pin), slew)
+                rows.append(f"pin\t{corner}\t{mode}\t{slew:.2f}\t{pin}\t{clock}")
+            rows += [extra_line] if extra_line else []
+            path.write_text("\n".join(rows) + "\n")
+    return paths
+
+
+def clock_slew(tmp_path, *args, **tables):
+    summary = tmp_path / "clock_slew.tsv"
+    code, output = run("check_clock_slew.py", *slew_tables(tmp_path, **tables), "--corners", "ss", "tt", "ff",
+                       "--out", str(summary), *args)
+    return code, output, summary
+
+
+def test_clock_slew_passes_under_the_limit(tmp_path):
+    code, output, summary = clock_slew(tmp_path)
+    assert code == 0, output
+    assert "PASS SS func: worst 55.00 ps at macro_clock_delay1/A, limit 60 ps, 0 of 4 pins" in output
+    rows = summary.read_text().splitlines()
+    assert rows[2] == "SS\tfunc\t55.00\tmacro_clock_delay1/A\t60" and len(rows) == 8
+
+
+def test_clock_slew_fails_on_a_slow_corner(tmp_path):
+    code, output, summary = clock_slew(tmp_path, slews={("ss", "macro_clock_delay1/A"): 73.77,
+                                                        ("ss", "clkbuf_0_core_clk/A"): 70.22})
+    assert code == 1, output
+    assert failed_checks(output) == ["SS func", "SS shift"], output
+    assert "macro_clock_delay1/A 73.77 ps, clkbuf_0_core_clk/A 70.22 ps" in output
+    assert "SS\tshift\t73.77\tmacro_clock_delay1/A\t60" in summary.read_text()
+
+
+def test_clock_slew_fails_under_a_lower_limit(tmp_path):
+    code, output, _ = clock_slew(tmp_path, "--limit", "50")
+    assert code == 1, output
+    assert len(failed_checks(output)) == 6, output
+
+
+def test_clock_slew_fails_without_a_clock_path_limit(tmp_path):
+    code, output, _ = clock_slew(tmp_path, limits=("set_max_transition 320.0000 [current_design]",))
+    assert code == 1, output
+    assert "the constraints set no clock-path limit" in output
+
+
+def test_clock_slew_fails_on_a_clock_without_a_limit(tmp_path):
+    code, output, _ = clock_slew(tmp_path, limits=SLEW_LIMITS[:1])
+    assert code == 1, output
+    assert "no clock-path limit on cfg_clk" in output
+
+
+@pytest.mark.parametrize("tables", [{"skip": ("tt", "shift")}, {"extra_line": "pin\tss\tfunc\tfast\tu_a/CLK\tcore_clk"},
+                                    {"limits": ("set_max_transition -clock_path [get_clocks {core_clk}]",)}])
+def test_clock_slew_cannot_check_a_missing_or_broken_table(tmp_path, tables):
+    code, output, _ = clock_slew(tmp_path, **tables)
+    assert code == 2, output
+    assert "cannot check" in output
+
+
+# hold at FF: the tables of the two modes
+
+HOLD_SLACKS = [(12.4, "u_m.u_macro/wdata_in[3]", "u_a.q_reg/QN"), (15.0, "u_b.q_reg/D", "s_axis_tdata[1]"),
+               (40.2, "u_c.q_reg/SI", "u_b.q_reg/QN")]
+
+
+def hold_tables(folder, changes=None, skip=None, worst=None, timed=None):
+    paths = []
+    for mode in ("func", "shift"):
+        path = folder / f"hold_ff_{mode}.tsv"
+        paths.append(str(path))
+        if mode == skip:
+            continue
+        slacks = [((changes or {}).get((mode, end), slack), end, start) for slack, end, start in HOLD_SLACKS]
+        rows = ["# generated by flow/check_hold.tcl"]
+        rows += [f"slack\tFF\t{mode}\t{slack:.2f}\t{end}\t{start}" for slack, end, start in slacks]
+        rows.append(f"worst\tFF\t{mode}\t{worst if worst is not None else min(slacks)[0]:.2f}\t"
+                    f"{timed or len(slacks)}\t5")
+        path.write_text("\n".join(rows) + "\n")
+    return paths
+
+
+def hold(tmp_path, *args, **tables):
+    summary = tmp_path / "hold_ff.tsv"
+    code, output = run("check_hold.py", *hold_tables(tmp_path, **tables), "--margin", "11", "--out", str(summary),
+                       *args)
+    return code, output, summary
+
+
+def test_hold_passes_above_the_margin(tmp_path):
+    code, output, summary = hold(tmp_path)
+    assert code == 0, output
+    assert "PASS FF func: worst 12.40 ps at u_m.u_macro/wdata_in[3], 0 of 3 timed endpoints" in output
+    assert "FF\tshift\t12.40\tu_m.u_macro/wdata_in[3]\tu_a.q_reg/QN\t0\t11" in summary.read_text()
+
+
+def test_hold_fails_below_the_margin(tmp_path):
+    code, output, summary = hold(tmp_path, changes={("shift", "u_b.q_reg/D"): 8.12})
+    assert code == 1, output
+    assert failed_checks(output) == ["FF shift"], output
+    assert "8.12 ps  u_b.q_reg/D  from s_axis_tdata[1]" in output
+    assert "FF\tshift\t8.12\tu_b.q_reg/D\ts_axis_tdata[1]\t1\t11" in summary.read_text()
+
+
+def test_hold_fails_under_a_higher_margin(tmp_path):
+    code, output = run("check_hold.py", *hold_tables(tmp_path), "--margin", "13")
+    assert code == 1, output
+    assert failed_checks(output) == ["FF func", "FF shift"], output
+
+
+@pytest.mark.parametrize("tables", [{"skip": "shift"}, {"worst": 9.5}, {"timed": 4}])
+def test_hold_cannot_check_a_missing_or_partial_table(tmp_path, tables):
+    code, output, _ = hold(tmp_path, **tables)
+    assert code == 2, output
+    assert "cannot check" in output
+
+
+def test_bumps_write_voltage_sources_with_the_pattern_moved(tmp_path):
+    code, output = bumps(tmp_path, "--vsrc", str(tmp_path / "nominal"))
+    assert code == 0, output
+    nominal = (tmp_path / "nominal" / "VDD.vsrc").read_text().splitlines()
+    assert "75.000, 43.000, 2.000, 0.700" in nominal
+    assert all(line.endswith(", 0.000") for line in (tmp_path / "nominal" / "VSS.vsrc").read_text().splitlines())
+    code, output = bumps(tmp_path, "--vsrc", str(tmp_path / "moved"), "--shift", "3", "-3")
+    assert code == 0, output
+    moved = (tmp_path / "moved" / "VDD.vsrc").read_text().splitlines()
+    under_centre = ["75.000, %.3f, 2.000, 0.700" % (40 + 2 * step) for step in range(8)]
+    assert all(point in moved for point in under_centre) and "75.000, 43.000, 2.000, 0.700" not in moved
+
+
+def test_bumps_keep_sign_off_lists_centred(tmp_path):
+    config = tmp_path / "frozen.toml"
+    config.write_text(BUMP_CONFIG)
+    code, output = bumps(tmp_path, "--write", str(config), "--vsrc", str(tmp_path / "moved"), "--shift", "3", "3")
+    assert code == 2 and "--shift is for --vsrc alone" in output, output
+    assert config.read_text() == BUMP_CONFIG
+
+
+# drop with the bump pattern moved: a log of the drop analysis, one line for each rail and pattern
+def ir_log(tmp_path, drops=None, skip=(), extra=()):
+    drops = drops or {}
+    lines = ["ir-drop: power: standard cells 14.73 mW, memories 136.60 mW, total 151.33 mW"]
+    for shift in [(0, 0), (3, 3), (3, -3), (-3, 3), (-3, -3)]:
+        for rail in ("VDD", "VSS"):
+            if (rail, shift) in skip:
+                continue
+            percent = drops.get((rail, shift), 2.0 if shift == (0, 0) else 2.5)
+            lines.append("ir-drop: %s %s (%g, %g um): power 151.33 mW, worst drop %.2f mV, %.3f %%, "
+                         "at u_m.u_macro (94.7000, 147.3600)"
+                         % (rail, "nominal" if shift == (0, 0) else "shifted", shift[0], shift[1],
+                            percent * 7, percent))
+    log = tmp_path / "ir_drop.log"
+    log.write_text("\n".join(lines + list(extra)) + "\n")
+    return str(log)
+
+
+def ir_shift(log, limit="3"):
+    return run("check_ir_shift.py", log, "--shift", "3", "--limit", limit)
+
+
+def test_ir_shift_passes_within_the_limit(tmp_path):
+    code, output = ir_shift(ir_log(tmp_path, {("VDD", (3, -3)): 2.738}))
+    assert code == 0, output
+    assert "check-ir-shift: VDD: nominal 2.000 %, moved by 3, -3 um 2.738 %" in output
+    assert "check-ir-shift: PASS" in output
+
+
+def test_ir_shift_fails_over_the_limit(tmp_path):
+    log = ir_log(tmp_path, {("VDD", (-3, -3)): 3.433, ("VSS", (0, 0)): 3.2})
+    code, output = ir_shift(log)
+    assert code == 1, output
+    assert "check-ir-shift: FAIL: VDD 3.433 % with the pattern moved by -3, -3 um, limit 3 %" in output
+    code, output = ir_shift(ir_log(tmp_path), limit="2.4")
+    assert code == 1 and "VDD 2.500 %" in output and "VSS 2.500 %" in output, output
+
+
+@pytest.mark.parametrize("log", [
+    {"skip": [("VSS", (-3, 3))]},
+    {"skip": [(rail, shift) for rail in ("VDD", "VSS") for shift in [(0, 0), (3, 3), (3, -3), (-3, 3), (-3, -3)]]},
+    {"extra": ["ir-drop: VDD shifted (3, 3 um): worst drop 31 mV"]},
+    {"extra": ["Error: ir_drop.tcl, 163 PSM-0075"]},
+])
+def test_ir_shift_cannot_check_a_partial_log(tmp_path, log):
+    code, output = ir_shift(ir_log(tmp_path, **log))
+    assert code == 2, output
+    assert "cannot check" in output
+
+
+def test_ir_shift_cannot_check_a_missing_log(tmp_path):
+    code, output = ir_shift(str(tmp_path / "ir_drop.log"))
+    assert code == 2 and "cannot check" in output, output
