@@ -86,10 +86,11 @@ unit-tests:
 	BUILD=$(BUILD)/back bash tests/back/run.sh verilator
 
 # continuous integration: function, the flow through global placement, equivalence of its netlist, the early
-# sign-off on the placed design and the floorplan and scan targets. Every step runs, and the summary counts them.
-CI_STEPS := ci-unit ci-signoff ci-place ci-equiv ci-early ci-floorplan
+# sign-off on the placed design and the floorplan and scan targets, and the early sign-off of the 1.25 GHz grade on
+# its placed design. Every step runs, and the summary counts them.
+CI_STEPS := ci-unit ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-grade-early
 
-.PHONY: ci ci-unit ci-signoff ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-unit ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-grade-early
 
 ci-unit: unit-tests
 ci-signoff:
@@ -99,6 +100,7 @@ ci-equiv: equiv-place
 ci-early: place
 	signoff run signoff/rsd.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 ci-floorplan: check-floorplan
+ci-grade-early: grade-early
 
 ci:
 	@passed=0; failed=""; \

@@ -63,10 +63,11 @@ grade-gds: $(GRADE_RESULTS)/6_final.gds
 
 # own checks of the grade
 GRADE_OWN_CHECKS := grade-scan-shift grade-check-vt grade-xprop grade-latency grade-check-floorplan grade-check-m7 \
-                    grade-check-bumps grade-check-drop-in grade-check-hold grade-check-clock-slew grade-check-ir-shift
+                    grade-check-bumps grade-check-drop-in grade-check-hold grade-check-clock-slew grade-check-ir-shift \
+                    grade-bench
 GRADE_MACRO_MW := fakeregfile_128x64=5.0 fakeregfile_64x64=5.0 fakeram_256x64=3.75
 
-.PHONY: $(GRADE_OWN_CHECKS) grade-signoff grade-early
+.PHONY: $(GRADE_OWN_CHECKS) grade-signoff grade-early grade-bench
 
 grade-scan-shift: $(GRADE_RESULTS)/6_final.v $(GRADE_RESULTS)/scan_chains.txt
 	python3 scripts/scan_shift.py --netlist $(GRADE_RESULTS)/6_final.v --chains $(GRADE_RESULTS)/scan_chains.txt \
@@ -123,6 +124,15 @@ grade-signoff: $(GRADE_RESULTS)/6_final.gds $(GRADE_DESIGN_JSON)
 
 SIGNOFF_EXTRA += grade-signoff
 signoff: $(GRADE_RESULTS)/6_final.gds
+
+# Every run of the testbench on the grade's RTL at 0.75 ns, in place of sign-off's runs at 0.8 ns, where the
+# testbench's count of cycles from the time slips (signoff/pending). The RTL is cycle-based, so only the count sees
+# the period.
+GRADE_BENCH_PERIOD_NS := 0.75
+
+grade-bench: $(ECO_SRC)/files.f
+	cd $(ECO_SRC) && BUILD=$(abspath $(GRADE_RESULTS))/bench PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) JOBS=$(SIM_THREADS) \
+	  bash tests/run_bench.sh
 
 # early sign-off of the grade's placed design, for continuous integration
 grade-early: $(GRADE_RESULTS)/3_place.def $(GRADE_DESIGN_JSON)
