@@ -201,33 +201,54 @@ proc lead_cost {pins} {
   return [expr {abs([lead_error $pins])}]
 }
 
-# A hook that needs the clock straight from the port gets it from a buffer
-# of its own beside the register tree's root, one for each port. Hung on the
-# port's net, the hooks' wires across the die took the slew at the root
-# buffer's input to 70 ps at SS.
-proc macro_clock_root {port_net} {
-  set name "[$port_net getName]_macro_root"
+# With macro_clock_root_buffer set, each hook gets the clock from a buffer
+# beside the driver of the net it hangs on, one for each such net, or beside
+# the tree's root (or the delay cells ahead of it) where that net is a clock
+# port's. Hung on the port's net, the hooks' wires
+# across the die took the slew at the root buffer's input to 70 ps at SS,
+# and hung on the root buffer's output, 75 ps at the hooks.
+proc macro_clock_root {tree_net} {
+  set name "[string map {. _ \\ {} \[ _ \] _} [$tree_net getName]]_macro_root"
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
-    set root ""
-    foreach iterm [$port_net getITerms] {
-      if {[string match clkbuf_0_* [[$iterm getInst] getName]]} {
-        set root [$iterm getInst]
+    set driver [driver_iterm $tree_net]
+    if {$driver ne ""} {
+      set beside [$driver getInst]
+    } else {
+      set beside ""
+      foreach iterm [$tree_net getITerms] {
+        if {[regexp {^(clkbuf_0_|.*_root_delay)} [[$iterm getInst] getName]]} {
+          set beside [$iterm getInst]
+        }
+      }
+      if {$beside eq ""} {
+        error "no root buffer of the clock tree on [$tree_net getName]"
       }
     }
-    if {$root eq ""} {
-      error "no root buffer of the clock tree on [$port_net getName]"
-    }
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::macro_clock_root_buffer] $name]
-    $inst setLocation {*}[$root getLocation]
+    $inst setLocation {*}[$beside getLocation]
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $::block "${name}_net"]
     $net setSigType CLOCK
-    [$inst findITerm A] connect $port_net
+    [$inst findITerm A] connect $tree_net
     [$inst findITerm Y] connect $net
-    puts "cts: [$port_net getName] feeds the macros' hooks through $name"
+    puts "cts: [$tree_net getName] feeds the macros' hooks through $name"
   }
   return [[$inst findITerm Y] getNet]
+}
+
+# Hook buffers that the search above tried and left without a load go again.
+proc remove_idle_macro_roots {} {
+  foreach inst [$::block getInsts] {
+    if {![string match *_macro_root [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
 }
 
 # The macros' clock pins should see the clock macro_clock_lead ahead of the
@@ -239,6 +260,9 @@ proc macro_clock_root {port_net} {
 proc hang_group {hook pins} {
   set tried {}
   foreach net [ancestor_nets [$hook getNet]] {
+    if {$::macro_clock_root_buffer ne ""} {
+      set net [macro_clock_root $net]
+    }
     $hook disconnect
     $hook connect $net
     estimate_parasitics -placement
@@ -250,11 +274,9 @@ proc hang_group {hook pins} {
   } else {
     set best [lindex [lsort -real -decreasing -index 1 $tried] 0 0]
   }
-  if {$::macro_clock_root_buffer ne "" && [driver_iterm $best] eq ""} {
-    set best [macro_clock_root $best]
-  }
   $hook disconnect
   $hook connect $best
+  remove_idle_macro_roots
   estimate_parasitics -placement
 
   set cells [add_delay_cells [list -load_pins [pin_name $hook]] [list lead_cost $pins] macro_clock_delay]

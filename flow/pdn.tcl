@@ -17,6 +17,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 0.300
+
+# extra M5 straps halfway between the core's, over each span in x
+foreach span $m5_dense_spans {
+  lassign $span span_left span_right
+  set first [expr {ceil(($span_left - [um [$core xMin]] - 0.300 - $m5_strap_pitch / 2) / $m5_strap_pitch)}]
+  set last [expr {floor(($span_right - [um [$core xMin]] - 0.300 - $m5_strap_pitch / 2) / $m5_strap_pitch)}]
+  if {$last < $first} {
+    error "m5_dense_spans: $span holds no strap"
+  }
+  add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch \
+    -offset [expr {0.300 + $m5_strap_pitch / 2 + $first * $m5_strap_pitch}] -number_of_straps [expr {int($last - $first) + 1}]
+}
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing [expr {$m6_strap_pitch / 2 - $m6_strap_width}] \
   -pitch $m6_strap_pitch -offset 0.513
 

@@ -22,7 +22,8 @@ set eco_setup_floor 40
 set eco_mend_macro_pins 0
 set macro_clock_lead 85
 # At that lead the syndrome banks' hooks climb to the core_clk port's net, and their wires there took the slew at
-# the tree root's input to 70 ps at SS. They hang on a buffer of their own beside the root instead.
+# the tree root's input to 70 ps at SS (run grade-2); on the root buffer's output they reached 75 ps at SS (run
+# grade-11). Each hook hangs on a buffer of its own beside the driver of its tree net instead.
 set macro_clock_root_buffer BUFx24_ASAP7_75t_L
 # The syndrome banks' hooks, 16 memories behind one clock gate each, reach only 44 to 47 ps of lead from there after
 # routing, and their write pins then kept -5.9 ps of hold at FF (run grade-3). Three delay cells in front of the
@@ -38,3 +39,12 @@ set macro_clock_buffer BUFx24_ASAP7_75t_L
 # With rsd's pins the global route left 5 tracks of overflow in lane 2's root search, one track over capacity in
 # five cells of the grid (run grade-7). Its cells get two sites of padding on the right (rsd: one).
 set search_padding 2
+
+# Power grid, north band. Shifted 3 um south of the bumps, VDD dropped 3.42% (run grade-8) at the top rows beside the
+# west memories and at the memories themselves. Over the memories the M5 straps stand at 0.576 um (rsd: 1.08), 72 nm
+# apart, to carry the north band's current south. At 0.72 um they already left no signal track between them.
+set macro_m5_strap_pitch 0.576
+# The cells beside the memories reached their M5 straps over up to 5.4 um of M2 rail. The core's M5 straps are
+# doubled from x 12 to 126 um, over the west memories' columns and the channels between them. Together they read
+# 2.85% at (-3, -3) um (run grade-11).
+set m5_dense_spans {{12 126}}

@@ -61,6 +61,8 @@ set supply_pin_layer M9
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_pitch 5.4
+# spans in x, {left right} in um, that take a second set of core M5 straps
+set m5_dense_spans {}
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m9_strap_width 0.32
