@@ -67,7 +67,7 @@ GRADE_OWN_CHECKS := grade-scan-shift grade-check-vt grade-xprop grade-latency gr
                     grade-bench
 GRADE_MACRO_MW := fakeregfile_128x64=5.0 fakeregfile_64x64=5.0 fakeram_256x64=3.75
 
-.PHONY: $(GRADE_OWN_CHECKS) grade-signoff grade-early grade-bench
+.PHONY: $(GRADE_OWN_CHECKS) grade-signoff grade-early grade-bench grade-layout-image
 
 grade-scan-shift: $(GRADE_RESULTS)/6_final.v $(GRADE_RESULTS)/scan_chains.txt
 	python3 scripts/scan_shift.py --netlist $(GRADE_RESULTS)/6_final.v --chains $(GRADE_RESULTS)/scan_chains.txt \
@@ -97,8 +97,11 @@ grade-check-bumps: $(GRADE_RESULTS)/6_final.def
 	python3 flow/bumps.py $(GRADE_RESULTS)/6_final.def --check $(GRADE_SIGNOFF_CONFIG)
 
 # The same die, pins and macros as rsd, in the placed DEF and in the hand-off abstract
-grade-check-drop-in: $(GRADE_RESULTS)/3_place.def $(RESULTS)/3_place.def
-	@$(GRADE_MAKE) check-drop-in DROP_IN_REFERENCE=$(RESULTS)/3_place.def
+grade-check-drop-in: $(GRADE_RESULTS)/3_place.def $(RESULTS)/3_place.def $(HANDOFF_NAME).lef
+	@$(MAKE) --no-print-directory HANDOFF_RESULTS=$(GRADE_RESULTS) HANDOFF=$(GRADE_RESULTS)/handoff \
+	  $(GRADE_RESULTS)/handoff/$(DESIGN).lef
+	@$(GRADE_MAKE) check-drop-in DROP_IN_REFERENCE=$(RESULTS)/3_place.def \
+	  DROP_IN_LEF=$(GRADE_RESULTS)/handoff/$(DESIGN).lef DROP_IN_REFERENCE_LEF=$(HANDOFF_NAME).lef
 
 grade-check-hold: $(GRADE_RESULTS)/6_final.odb
 	@$(GRADE_MAKE) check-hold
@@ -133,6 +136,13 @@ GRADE_BENCH_PERIOD_NS := 0.75
 grade-bench: $(ECO_SRC)/files.f
 	cd $(ECO_SRC) && BUILD=$(abspath $(GRADE_RESULTS))/bench PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) JOBS=$(SIM_THREADS) \
 	  bash tests/run_bench.sh
+
+# picture of the routed grade for the documents, as for rsd
+grade-layout-image: $(GRADE_RESULTS)/6_final.odb
+	@$(GRADE_MAKE) $(GRADE_RESULTS)/layout.png
+	cp $(GRADE_RESULTS)/layout.png doc/layout_rsd_1g25.png
+
+all: grade-layout-image
 
 # early sign-off of the grade's placed design, for continuous integration
 grade-early: $(GRADE_RESULTS)/3_place.def $(GRADE_DESIGN_JSON)
