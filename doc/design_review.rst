@@ -163,3 +163,38 @@ The late change's plan (specification, section Late change, and interface, secti
      - low
      - The release makes the log a queue that firmware empties as it reads. The specification requires firmware to read the log before it reuses a logged tag.
      - none (a rule for firmware)
+
+1.25 GHz grade
+--------------
+
+The plan of the speed grade (specification, section Speed grade rsd_1g25) and its draft limits were read against the released figures, looking for faults in the budgets. The plan and the limits were fixed for each row below before the limits were locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The draft limits set the outside budgets at 40% and 45% of 800 ps (320 and 360 ps). A top path of 420 ps into ``m_axis_tready``, legal under ``rsd``'s 450 ps, then failed by 60 ps, and AXI4-Lite lost 200 ps, although the top takes the same abstract and its paths do not get faster. With 450 ps outside, ``rec_ready``'s released path (96.9 ps setup arc at SS, clock arrival 246.1 ps) misses by about 23 ps.
+     - high
+     - The external delays stay in ns at their ``rsd`` values (0.4, 0.45, 0.45 and 1.0 ns). The east ready inputs get SLVT, sizing and placement at the east pins first, and a register at the pin, by a patch of the grade's own, only if a report shows that they need one.
+     - sign-off's port budgets on ``rsd_1g25``; the speed grade's run record names the worst path at ``m_axis_tready`` and ``rec_ready`` in release 1.1's ECO database timed at 800 ps (−11.7 and −14.0 ps) and in ``grade-12`` (+65.6 and +51.5 ps)
+   * - G2
+     - At 186 mW the released grid reads about 2.72% at the nominal bumps, and about 3.4% with the bumps shifted by 3 um, the tolerance the top was given (under 2.7% at 1.0 GHz). The planned fallback widened the M8 and M9 straps, which stand at their spacing limits, and M9 holds the abstract's supply pins.
+     - high
+     - Grid changes stay below M8 (M5 and M6 density, via stacks). Our own drop analysis also runs with the pattern shifted by 3 um, and the integration notes give the grade's tolerance and what is left to the top.
+     - sign-off's IR-drop check at the nominal bumps; our own drop analysis at the 3 um shift (``make grade-check-ir-shift``)
+   * - G3
+     - The inherited repair works to 11 ps on the flow's extraction, and sign-off read +10.3 ps on 38 endpoints, most of them memory write pins. At 800 ps an endpoint with 180 ps of setup at 1.0 GHz keeps about −20 ps. A 30 ps delay cell at FF costs about 53 ps at SS, so the 80 ps setup floor stops the repair on every endpoint with less than 80 + 53 = 133 ps of setup.
+     - medium
+     - The grade repairs hold to 12 ps on sign-off's extraction. The memories' write pins take their hold from the memories' clock lead instead of delay cells.
+     - sign-off's hold at FF read against 11 ps (``make grade-check-hold``); the speed grade's run record lists the hold endpoints with under 133 ps of setup after the first synthesis (95, every one at 12 ps at FF in ``grade-12``)
+   * - G4
+     - Clock slew was planned at TT only. A tree at 60 ps at TT reads about 83 ps at SS (1.39 times), where our own check applies once the constraints set a clock-path limit.
+     - low
+     - The grade's constraints set the 60 ps limit on the clock path at every corner, and the tree is built to it at the slow corner.
+     - sign-off's clock checks; our own slew check at every corner and mode (``make grade-check-clock-slew``)

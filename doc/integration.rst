@@ -265,6 +265,33 @@ The ECO database
 
 The late change (specification, section Late change) is built by make as an ECO on the frozen routed database, into ``build/rsd_eco/``. It has the frozen outline, pins, pin order, macro places and M7 reservation, and every frozen cell stays where it was, so the abstract, the pin plan and the supply feed above serve both databases. Its ``ID`` register reads 0x52534402, and the fail log sits at 0x100 to 0x17F (interface, section Fail log). Its scan chains hold 440 or 441 flops each, with the new flops at the end of each chain, and its scan chain list comes with its views. ``make handoff`` (and so ``make``) builds the ECO's views into ``build/rsd_eco/handoff/``, named ``rsd`` like the frozen ones, because ``HANDOFF_EXTRA`` names its folder, design name and sign-off configuration (``build/rsd_eco:rsd:signoff/rsd_eco.toml``). The variables are listed at the top of the hand-off make include. In run ``signoff-8`` its setup slack at SS is +116.4 ps and its hold slack at FF +11.4 ps, so it keeps the specification's 11 ps of hold on every endpoint. The frozen design's sign-off reads down to +10.3 ps, on 38 endpoints, most of them memory write pins and stripe input registers, where the flow read 11 ps. In run ``handoff-4`` (``make handoff`` on the build of run ``signoff-8``) the views check passed on both databases. The ECO's models give a ``core_clk`` minimum period of 890.0 ps at SS and a ``rec_valid`` clock-to-output of 389.7 ps, against 875.7 ps and 384.8 ps for the frozen design, and its SPEF holds 68.941 pF of wire. Release 1.0's ECO database (commit 4339a02) kept +51.5 ps of setup and +5.9 ps of hold.
 
+Speed grade rsd_1g25
+--------------------
+
+The speed grade ``rsd_1g25`` (specification, section Speed grade rsd_1g25) is the ECO database's function built again from synthesis, with ``core_clk`` at 1.25 GHz and ``cfg_clk`` at 625 MHz. For the top's floorplan, routing and supply it is ``rsd``: the same abstract and GDS footprint, the same pins in the same places, the same supply pins on M9 and the same reserved M7 tracks, fed from the same bump pattern, with the same port budgets outside the block (section Port budgets). A top takes it with no change to its floorplan.
+
+What differs are the timing views and the files that describe the inside of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``rsd_1g25``
+   * - timing models at SS, TT and FF
+     - the grade's arcs, at ``core_clk`` 800 ps and ``cfg_clk`` 1,600 ps
+   * - SPEF at SS, TT and FF
+     - the grade's own routing
+   * - constraints, both modes
+     - periods of 800 and 1,600 ps in the functional mode, the same 10 ns shift, and a 60 ps slew limit on the clock paths
+   * - netlists, GDS and scan chain list
+     - the grade's own cells and chains, in the same footprint and with the same 16 chain ports
+
+The port budgets count from the grade's own mean register arrival, which its timing models give as a ``core_clk`` latency of 375.6, 269.6 and 211.0 ps at SS, TT and FF (``cfg_clk`` 404.5, 278.1 and 210.2 ps, run ``handoff-5``), about 120 ps later at SS than in ``rsd`` (253.5 ps), because three delay cells ahead of the register tree give the memories their clock lead. The top's registers that talk to the block must be clocked at about that arrival. The models give a ``core_clk`` minimum period of 751.3 ps at SS and a ``rec_valid`` clock-to-output of 481.8 ps. The minimum reset lengths stay at four cycles of each clock, which is 3.2 ns for ``core_rst_n`` and 6.4 ns for ``cfg_rst_n``.
+
+The grade draws about 186 mW at the workload, 1.25 times ``rsd``'s 148.6 mW. Sign-off reads a drop of 2.55% (17.8 mV) on VDD and 2.31% on VSS at the nominal bumps (run ``signoff-9``), so 0.45% (3.2 mV at TT) of the 3% budget is left for the top from its supply to the bumps, against 0.82% for ``rsd``. With the pattern shifted by 3 um in x and y, our own analysis reads 2.85% on VDD and 2.29% on VSS at the worst of the four directions, and 2.74% on VDD at 2 um. The bumps of the grade must therefore be placed within 3 um of the positions in section Power, as for ``rsd``, but with less to spare: our analysis reads this grid 0.15% below sign-off at the nominal bumps, so sign-off's reading of a 3 um shift could be about 3.0%, and a top that can keep its bumps within 2 um should.
+
+``make handoff`` builds the grade's views into ``build/rsd_1g25/handoff/``, beside those of the two other databases.
+
 Open points
 -----------
 
@@ -277,3 +304,5 @@ Open points
 - The three SPEF files are equal, because the kit has one set of extraction rules. No corner of wire variation is modelled beyond the 5% derate.
 - The views check compares one output (``rec_valid``) and one input (``rec_ready``) against the block's own reports at each corner. For every other port it checks only that the model has its clock, its arcs or a listed reason for having none.
 - The router's own extraction reads 9% more wire capacitance than sign-off's on this layout. The views, the final stage, the hold ECO and the late change's routing stage all extract the routed DEF as sign-off does, so the flow's own final figures rest on the same parasitics as sign-off's (runs table, head note).
+- The grade leaves the top 0.45% of the supply at its nominal bumps, and our own analysis reads 2.85% with the bumps 3 um off, close to the 3% limit (section Speed grade rsd_1g25).
+- The grade's testbench runs at 0.8 ns fail two runs on every netlist because the testbench counts cycles from the time with a rounding that slips at that period. The same runs pass at 0.75 ns on the grade's RTL, and the items stand on the pending list of the sign-off configuration. Sign-off's coverage and mutant checks did not run on the grade; they ran on the same RTL and testbench at 1.0 ns in the ECO's sign-off.

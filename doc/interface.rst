@@ -6,7 +6,7 @@ This page describes everything that can be seen at the ports and registers of ``
 Ports
 -----
 
-All stream and record ports are on ``core_clk``. The AXI4-Lite slave and ``irq`` are on ``cfg_clk``.
+All stream and record ports are on ``core_clk``. The AXI4-Lite slave and ``irq`` are on ``cfg_clk``. The speed grade rsd_1g25 (specification, section Speed grade rsd_1g25) has the ports and registers of the revision with the fail log, with ``core_clk`` at 1.25 GHz and ``cfg_clk`` at 625 MHz, and every figure on this page that is given in cycles holds for it unchanged.
 
 .. list-table::
    :header-rows: 1

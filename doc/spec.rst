@@ -377,3 +377,154 @@ Physical plan. The frozen design reserves the address window 0x100 to 0x17F, whi
 Timing of the change. The new flops get copies of the leaf clock buffers that stand nearest to them. A copy, or a copy of its parent where several copies share one, hangs on the existing clock net that feeds the buffer it copies. Placed where the buffer it copies stands, it would add its input and a wire across the block to that net: four of them on the lanes' root net delayed the lane registers' clock by 3.5 ps on average at FF, and up to 6 ps. So each existing clock net keeps exactly one new buffer, placed at the net's driver, and where several would share a net one of them takes all their loads, a ``BUFx24_ASAP7_75t_L`` above 16 loads. The new flops then sit as deep in the tree as the existing ones. A buffer in front of them would have used a smaller input, but it put the fail log's chain-end flops, which are port registers through ``scan_out``, 51 ps after the mean port register at SS, over the 50 ps port skew limit. With the merged buffers the existing registers' clock moves by 1.9 ps on average in the lanes and 1.3 ps elsewhere. What is left comes from the 2.7 fF inputs at the drivers and from new wires that run beside existing clock wires, and the hold repair below covers it. New logic reads existing signals through a buffer of its own at the nearest existing pin, so an existing net gains one input at most.
 
 The change's own paths are repaired to 50 ps of setup at SS. Then every endpoint whose hold slack is under 12 ps at its worst corner gets delay cells in front of it, as in the frozen design's hold ECO and with its 80 ps setup floor: the 11 ps margin above, and 1 ps because sign-off reads the memories' write pins up to 0.75 ps below the flow. A delay cell in front of an existing pin adds a cell and moves or resizes none, and only that pin's net is routed again.
+
+Speed grade rsd_1g25
+--------------------
+
+``rsd_1g25`` is the block at 1.25 GHz, for the controller's next generation, which needs 20 GB/s at the same 4,096 cycles a segment. It has the late change's function at full size: the frozen RTL with the late change's patches, fail log included, ``LANES`` = 3 and all 21 memories. It is not an ECO. It is built from synthesis on at the new clock, as a level of its own with its own locked limits, and ``rsd`` and its ECO database stay as released and still build from the same checkout.
+
+The grade is a drop-in for ``rsd`` at the top. It keeps the die, the pin names, sides, positions and order, the macros' places and orientation, the M7 reservation, the supply pins, the bump pattern and the port budgets. The top takes the same abstract, and only the timing views differ (integration notes, section Speed grade rsd_1g25). What follows gives the budgets at 800 ps. Everything not named here is as for ``rsd``.
+
+Clocks and setup
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - ``rsd``
+   * - ``core_clk``
+     - ``func``
+     - 800 ps
+     - 1,000 ps
+   * - ``cfg_clk``
+     - ``func``
+     - 1,600 ps, rising on every other ``core_clk`` rising edge
+     - 2,000 ps
+   * - both
+     - ``shift``
+     - 10 ns
+     - 10 ns
+
+Uncertainty stays at 30 ps for setup and 8 ps for hold, with 5% OCV on cells and wires at SS, TT and FF and 10% on the memories. Setup binds at SS and hold at FF, as before. A register-to-register path on ``core_clk`` has this much of the period at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - period
+     - 800
+   * - setup uncertainty
+     - −30
+   * - left for the path
+     - 770
+   * - nominal delay of cells and wires, derated 5% late (770 / 1.05)
+     - about 733
+
+So a path with no clock skew can spend about 733 ps of nominal delay in its launching flop, logic, wires and the capturing flop's setup. Skew between launch and capture comes on top, and the clock paths that the two do not share are derated as well, late at launch and early at capture. At 1.0 GHz the same sum gave 924 ps, and the ECO database's timing model gives a minimum period of 890 ps at SS. Its worst paths, in lane 1's root search (a 17-gate AND chain) and in the 32-bit status counters, must therefore lose about 90 ps, a tenth of their delay. We get that from synthesis at 800 ps, SLVT by slack up to the same 35% of cells, and placement and a clock tree built for the shorter period. The RTL stays the late change's. A path that cells and placement cannot bring within the period gets a patch of the grade's own, applied after the late change's patches, reviewed and tested. The column latency stays at 12 cycles against the 18 allowed.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's paths to the pins (a neighbour's flop, a buffer and its wire) do not get faster with this block's clock. The external delays therefore stay in nanoseconds at their ``rsd`` values, and the block's own share takes all of the 200 ps that ``core_clk`` loses (400 ps on ``cfg_clk``). Drivers and loads are those of section Timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - outside budget
+     - left to the block after uncertainty
+     - ``rsd``, after uncertainty
+   * - stripe input, ``s_axis_*``
+     - ``core_clk``
+     - 0.4 ns
+     - 370 ps
+     - 570 ps
+   * - page output, ``m_axis_*``
+     - ``core_clk``
+     - 0.45 ns
+     - 320 ps
+     - 520 ps
+   * - records, ``rec_*``
+     - ``core_clk``
+     - 0.45 ns
+     - 320 ps
+     - 520 ps
+   * - AXI4-Lite, ``s_axil_*``, and ``irq``
+     - ``cfg_clk``
+     - 1.0 ns
+     - 570 ps
+     - 970 ps
+
+The east ready inputs, ``m_axis_tready`` and ``rec_ready``, are the tightest ports, because the neighbour closes these paths in the same cycle and ``rec_ready`` goes on to the record queue's advance logic. The released ``rec_ready`` path has a setup arc of 96.9 ps at SS behind a mean register arrival of 246.1 ps. At 800 ps it needs 246.1 + 450 + 96.9 = 793.0 ps against 770 ps and misses by 23 ps, so its setup arc must come down to 73.9 ps. These inputs get SLVT, sizing and placement at the east pins first. A register at the pin, as a patch of the grade's own, is added only if a report shows that they need one.
+
+Memory paths
+~~~~~~~~~~~~
+
+The memories' typical-only views give a read of 218 ps and an input setup of 50 ps, which the 10% derate makes 240 ps and 55 ps. A read alone takes almost a third of the 770 ps, so every path that starts or ends at a macro keeps a register next to it, as in ``rsd``. After a read, 530 ps are left for the wire, any logic and the capturing flop's setup, about 505 ps of nominal delay at 5%. A path into a memory input has 770 − 55 = 715 ps, less the memories' clock lead of 85 ps at SS, which the write pins need for their hold (below).
+
+Hold
+~~~~
+
+Hold keeps the margin of section Timing, 11 ps at FF on every endpoint, read on sign-off's extraction. The flow repairs to 12 ps on that extraction, as the late change's stage does, because sign-off reads the memories' write pins up to 0.75 ps below the flow.
+
+Delay cells are dearer at 800 ps. A delay cell costs about 1.8 times its FF delay at SS, so a 30 ps cell at FF takes about 53 ps of setup at SS, and an endpoint that kept 180 ps of setup at 1.0 GHz has about −20 ps at 800 ps before any cell is added. The memories' write pins, which were most of the endpoints that sign-off read below the margin at 1.0 GHz, therefore take their hold from the memories' clock lead and not from delay cells on the write paths.
+
+The lead at FF is about half the lead at SS, and the routed trees come out about 10 ps short of the target, so the grade's target is 85 ps at SS (``rsd``: 40 ps). To let the memories' hooks reach it, three delay cells stand between ``core_clk`` and the register tree's root, which makes every register about 35 ps later and leaves the port budgets as they were, since these count from the mean register arrival. Each hook takes the clock from a buffer of its own beside the driver of the tree net it needs, so that no long wire hangs on the tree's upper nets. Elsewhere the hold repair may take an endpoint down to 40 ps of setup at SS (``rsd``: 80 ps), because the stripe input's skid registers keep only 70 to 100 ps against the 370 ps that their port leaves. Every endpoint then reaches 12 ps at FF without a register at a pin or a patch of the RTL.
+
+Clock tree
+~~~~~~~~~~
+
+Sign-off holds the clock slew to 60 ps at TT and the skew between port registers to 5% of the period, 40 ps. Slew grows by about 1.39 times from TT to SS, so a tree built to 60 ps at TT reads about 83 ps at SS. The grade's constraints apply the 60 ps limit to the clock path at every corner, so the tree is built for the slow corner and our own slew check reads it at every corner and mode. Such a tree reads about 43 ps at TT.
+
+The grade's pins are copied from ``rsd``'s floorplan, so that the pin placer, which would place the pins of each edge's stretch anew for another netlist, cannot move them.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power follows the clock. At 1.25 GHz the workload draws about 186 mW, 1.25 times the 148.6 mW at 1.0 GHz, and the memories about 167 mW of it. Sign-off adds 5 mW for each two-port macro and 3.75 mW for each single-port macro on top of their Liberty power, the 1.0 GHz assumptions scaled, which is 100 mW in all against 80 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rsd`` at 1.0 GHz
+     - ``rsd_1g25``, expected on the released grid
+   * - workload power
+     - 148.6 mW
+     - about 186 mW
+   * - drop at the nominal bumps, worse rail
+     - 2.18%
+     - about 2.7% (2.18% x 1.25)
+   * - drop with the bumps shifted by 3 um in x and y
+     - under 2.7%
+     - about 3.4%
+
+The budget stays at 3% per rail. At the nominal bumps the released grid is expected to hold it, leaving the top about 0.3%. The 3 um shift is the tolerance the top was given, and at 1.25 times the current the released grid would read about 3.4% there. To keep that tolerance the grade's grid must be lower in resistance. M8 and M9 stand at their spacing limits and M9 holds the supply pins of the shared abstract, so any change to the grid stays below M8: denser M5 and M6 straps over and beside the memories, and more via stacks. Sign-off judges the drop at the nominal bumps, and our own drop analysis runs with the pattern shifted by 3 um. The integration notes give both figures and what the block leaves the top.
+
+The worst drop lies in the band north of the top row of VDD bumps, at the context memory, the top syndrome memories and the cells beside them, and a shift to the south moves the row away from them. Below M8, north-south spreading rests on M5. The grade's grid therefore has M5 straps at a pitch of 0.576 um over the memories (``rsd``: 1.08 um), the tightest that the 72 nm spacing of wide M5 allows, and a second set of core M5 straps halfway between the first from x = 12 to 126 um, over the west memory columns and the channels between them. M6, the via stacks, M8, M9 and the bumps are ``rsd``'s. On the closing layout sign-off reads 2.55% at the nominal bumps, and our own analysis 2.85% with the pattern shifted by 3 um (run record of the speed grade).
+
+Throughput, size and test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 32-page segment carries 32 x 2,048 = 65,536 bytes of page data. At one segment every 4,096 cycles of 0.8 ns, that is 65,536 bytes in 3,276.8 ns, or 20 GB/s, and the goal on ``segment_cycles`` stays at 4,096 or less (section Timeline and throughput). The interface's own limit of 4,097 cycles a segment is 19.995 GB/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - ``segment_cycles``
+     - 4,096 or less
+   * - cells
+     - 96,000 at most, twice the 48,000 estimated
+   * - column latency
+     - 12 cycles (18 allowed)
+   * - die
+     - 211.464 x 162.540 um, as ``rsd``
+
+Scan is unchanged: 16 chains within 10% of each other, the ``cfg_clk`` flops behind a lockup latch, and shift at 100 MHz.

@@ -490,6 +490,171 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      - 0
      - 62,061
      - 8,661.1
+   * - synth-g
+     - work tree before 2a8529e, rsd_1g25
+     - 3
+     - synthesis at 800 ps
+     - -12 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 55,118
+     - 7,682.1
+   * - grade-1
+     - work tree before 2a8529e, rsd_1g25
+     - 3
+     - final
+     - +18.6
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - -
+     - -
+   * - grade-2
+     - work tree before 2a8529e, rsd_1g25
+     - 3
+     - final
+     - +43.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - -
+     - -
+   * - grade-3
+     - work tree before 2a8529e, rsd_1g25
+     - 3
+     - final
+     - +24.3
+     - 0
+     - -5.9
+     - 0
+     - 0
+     - -
+     - -
+   * - grade-4
+     - work tree before 2a8529e, rsd_1g25
+     - 3
+     - final
+     - +42.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - -
+     - -
+   * - grade-5
+     - work tree before 2a8529e, rsd_1g25
+     - 3
+     - routed, hold ECO stopped (three delay cells at one hook)
+     - +53.2 (routed)
+     - 0
+     - -1.7 (routed)
+     - 0
+     - 0
+     - -
+     - -
+   * - grade-6
+     - work tree before 2a8529e, rsd_1g25
+     - 3
+     - final; pins not rsd's
+     - +45.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - -
+     - -
+   * - grade-7
+     - work tree before 2a8529e, rsd_1g25
+     - 3
+     - global route stopped
+     - -
+     - -
+     - -
+     - 5
+     - -
+     - -
+     - -
+   * - grade-8
+     - 6c695f6, rsd_1g25
+     - 3
+     - final
+     - +44.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 60,033 (sign-off)
+     - -
+   * - grade-8 sign-off
+     - 6c695f6, rsd_1g25
+     - 3
+     - sign-off on grade-8
+     - +43.4 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - 0
+     - 0
+     - 60,033
+     - 8,615.5
+   * - grade-9
+     - 51ac29e and grid trial 1, rsd_1g25
+     - 3
+     - final; clock slew 92.4 ps at SS
+     - +42.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - -
+     - -
+   * - grade-10
+     - 51ac29e and grid trial 2, rsd_1g25
+     - 3
+     - final; M8-to-M9 vias changed
+     - +40.9
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - -
+     - -
+   * - grade-11
+     - 51ac29e and grid trial 3, rsd_1g25
+     - 3
+     - final; clock slew 75.0 ps at SS
+     - +53.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - -
+     - -
+   * - grade-12
+     - 734b9d2, rsd_1g25
+     - 3
+     - final, every own check passes
+     - +48.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 59,758 (sign-off)
+     - -
+   * - grade-12 sign-off
+     - 734b9d2, rsd_1g25
+     - 3
+     - sign-off on grade-12: every layout and timing check passes; bench items pending
+     - +48.9 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 59,758
+     - 8,615.6
 
 Records
 -------
@@ -509,4 +674,5 @@ Records
 - ``2026-12-25-release.rst``: the release runs of both configurations, for release 1.0 (signoff-6, release-rsd, release-eco) and release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1), with the verdict lines in ``signoff-6/`` and ``signoff-8/``.
 - ``2026-12-25-eco.rst``: the late change's ECO stage and its sign-offs (eco-1, eco-2).
 - ``2026-12-25-eco-hold.rst``: the late change at the hold margin: clock buffers on frozen nets, hold repair on every endpoint, and the runs for release 1.1 (eco-3 to eco-7, signoff-7, signoff-8).
+- ``2026-12-25-grade.rst``: the speed grade rsd_1g25 from its first layout to ``grade-12``: hold and the setup floor, the memories' clock lead and the hook buffers, rsd's pins, the east ready inputs, the grid below M8 and the testbench at 0.8 ns.
 - ``2026-12-25-grid.rst``: the grid's own DRC markers, the top's bump feed, and the grid of grid-1 and grid-2.
