@@ -120,3 +120,8 @@ Known limits of the late change's runs:
 - The offer check allows two cycles of margin, and the reads that follow the dropped count across its wrap need fewer than 256 drops between two reads.
 - The interface states the offer rule for entries only. The bench takes a column dropped from a full log to be counted by its record's first offer as well.
 - A release cut by a configuration reset is tried with two entries, so a release that acted on one of them would show, but a partial release of larger sizes is not tried.
+
+Speed grade rsd_1g25
+--------------------
+
+The grade has the late change's RTL, so the patched bench above judges it unchanged. Sign-off runs it at the grade's first clock, 0.8 ns, and two runs fail there on the RTL and on both netlists: ``random`` with seed 2 at cycle 4,749 and ``faillog`` at cycle 57,185. The bench counts ``core_clk`` cycles as ``round(time / period)`` at each clock edge. A rising edge falls at k + 0.5 periods, and at 0.8 ns that quotient, taken from a time in picoseconds, lands just under k + 0.5 on about a third of the edges, so those edges count one cycle short and the bench's history of ``irq`` and of releases slips by a cycle. The same compiled bench passes both runs at 0.6, 0.7, 0.75, 1.0, 1.25 and 2.0 ns and fails them at 0.79, 0.81 and 0.9 ns, which are the periods at which that count goes wrong, and the RTL, being cycle-based, does the same at every period. The bench is kept as it stands, so the failing items are listed as open in the grade's sign-off configuration, and ``make grade-bench`` runs all 16 runs of the grade's RTL at 0.75 ns in their place. Sign-off's coverage and mutant checks cannot start while the base run fails, so for the grade they rest on the same RTL and bench at 1.0 ns in the ECO's sign-off. A bench that counted edges instead of dividing the time would serve any period.
