@@ -69,3 +69,42 @@ Release 1.1 is commit 79dfb61, which adds the documents, the pending row's figur
    SIGNOFF FAIL rsd-eco (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
 
 ``make handoff`` on the same build (run ``handoff-4``) wrote the views of both databases, and the views check passed on both. A CI run (``bash .ci/run``, with an empty home folder) on a fresh clone of 79dfb61 ended in ``ci: 6 passed, 0 failed`` after 8.5 minutes.
+
+Release 1.2 runs
+================
+
+Run ``signoff-9`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 2b8dfdf, with the locked limits beside it. It took 79 minutes on 15 cores: the frozen design, the late change's ECO and the grade ``rsd_1g25``, each from synthesis to GDS with its sign-off and own checks, and it wrote ``runs/signoff.csv``. The verdict lines of the three sign-offs are in ``runs/signoff-9/``.
+
+The grade shares constraints and scripts that release 1.1 held for ``rsd`` alone (``constraints/rsd_func.sdc``, ``flow/setup.tcl``, ``flow/cts.tcl``, ``flow/eco.tcl``, ``flow/pins.tcl``, ``flow/pdn.tcl`` and the make includes), generalized with ``rsd``'s values as defaults. In ``signoff-9`` the frozen design's synthesized netlist, placed, routed and final DEFs and final netlist were the same, byte for byte, as those of ``signoff-8`` (the final DEF's SHA-256 begins 8e096755), and so were the ECO's routed and final DEFs and final netlist. Every sign-off figure of both equals that of ``signoff-8``, apart from the bench's simulation time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup SS
+     - hold FF
+     - IR drop
+     - own checks
+   * - ``rsd``
+     - SIGNOFF PASS, 28 checks (record written, not compared)
+     - +124.3 ps
+     - +10.3 ps
+     - 2.18%
+     - all passed
+   * - ``rsd-eco``
+     - SIGNOFF OPEN, 28 checks passed, equiv open
+     - +116.4 ps
+     - +11.4 ps
+     - 2.17%
+     - all passed
+   * - ``rsd_1g25``
+     - SIGNOFF OPEN, 24 checks passed, bench, coverage, mutants and gatesim open
+     - +48.9 ps at 800 ps
+     - +12.0 ps
+     - 2.55%
+     - all passed, among them hold 12.01 ps at FF, clock slew 52.35 ps at SS, drop 2.85% with the bumps 3 um off, ``grade-bench`` 16 of 16 at 0.75 ns
+
+The grade's database is the same, byte for byte, as that of ``grade-12``. What is open on it is the testbench's count of cycles at 0.8 ns (run record of the speed grade).
+
+``make`` on the same build (run ``handoff-5``) wrote the views of all three databases and drew both pictures, which came out the same as the committed ones, and the views check passed on each. The grade's abstract is the same file, byte for byte, as ``rsd``'s.

@@ -33,3 +33,20 @@ rsd-eco,setup_slack_ns,0.116369
 rsd-eco,synth_cells,54548
 rsd-eco,timed_endpoints,31860
 rsd-eco,wire_length_um,428341
+rsd_1g25,bench_backpressure_segment_cycles,4440
+rsd_1g25,bench_interface_cycles,4097
+rsd_1g25,bench_records_segment_cycles,4096
+rsd_1g25,bench_segment_cycles,4096
+rsd_1g25,cell_area_um2,8615.61
+rsd_1g25,core_area_um2,33568.2
+rsd_1g25,die_area_um2,34371.4
+rsd_1g25,excepted_endpoints,4
+rsd_1g25,exceptions,6
+rsd_1g25,hold_slack_ns,0.012007
+rsd_1g25,max_delays_ns,2.4
+rsd_1g25,period_ns,0.8
+rsd_1g25,power_mw,185.684
+rsd_1g25,setup_slack_ns,0.04886
+rsd_1g25,synth_cells,55118
+rsd_1g25,timed_endpoints,31860
+rsd_1g25,wire_length_um,385348

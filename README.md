@@ -1,44 +1,49 @@
 # antiparos-rsd
 
-`rsd` is the stripe-level Reed-Solomon erasure-and-error decoder of an SSD controller. Each byte column of a stripe of up to 32 NAND pages is a codeword over GF(2^8) with up to four parity pages. The block rebuilds the pages whose LDPC decode failed and corrects the byte errors that LDPC left in the others, with 2e + f <= P. Stripe segments come in on a 128-bit AXI4-Stream, rebuilt pages leave on a 64-bit AXI4-Stream and residual corrections as 32-bit records, and an AXI4-Lite slave on a half-rate clock holds counters and interrupts. It is one flat block in ASAP7 at 1.0 GHz with three solver lanes, about 58,000 placed cells and 21 SRAM macros.
+`rsd` is the stripe-level Reed-Solomon erasure-and-error decoder of an SSD controller. Each byte column of a stripe of up to 32 NAND pages is a codeword over GF(2^8) with up to four parity pages. The block rebuilds the pages whose LDPC decode failed and corrects the byte errors that LDPC left in the others, with 2e + f <= P. Stripe segments come in on a 128-bit AXI4-Stream, rebuilt pages leave on a 64-bit AXI4-Stream and residual corrections as 32-bit records, and an AXI4-Lite slave on a half-rate clock holds counters and interrupts. It is one flat block in ASAP7 at 1.0 GHz with three solver lanes, about 58,000 placed cells and 21 SRAM macros, and comes in a second grade, `rsd_1g25`, at 1.25 GHz.
 
 ![Routed rsd](doc/layout.png)
 
-The picture, made by `make layout-image`, shows the routed frozen block of runs `signoff-4` to `signoff-8`: the 16 syndrome macros in four columns (A0, A1, B0, B1) west of centre with the accumulator slices in the channels between them, the context memory at the top of the last column, the three solver lanes in colour in the centre, the four reconstruction macros (R0 to R3) near the east edge with the record queue between them, and the status and register logic at the north edge. M7 signal wiring is drawn in pink. The strip below it is a 10 x 2.5 um window of M7 where the signal nets use it most: wires run on two of every three tracks, and the dim lines are the blockages that keep every third track free for the controller's buses.
+The picture, made by `make layout-image`, shows the routed frozen block of runs `signoff-4` to `signoff-9`: the 16 syndrome macros in four columns (A0, A1, B0, B1) west of centre with the accumulator slices in the channels between them, the context memory at the top of the last column, the three solver lanes in colour in the centre, the four reconstruction macros (R0 to R3) near the east edge with the record queue between them, and the status and register logic at the north edge. M7 signal wiring is drawn in pink. The strip below it is a 10 x 2.5 um window of M7 where the signal nets use it most: wires run on two of every three tracks, and the dim lines are the blockages that keep every third track free for the controller's buses.
 
 ## Targets and results
 
-Release 1.1 of the block is commit 79dfb61. It changes the late change's ECO stage only, so that the ECO database keeps the specification's hold margin: each frozen clock net that the new registers need keeps one new clock buffer at its driver, hold is repaired to 12 ps on every endpoint, frozen ones included, and the stage times both modes at SS, TT and FF on sign-off's extraction (run record of the late change at the hold margin). Both sign-off configurations now take their bump points from `make bumps`, and `make check-bumps` holds them to the routed straps. The frozen RTL, scripts and database are those of release 1.0 (commit 4339a02), which builds from its own checkout with `make signoff` as in run `signoff-6`.
+Release 1.2 of the block is the commit that adds run `signoff-9` to `runs/signoff.csv`. It adds `rsd_1g25`, the block with the late change at 1.25 GHz for the controller's next generation (specification, section Speed grade rsd_1g25). The grade is built from synthesis at 800 ps by the flow of `rsd`, from the late change's patched copy, with constraints that read `rsd`'s at the grade's clocks (`constraints/rsd_1g25_*.sdc`) and settings that `flow/rsd_1g25.tcl` changes over `rsd`'s, each with its reason. It is a drop-in for `rsd` at the top: the same die, pins, macro places, M7 reservation, supply pins, bump pattern and abstract, with other timing views. `make` builds it into `build/rsd_1g25/` beside the other two databases, and `signoff/rsd_1g25.toml` signs it off to its own locked limits.
 
-Run `signoff-8` is `make signoff` from a clean checkout of e2d59a7: it rebuilt both databases from synthesis to GDS and ran sign-off and every own check on each, and wrote `runs/signoff.csv`. The frozen design ended in SIGNOFF PASS with the figures of release 1.0, and `signoff run --release` on it passed (run `release-rsd-1.1`, on a clean checkout of 79dfb61 with the build of `signoff-8`, whose databases 79dfb61 builds, since it adds only documents, the pending row's figures and `runs/signoff.csv`). The ECO ended in SIGNOFF OPEN with one item on `signoff/pending` (below). Every own check passed on both. The commits after 79dfb61 change the README and the run records, and put two repeated steps of the late change's routing stage into one procedure, after which the stage wrote the same DEF, byte for byte.
+`rsd` and its ECO database are those of the earlier releases. Release 1.1 is commit 79dfb61 and release 1.0 is commit 4339a02; each builds from its own checkout with `make signoff` (runs `signoff-8` and `signoff-6`). The files that the grade shares with them were generalized so that their databases stay the same: in run `signoff-9` the frozen design's and the ECO's synthesized netlists, DEFs and final netlists were the same, byte for byte, as those of `signoff-8`, and so were all of their sign-off figures.
 
-| target | limit | frozen design | late change (ECO) |
-|---|---|---|---|
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack >= 0 | +124.3 ps (TT +285.1, FF +338.0) | +116.4 ps (TT +214.5, FF +267.7) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (11 ps margin in the specification) | +10.3 ps at FF (TT +13.3, SS +22.4) | +11.4 ps at FF (TT +16.8, SS +25.4) |
-| scan shift, 100 MHz | slack >= 0 | setup +4.80 ns, hold +10.3 ps | setup +4.62 ns, hold +11.4 ps |
-| throughput, `segment_cycles` | <= 4,096 | 4,096 (`interface_cycles` 4,097, 15.996 GB/s) | 4,096 (4,097) |
-| records, two residual errors in every column | <= 4,096 cycles a segment | 4,096 | 4,096 |
-| column decode latency | <= 18 cycles | 12 cycles (lane 10) | 12 cycles |
-| cells after scan | about 48,000 | 53,041 synthesized, 58,205 placed | 54,548 synthesized, 62,061 placed |
-| SLVT share | <= 35% | 0.4% | 0.7% |
-| outline (locked goal `die_area_um2`) | 211.464 x 162.540 um, 46% at start | 34,371.36 um² (1.301), 46.18% on the floorplan, 47.37% final | unchanged, 48.82% final |
-| pins, pin order, macros, placement | ECO: as frozen | all 402 pins on their edges | unchanged; 4,148 cells added, 292 removed, none moved or resized |
-| scan chains | 16, within 10% | 407 to 408 flops, every bit shifted as predicted | 440 to 441 flops, every bit shifted as predicted |
-| clock skew at port registers, clock slew | <= 50 ps, <= 60 ps | 11.3 ps, 24.1 ps | 32.3 ps, 53.9 ps |
-| routing layers and M7 reservation | signals M1 to M7, every third M7 track free | no signal above M7, none of 1,102 reserved tracks used | the same |
-| static IR drop at the workload, fed at the top's bumps | <= 3% per rail | 2.18% (15.2 mV) | 2.17% |
-| DRC, LVS, router checks | clean | clean | clean |
-| equivalence | pass | pass | to the RTL: pass (sign-off's `rtl`, `make eco-equiv`); to the resynthesized netlist: open, see below |
-| gate-level runs | pass | pass | pass |
-| coverage (lines, branches) | >= 90% | 100%, 100% | 100%, 100% |
-| mutants (all, control) | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% |
+Run `signoff-9` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 2b8dfdf: it rebuilt all three databases from synthesis to GDS, ran sign-off and every own check on each, and wrote `runs/signoff.csv`. The frozen design ended in SIGNOFF PASS and the ECO in SIGNOFF OPEN on its one pending item, as in release 1.1. The grade ended in SIGNOFF OPEN: every layout, timing, power and drop check passed, and what is open is the testbench's runs at 0.8 ns, below. Every own check passed on all three. The commits after 2b8dfdf change only documents and `runs/`.
 
-The frozen design is signed off. The ECO is not: sign-off's equivalence check of the final netlist with the resynthesized one leaves registers of the lanes undecided (212 of 7,056 at the default time-outs in `signoff-8`, as in release 1.0). The final netlist keeps the frozen gates of the lanes' unchanged cones, which resynthesis built in other shapes, and the check's solver stops at its conflict limit on the GF multiply trees between them. It stands in `signoff/pending` as a fault of the tool; sign-off's own `rtl` check of the final netlist against the patched RTL passes, and `make eco-equiv` proves the two equal. `signoff run --release` on the ECO therefore fails on that open item (run `release-eco-1.1`). Flat timing across levels does not apply to a flat block. Figures that involve the memories rest on the kit's typical-only views and are estimates, and sign-off's DRC reads the kit's deck on a sample of 75 of the die's 374 windows.
+| target | limit (`rsd` and ECO; grade where it differs) | frozen design (release 1.0) | late change, ECO (release 1.1) | 1.25 GHz grade `rsd_1g25` (release 1.2) |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz; grade at 1.25 GHz | +124.3 ps (TT +285.1, FF +338.0) | +116.4 ps (TT +214.5, FF +267.7) | +48.9 ps at 800 ps (TT +132.3, FF +175.3) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (11 ps margin in the specification; an own check for the grade) | +10.3 ps at FF (TT +13.3, SS +22.4) | +11.4 ps at FF (TT +16.8, SS +25.4) | +12.0 ps at FF (TT +18.4, SS +28.1) |
+| scan shift, 100 MHz | slack >= 0 | setup +4.80 ns, hold +10.3 ps | setup +4.62 ns, hold +11.4 ps | setup +4.79 ns, hold +12.0 ps |
+| throughput, `segment_cycles` | <= 4,096 | 4,096 (`interface_cycles` 4,097, 15.996 GB/s) | 4,096 (4,097) | 4,096 (4,097), 20.0 GB/s at 1.25 GHz |
+| records, two residual errors in every column | <= 4,096 cycles a segment | 4,096 | 4,096 | 4,096 |
+| column decode latency | <= 18 cycles | 12 cycles (lane 10) | 12 cycles | 12 cycles |
+| cells after scan | about 48,000; grade at most 96,000 | 53,041 synthesized, 58,205 placed | 54,548 synthesized, 62,061 placed | 55,118 synthesized, 59,758 placed |
+| SLVT share | <= 35% | 0.4% | 0.7% | 1.0% |
+| outline (locked goal `die_area_um2`) | 211.464 x 162.540 um | 34,371.36 um² (1.301), 46.18% on the floorplan, 47.37% final | unchanged, 48.82% final | unchanged, 47.44% on the floorplan |
+| pins, pin order, macros, placement | ECO: as frozen; grade: as `rsd` | all 402 pins on their edges | unchanged; 4,148 cells added, 292 removed, none moved or resized | every pin, the die, the 21 macros and the abstract as `rsd`'s (`make grade-check-drop-in`) |
+| scan chains | 16, within 10% | 407 to 408 flops, every bit shifted as predicted | 440 to 441 flops, every bit shifted as predicted | 440 to 441 flops, every bit shifted as predicted |
+| clock skew at port registers, clock slew | <= 5% of the period, <= 60 ps at TT; grade: <= 60 ps at every corner (own check) | 11.3 ps, 24.1 ps | 32.3 ps, 53.9 ps | 7.1 ps, 32.5 ps; 52.4 ps at SS on any clock pin |
+| routing layers and M7 reservation | signals M1 to M7, every third M7 track free | no signal above M7, none of 1,102 reserved tracks used | the same | the same |
+| static IR drop at the workload, fed at the top's bumps | <= 3% per rail; grade also with the bumps 3 um off (own check) | 2.18% (15.2 mV) | 2.17% | 2.55% (17.8 mV) at 185.7 mW; 2.85% 3 um off in our analysis |
+| DRC, LVS, router checks | clean | clean | clean | clean |
+| equivalence | pass | pass | to the RTL: pass (sign-off's `rtl`, `make eco-equiv`); to the resynthesized netlist: open, see below | pass |
+| gate-level runs | pass | pass | pass | pass, but for the two runs that the testbench miscounts at 0.8 ns (open, below) |
+| coverage (lines, branches) | >= 90% | 100%, 100% | 100%, 100% | not run at 0.8 ns (open); the same RTL and bench give 100%, 100% in the ECO's sign-off |
+| mutants (all, control) | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% | not run at 0.8 ns (open); 96.7%, 95% on the same RTL and bench in the ECO's sign-off |
+
+The frozen design is signed off. The ECO is not: sign-off's equivalence check of the final netlist with the resynthesized one leaves registers of the lanes undecided (212 of 7,056 at the default time-outs in `signoff-8`, as in release 1.0). The final netlist keeps the frozen gates of the lanes' unchanged cones, which resynthesis built in other shapes, and the check's solver stops at its conflict limit on the GF multiply trees between them. It stands in `signoff/pending` as a fault of the tool; sign-off's own `rtl` check of the final netlist against the patched RTL passes, and `make eco-equiv` proves the two equal. `signoff run --release` on the ECO therefore fails on that open item (run `release-eco-1.1`). The grade is not signed off either. Sign-off runs the testbench at the grade's first clock, 0.8 ns, and there two of its runs (`random` with seed 2 and `faillog`) fail on the RTL and on both netlists, because the testbench counts cycles as `round(time / period)` at each clock edge, which at 0.8 ns counts about a third of the rising edges one cycle short. The same compiled testbench passes both runs at 0.6, 0.7, 0.75, 1.0, 1.25 and 2.0 ns and fails them at 0.79, 0.81 and 0.9 ns, exactly where that count slips, and the RTL is cycle-based. The testbench is kept as it judged release 1.1, so these runs, and the coverage and mutant checks that cannot start without them, stand in `signoff/pending` with this cause; `make grade-bench` runs all 16 runs of the grade's RTL at 0.75 ns in their place, and coverage and mutants were judged on the same RTL and testbench at 1.0 ns in the ECO's sign-off (verification notes, section Speed grade rsd_1g25). `signoff run --release` on the grade therefore fails on those open items (run `release-grade-1.2`). Flat timing across levels does not apply to a flat block. Figures that involve the memories rest on the kit's typical-only views and are estimates, and sign-off's DRC reads the kit's deck on a sample of 75 of the die's 374 windows.
 
 What is open or weak:
 
 - The ECO's equivalence check, above.
+- The grade's testbench runs at 0.8 ns, above. A testbench that counted clock edges instead of dividing the time would judge the grade at its own clock.
+- The grade's drop with the bumps 3 um off reads 2.85% in our own analysis, which reads its grid 0.15% below sign-off at the nominal bumps, so the top keeps the 3 um tolerance with little to spare (integration notes, section Speed grade rsd_1g25).
+- The grade's timing models put its registers about 120 ps later than `rsd`'s at SS, because three delay cells ahead of its register tree give the memories the clock lead that holds their write pins. The port budgets count from that arrival, but a top that balances its clock to the block must use the grade's own models.
 - The frozen design's own sign-off reads hold down to +10.3 ps at FF on 38 endpoints, most of them memory write pins, where its flow read the 11 ps margin. The ECO database, which the controller carries, repairs those endpoints too.
 - The ECO's new clock buffers delay the frozen registers' clock by 1.3 to 1.9 ps on average at FF and up to 4.4 ps, partly through coupling to new wires. The hold repair covers it, with 343 delay cells.
 - Only 42 of the ECO's new cells lie in the three squares kept free for it: the legalizer put them beside the logic they join, and pulling them into the squares cost 75 ps of setup in release 1.0's trial (run record of the late change).
@@ -51,11 +56,17 @@ Known deviations from the kit's DRC deck, in rules that stock blocks also break 
 
 A column whose root search finds fewer distinct roots below n than L + f is reported uncorrectable, and its address goes into a 16-entry fail log read over AXI4-Lite (specification, section Late change; interface, section Fail log). It is taken as an ECO on the frozen routed database: the RTL and test changes are patches in `eco/` that make applies to a copy, the stage in `flow/late_change.mk` copies the changed logic into the database with every frozen cell locked, and `signoff/rsd_eco.toml` signs it off to the same locked limits with a `[frozen]` table on the frozen layout.
 
+### Speed grade rsd_1g25
+
+![Routed rsd_1g25](doc/layout_rsd_1g25.png)
+
+The routed grade of run `signoff-9` (`make grade-layout-image`), with the same floorplan as `rsd`. What the grade changes over `rsd`'s flow, each with its run, is in `flow/rsd_1g25.tcl` and the run record of the speed grade: hold repaired to 12 ps with a 40 ps setup floor, the memories' write pins held by an 85 ps clock lead from three delay cells ahead of the register tree and a buffer of its own for each memory hook, the pins copied from `rsd`'s floorplan, more padding in the root search, and M5 straps at 0.576 um over the memories and a second set of core M5 straps from x 12 to 126 um for the drop with the bumps 3 um off. M8, M9 and the bumps are `rsd`'s.
+
 ## Build and test
 
-The test command is `make ci`. It runs the reference model's and the checks' tests, the unit benches, the sign-off groups lock, design, bench and mutants, the layout flow through global placement, a proof that the placed netlist with its scan chains equals the RTL, the early sign-off on the placed design, and the floorplan and scan checks.
+The test command is `make ci`. It runs the reference model's and the checks' tests, the unit benches, the sign-off groups lock, design, bench and mutants, the layout flow through global placement, a proof that the placed netlist with its scan chains equals the RTL, the early sign-off on the placed design, the floorplan and scan checks, and the grade's early sign-off on its placed design. It took 8 minutes on d08bd44.
 
-`make` rebuilds every result from the committed files into `build/`. `make final` runs the layout to the extracted database, and `make signoff` runs the whole sign-off and the project's own checks.
+`make` rebuilds every result from the committed files into `build/`: the three databases (`build/rsd`, `build/rsd_eco`, `build/rsd_1g25`), their hand-off views and the pictures. `make final` runs `rsd`'s layout to the extracted database, `make eco-gds` the ECO's and `make grade-final` the grade's, and `make signoff` runs the whole sign-off and the project's own checks on all three. Release 1.1 builds from a checkout of 79dfb61 and release 1.0 from a checkout of 4339a02, each with `make signoff`.
 
 The project needs:
 
