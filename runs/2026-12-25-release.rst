@@ -108,3 +108,11 @@ The grade shares constraints and scripts that release 1.1 held for ``rsd`` alone
 The grade's database is the same, byte for byte, as that of ``grade-12``. What is open on it is the testbench's count of cycles at 0.8 ns (run record of the speed grade).
 
 ``make`` on the same build (run ``handoff-5``) wrote the views of all three databases and drew both pictures, which came out the same as the committed ones, and the views check passed on each. The grade's abstract is the same file, byte for byte, as ``rsd``'s.
+
+Release 1.2 is commit 0e7d3b6, which adds the documents, ``runs/signoff.csv`` and the verdict lines to 2b8dfdf, so its databases are those of ``signoff-9``. ``signoff run signoff/rsd.toml --release`` on a clean checkout of 0e7d3b6 with the build of ``signoff-9`` (run ``release-rsd-1.2``) ended::
+
+   SIGNOFF PASS rsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/rsd_1g25.toml --release`` on the same checkout and build (run ``release-grade-1.2``) cannot pass while the testbench's runs at 0.8 ns stay open. Every other check passed, the record check among them, and it ended::
+
+   SIGNOFF FAIL rsd_1g25 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -699,6 +699,28 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      - -
      - -
      - -
+   * - release-rsd-1.2
+     - 0e7d3b6 (clean checkout, build of signoff-9), frozen
+     - 3
+     - signoff --release, SIGNOFF PASS
+     - +124.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 58,205
+     - 8,174.0
+   * - release-grade-1.2
+     - 0e7d3b6 (clean checkout, build of signoff-9), rsd_1g25
+     - 3
+     - signoff --release, SIGNOFF FAIL on bench, coverage, mutants and gatesim (pending items not allowed)
+     - +48.9 (sign-off, 800 ps)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 59,758
+     - 8,615.6
 
 Records
 -------
@@ -715,7 +737,7 @@ Records
 - ``2026-12-25-ir.rst``: where the static drop lay and how the grid changed.
 - ``2026-12-25-signoff-2.rst``: the power grid change and the whole sign-offs that passed (signoff-2 and signoff-3).
 - ``2026-12-25-timing.rst``: the flow's timing against sign-off's and the hold ECO's margin (timing-1 to timing-3, and the rerouting probes reroute-1 to reroute-3, which leave the layout as it was).
-- ``2026-12-25-release.rst``: the release runs, for release 1.0 (signoff-6, release-rsd, release-eco), release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1) and release 1.2 (signoff-9, handoff-5), with the verdict lines in ``signoff-6/``, ``signoff-8/`` and ``signoff-9/``.
+- ``2026-12-25-release.rst``: the release runs, for release 1.0 (signoff-6, release-rsd, release-eco), release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1) and release 1.2 (signoff-9, handoff-5, release-rsd-1.2, release-grade-1.2), with the verdict lines in ``signoff-6/``, ``signoff-8/`` and ``signoff-9/``.
 - ``2026-12-25-eco.rst``: the late change's ECO stage and its sign-offs (eco-1, eco-2).
 - ``2026-12-25-eco-hold.rst``: the late change at the hold margin: clock buffers on frozen nets, hold repair on every endpoint, and the runs for release 1.1 (eco-3 to eco-7, signoff-7, signoff-8).
 - ``2026-12-25-grade.rst``: the speed grade rsd_1g25 from its first layout to ``grade-12``: hold and the setup floor, the memories' clock lead and the hook buffers, rsd's pins, the east ready inputs, the grid below M8 and the testbench at 0.8 ns.

@@ -8,11 +8,11 @@ The picture, made by `make layout-image`, shows the routed frozen block of runs 
 
 ## Targets and results
 
-Release 1.2 of the block is the commit that adds run `signoff-9` to `runs/signoff.csv`. It adds `rsd_1g25`, the block with the late change at 1.25 GHz for the controller's next generation (specification, section Speed grade rsd_1g25). The grade is built from synthesis at 800 ps by the flow of `rsd`, from the late change's patched copy, with constraints that read `rsd`'s at the grade's clocks (`constraints/rsd_1g25_*.sdc`) and settings that `flow/rsd_1g25.tcl` changes over `rsd`'s, each with its reason. It is a drop-in for `rsd` at the top: the same die, pins, macro places, M7 reservation, supply pins, bump pattern and abstract, with other timing views. `make` builds it into `build/rsd_1g25/` beside the other two databases, and `signoff/rsd_1g25.toml` signs it off to its own locked limits.
+Release 1.2 of the block is commit 0e7d3b6. It adds `rsd_1g25`, the block with the late change at 1.25 GHz for the controller's next generation (specification, section Speed grade rsd_1g25). The grade is built from synthesis at 800 ps by the flow of `rsd`, from the late change's patched copy, with constraints that read `rsd`'s at the grade's clocks (`constraints/rsd_1g25_*.sdc`) and settings that `flow/rsd_1g25.tcl` changes over `rsd`'s, each with its reason. It is a drop-in for `rsd` at the top: the same die, pins, macro places, M7 reservation, supply pins, bump pattern and abstract, with other timing views. `make` builds it into `build/rsd_1g25/` beside the other two databases, and `signoff/rsd_1g25.toml` signs it off to its own locked limits.
 
 `rsd` and its ECO database are those of the earlier releases. Release 1.1 is commit 79dfb61 and release 1.0 is commit 4339a02; each builds from its own checkout with `make signoff` (runs `signoff-8` and `signoff-6`). The files that the grade shares with them were generalized so that their databases stay the same: in run `signoff-9` the frozen design's and the ECO's synthesized netlists, DEFs and final netlists were the same, byte for byte, as those of `signoff-8`, and so were all of their sign-off figures.
 
-Run `signoff-9` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 2b8dfdf: it rebuilt all three databases from synthesis to GDS, ran sign-off and every own check on each, and wrote `runs/signoff.csv`. The frozen design ended in SIGNOFF PASS and the ECO in SIGNOFF OPEN on its one pending item, as in release 1.1. The grade ended in SIGNOFF OPEN: every layout, timing, power and drop check passed, and what is open is the testbench's runs at 0.8 ns, below. Every own check passed on all three. The commits after 2b8dfdf change only documents and `runs/`.
+Run `signoff-9` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 2b8dfdf: it rebuilt all three databases from synthesis to GDS, ran sign-off and every own check on each, and wrote `runs/signoff.csv`. The frozen design ended in SIGNOFF PASS and the ECO in SIGNOFF OPEN on its one pending item, as in release 1.1. The grade ended in SIGNOFF OPEN: every layout, timing, power and drop check passed, and what is open is the testbench's runs at 0.8 ns, below. Every own check passed on all three. The commits after 2b8dfdf change only documents and `runs/`, so 0e7d3b6 builds the databases of `signoff-9`. On a clean checkout of 0e7d3b6 with that build, `signoff run --release` passed on the frozen design (run `release-rsd-1.2`: SIGNOFF PASS, 29 checks, the record check among them) and failed on the grade on its open items alone (run `release-grade-1.2`: bench, coverage, mutants and gatesim failed, 25 checks passed, the record check among them). `make` on that build (run `handoff-5`) wrote the views of all three databases, and the views check passed on each.
 
 | target | limit (`rsd` and ECO; grade where it differs) | frozen design (release 1.0) | late change, ECO (release 1.1) | 1.25 GHz grade `rsd_1g25` (release 1.2) |
 |---|---|---|---|---|
