@@ -33,7 +33,7 @@ index bdd84fe..ff6e32b 100644
  # every port: a neighbour's flop through a BUFx4, and a BUFx4 input plus about 20 um of wire
  [[timing.port]]
 diff --git a/tb/rsd_tb.sv b/tb/rsd_tb.sv
-index 35f266b..2b76fc9 100644
+index 77da5cc..003ee8d 100644
 --- a/tb/rsd_tb.sv
 +++ b/tb/rsd_tb.sv
 @@ -10,6 +10,7 @@ module rsd_tb;
@@ -81,7 +81,7 @@ index 35f266b..2b76fc9 100644
    longint desc_time [MAX_SEGMENTS];
    longint stall_cycles [MAX_SEGMENTS];
  
-@@ -229,6 +240,7 @@ module rsd_tb;
+@@ -235,6 +246,7 @@ module rsd_tb;
    int page_ptr = 0;
    int rec_ptr = 0;
    int rec_segment = 0;
@@ -89,7 +89,7 @@ index 35f266b..2b76fc9 100644
    bit restart_ack = 1'b0;
  
    function automatic logic [31:0] expected_counter(int slot);
-@@ -247,6 +259,36 @@ module rsd_tb;
+@@ -253,6 +265,36 @@ module rsd_tb;
      return value;
    endfunction
  
@@ -126,7 +126,7 @@ index 35f266b..2b76fc9 100644
    function automatic logic [2:0] expected_status();
      logic [2:0] value;
      value = status_offset;
-@@ -342,6 +384,10 @@ module rsd_tb;
+@@ -348,6 +390,10 @@ module rsd_tb;
          end
  
          // records
@@ -137,7 +137,7 @@ index 35f266b..2b76fc9 100644
          if (rec_valid === 1'b1 && rec_ptr >= seg_rec_start[segments_started])
            fail($sformatf("rec_valid with no record due (record %0d, data %h)", rec_ptr, rec_data));
          else if (rec_valid === 1'b1 && rec_ready) begin
-@@ -386,6 +432,7 @@ module rsd_tb;
+@@ -392,6 +438,7 @@ module rsd_tb;
        segments_sent = restart_segment;
        page_ptr = seg_page_start[restart_segment];
        rec_ptr = seg_rec_start[restart_segment];
@@ -145,7 +145,7 @@ index 35f266b..2b76fc9 100644
        rec_segment = restart_segment;
        source_stalled = 1'b0;
      end
-@@ -700,10 +747,18 @@ module rsd_tb;
+@@ -706,10 +753,18 @@ module rsd_tb;
      check_registers(where);
    endtask
  
@@ -164,7 +164,7 @@ index 35f266b..2b76fc9 100644
      cfg_cycles(3);
      if (irq !== |(expected_status() & irq_enable_shadow))
        fail($sformatf("%s: irq %b with status %b and enable %b", where, irq, expected_status(), irq_enable_shadow));
-@@ -726,6 +781,9 @@ module rsd_tb;
+@@ -732,6 +787,9 @@ module rsd_tb;
      counter_base = segments_sent;
      status_offset = '0;
      status_base = segments_sent;
@@ -174,7 +174,7 @@ index 35f266b..2b76fc9 100644
    endtask
  
    // wait until beat index beat of the stream has been taken
-@@ -858,8 +916,11 @@ module rsd_tb;
+@@ -864,8 +922,11 @@ module rsd_tb;
  
    task automatic run_range();
      write_enable(3'b111);
@@ -188,7 +188,7 @@ index 35f266b..2b76fc9 100644
    endtask
  
    // events: segments 0 to 6 of tests/cases/events
-@@ -1020,6 +1081,7 @@ module rsd_tb;
+@@ -1026,6 +1087,7 @@ module rsd_tb;
          core_cycles(4);
          expect_read(REG_SEG_DONE, 32'h0, "resets, counter read during a core reset");
          expect_read(REG_COL_UNCORRECTABLE, 32'h0, "resets, counter read during a core reset");
@@ -196,7 +196,7 @@ index 35f266b..2b76fc9 100644
          expect_read(REG_IRQ_ENABLE, 32'h7, "resets, IRQ_ENABLE kept through a core reset");
        end
      join
-@@ -1208,10 +1270,10 @@ module rsd_tb;
+@@ -1214,10 +1276,10 @@ module rsd_tb;
      expect_read(12'h006, 32'(value), "axil, PARAM at 0x006");
      expect_read(12'h003, ID_VALUE, "axil, ID at 0x003");
  
@@ -209,7 +209,7 @@ index 35f266b..2b76fc9 100644
      end
      foreach (unlisted[i]) begin
        axil_write(unlisted[i], random32(), 4'hF);
-@@ -1337,6 +1399,508 @@ module rsd_tb;
+@@ -1343,6 +1405,508 @@ module rsd_tb;
      axil_random = 1'b0;
    endtask
  
@@ -718,7 +718,7 @@ index 35f266b..2b76fc9 100644
    // random: random segments and random handshakes everywhere, counters and status read while they change
    task automatic run_random();
      logic [31:0] last_seen [COUNTERS];
-@@ -1344,6 +1908,7 @@ module rsd_tb;
+@@ -1350,6 +1914,7 @@ module rsd_tb;
      logic [2:0] status_seen;
      logic [2:0] status_final;
      int slot;
@@ -726,7 +726,7 @@ index 35f266b..2b76fc9 100644
      valid_percent = 70;
      page_ready_percent = 60;
      rec_ready_percent = 65;
-@@ -1354,11 +1919,15 @@ module rsd_tb;
+@@ -1360,11 +1925,15 @@ module rsd_tb;
      status_final = status_offset;
      for (int s = status_base; s < seg_count; s++)
        status_final = status_final | 3'(seg_field(s, F_STATUS));
@@ -744,7 +744,7 @@ index 35f266b..2b76fc9 100644
          axil_read(REG_IRQ_STATUS, value);
          if ((value[2:0] & status_seen) != status_seen || (value[2:0] & ~status_final) != 3'b0 || value[31:3] != 0)
            fail($sformatf("random: IRQ_STATUS read %h, earlier %b, at the end %b", value, status_seen, status_final));
-@@ -1383,8 +1952,10 @@ module rsd_tb;
+@@ -1389,8 +1958,10 @@ module rsd_tb;
  
    task automatic load_case();
      string prefix;
@@ -757,7 +757,7 @@ index 35f266b..2b76fc9 100644
      $readmemh({prefix, ".page.hex"}, page_mem);
      $readmemh({prefix, ".rec.hex"}, rec_mem);
      $readmemh({prefix, ".seg.hex"}, seg_mem);
-@@ -1392,13 +1963,16 @@ module rsd_tb;
+@@ -1398,13 +1969,16 @@ module rsd_tb;
      page_count = int'(page_mem[0][31:0]);
      rec_count = int'(rec_mem[0]);
      seg_count = int'(seg_mem[0]);
@@ -774,7 +774,7 @@ index 35f266b..2b76fc9 100644
        seg_page_start[s + 1] = seg_page_start[s] + seg_field(s, F_PAGE_BEATS);
        seg_rec_start[s + 1] = seg_rec_start[s] + seg_field(s, F_RECORDS);
        stall_cycles[s] = 0;
-@@ -1408,10 +1982,23 @@ module rsd_tb;
+@@ -1414,10 +1988,23 @@ module rsd_tb;
        seg_first[s] = seg_first[seg_count];
        seg_page_start[s] = seg_page_start[seg_count];
        seg_rec_start[s] = seg_rec_start[seg_count];
@@ -799,7 +799,7 @@ index 35f266b..2b76fc9 100644
    endtask
  
    initial begin
-@@ -1431,7 +2018,8 @@ module rsd_tb;
+@@ -1437,7 +2024,8 @@ module rsd_tb;
        default: case_name = test_name;
      endcase
      case (test_name)
@@ -809,7 +809,7 @@ index 35f266b..2b76fc9 100644
        default: begin
          $display("BENCH FAIL: unknown test %s", test_name);
          $finish(0);
-@@ -1457,6 +2045,7 @@ module rsd_tb;
+@@ -1463,6 +2051,7 @@ module rsd_tb;
        "errors": run_errors();
        "resets": run_resets();
        "axil": run_axil();

@@ -170,9 +170,14 @@ module rsd_tb;
     return random_below(100) < percent;
   endfunction
 
-  // core_clk cycles from time zero, rounded; rising edge k and the falling edge after it give k + 1
+  // core_clk cycles: the count of rising edges so far, so rising edge k and the falling edge after it give k + 1. The
+  // clock process counts each edge just before it drives it, so every process that the edge wakes reads a count that
+  // includes it. An integer count holds at any period; dividing the time by the period did not, where an edge's time
+  // in binary lies just under k + 0.5 periods.
+  longint core_edges = 0;
+
   function automatic longint now_cycle();
-    return longint'($realtime / period_ns);
+    return core_edges;
   endfunction
 
   task automatic fail(input string message);
@@ -194,6 +199,7 @@ module rsd_tb;
     end
     forever begin
       #(period_ns / 2.0);
+      core_edges = core_edges + 1;
       core_clk = 1'b1;
       cfg_clk = ~cfg_clk;
       #(period_ns / 2.0);
