@@ -21,6 +21,10 @@ export RTL_FILES
 
 .PHONY: all synth equiv equiv-place sdc-check sim ci unit-tests FORCE
 .DELETE_ON_ERROR:
+# The rules of the late change and the speed grade call make again for each file of theirs that another rule needs,
+# so two of them side by side would build the same stage twice into one folder: targets run one at a time even under
+# -j, and each tool keeps the thread count that tools/tools.mk gives it.
+.NOTPARALLEL:
 
 all: handoff layout-image
 
@@ -29,8 +33,7 @@ all: handoff layout-image
 # $(call stamp,FILES,SETTINGS)
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; } > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
