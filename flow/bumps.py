@@ -28,13 +28,19 @@ def parse_arguments():
     parser.add_argument("--vsrc", metavar="FOLDER",
                         help="write the points as OpenROAD voltage-source files FOLDER/VDD.vsrc and FOLDER/VSS.vsrc")
     parser.add_argument("--shift", nargs=2, type=float, metavar=("DX", "DY"), default=(0.0, 0.0),
-                        help="move the bump pattern by DX, DY um, for --vsrc only")
+                        help="move the bump pattern by DX, DY um, for --vsrc and --moved-copy only")
+    parser.add_argument("--moved-copy", nargs=2, metavar=("CONFIG", "COPY"),
+                        help="write a copy of the sign-off configuration CONFIG to COPY whose lists feed the pattern "
+                             "moved by --shift, for a drop measurement; nothing else of the copy differs")
     parser.add_argument("--size", type=float, default=STEP,
                         help="side of the square that each point feeds in the voltage-source files, in um")
     parser.add_argument("--supply", type=float, default=0.7, help="voltage of the VDD sources, in V")
     arguments = parser.parse_args()
-    if arguments.shift != (0.0, 0.0) and (arguments.vsrc is None or arguments.write or arguments.check):
-        parser.error("--shift is for --vsrc alone; sign-off's lists keep the centred pattern")
+    if arguments.shift != (0.0, 0.0) and (arguments.write or arguments.check
+                                          or (arguments.vsrc is None and arguments.moved_copy is None)):
+        parser.error("--shift is for --vsrc and --moved-copy alone; sign-off's lists keep the centred pattern")
+    if arguments.moved_copy is not None and (arguments.write or arguments.check or arguments.ends):
+        parser.error("--moved-copy goes with --shift alone")
     return arguments
 
 
@@ -131,9 +137,9 @@ def feed_points(die, straps, ends, shift=(0.0, 0.0)):
     return feeds
 
 
-def source_lines(die, straps, ends):
+def source_lines(die, straps, ends, shift=(0.0, 0.0)):
     lines = []
-    feeds = feed_points(die, straps, ends)
+    feeds = feed_points(die, straps, ends, shift)
     for net in ("VDD", "VSS"):
         points = feeds[net]
         lines.append("sources.%s = [" % net)
@@ -169,13 +175,29 @@ def write_vsrc(folder, die, straps, ends, shift, size, supply):
               % (len(feeds[net]), net, shift[0], shift[1], path))
 
 
+def write_moved_copy(path, copy, die, straps, shift):
+    with open(path) as stream:
+        text = stream.read().splitlines()
+    start, end = source_block(text, path)
+    lines = source_lines(die, straps, False, shift)
+    directory = os.path.dirname(copy)
+    if directory:
+        os.makedirs(directory, exist_ok=True)
+    with open(copy, "w") as stream:
+        stream.write("\n".join(text[:start] + lines + text[end:]) + "\n")
+    print("bumps: wrote %s, the lists of %s moved by %g, %g um" % (copy, path, shift[0], shift[1]))
+
+
 def main():
     arguments = parse_arguments()
     die, straps = read_straps(arguments.def_file)
     if arguments.vsrc is not None:
         write_vsrc(arguments.vsrc, die, straps, arguments.ends, arguments.shift, arguments.size, arguments.supply)
-        if not arguments.write and not arguments.check:
+        if not arguments.write and not arguments.check and arguments.moved_copy is None:
             return
+    if arguments.moved_copy is not None:
+        write_moved_copy(arguments.moved_copy[0], arguments.moved_copy[1], die, straps, arguments.shift)
+        return
     lines = source_lines(die, straps, arguments.ends)
     if not arguments.write and not arguments.check:
         feed = "the M9 strap ends" if arguments.ends else "the top's bumps"

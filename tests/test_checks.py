@@ -1,6 +1,7 @@
 """The layout checks pass on a good layout and fail, each for its own reason, on the bad cases."""
 
 import filecmp
+import json
 import os
 import re
 import subprocess
@@ -487,6 +488,30 @@ def test_bumps_check_fails_on_a_drifted_copy(tmp_path):
     assert code == 1 and "eco.toml" in output and "frozen.toml differ" not in output, output
 
 
+def test_bumps_moved_copy_differs_only_in_its_lists(tmp_path):
+    config = tmp_path / "grade.toml"
+    config.write_text('include = "limits.toml"\n' + BUMP_CONFIG + '[files]\ndef = "x.def"\n')
+    bumps(tmp_path, "--write", str(config))
+    copy = tmp_path / "moved" / "grade.toml"
+    code, output = bumps(tmp_path, "--moved-copy", str(config), str(copy), "--shift", "3", "-3")
+    assert code == 0, output
+    original, moved = config.read_text().splitlines(), copy.read_text().splitlines()
+    assert len(original) == len(moved)
+    changed = [(a, b) for a, b in zip(original, moved) if a != b]
+    # the VDD pad at (75, 50) moves to (78, 47): its points on the strap at x 75 run from y 40 to 54 um
+    assert changed and all(a.startswith('  ["M9"') and b.startswith('  ["M9"') for a, b in changed), changed
+    assert '["M9", 75.000, 40.000]' in copy.read_text() and '["M9", 75.000, 40.000]' not in config.read_text()
+    assert moved[0] == 'include = "limits.toml"' and moved[-1] == 'def = "x.def"'
+
+
+def test_bumps_moved_copy_refuses_a_write(tmp_path):
+    config = tmp_path / "grade.toml"
+    config.write_text(BUMP_CONFIG)
+    code, output = bumps(tmp_path, "--moved-copy", str(config), str(tmp_path / "c.toml"), "--shift", "3", "3",
+                         "--write", str(config))
+    assert code == 2 and "--shift is for --vsrc and --moved-copy alone" in output, output
+
+
 def test_bumps_check_cannot_read_a_configuration_without_lists(tmp_path):
     config = tmp_path / "empty.toml"
     config.write_text('name = "bumps"\n')
@@ -746,7 +771,7 @@ def test_bumps_keep_sign_off_lists_centred(tmp_path):
     config = tmp_path / "frozen.toml"
     config.write_text(BUMP_CONFIG)
     code, output = bumps(tmp_path, "--write", str(config), "--vsrc", str(tmp_path / "moved"), "--shift", "3", "3")
-    assert code == 2 and "--shift is for --vsrc alone" in output, output
+    assert code == 2 and "--shift is for --vsrc and --moved-copy alone" in output, output
     assert config.read_text() == BUMP_CONFIG
 
 
@@ -803,3 +828,40 @@ def test_ir_shift_cannot_check_a_partial_log(tmp_path, log):
 def test_ir_shift_cannot_check_a_missing_log(tmp_path):
     code, output = ir_shift(str(tmp_path / "ir_drop.log"))
     assert code == 2 and "cannot check" in output, output
+
+
+# sign-off's drop with the bumps moved: the summary of the four runs
+def ir_report(folder, vdd="2.5569", vss="2.488", status="pass"):
+    folder.mkdir(parents=True, exist_ok=True)
+    items = [{"name": "drop/VDD", "status": status, "text": vdd + " % (at most 3), 17.9 mV at u_a (1.0, 2.0)"},
+             {"name": "drop/VSS", "status": "pass", "text": vss + " % (at most 3), 17.4 mV at u_b (3.0, 4.0)"}]
+    (folder / "report.json").write_text(json.dumps({"checks": {"ir": {"status": status, "items": items}}}))
+    return "%s=%s" % (folder.name, folder)
+
+
+def ir_moved(*args):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "ir_moved.py"), "--limit", "3", *args],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_ir_moved_gives_the_worst_per_rail(tmp_path):
+    code, output = ir_moved(ir_report(tmp_path / "x3_y3"), ir_report(tmp_path / "x-3_y-3", vdd="2.7612"))
+    assert code == 0 and "worst VDD: 2.76% (17.9 mV) with the bumps moved x-3_y-3" in output, output
+    assert "ir_moved: PASS" in output, output
+
+
+def test_ir_moved_fails_above_the_limit(tmp_path):
+    code, output = ir_moved(ir_report(tmp_path / "x3_y3"), ir_report(tmp_path / "x3_y-3", vdd="3.0100",
+                                                                        status="fail"))
+    assert code == 1 and "VDD is above 3%" in output, output
+
+
+def test_ir_moved_fails_on_a_missing_or_unread_run(tmp_path):
+    code, output = ir_moved(ir_report(tmp_path / "x3_y3"), "x3_y-3=%s" % (tmp_path / "none"))
+    assert code == 1 and "cannot read" in output, output
+    folder = tmp_path / "odd"
+    ir_report(folder)
+    (folder / "report.json").write_text((folder / "report.json").read_text().replace(" % (at most 3)", " percent"))
+    code, output = ir_moved("odd=%s" % folder)
+    assert code == 1 and "cannot read the item drop/VDD" in output, output
