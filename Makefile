@@ -88,12 +88,20 @@ unit-tests:
 	BUILD=$(BUILD)/front bash tests/front/run.sh
 	BUILD=$(BUILD)/back bash tests/back/run.sh verilator
 
-# continuous integration: function, the flow through global placement, equivalence of its netlist, the early
-# sign-off on the placed design and the floorplan and scan targets, and the early sign-off of the 1.25 GHz grade on
-# its placed design. Every step runs, and the summary counts them.
-CI_STEPS := ci-unit ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-grade-early
+# The testbench's cycle count against release 1.2's, which counted from the time (verification notes, section Cycle
+# count): equal logs at 1.0 ns on rsd and the late change, every run of the grade's RTL at 0.79 to 0.9 ns.
+BENCH_COUNT_REF ?= 0e7d3b6
 
-.PHONY: ci ci-unit ci-signoff ci-place ci-equiv ci-early ci-floorplan ci-grade-early
+.PHONY: bench-edge-count
+bench-edge-count:
+	JOBS=$(SIM_THREADS) bash scripts/bench_edge_count.sh $(BENCH_COUNT_REF) $(BUILD)/bench_edge_count
+
+# continuous integration: function, the testbench's runs of the 1.25 GHz grade at its clock, the flow through global
+# placement, equivalence of its netlist, the early sign-off on the placed design and the floorplan and scan targets,
+# and the early sign-off of the grade on its placed design. Every step runs, and the summary counts them.
+CI_STEPS := ci-unit ci-signoff ci-grade-bench ci-place ci-equiv ci-early ci-floorplan ci-grade-early
+
+.PHONY: ci ci-unit ci-signoff ci-grade-bench ci-place ci-equiv ci-early ci-floorplan ci-grade-early
 
 ci-unit: unit-tests
 ci-signoff:
@@ -103,6 +111,7 @@ ci-equiv: equiv-place
 ci-early: place
 	signoff run signoff/rsd.toml --early $(RESULTS)/3_place.def --out $(BUILD)/signoff/early
 ci-floorplan: check-floorplan
+ci-grade-bench: grade-signoff-bench
 ci-grade-early: grade-early
 
 ci:

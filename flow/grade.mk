@@ -63,11 +63,10 @@ grade-gds: $(GRADE_RESULTS)/6_final.gds
 
 # own checks of the grade
 GRADE_OWN_CHECKS := grade-scan-shift grade-check-vt grade-xprop grade-latency grade-check-floorplan grade-check-m7 \
-                    grade-check-bumps grade-check-drop-in grade-check-hold grade-check-clock-slew grade-check-ir-shift \
-                    grade-bench
+                    grade-check-bumps grade-check-drop-in grade-check-hold grade-check-clock-slew grade-check-ir-shift
 GRADE_MACRO_MW := fakeregfile_128x64=5.0 fakeregfile_64x64=5.0 fakeram_256x64=3.75
 
-.PHONY: $(GRADE_OWN_CHECKS) grade-signoff grade-early grade-bench grade-layout-image
+.PHONY: $(GRADE_OWN_CHECKS) grade-signoff grade-early grade-signoff-bench grade-signoff-ir-moved grade-layout-image
 
 grade-scan-shift: $(GRADE_RESULTS)/6_final.v $(GRADE_RESULTS)/scan_chains.txt
 	python3 scripts/scan_shift.py --netlist $(GRADE_RESULTS)/6_final.v --chains $(GRADE_RESULTS)/scan_chains.txt \
@@ -128,14 +127,27 @@ grade-signoff: $(GRADE_RESULTS)/6_final.gds $(GRADE_DESIGN_JSON)
 SIGNOFF_EXTRA += grade-signoff
 signoff: $(GRADE_RESULTS)/6_final.gds
 
-# Every run of the testbench on the grade's RTL at 0.75 ns, in place of sign-off's runs at 0.8 ns, where the
-# testbench's count of cycles from the time slips (signoff/pending). The RTL is cycle-based, so only the count sees
-# the period.
-GRADE_BENCH_PERIOD_NS := 0.75
+# Sign-off's drop check on the routed grade with the top's bump pattern moved by GRADE_IR_MOVE_UM in x and y, in each
+# of the four diagonal directions, for the bump tolerance that the integration notes give the top. Each run reads a
+# copy of the grade's configuration in the build folder that differs from it only in its power sources (flow/bumps.py
+# --moved-copy), and writes into an output folder of its own; the four run side by side.
+GRADE_IR_MOVE_UM ?= 3
+GRADE_IR_MOVES = $(foreach x,$(GRADE_IR_MOVE_UM) -$(GRADE_IR_MOVE_UM),\
+                   $(foreach y,$(GRADE_IR_MOVE_UM) -$(GRADE_IR_MOVE_UM),x$(x)_y$(y)))
+GRADE_IR_MOVED := $(GRADE_RESULTS)/ir_moved
 
-grade-bench: $(ECO_SRC)/files.f
-	cd $(ECO_SRC) && BUILD=$(abspath $(GRADE_RESULTS))/bench PERIOD_NS=$(GRADE_BENCH_PERIOD_NS) JOBS=$(SIM_THREADS) \
-	  bash tests/run_bench.sh
+grade-signoff-ir-moved: $(GRADE_RESULTS)/6_final.gds $(GRADE_DESIGN_JSON)
+	@rm -rf $(GRADE_IR_MOVED)/$(GRADE_IR_MOVE_UM)
+	@for move in $(GRADE_IR_MOVES); do \
+	  shift_x=$${move%_y*}; \
+	  python3 flow/bumps.py $(GRADE_RESULTS)/6_final.def --shift $${shift_x#x} $${move#*_y} \
+	    --moved-copy $(GRADE_SIGNOFF_CONFIG) $(GRADE_IR_MOVED)/$(GRADE_IR_MOVE_UM)/$$move.toml || exit 1; \
+	done
+	@for move in $(GRADE_IR_MOVES); do \
+	  signoff run $(GRADE_IR_MOVED)/$(GRADE_IR_MOVE_UM)/$$move.toml --only ir \
+	    --out $(BUILD)/signoff/$(GRADE)_ir_$$move > $(GRADE_IR_MOVED)/$(GRADE_IR_MOVE_UM)/$$move.log 2>&1 & \
+	done; wait
+	python3 scripts/ir_moved.py --limit 3 $(foreach move,$(GRADE_IR_MOVES),$(move)=$(BUILD)/signoff/$(GRADE)_ir_$(move))
 
 # picture of the routed grade for the documents, as for rsd
 grade-layout-image: $(GRADE_RESULTS)/6_final.odb
@@ -143,6 +155,10 @@ grade-layout-image: $(GRADE_RESULTS)/6_final.odb
 	cp $(GRADE_RESULTS)/layout.png doc/layout_rsd_1g25.png
 
 all: grade-layout-image
+
+# sign-off's testbench runs of the grade at its own clock, for continuous integration
+grade-signoff-bench: $(GRADE_DESIGN_JSON)
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(GRADE)_bench
 
 # early sign-off of the grade's placed design, for continuous integration
 grade-early: $(GRADE_RESULTS)/3_place.def $(GRADE_DESIGN_JSON)
