@@ -72,7 +72,33 @@ foreach x [lsort -real [dict keys $columns]] name $column_names {
   gui::add_label $x $y $name "center" "white" 16
 }
 
+# Labels that would overlap (centres closer than a label's height in y and its width in x) are moved apart in y about
+# their middle, and kept inside the die. Each label is {text x y}; sizes in um at the picture's scale.
+proc spread_labels {labels height width top} {
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set labels [lsort -real -index 2 $labels]
+    set moved 0
+    for {set i 0} {$i < [llength $labels]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $labels]} {incr j} {
+        lassign [lindex $labels $i] text_low x_low y_low
+        lassign [lindex $labels $j] text_high x_high y_high
+        if {abs($x_high - $x_low) < $width && $y_high - $y_low < $height - 1e-6} {
+          set middle [expr {min(($y_low + $y_high) / 2.0, $top - $height / 2.0)}]
+          lset labels $i [list $text_low $x_low [expr {$middle - $height / 2.0}]]
+          lset labels $j [list $text_high $x_high [expr {$middle + $height / 2.0}]]
+          set moved 1
+        }
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return $labels
+}
+
 # labels of the logic groups at the mean place of their cells
+set group_labels {}
 foreach {pattern label} {{u_solver.g_lane\[0\]} "lane 0" {u_solver.g_lane\[1\]} "lane 1" {u_solver.g_lane\[2\]} "lane 2"
                          u_status "status" u_records "records" u_regs "regs"} {
   set sum_x 0.0
@@ -87,8 +113,12 @@ foreach {pattern label} {{u_solver.g_lane\[0\]} "lane 0" {u_solver.g_lane\[1\]} 
     }
   }
   if {$count > 0} {
-    gui::add_label [expr {$sum_x / $count}] [expr {$sum_y / $count}] $label "center" "white" 18
+    lappend group_labels [list $label [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
+}
+foreach entry [spread_labels $group_labels 7.0 16.0 [expr {$die_height - 2.0}]] {
+  lassign $entry label x y
+  gui::add_label $x $y $label "center" "white" 18
 }
 
 # M7 strip: the window is picked where the signal nets use M7 most
