@@ -187,7 +187,7 @@ The plan of the speed grade (specification, section Speed grade rsd_1g25) and it
      - At 186 mW the released grid reads about 2.72% at the nominal bumps, and about 3.4% with the bumps shifted by 3 um, the tolerance the top was given (under 2.7% at 1.0 GHz). The planned fallback widened the M8 and M9 straps, which stand at their spacing limits, and M9 holds the abstract's supply pins.
      - high
      - Grid changes stay below M8 (M5 and M6 density, via stacks). Our own drop analysis also runs with the pattern shifted by 3 um, and the integration notes give the grade's tolerance and what is left to the top.
-     - sign-off's IR-drop check at the nominal bumps; our own drop analysis at the 3 um shift (``make grade-check-ir-shift``)
+     - sign-off's IR-drop check at the nominal bumps; our own drop analysis at the 3 um shift (``make grade-check-ir-shift``); sign-off's IR-drop check with the bumps moved by 3 um in each diagonal direction (``make grade-signoff-ir-moved``, run ``ir-moved-1``: 2.76% on VDD and 2.49% on VSS at worst)
    * - G3
      - The inherited repair works to 11 ps on the flow's extraction, and sign-off read +10.3 ps on 38 endpoints, most of them memory write pins. At 800 ps an endpoint with 180 ps of setup at 1.0 GHz keeps about −20 ps. A 30 ps delay cell at FF costs about 53 ps at SS, so the 80 ps setup floor stops the repair on every endpoint with less than 80 + 53 = 133 ps of setup.
      - medium

@@ -288,7 +288,7 @@ What differs are the timing views and the files that describe the inside of the 
 
 The port budgets count from the grade's own mean register arrival, which its timing models give as a ``core_clk`` latency of 375.6, 269.6 and 211.0 ps at SS, TT and FF (``cfg_clk`` 404.5, 278.1 and 210.2 ps, run ``handoff-5``), about 120 ps later at SS than in ``rsd`` (253.5 ps), because three delay cells ahead of the register tree give the memories their clock lead. The top's registers that talk to the block must be clocked at about that arrival. The models give a ``core_clk`` minimum period of 751.3 ps at SS and a ``rec_valid`` clock-to-output of 481.8 ps. The minimum reset lengths stay at four cycles of each clock, which is 3.2 ns for ``core_rst_n`` and 6.4 ns for ``cfg_rst_n``.
 
-The grade draws about 186 mW at the workload, 1.25 times ``rsd``'s 148.6 mW. Sign-off reads a drop of 2.55% (17.8 mV) on VDD and 2.31% on VSS at the nominal bumps (run ``signoff-9``), so 0.45% (3.2 mV at TT) of the 3% budget is left for the top from its supply to the bumps, against 0.82% for ``rsd``. With the pattern shifted by 3 um in x and y, our own analysis reads 2.85% on VDD and 2.29% on VSS at the worst of the four directions, and 2.74% on VDD at 2 um. The bumps of the grade must therefore be placed within 3 um of the positions in section Power, as for ``rsd``, but with less to spare: our analysis reads this grid 0.15% below sign-off at the nominal bumps, so sign-off's reading of a 3 um shift could be about 3.0%, and a top that can keep its bumps within 2 um should.
+The grade draws about 186 mW at the workload, 1.25 times ``rsd``'s 148.6 mW. Sign-off reads a drop of 2.55% (17.8 mV) on VDD and 2.31% on VSS at the nominal bumps (run ``signoff-10``), so 0.45% (3.2 mV at TT) of the 3% budget is left for the top from its supply to the bumps, against 0.82% for ``rsd``. Sign-off's own drop check, run on the routed grade with every bump point moved by 3 um in x and y in each of the four diagonal directions (``make grade-signoff-ir-moved``, run ``ir-moved-1``), reads at worst 2.76% (19.3 mV) on VDD, with the pattern moved by (−3, −3) um, and 2.49% (17.4 mV) on VSS, moved by (+3, +3) um; both worst points lie at the context memory. The bumps of the grade must therefore be placed within 3 um of the positions in section Power, as for ``rsd``; at the worst 3 um shift that leaves the top 0.24% (1.7 mV at TT) of the supply on VDD. Our own analysis of the same shift reads 2.85% on VDD (``make grade-check-ir-shift``), a little above sign-off's figure.
 
 ``make handoff`` builds the grade's views into ``build/rsd_1g25/handoff/``, beside those of the two other databases.
 
@@ -304,5 +304,4 @@ Open points
 - The three SPEF files are equal, because the kit has one set of extraction rules. No corner of wire variation is modelled beyond the 5% derate.
 - The views check compares one output (``rec_valid``) and one input (``rec_ready``) against the block's own reports at each corner. For every other port it checks only that the model has its clock, its arcs or a listed reason for having none.
 - The router's own extraction reads 9% more wire capacitance than sign-off's on this layout. The views, the final stage, the hold ECO and the late change's routing stage all extract the routed DEF as sign-off does, so the flow's own final figures rest on the same parasitics as sign-off's (runs table, head note).
-- The grade leaves the top 0.45% of the supply at its nominal bumps, and our own analysis reads 2.85% with the bumps 3 um off, close to the 3% limit (section Speed grade rsd_1g25).
-- The grade's testbench runs at 0.8 ns fail two runs on every netlist because the testbench counts cycles from the time with a rounding that slips at that period. The same runs pass at 0.75 ns on the grade's RTL, and the items stand on the pending list of the sign-off configuration. Sign-off's coverage and mutant checks did not run on the grade; they ran on the same RTL and testbench at 1.0 ns in the ECO's sign-off.
+- The grade leaves the top 0.45% of the supply at its nominal bumps, and 0.24% on VDD with the bumps 3 um off in the worst direction, in sign-off's own reading (section Speed grade rsd_1g25).

@@ -36,6 +36,13 @@ Benches
 
 The top-level runs are ``workload`` (four back-to-back 32-page segments with erasures and residual errors, which prints the throughput figures and gives the activity for power), ``decode`` (every P, f and e with 2e + f <= P over a spread of n, erased pages carrying random data), ``range`` (three-error columns at n = 8 and 20), ``backpressure``, ``events``, ``errors`` (every cause, each followed by a good segment), ``resets``, ``records`` (two residual errors in every column), ``axil`` and two random runs. Short runs at one and two lanes run beside them.
 
+Cycle count
+-----------
+
+The top-level bench counts ``core_clk`` cycles with an integer that the clock process raises just before it drives each rising edge, so every process that the edge wakes, and every later one, reads a count that includes that edge, and no process races the edge it counts. Until release 1.2 the bench divided the simulation time by the period and rounded; a rising edge falls at k + 0.5 periods, and at periods such as 0.8 ns that quotient lies just under k + 0.5 in binary arithmetic on about a third of the edges, which then counted one cycle short.
+
+``make bench-edge-count`` (``scripts/bench_edge_count.sh``) compares the two counts: it runs every run of ``tests/run_bench.sh`` at 1.0 ns with release 1.2's bench and with the new one, on ``rsd``'s RTL and on the late change's patched copy, and requires every run's log to be the same line for line (the simulator's closing lines with the wall time left out); it then runs the patched copy, which is the RTL of ``rsd_1g25``, with the new bench at 0.79, 0.8, 0.81 and 0.9 ns, where every run must pass, and with the old bench at 0.8 ns, where the old count must fail. In run ``edge-1`` (commit 3d87393) all 13 logs of ``rsd`` and all 16 of the late change were the same with either count, every run of the grade's RTL passed at the four periods, and the old count failed ``random`` with seed 2 and ``faillog`` at 0.8 ns, as in sign-off's run ``signoff-9``, and ``faillog`` at one and two lanes too (run record of the speed grade).
+
 Coverage and mutants
 --------------------
 
@@ -124,4 +131,4 @@ Known limits of the late change's runs:
 Speed grade rsd_1g25
 --------------------
 
-The grade has the late change's RTL, so the patched bench above judges it unchanged. Sign-off runs it at the grade's first clock, 0.8 ns, and two runs fail there on the RTL and on both netlists: ``random`` with seed 2 at cycle 4,749 and ``faillog`` at cycle 57,185. The bench counts ``core_clk`` cycles as ``round(time / period)`` at each clock edge. A rising edge falls at k + 0.5 periods, and at 0.8 ns that quotient, taken from a time in picoseconds, lands just under k + 0.5 on about a third of the edges, so those edges count one cycle short and the bench's history of ``irq`` and of releases slips by a cycle. The same compiled bench passes both runs at 0.6, 0.7, 0.75, 1.0, 1.25 and 2.0 ns and fails them at 0.79, 0.81 and 0.9 ns, which are the periods at which that count goes wrong, and the RTL, being cycle-based, does the same at every period. The bench is kept as it stands, so the failing items are listed as open in the grade's sign-off configuration, and ``make grade-bench`` runs all 16 runs of the grade's RTL at 0.75 ns in their place. Sign-off's coverage and mutant checks cannot start while the base run fails, so for the grade they rest on the same RTL and bench at 1.0 ns in the ECO's sign-off. A bench that counted edges instead of dividing the time would serve any period.
+The grade has the late change's RTL, so the patched bench above judges it unchanged, at the grade's first clock, 0.8 ns, where sign-off runs it. Release 1.2's bench failed two runs there on the RTL and on both netlists (``random`` with seed 2 at cycle 4,749 and ``faillog`` at cycle 57,185, run ``signoff-9``), because it counted cycles from the time (section Cycle count). With the edge count every run passes at 0.8 ns in sign-off's bench and gate-level checks, and in ``tests/run_bench.sh`` at 0.79, 0.8, 0.81 and 0.9 ns (run ``edge-1``), and sign-off's coverage and mutant checks run on the grade itself: 100% of lines and branches, 29 of 30 drawn mutants and 19 of 20 in control logic caught (run ``signoff-10``), the survivors being the two listed above.

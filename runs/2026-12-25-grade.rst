@@ -142,3 +142,34 @@ The testbench at 0.8 ns
 -----------------------
 
 Sign-off's bench, coverage, mutant and gate-level checks run the testbench at the first clock's period, 0.8 ns, and two of its runs fail there on every netlist, at cycles 4,749 (``random`` seed 2) and 57,185 (``faillog``). The testbench counts ``core_clk`` cycles as ``round(time / period)`` at each edge. A rising edge falls at (k + 0.5) periods, and at 0.8 ns the quotient of the picosecond time and the period lands just under k + 0.5 in binary arithmetic on about a third of the edges, so those edges count one cycle short, and its bookkeeping of IRQ_STATUS reads and of fail log releases slips. The same compiled bench passes both runs at 0.6, 0.7, 0.75, 1.0, 1.25 and 2.0 ns and fails them at 0.79, 0.81 and 0.9 ns, exactly where this count goes wrong, and sign-off's own gate-level builds of both netlists pass them at 0.75 and 1.0 ns. The RTL is cycle-based, so the period does not change what it does. The testbench is kept as it judged release 1.1, so the items stand on ``signoff/pending`` with this cause, and ``make grade-bench`` runs every run of the grade's RTL at 0.75 ns in their place (16 passed). Coverage and mutants cannot start at 0.8 ns. They were judged on the same RTL and testbench at 1.0 ns in rsd-eco's sign-off, not on the grade.
+
+The edge count (release 1.2.1)
+------------------------------
+
+The testbench now counts ``core_clk`` cycles with an integer that its clock process raises just before it drives each rising edge (verification notes, section Cycle count); nothing else in it changed, and ``eco/tests.patch`` changed only in its hunks' line numbers and its index line. The six rows of the grade on ``signoff/pending`` went, and so did ``make grade-bench``.
+
+Run ``edge-1`` is ``make bench-edge-count`` on commit 3d87393, against release 1.2's testbench of commit 0e7d3b6:
+
+::
+
+    pass rsd at 1.0 ns: 13 run logs equal, line for line (bench: 13 passed, 0 failed)
+    pass late change at 1.0 ns: 16 run logs equal, line for line (bench: 16 passed, 0 failed)
+    pass grade RTL at 0.79 ns, new testbench: bench: 16 passed, 0 failed
+    pass grade RTL at 0.8 ns, new testbench: bench: 16 passed, 0 failed
+    pass grade RTL at 0.81 ns, new testbench: bench: 16 passed, 0 failed
+    pass grade RTL at 0.9 ns, new testbench: bench: 16 passed, 0 failed
+    pass grade RTL at 0.8 ns, old testbench fails as expected: bench: 12 passed, 4 failed
+    FAIL main test=random seed=2              exit 0, BENCH FAIL at core cycle 4749: irq low 3 cycles after IRQ_STATUS read 111 with enable 111
+    FAIL main test=faillog                    exit 0, BENCH FAIL at core cycle 57185: faillog: no release of kind 0 was placed at offset 4
+    FAIL lanes1 test=faillog                  exit 0, BENCH FAIL at core cycle 95087: faillog: no release of kind 0 was placed at offset 1
+    FAIL lanes2 test=faillog                  exit 0, BENCH FAIL at core cycle 65919: faillog: no release of kind 0 was placed at offset 4
+    bench edge count: PASS
+
+At 1.0 ns every run's log, every message with its cycle number and every FIGURE line, is the same with either count, on ``rsd``'s RTL and on the late change's copy. At 0.8 ns the old count fails the two runs that sign-off failed in ``signoff-9`` (``random`` seed 2 at cycle 4,749 and ``faillog`` at cycle 57,185) and also ``faillog`` at one and two lanes, which sign-off does not run; with the edge count every run passes at 0.79, 0.8, 0.81 and 0.9 ns. A trial of the script before that commit, with a counter whose name clashed with a task of the bench, reported FAIL on every run and on every log comparison, since the new bench did not build.
+
+Sign-off's own runs of the grade at 0.8 ns then passed: bench 16 of 16, gate-level 24 of 24 on both netlists, coverage 100% of lines and branches, mutants 29 of 30 and 19 of 20 in control logic (a run of those four checks on this session's build, before the pending rows went, and ``signoff-10``).
+
+The drop with the bumps moved, in sign-off's terms
+--------------------------------------------------
+
+Run ``ir-moved-1`` (``make grade-signoff-ir-moved``) ran sign-off's ``ir`` check on the grade's routed database four times side by side, with every bump point moved by 3 um in x and y in each diagonal direction, each from a copy of ``signoff/rsd_1g25.toml`` in the build folder that differs only in its power sources (run record of the grid, section The grade's drop with the bumps moved). The worst is 2.76% (19.3 mV) on VDD with the pattern moved by (−3, −3) um and 2.49% (17.4 mV) on VSS with it moved by (+3, +3) um, both at the context memory, so the 3 um tolerance holds in sign-off's terms and no run at 2 um was needed. Sign-off reads the shifted pattern 0.09% below our own analysis (2.85% on VDD), where it read the nominal pattern 0.15% above it.

@@ -136,6 +136,35 @@ Setup gained 21 to 32 ps, which is the draw of the placement and not the grid. P
 
 The whole sign-off of ``grid-2`` passed every check but ``record``, since setup (+124.3 ps) lies 21 ps from the +103.4 ps in ``runs/signoff.csv``. Every own check passed, ``check-m7`` and ``check-floorplan`` included.
 
+The grade's drop with the bumps moved, in sign-off's terms
+-----------------------------------------------------------
+
+The speed grade ``rsd_1g25`` draws 185.7 mW on ``rsd``'s M8, M9 and bumps, with denser M5 below them (run record of the speed grade). Our own solver read its drop with the bump pattern moved by 3 um at 2.85% on VDD, close to the 3% budget, and it had read the grid 0.15% below sign-off at the nominal bumps. Run ``ir-moved-1`` (``make grade-signoff-ir-moved``) therefore ran sign-off's own ``ir`` check on the grade's routed database four times side by side, with every bump point moved by 3 um in x and y in each diagonal direction. Each run reads a copy of ``signoff/rsd_1g25.toml`` in the build folder that differs from it only in the lines of its power sources (``flow/bumps.py --moved-copy``) and writes into an output folder of its own; ``scripts/ir_moved.py`` collects the four reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bumps moved by
+     - VDD
+     - VSS
+   * - (+3, +3) um
+     - 2.56% (17.9 mV)
+     - 2.49% (17.4 mV)
+   * - (+3, −3) um
+     - 2.59% (18.1 mV)
+     - 2.25% (15.7 mV)
+   * - (−3, +3) um
+     - 2.57% (18.0 mV)
+     - 2.23% (15.6 mV)
+   * - (−3, −3) um
+     - 2.76% (19.3 mV)
+     - 1.96% (13.7 mV)
+   * - nominal (``signoff-10``)
+     - 2.55% (17.8 mV)
+     - 2.31%
+
+The worst is 2.76% on VDD and 2.49% on VSS, both at the context memory, so every rail stays within 3% with the bumps 3 um off, and the 3 um tolerance of the integration notes holds in sign-off's terms; no run at 2 um was needed. Sign-off reads the shifted pattern about 0.1% below our solver (2.76% against 2.85% on VDD at (−3, −3) um), the other way round from the nominal bumps. The grid was not changed for this measurement.
+
 Open points
 -----------
 

@@ -116,3 +116,41 @@ Release 1.2 is commit 0e7d3b6, which adds the documents, ``runs/signoff.csv`` an
 ``signoff run signoff/rsd_1g25.toml --release`` on the same checkout and build (run ``release-grade-1.2``) cannot pass while the testbench's runs at 0.8 ns stay open. Every other check passed, the record check among them, and it ended::
 
    SIGNOFF FAIL rsd_1g25 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.2.1 runs
+==================
+
+Run ``signoff-10`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 6e946ce, with the locked limits beside it. It took 95 minutes on 15 cores, beside other runs: the three databases from synthesis to GDS, each with its sign-off and own checks. It wrote ``runs/signoff.csv`` with the same figures as ``signoff-9``. The verdict lines of the three sign-offs are in ``runs/signoff-10/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup SS
+     - hold FF
+     - IR drop
+     - own checks
+   * - ``rsd``
+     - SIGNOFF PASS, 28 checks (record written, not compared)
+     - +124.3 ps
+     - +10.3 ps
+     - 2.18%
+     - all passed
+   * - ``rsd-eco``
+     - SIGNOFF OPEN, 28 checks passed, equiv open (212 of 7,056 registers undecided)
+     - +116.4 ps
+     - +11.4 ps
+     - 2.17%
+     - all passed
+   * - ``rsd_1g25``
+     - SIGNOFF PASS, 28 checks: bench 16 of 16, gatesim 24 of 24, coverage 100% and 100%, mutants 96.7% and 95% at 0.8 ns
+     - +48.9 ps at 800 ps
+     - +12.0 ps
+     - 2.55%
+     - all passed, among them hold 12.01 ps at FF, clock slew at every corner, our drop 2.85% with the bumps 3 um off
+
+The testbench is the only file of the three databases' inputs that changed from release 1.2, and sign-off's bench figures of ``rsd`` and the ECO are those of ``signoff-9``. Run ``rebuild-1.2`` is ``make final eco-final grade-final`` on a clean checkout of release 1.2's commit 0e7d3b6: its synthesized netlists, final DEFs and final netlists of all three databases are the same, byte for byte, as those of ``signoff-10`` (the frozen design's final DEF's SHA-256 begins 8e096755, the ECO's e8c4aeade54929af and the grade's da66f9bb274316c8), so release 1.2 still builds from its commit, and release 1.2.1 changes no layout.
+
+Run ``equiv-retry-1`` ran ``signoff run signoff/rsd_eco.toml --only equiv`` alone on the same ECO database, to try the tool's row on ``signoff/pending`` again: 212 of 7,056 registers stayed undecided, as in every whole sign-off since release 1.0, so the row stays.
+

@@ -721,6 +721,83 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      - 0
      - 59,758
      - 8,615.6
+   * - edge-1
+     - 3d87393, testbench against 0e7d3b6's
+     - 3
+     - make bench-edge-count: equal logs at 1.0 ns (rsd 13, late change 16), grade RTL 16 of 16 at 0.79, 0.8, 0.81, 0.9 ns, old count fails at 0.8 ns; PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - equiv-retry-1
+     - ECO database byte-identical to signoff-10's, late change
+     - 3
+     - signoff --only equiv on rsd-eco, the tool row tried again: OPEN, 212 of 7,056 registers undecided as before
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ir-moved-1
+     - 6e946ce (build byte-identical to signoff-10), rsd_1g25
+     - 3
+     - make grade-signoff-ir-moved: sign-off's ir check with the bumps moved 3 um in four directions, worst 2.76% VDD, 2.49% VSS; PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rebuild-1.2
+     - 0e7d3b6 (clean checkout), all three databases
+     - 3
+     - make final eco-final grade-final: synthesized netlists, final DEFs and final netlists byte-identical to signoff-10's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-10
+     - 6e946ce (clean checkout), frozen
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF PASS
+     - +124.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 58,205
+     - 8,174.0
+   * - signoff-10 ECO
+     - 6e946ce (clean checkout), late change
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF OPEN (equiv pending)
+     - +116.4 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 83
+     - 0
+     - 62,061
+     - 8,661.1
+   * - signoff-10 grade
+     - 6e946ce (clean checkout), rsd_1g25
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF PASS (bench, coverage, mutants, gatesim at 0.8 ns)
+     - +48.9 (sign-off, 800 ps)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 59,758
+     - 8,615.6
 
 Records
 -------
@@ -737,8 +814,8 @@ Records
 - ``2026-12-25-ir.rst``: where the static drop lay and how the grid changed.
 - ``2026-12-25-signoff-2.rst``: the power grid change and the whole sign-offs that passed (signoff-2 and signoff-3).
 - ``2026-12-25-timing.rst``: the flow's timing against sign-off's and the hold ECO's margin (timing-1 to timing-3, and the rerouting probes reroute-1 to reroute-3, which leave the layout as it was).
-- ``2026-12-25-release.rst``: the release runs, for release 1.0 (signoff-6, release-rsd, release-eco), release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1) and release 1.2 (signoff-9, handoff-5, release-rsd-1.2, release-grade-1.2), with the verdict lines in ``signoff-6/``, ``signoff-8/`` and ``signoff-9/``.
+- ``2026-12-25-release.rst``: the release runs, for release 1.0 (signoff-6, release-rsd, release-eco), release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1), release 1.2 (signoff-9, handoff-5, release-rsd-1.2, release-grade-1.2) and release 1.2.1 (signoff-10, rebuild-1.2, release-rsd-1.2.1, release-grade-1.2.1), with the verdict lines in ``signoff-6/``, ``signoff-8/``, ``signoff-9/`` and ``signoff-10/``.
 - ``2026-12-25-eco.rst``: the late change's ECO stage and its sign-offs (eco-1, eco-2).
 - ``2026-12-25-eco-hold.rst``: the late change at the hold margin: clock buffers on frozen nets, hold repair on every endpoint, and the runs for release 1.1 (eco-3 to eco-7, signoff-7, signoff-8).
-- ``2026-12-25-grade.rst``: the speed grade rsd_1g25 from its first layout to ``grade-12``: hold and the setup floor, the memories' clock lead and the hook buffers, rsd's pins, the east ready inputs, the grid below M8 and the testbench at 0.8 ns.
-- ``2026-12-25-grid.rst``: the grid's own DRC markers, the top's bump feed, and the grid of grid-1 and grid-2.
+- ``2026-12-25-grade.rst``: the speed grade rsd_1g25 from its first layout to ``grade-12``: hold and the setup floor, the memories' clock lead and the hook buffers, rsd's pins, the east ready inputs, the grid below M8, the testbench at 0.8 ns, and for release 1.2.1 the edge count (edge-1) and sign-off's drop with the bumps moved (ir-moved-1).
+- ``2026-12-25-grid.rst``: the grid's own DRC markers, the top's bump feed, the grid of grid-1 and grid-2, and the grade's drop with the bumps moved (ir-moved-1).

@@ -8,13 +8,13 @@ The picture, made by `make layout-image`, shows the routed frozen block of runs 
 
 ## Targets and results
 
-Release 1.2 of the block is commit 0e7d3b6. It adds `rsd_1g25`, the block with the late change at 1.25 GHz for the controller's next generation (specification, section Speed grade rsd_1g25). The grade is built from synthesis at 800 ps by the flow of `rsd`, from the late change's patched copy, with constraints that read `rsd`'s at the grade's clocks (`constraints/rsd_1g25_*.sdc`) and settings that `flow/rsd_1g25.tcl` changes over `rsd`'s, each with its reason. It is a drop-in for `rsd` at the top: the same die, pins, macro places, M7 reservation, supply pins, bump pattern and abstract, with other timing views. `make` builds it into `build/rsd_1g25/` beside the other two databases, and `signoff/rsd_1g25.toml` signs it off to its own locked limits.
+Release 1.2.1 of the block signs off `rsd_1g25` at its own clock. Release 1.2's testbench counted `core_clk` cycles by dividing the simulation time by the period, which at the grade's 0.8 ns counted a third of the rising edges one cycle short, so two of its runs failed there and the grade stayed open. The testbench now counts the rising edges themselves (verification notes, section Cycle count), and at 1.0 ns every run's log is the same as before, line for line, on `rsd` and on the late change (run `edge-1`). Release 1.2.1 also measures the grade's drop with the bumps 3 um off in sign-off's own terms (2.76% at worst, run `ir-moved-1`, integration notes, section Speed grade rsd_1g25), draws the grade's picture with its labels apart, and makes the top make run its targets one at a time. No layout changed: the synthesized netlists, final DEFs and final netlists of all three databases in run `signoff-10` are the same, byte for byte, as those that release 1.2's commit builds (run `rebuild-1.2`).
 
-`rsd` and its ECO database are those of the earlier releases. Release 1.1 is commit 79dfb61 and release 1.0 is commit 4339a02; each builds from its own checkout with `make signoff` (runs `signoff-8` and `signoff-6`). The files that the grade shares with them were generalized so that their databases stay the same: in run `signoff-9` the frozen design's and the ECO's synthesized netlists, DEFs and final netlists were the same, byte for byte, as those of `signoff-8`, and so were all of their sign-off figures.
+Release 1.2 (commit 0e7d3b6) added `rsd_1g25`, the block with the late change at 1.25 GHz for the controller's next generation (specification, section Speed grade rsd_1g25). The grade is built from synthesis at 800 ps by the flow of `rsd`, from the late change's patched copy, with constraints that read `rsd`'s at the grade's clocks (`constraints/rsd_1g25_*.sdc`) and settings that `flow/rsd_1g25.tcl` changes over `rsd`'s, each with its reason. It is a drop-in for `rsd` at the top: the same die, pins, macro places, M7 reservation, supply pins, bump pattern and abstract, with other timing views. `make` builds it into `build/rsd_1g25/` beside the other two databases, and `signoff/rsd_1g25.toml` signs it off to its own locked limits. `rsd` and its ECO database are those of the earlier releases: release 1.1 (commit 79dfb61) took the late change to the specification's hold margin, and release 1.0 (commit 4339a02) is the frozen design with the late change as an ECO.
 
-Run `signoff-9` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 2b8dfdf: it rebuilt all three databases from synthesis to GDS, ran sign-off and every own check on each, and wrote `runs/signoff.csv`. The frozen design ended in SIGNOFF PASS and the ECO in SIGNOFF OPEN on its one pending item, as in release 1.1. The grade ended in SIGNOFF OPEN: every layout, timing, power and drop check passed, and what is open is the testbench's runs at 0.8 ns, below. Every own check passed on all three. The commits after 2b8dfdf change only documents and `runs/`, so 0e7d3b6 builds the databases of `signoff-9`. On a clean checkout of 0e7d3b6 with that build, `signoff run --release` passed on the frozen design (run `release-rsd-1.2`: SIGNOFF PASS, 29 checks, the record check among them) and failed on the grade on its open items alone (run `release-grade-1.2`: bench, coverage, mutants and gatesim failed, 25 checks passed, the record check among them). `make` on that build (run `handoff-5`) wrote the views of all three databases, and the views check passed on each.
+Run `signoff-10` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 6e946ce: it rebuilt all three databases from synthesis to GDS, ran sign-off and every own check on each, and wrote `runs/signoff.csv`. The frozen design ended in SIGNOFF PASS and the ECO in SIGNOFF OPEN on its one pending item, both with the figures of release 1.1, and the grade in SIGNOFF PASS, with the layout figures of release 1.2 and the testbench's runs, coverage, mutants and gate-level runs at 0.8 ns. Every own check passed on all three. The commits after 6e946ce change only documents and `runs/`, so the release commit builds the databases of `signoff-10`.
 
-| target | limit (`rsd` and ECO; grade where it differs) | frozen design (release 1.0) | late change, ECO (release 1.1) | 1.25 GHz grade `rsd_1g25` (release 1.2) |
+| target | limit (`rsd` and ECO; grade where it differs) | frozen design (release 1.0) | late change, ECO (release 1.1) | 1.25 GHz grade `rsd_1g25` (release 1.2.1) |
 |---|---|---|---|---|
 | setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz; grade at 1.25 GHz | +124.3 ps (TT +285.1, FF +338.0) | +116.4 ps (TT +214.5, FF +267.7) | +48.9 ps at 800 ps (TT +132.3, FF +175.3) |
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (11 ps margin in the specification; an own check for the grade) | +10.3 ps at FF (TT +13.3, SS +22.4) | +11.4 ps at FF (TT +16.8, SS +25.4) | +12.0 ps at FF (TT +18.4, SS +28.1) |
@@ -29,20 +29,19 @@ Run `signoff-9` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 | scan chains | 16, within 10% | 407 to 408 flops, every bit shifted as predicted | 440 to 441 flops, every bit shifted as predicted | 440 to 441 flops, every bit shifted as predicted |
 | clock skew at port registers, clock slew | <= 5% of the period, <= 60 ps at TT; grade: <= 60 ps at every corner (own check) | 11.3 ps, 24.1 ps | 32.3 ps, 53.9 ps | 7.1 ps, 32.5 ps; 52.4 ps at SS on any clock pin |
 | routing layers and M7 reservation | signals M1 to M7, every third M7 track free | no signal above M7, none of 1,102 reserved tracks used | the same | the same |
-| static IR drop at the workload, fed at the top's bumps | <= 3% per rail; grade also with the bumps 3 um off (own check) | 2.18% (15.2 mV) | 2.17% | 2.55% (17.8 mV) at 185.7 mW; 2.85% 3 um off in our analysis |
+| static IR drop at the workload, fed at the top's bumps | <= 3% per rail; grade also with the bumps 3 um off | 2.18% (15.2 mV) | 2.17% | 2.55% (17.8 mV) at 185.7 mW; 2.76% (19.3 mV) with the bumps 3 um off, worst of four directions (`ir-moved-1`) |
 | DRC, LVS, router checks | clean | clean | clean | clean |
 | equivalence | pass | pass | to the RTL: pass (sign-off's `rtl`, `make eco-equiv`); to the resynthesized netlist: open, see below | pass |
-| gate-level runs | pass | pass | pass | pass, but for the two runs that the testbench miscounts at 0.8 ns (open, below) |
-| coverage (lines, branches) | >= 90% | 100%, 100% | 100%, 100% | not run at 0.8 ns (open); the same RTL and bench give 100%, 100% in the ECO's sign-off |
-| mutants (all, control) | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% | not run at 0.8 ns (open); 96.7%, 95% on the same RTL and bench in the ECO's sign-off |
+| gate-level runs | pass | pass | pass | pass at 0.8 ns, 12 runs on each netlist |
+| coverage (lines, branches) | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% at 0.8 ns |
+| mutants (all, control) | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% at 0.8 ns |
 
-The frozen design is signed off. The ECO is not: sign-off's equivalence check of the final netlist with the resynthesized one leaves registers of the lanes undecided (212 of 7,056 at the default time-outs in `signoff-8`, as in release 1.0). The final netlist keeps the frozen gates of the lanes' unchanged cones, which resynthesis built in other shapes, and the check's solver stops at its conflict limit on the GF multiply trees between them. It stands in `signoff/pending` as a fault of the tool; sign-off's own `rtl` check of the final netlist against the patched RTL passes, and `make eco-equiv` proves the two equal. `signoff run --release` on the ECO therefore fails on that open item (run `release-eco-1.1`). The grade is not signed off either. Sign-off runs the testbench at the grade's first clock, 0.8 ns, and there two of its runs (`random` with seed 2 and `faillog`) fail on the RTL and on both netlists, because the testbench counts cycles as `round(time / period)` at each clock edge, which at 0.8 ns counts about a third of the rising edges one cycle short. The same compiled testbench passes both runs at 0.6, 0.7, 0.75, 1.0, 1.25 and 2.0 ns and fails them at 0.79, 0.81 and 0.9 ns, exactly where that count slips, and the RTL is cycle-based. The testbench is kept as it judged release 1.1, so these runs, and the coverage and mutant checks that cannot start without them, stand in `signoff/pending` with this cause; `make grade-bench` runs all 16 runs of the grade's RTL at 0.75 ns in their place, and coverage and mutants were judged on the same RTL and testbench at 1.0 ns in the ECO's sign-off (verification notes, section Speed grade rsd_1g25). `signoff run --release` on the grade therefore fails on those open items (run `release-grade-1.2`). Flat timing across levels does not apply to a flat block. Figures that involve the memories rest on the kit's typical-only views and are estimates, and sign-off's DRC reads the kit's deck on a sample of 75 of the die's 374 windows.
+The frozen design is signed off. The ECO is not: sign-off's equivalence check of the final netlist with the resynthesized one leaves registers of the lanes undecided (212 of 7,056 at the default time-outs in `signoff-10`, as in every release since 1.0, and again when the check was tried alone in run `equiv-retry-1`). The final netlist keeps the frozen gates of the lanes' unchanged cones, which resynthesis built in other shapes, and the check's solver stops at its conflict limit on the GF multiply trees between them. It stands in `signoff/pending` as a fault of the tool; sign-off's own `rtl` check of the final netlist against the patched RTL passes, and `make eco-equiv` proves the two equal. `signoff run --release` on the ECO therefore fails on that open item (run `release-eco-1.1`), and release 1.2.1 does not sign the ECO off. The grade is signed off at 0.8 ns: sign-off runs the testbench, its coverage, mutants and gate-level runs at the grade's first clock, and all of them pass with the edge count. Flat timing across levels does not apply to a flat block. Figures that involve the memories rest on the kit's typical-only views and are estimates, and sign-off's DRC reads the kit's deck on a sample of 75 of the die's 374 windows.
 
 What is open or weak:
 
 - The ECO's equivalence check, above.
-- The grade's testbench runs at 0.8 ns, above. A testbench that counted clock edges instead of dividing the time would judge the grade at its own clock.
-- The grade's drop with the bumps 3 um off reads 2.85% in our own analysis, which reads its grid 0.15% below sign-off at the nominal bumps, so the top keeps the 3 um tolerance with little to spare (integration notes, section Speed grade rsd_1g25).
+- The grade's drop with the bumps 3 um off reads 2.76% on VDD in sign-off's own check at the worst of the four diagonal directions (run `ir-moved-1`; 2.85% in our own analysis), so the top keeps the 3 um tolerance with 0.24% of the supply to spare (integration notes, section Speed grade rsd_1g25).
 - The grade's timing models put its registers about 120 ps later than `rsd`'s at SS, because three delay cells ahead of its register tree give the memories the clock lead that holds their write pins. The port budgets count from that arrival, but a top that balances its clock to the block must use the grade's own models.
 - The frozen design's own sign-off reads hold down to +10.3 ps at FF on 38 endpoints, most of them memory write pins, where its flow read the 11 ps margin. The ECO database, which the controller carries, repairs those endpoints too.
 - The ECO's new clock buffers delay the frozen registers' clock by 1.3 to 1.9 ps on average at FF and up to 4.4 ps, partly through coupling to new wires. The hold repair covers it, with 343 delay cells.
@@ -64,9 +63,9 @@ The routed grade of run `signoff-9` (`make grade-layout-image`), with the same f
 
 ## Build and test
 
-The test command is `make ci`. It runs the reference model's and the checks' tests, the unit benches, the sign-off groups lock, design, bench and mutants, the layout flow through global placement, a proof that the placed netlist with its scan chains equals the RTL, the early sign-off on the placed design, the floorplan and scan checks, and the grade's early sign-off on its placed design. It took 8 minutes on d08bd44.
+The test command is `make ci`. It runs the reference model's and the checks' tests, the unit benches, the sign-off groups lock, design, bench and mutants, sign-off's testbench runs of the grade at 0.8 ns, the layout flow through global placement, a proof that the placed netlist with its scan chains equals the RTL, the early sign-off on the placed design, the floorplan and scan checks, and the grade's early sign-off on its placed design. It took 8 minutes on d08bd44.
 
-`make` rebuilds every result from the committed files into `build/`: the three databases (`build/rsd`, `build/rsd_eco`, `build/rsd_1g25`), their hand-off views and the pictures. `make final` runs `rsd`'s layout to the extracted database, `make eco-gds` the ECO's and `make grade-final` the grade's, and `make signoff` runs the whole sign-off and the project's own checks on all three. Release 1.1 builds from a checkout of 79dfb61 and release 1.0 from a checkout of 4339a02, each with `make signoff`.
+`make` rebuilds every result from the committed files into `build/`: the three databases (`build/rsd`, `build/rsd_eco`, `build/rsd_1g25`), their hand-off views and the pictures. `make final` runs `rsd`'s layout to the extracted database, `make eco-gds` the ECO's and `make grade-final` the grade's, and `make signoff` runs the whole sign-off and the project's own checks on all three. Release 1.2 builds from a checkout of 0e7d3b6, release 1.1 from a checkout of 79dfb61 and release 1.0 from a checkout of 4339a02, each with `make signoff`; `make bench-edge-count` compares the testbench's cycle count with release 1.2's. The top make runs its targets one at a time, also under `-j`.
 
 The project needs:
 
