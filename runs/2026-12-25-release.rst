@@ -154,3 +154,15 @@ The testbench is the only file of the three databases' inputs that changed from 
 
 Run ``equiv-retry-1`` ran ``signoff run signoff/rsd_eco.toml --only equiv`` alone on the same ECO database, to try the tool's row on ``signoff/pending`` again: 212 of 7,056 registers stayed undecided, as in every whole sign-off since release 1.0, so the row stays.
 
+Release 1.2.1 is commit 9c0fe4e, which adds the documents, ``runs/signoff.csv`` and the verdict lines to 6e946ce, so its databases are those of ``signoff-10``. ``signoff run signoff/rsd_1g25.toml --release`` on a clean checkout of 9c0fe4e with the build of ``signoff-10`` (run ``release-grade-1.2.1``) ended::
+
+   SIGNOFF PASS rsd_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/rsd.toml --release`` on the same checkout and build (run ``release-rsd-1.2.1``) ended::
+
+   SIGNOFF PASS rsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its first try, beside the grade's release run and a CI run, was ended by the kernel's out-of-memory killer (the sign-off process held 7.3 GB) and left no verdict; it was run again alone. Two sign-offs of this size and a CI run do not fit side by side in the machine's 47 GB.
+
+A CI run (``bash .ci/run``, with an empty home folder) on a fresh clone of 9c0fe4e ended in ``ci: 8 passed, 0 failed`` after 14 minutes, beside the release runs.
+

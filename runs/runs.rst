@@ -798,6 +798,28 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      - 0
      - 59,758
      - 8,615.6
+   * - release-rsd-1.2.1
+     - 9c0fe4e (clean checkout, build of signoff-10), frozen
+     - 3
+     - signoff --release, SIGNOFF PASS (second try; the first was ended by the out-of-memory killer)
+     - +124.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 58,205
+     - 8,174.0
+   * - release-grade-1.2.1
+     - 9c0fe4e (clean checkout, build of signoff-10), rsd_1g25
+     - 3
+     - signoff --release, SIGNOFF PASS
+     - +48.9 (sign-off, 800 ps)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 59,758
+     - 8,615.6
 
 Records
 -------

@@ -8,11 +8,11 @@ The picture, made by `make layout-image`, shows the routed frozen block of runs 
 
 ## Targets and results
 
-Release 1.2.1 of the block signs off `rsd_1g25` at its own clock. Release 1.2's testbench counted `core_clk` cycles by dividing the simulation time by the period, which at the grade's 0.8 ns counted a third of the rising edges one cycle short, so two of its runs failed there and the grade stayed open. The testbench now counts the rising edges themselves (verification notes, section Cycle count), and at 1.0 ns every run's log is the same as before, line for line, on `rsd` and on the late change (run `edge-1`). Release 1.2.1 also measures the grade's drop with the bumps 3 um off in sign-off's own terms (2.76% at worst, run `ir-moved-1`, integration notes, section Speed grade rsd_1g25), draws the grade's picture with its labels apart, and makes the top make run its targets one at a time. No layout changed: the synthesized netlists, final DEFs and final netlists of all three databases in run `signoff-10` are the same, byte for byte, as those that release 1.2's commit builds (run `rebuild-1.2`).
+Release 1.2.1 of the block is commit 9c0fe4e. It signs off `rsd_1g25` at its own clock. Release 1.2's testbench counted `core_clk` cycles by dividing the simulation time by the period, which at the grade's 0.8 ns counted a third of the rising edges one cycle short, so two of its runs failed there and the grade stayed open. The testbench now counts the rising edges themselves (verification notes, section Cycle count), and at 1.0 ns every run's log is the same as before, line for line, on `rsd` and on the late change (run `edge-1`). Release 1.2.1 also measures the grade's drop with the bumps 3 um off in sign-off's own terms (2.76% at worst, run `ir-moved-1`, integration notes, section Speed grade rsd_1g25), draws the grade's picture with its labels apart, and makes the top make run its targets one at a time. No layout changed: the synthesized netlists, final DEFs and final netlists of all three databases in run `signoff-10` are the same, byte for byte, as those that release 1.2's commit builds (run `rebuild-1.2`).
 
 Release 1.2 (commit 0e7d3b6) added `rsd_1g25`, the block with the late change at 1.25 GHz for the controller's next generation (specification, section Speed grade rsd_1g25). The grade is built from synthesis at 800 ps by the flow of `rsd`, from the late change's patched copy, with constraints that read `rsd`'s at the grade's clocks (`constraints/rsd_1g25_*.sdc`) and settings that `flow/rsd_1g25.tcl` changes over `rsd`'s, each with its reason. It is a drop-in for `rsd` at the top: the same die, pins, macro places, M7 reservation, supply pins, bump pattern and abstract, with other timing views. `make` builds it into `build/rsd_1g25/` beside the other two databases, and `signoff/rsd_1g25.toml` signs it off to its own locked limits. `rsd` and its ECO database are those of the earlier releases: release 1.1 (commit 79dfb61) took the late change to the specification's hold margin, and release 1.0 (commit 4339a02) is the frozen design with the late change as an ECO.
 
-Run `signoff-10` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 6e946ce: it rebuilt all three databases from synthesis to GDS, ran sign-off and every own check on each, and wrote `runs/signoff.csv`. The frozen design ended in SIGNOFF PASS and the ECO in SIGNOFF OPEN on its one pending item, both with the figures of release 1.1, and the grade in SIGNOFF PASS, with the layout figures of release 1.2 and the testbench's runs, coverage, mutants and gate-level runs at 0.8 ns. Every own check passed on all three. The commits after 6e946ce change only documents and `runs/`, so the release commit builds the databases of `signoff-10`.
+Run `signoff-10` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 6e946ce: it rebuilt all three databases from synthesis to GDS, ran sign-off and every own check on each, and wrote `runs/signoff.csv`. The frozen design ended in SIGNOFF PASS and the ECO in SIGNOFF OPEN on its one pending item, both with the figures of release 1.1, and the grade in SIGNOFF PASS, with the layout figures of release 1.2 and the testbench's runs, coverage, mutants and gate-level runs at 0.8 ns. Every own check passed on all three. The commits after 6e946ce change only documents and `runs/`, so 9c0fe4e builds the databases of `signoff-10`. On a clean checkout of 9c0fe4e with that build, `signoff run --release` passed on the frozen design (run `release-rsd-1.2.1`: SIGNOFF PASS, 29 checks, the record check among them) and on the grade (run `release-grade-1.2.1`: SIGNOFF PASS, 29 checks, the record check among them).
 
 | target | limit (`rsd` and ECO; grade where it differs) | frozen design (release 1.0) | late change, ECO (release 1.1) | 1.25 GHz grade `rsd_1g25` (release 1.2.1) |
 |---|---|---|---|---|
@@ -63,7 +63,7 @@ The routed grade of run `signoff-9` (`make grade-layout-image`), with the same f
 
 ## Build and test
 
-The test command is `make ci`. It runs the reference model's and the checks' tests, the unit benches, the sign-off groups lock, design, bench and mutants, sign-off's testbench runs of the grade at 0.8 ns, the layout flow through global placement, a proof that the placed netlist with its scan chains equals the RTL, the early sign-off on the placed design, the floorplan and scan checks, and the grade's early sign-off on its placed design. It took 8 minutes on d08bd44.
+The test command is `make ci`. It runs the reference model's and the checks' tests, the unit benches, the sign-off groups lock, design, bench and mutants, sign-off's testbench runs of the grade at 0.8 ns, the layout flow through global placement, a proof that the placed netlist with its scan chains equals the RTL, the early sign-off on the placed design, the floorplan and scan checks, and the grade's early sign-off on its placed design. It took 14 minutes on 9c0fe4e, beside other runs (`ci: 8 passed, 0 failed`).
 
 `make` rebuilds every result from the committed files into `build/`: the three databases (`build/rsd`, `build/rsd_eco`, `build/rsd_1g25`), their hand-off views and the pictures. `make final` runs `rsd`'s layout to the extracted database, `make eco-gds` the ECO's and `make grade-final` the grade's, and `make signoff` runs the whole sign-off and the project's own checks on all three. Release 1.2 builds from a checkout of 0e7d3b6, release 1.1 from a checkout of 79dfb61 and release 1.0 from a checkout of 4339a02, each with `make signoff`; `make bench-edge-count` compares the testbench's cycle count with release 1.2's. The top make runs its targets one at a time, also under `-j`.
 
