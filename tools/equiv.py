@@ -103,6 +103,9 @@ def main():
         command += ["--lib", lib]
     if args.scan:
         command += ["--remove-port", "scan_out"]
+    # the RTL's macros, as synthesis set them (RTL_DEFINES, NAME=VALUE words)
+    for define in os.environ.get("RTL_DEFINES", "").split():
+        command += ["-D", define]
     subprocess.run(command + rtl, check=True)
     if args.scan:
         strip_scan_outputs(args.netlist, os.path.join(inputs, "net.v"))

@@ -24,7 +24,14 @@ set_design_rules -same_polarity -no_loops
 set_reset_inputs {core_rst_n cfg_rst_n}
 
 # design
-read_rtl -top rsd $::env(RTL_FILES)
+# RTL_DEFINES (NAME=VALUE words) sets the RTL's macros, such as the solver's lane count of a derivative.
+set rtl_defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend rtl_defines -define $define
+  }
+}
+read_rtl -top rsd {*}$rtl_defines $::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $sdc
 # Synthesis times data paths 5% later than the constraints ask, as a margin for what placement and routing lose.
 set_timing_derate -late -cell_delay -net_delay 1.10
