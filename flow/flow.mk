@@ -8,8 +8,11 @@ LAYOUT_ENV = RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(LAYOUT_REPORTS) NETLIST=$(RESU
 # names its own settings (FLOW_SETTINGS) and the constraints that its own files read in (SDC_INCLUDES).
 FLOW_SETTINGS ?=
 SDC_INCLUDES ?=
-# A speed grade also takes its pins from the block's floorplan DEF (PIN_REFERENCE_DEF).
+# A speed grade also takes its pins from the block's floorplan DEF (PIN_REFERENCE_DEF). A derivative with another
+# arrangement names its own floorplan script (FLOORPLAN_SCRIPT), which sources what it shares with rsd's.
 PIN_REFERENCE_DEF ?=
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_SOURCES := flow/floorplan_lib.tcl flow/pins.tcl flow/pdn.tcl tools/pdn_stacks.tcl flow/scan.tcl
 SDC_SOURCES := $(shell sed -n 's/^source \([^ ]*\)$$/\1/p' $(FUNC_SDC))
 LAYOUT_COMMON := flow/setup.tcl $(FUNC_SDC) $(SDC_SOURCES) $(SDC_INCLUDES) $(FLOW_SETTINGS)
 LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(PNR) $(PLATFORM_DIR) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS)
@@ -19,11 +22,11 @@ LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(PNR) $(PLATFORM_DIR) $(TECH_LEF) $(CELL_LEF
 # Each stage reads the database of the one before and saves its own. Its stamp holds the sums of that database,
 # its scripts and the settings, so a stage reruns when one of these changes, and new dates alone rerun nothing.
 $(RESULTS)/2_floorplan.inputs: $(RESULTS)/1_synth.v FORCE
-	$(call stamp,$(RESULTS)/1_synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl tools/pdn_stacks.tcl flow/scan.tcl scripts/check_m7.py $(PIN_REFERENCE_DEF),$(LAYOUT_SETTINGS))
+	$(call stamp,$(RESULTS)/1_synth.v $(LAYOUT_COMMON) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_SOURCES) scripts/check_m7.py $(PIN_REFERENCE_DEF),$(LAYOUT_SETTINGS))
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.inputs
 	@mkdir -p $(LAYOUT_REPORTS)
-	$(LAYOUT_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(RESULTS)/2_floorplan.log
+	$(LAYOUT_ENV) $(PNR) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(RESULTS)/2_floorplan.log
 	python3 scripts/check_m7.py --supply-only $(RESULTS)/2_floorplan.def --lef $(TECH_LEF) | tee -a $(RESULTS)/2_floorplan.log
 
 $(RESULTS)/3_place.inputs: $(RESULTS)/2_floorplan.odb FORCE

@@ -55,20 +55,6 @@ if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
   return
 }
 
-proc port_names {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
-proc on_track {value offset pitch} {
-  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
-}
-
 # Slice m takes tdata[16m+15:16m] and sits in row m mod 4 from the top, so
 # every row of syndrome macros gets 32 pins: slice m in its upper half and
 # slice m+4 in its lower half, highest bit first.
