@@ -18,6 +18,9 @@ else
 RTL_FILES ?= rtl/rsd_pkg.sv $(filter-out rtl/rsd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 export RTL_FILES
+# Macros of the RTL as NAME=VALUE words, for synthesis and the equivalence checks (a derivative's lane count)
+RTL_DEFINES ?=
+export RTL_DEFINES
 
 .PHONY: all synth equiv equiv-place sdc-check sim ci unit-tests FORCE
 .DELETE_ON_ERROR:
@@ -38,7 +41,7 @@ endef
 
 # synthesis
 $(RESULTS)/synth.inputs: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SDC_INCLUDES) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(LIBS_SS) $(MACRO_LIBS) $(SYNTH_DONT_USE))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SDC_INCLUDES) $(SYNTH_SCRIPT) tools/tools.mk,$(TOOL_VERSIONS) $(LIBS_SS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(RTL_DEFINES))
 
 $(RESULTS)/1_synth.v: $(RESULTS)/synth.inputs
 	$(SYNTH) $(SYNTH_SCRIPT) $(RESULTS) $(FUNC_SDC) 2>&1 | tee $(RESULTS)/synth.log
@@ -49,7 +52,7 @@ synth: $(RESULTS)/1_synth.v
 
 # equivalence of the synthesized netlist with the RTL
 $(RESULTS)/equiv.inputs: $(RESULTS)/1_synth.v FORCE
-	$(call stamp,$(RTL_FILES) $(RESULTS)/1_synth.v tools/equiv.py tools/equiv.yaml,$(TOOL_VERSIONS))
+	$(call stamp,$(RTL_FILES) $(RESULTS)/1_synth.v tools/equiv.py tools/equiv.yaml,$(TOOL_VERSIONS) $(RTL_DEFINES))
 
 $(RESULTS)/equiv/passed: $(RESULTS)/equiv.inputs
 	$(EQUIV_RUNNER) --netlist $(RESULTS)/1_synth.v --stages $(RESULTS)/synth/stages --work $(RESULTS)/equiv
@@ -59,7 +62,7 @@ equiv: $(RESULTS)/equiv/passed
 
 # equivalence of the placed netlist, scan chains stitched, with the RTL
 $(RESULTS)/equiv_place.inputs: $(RESULTS)/3_place.v FORCE
-	$(call stamp,$(RTL_FILES) $(RESULTS)/3_place.v tools/equiv.py tools/equiv.yaml,$(TOOL_VERSIONS))
+	$(call stamp,$(RTL_FILES) $(RESULTS)/3_place.v tools/equiv.py tools/equiv.yaml,$(TOOL_VERSIONS) $(RTL_DEFINES))
 
 $(RESULTS)/equiv_place/passed: $(RESULTS)/equiv_place.inputs
 	$(EQUIV_RUNNER) --scan --netlist $(RESULTS)/3_place.v --stages $(RESULTS)/synth/stages --work $(RESULTS)/equiv_place
@@ -132,3 +135,4 @@ FORCE:
 -include flow/handoff.mk
 -include flow/late_change.mk
 -include flow/grade.mk
+-include flow/compact.mk

@@ -46,10 +46,12 @@ XPROP_RTL ?= rtl/files.f
 XPROP_BENCH ?= tests/xprop/xprop.f
 XPROP_BUILD ?= $(BUILD)/xprop
 XPROP_SEED ?= 1
+# macros of the RTL for the run, as NAME=VALUE words (a derivative's lane count)
+XPROP_DEFINES ?=
 
 xprop:
 	@mkdir -p $(XPROP_BUILD)
-	$(call sim_bench,$(XPROP_RTL) $(XPROP_BENCH),xprop_tb,$(XPROP_SEED)) 2>&1 | tee $(XPROP_BUILD)/xprop.log
+	$(call sim_bench,$(XPROP_RTL) $(XPROP_BENCH),xprop_tb,$(XPROP_SEED)) $(addprefix -D ,$(XPROP_DEFINES)) 2>&1 | tee $(XPROP_BUILD)/xprop.log
 	@grep -qx 'XPROP PASS' $(XPROP_BUILD)/xprop.log || { echo "xprop: FAIL, see $(XPROP_BUILD)/xprop.log"; exit 1; }
 
 # Column latency, from the syndrome read to the staging register: the lane bench gives the lane's share and the
