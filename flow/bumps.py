@@ -15,6 +15,36 @@ PAD = 16.0
 STEP = 2.0
 OFFSETS = {"VDD": (PITCH / 2, 0.0), "VSS": (0.0, PITCH / 2)}
 
+# Measured from the die's edges instead (specification, section Compact derivative rsd_compact, and design review
+# C5): in each axis the lines of both rails, 25 um apart, are centred on the die, with VSS on the first line from the
+# west and from the south, as rsd's centred pattern has them. On rsd's die this gives rsd's pattern.
+ORIGINS = ("centre", "edges")
+
+
+def lattice_origin(die, net, origin):
+    """Position of one bump of the net's lattice, in um from the die's lower left corner."""
+    width, height = die
+    if origin == "centre":
+        return width / 2 + OFFSETS[net][0], height / 2 + OFFSETS[net][1]
+    half = PITCH / 2
+    first_x = (width - half * int(width / half)) / 2
+    first_y = (height - half * int(height / half)) / 2
+    if net == "VSS":
+        return first_x, first_y
+    return first_x + half, first_y + half
+
+
+def band_depths(die, net, origin):
+    """Depth of the band between each die edge and the nearest bump column or row of the net, in um."""
+    width, height = die
+    x0, y0 = lattice_origin(die, net, origin)
+    xs = [x0 + PITCH * i for i in range(-int(width / PITCH) - 2, int(width / PITCH) + 3) if 0 <= x0 + PITCH * i <= width]
+    ys = [y0 + PITCH * j for j in range(-int(height / PITCH) - 2, int(height / PITCH) + 3)
+          if 0 <= y0 + PITCH * j <= height]
+    if not xs or not ys:
+        return {"west": width, "east": width, "south": height, "north": height}
+    return {"west": min(xs), "east": width - max(xs), "south": min(ys), "north": height - max(ys)}
+
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -35,6 +65,11 @@ def parse_arguments():
     parser.add_argument("--size", type=float, default=STEP,
                         help="side of the square that each point feeds in the voltage-source files, in um")
     parser.add_argument("--supply", type=float, default=0.7, help="voltage of the VDD sources, in V")
+    parser.add_argument("--origin", choices=ORIGINS, default="centre",
+                        help="measure the bump lattices from the die's centre (rsd) or from its edges (rsd_compact)")
+    parser.add_argument("--max-band", type=float, metavar="UM",
+                        help="fail if the band from any die edge to the nearest bump row or column of either rail is "
+                             "deeper than this")
     arguments = parser.parse_args()
     if arguments.shift != (0.0, 0.0) and (arguments.write or arguments.check
                                           or (arguments.vsrc is None and arguments.moved_copy is None)):
@@ -86,19 +121,18 @@ def read_straps(path):
     return (die[0] * scale, die[1] * scale), straps
 
 
-def bump_points(die, net, straps, shift=(0.0, 0.0)):
+def bump_points(die, net, straps, shift=(0.0, 0.0), origin="centre"):
     """Points every 2 um along each M9 strap of the net under a pad, where the pad's V9 cuts would land."""
     width, height = die
-    offset_x = OFFSETS[net][0] + shift[0]
-    offset_y = OFFSETS[net][1] + shift[1]
+    base_x, base_y = lattice_origin(die, net, origin)
     steps = [STEP * (k + 0.5) - PAD / 2 for k in range(int(PAD / STEP))]
     points = []
     columns = int(width / PITCH) + 2
     rows = int(height / PITCH) + 2
     for i in range(-columns, columns + 1):
         for j in range(-rows, rows + 1):
-            bump_x = width / 2 + offset_x + PITCH * i
-            bump_y = height / 2 + offset_y + PITCH * j
+            bump_x = base_x + shift[0] + PITCH * i
+            bump_y = base_y + shift[1] + PITCH * j
             for _, x, y_low, y_high in straps:
                 if abs(x - bump_x) > PAD / 2:
                     continue
@@ -125,21 +159,21 @@ def runs(points):
         yield group
 
 
-def feed_points(die, straps, ends, shift=(0.0, 0.0)):
+def feed_points(die, straps, ends, shift=(0.0, 0.0), origin="centre"):
     feeds = {}
     for net in ("VDD", "VSS"):
         if ends:
             feeds[net] = end_points(straps[net])
         else:
-            feeds[net] = bump_points(die, net, straps[net], shift)
+            feeds[net] = bump_points(die, net, straps[net], shift, origin)
         if not feeds[net]:
             sys.exit("bumps: no feed points on %s" % net)
     return feeds
 
 
-def source_lines(die, straps, ends, shift=(0.0, 0.0)):
+def source_lines(die, straps, ends, shift=(0.0, 0.0), origin="centre"):
     lines = []
-    feeds = feed_points(die, straps, ends, shift)
+    feeds = feed_points(die, straps, ends, shift, origin)
     for net in ("VDD", "VSS"):
         points = feeds[net]
         lines.append("sources.%s = [" % net)
@@ -163,9 +197,9 @@ def source_block(lines, path):
 
 
 # One source a line: x, y and the side of its square in um, then volts. The format has no room for a comment.
-def write_vsrc(folder, die, straps, ends, shift, size, supply):
+def write_vsrc(folder, die, straps, ends, shift, size, supply, origin="centre"):
     os.makedirs(folder, exist_ok=True)
-    feeds = feed_points(die, straps, ends, shift)
+    feeds = feed_points(die, straps, ends, shift, origin)
     for net, volts in (("VDD", supply), ("VSS", 0.0)):
         path = os.path.join(folder, "%s.vsrc" % net)
         with open(path, "w") as stream:
@@ -175,11 +209,11 @@ def write_vsrc(folder, die, straps, ends, shift, size, supply):
               % (len(feeds[net]), net, shift[0], shift[1], path))
 
 
-def write_moved_copy(path, copy, die, straps, shift):
+def write_moved_copy(path, copy, die, straps, shift, origin="centre"):
     with open(path) as stream:
         text = stream.read().splitlines()
     start, end = source_block(text, path)
-    lines = source_lines(die, straps, False, shift)
+    lines = source_lines(die, straps, False, shift, origin)
     directory = os.path.dirname(copy)
     if directory:
         os.makedirs(directory, exist_ok=True)
@@ -191,14 +225,27 @@ def write_moved_copy(path, copy, die, straps, shift):
 def main():
     arguments = parse_arguments()
     die, straps = read_straps(arguments.def_file)
+    origin = arguments.origin
+    if arguments.max_band is not None:
+        deep = []
+        for net in ("VDD", "VSS"):
+            bands = band_depths(die, net, origin)
+            print("bumps: %s bands from the %s: %s" % (net, origin if origin == "edges" else "centre's pattern",
+                  ", ".join("%s %.2f um" % (edge, depth) for edge, depth in bands.items())))
+            deep += ["%s %s %.2f um" % (net, edge, depth) for edge, depth in bands.items()
+                     if depth > arguments.max_band]
+        if deep:
+            sys.exit("bumps: FAIL, bands deeper than %g um: %s" % (arguments.max_band, ", ".join(deep)))
+        print("bumps: PASS, no band deeper than %g um" % arguments.max_band)
     if arguments.vsrc is not None:
-        write_vsrc(arguments.vsrc, die, straps, arguments.ends, arguments.shift, arguments.size, arguments.supply)
+        write_vsrc(arguments.vsrc, die, straps, arguments.ends, arguments.shift, arguments.size, arguments.supply,
+                   origin)
         if not arguments.write and not arguments.check and arguments.moved_copy is None:
             return
     if arguments.moved_copy is not None:
-        write_moved_copy(arguments.moved_copy[0], arguments.moved_copy[1], die, straps, arguments.shift)
+        write_moved_copy(arguments.moved_copy[0], arguments.moved_copy[1], die, straps, arguments.shift, origin)
         return
-    lines = source_lines(die, straps, arguments.ends)
+    lines = source_lines(die, straps, arguments.ends, (0.0, 0.0), origin)
     if not arguments.write and not arguments.check:
         feed = "the M9 strap ends" if arguments.ends else "the top's bumps"
         print("# feed points at %s, written by flow/bumps.py from %s" % (feed, arguments.def_file))

@@ -7,6 +7,8 @@ IR_SHIFT_UM ?= 3
 IR_LIMIT_PCT ?= 3
 IR_MACRO_MW ?= fakeregfile_128x64=4.0 fakeregfile_64x64=4.0 fakeram_256x64=3.0
 IR_SUPPLY := 0.7
+# The bump lattices count from the die's centre (rsd, the grade) or from its edges (rsd_compact); see flow/bumps.py.
+IR_BUMP_ORIGIN ?= centre
 IR_OUT = $(RESULTS)/ir_shift
 
 # Data nets toggle 0.065 times a cycle, which gives rsd's standard cells the 14.7 mW that sign-off reads at the
@@ -28,7 +30,7 @@ check-ir-shift: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final
 	mkdir -p $(IR_OUT)
 	for pattern in $(IR_PATTERNS); do \
 	  shift_x=$${pattern%_y*}; \
-	  python3 flow/bumps.py $(RESULTS)/6_final.def --vsrc $(IR_OUT)/sources/$$pattern \
+	  python3 flow/bumps.py $(RESULTS)/6_final.def --vsrc $(IR_OUT)/sources/$$pattern --origin $(IR_BUMP_ORIGIN) \
 	    --shift $${shift_x#x} $${pattern#*_y} --supply $(IR_SUPPLY) || exit 1; \
 	done
 	$(IR_ENV) $(PNR) flow/ir_drop.tcl 2>&1 | tee $(IR_OUT)/ir_drop.log

@@ -163,11 +163,42 @@ def check_utilization(report, path, lef, settings):
                   f"{utilization:.2f}% of a {core_area:.0f} um2 core in {os.path.basename(path)}, target {target:g} +/- 1%")
 
 
-def check_outline(report, die, settings):
+def check_outline(report, die, settings, units):
+    """Width to height, within 1% of aspect_ratio or inside aspect_ratio_range; the die, where the settings fix it."""
     ratio = (die[2] - die[0]) / (die[3] - die[1])
-    target = float(settings["aspect_ratio"])
-    report.result("outline", abs(ratio / target - 1.0) <= 0.01,
-                  f"width:height {ratio:.3f}, target {target:g} +/- 1%")
+    if "aspect_ratio_range" in settings:
+        low, high = (float(value) for value in settings["aspect_ratio_range"].split())
+        report.result("outline", low <= ratio <= high, f"width:height {ratio:.3f}, range {low:g} to {high:g}")
+    else:
+        target = float(settings["aspect_ratio"])
+        report.result("outline", abs(ratio / target - 1.0) <= 0.01,
+                      f"width:height {ratio:.3f}, target {target:g} +/- 1%")
+    fixed = settings.get("frozen_die", "").split()
+    if len(fixed) == 2:
+        width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+        want = tuple(float(value) for value in fixed)
+        report.result("die", abs(width - want[0]) <= 0.001 and abs(height - want[1]) <= 0.001,
+                      f"{width:.3f} x {height:.3f} um ({width * height:.1f} um2), "
+                      f"settings {want[0]:.3f} x {want[1]:.3f} um")
+
+
+# A room for a later change is a soft placement blockage at least this wide on both sides; the channels' mouths are
+# 4 um deep.
+ROOM_MIN_UM = 8.0
+
+
+def check_keepouts(report, blockages, rows, settings, units):
+    """The rooms for a later change: eco_reserve_pct of the core in soft blockages, within half a point."""
+    x1, y1, x2, y2 = core_box(rows)
+    core_area = (x2 - x1) * (y2 - y1) / units / units
+    rooms = [block["box"] for block in blockages
+             if block["kind"] == "PLACEMENT" and block["soft"] and block["box"] is not None
+             and min(block["box"][2] - block["box"][0], block["box"][3] - block["box"][1]) >= ROOM_MIN_UM * units]
+    area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in rooms) / units / units
+    share = 100.0 * area / core_area
+    target = float(settings.get("eco_reserve_pct", 0))
+    report.result("keep-outs", abs(share - target) <= 0.5,
+                  f"{len(rooms)} rooms for a later change, {share:.2f}% of the core, settings {target:g}%")
 
 
 def edge_of(pin, die, units):
@@ -454,7 +485,8 @@ def main():
         if not components or not pins:
             raise DefError("the DEF has no components or no pins")
         check_utilization(report, args.floorplan or args.def_file, lef, settings)
-        check_outline(report, die, settings)
+        check_outline(report, die, settings, units)
+        check_keepouts(report, blockages, rows, settings, units)
         check_pins(report, pins, components, lef, die, units)
         check_macros(report, components, lef, units, core_box(rows))
         check_chains(report, args.chains, components, settings)

@@ -865,3 +865,79 @@ def test_ir_moved_fails_on_a_missing_or_unread_run(tmp_path):
     (folder / "report.json").write_text((folder / "report.json").read_text().replace(" % (at most 3)", " percent"))
     code, output = ir_moved("odd=%s" % folder)
     assert code == 1 and "cannot read the item drop/VDD" in output, output
+
+
+def good_die():
+    with open(case("good.def")) as stream:
+        numbers = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", stream.read()).groups()]
+    return (numbers[2] - numbers[0]) / 1000, (numbers[3] - numbers[1]) / 1000
+
+
+@pytest.mark.parametrize("lines, failing", [
+    # a derivative's ratio range that the layout misses, and a fixed die that it does not have
+    (["set aspect_ratio_range {{1.0 1.2}}"], "outline"),
+    (["set frozen_die {{{width:.3f} {height_less:.3f}}}"], "die"),
+    # rooms for a later change that the layout does not keep
+    (["set eco_reserve_pct 3.0"], "keep-outs"),
+])
+def test_floorplan_fails_on_a_derivative_setting(tmp_path, lines, failing):
+    width, height = good_die()
+    derivative = tmp_path / "derivative.tcl"
+    derivative.write_text("\n".join(line.format(width=width, height_less=height - 0.27) for line in lines) + "\n")
+    code, output = floorplan(settings=[case("settings.tcl"), str(derivative)])
+    assert code == 1, output
+    assert failed_checks(output) == [failing], output
+
+
+def test_floorplan_passes_on_the_derivative_settings_that_it_meets(tmp_path):
+    width, height = good_die()
+    derivative = tmp_path / "derivative.tcl"
+    derivative.write_text(f"set aspect_ratio_range {{1.2 1.4}}\nset frozen_die {{{width:.3f} {height:.3f}}}\n"
+                          "set eco_reserve_pct 0\n")
+    code, output = floorplan(settings=[case("settings.tcl"), str(derivative)])
+    assert code == 0, output
+    assert "PASS die:" in output and "range 1.2 to 1.4" in output
+
+
+def test_bumps_from_the_edges_give_rsd_pattern_on_rsd_die(tmp_path):
+    # On rsd's die of 211.464 x 162.540 um, the lattices measured from the edges fall where the centred ones do.
+    layout = tmp_path / "rsd.def"
+    layout.write_text(BUMP_DEF.replace("( 100000 100000 )", "( 211464 162540 )").replace("* 100000", "* 162540")
+                      .replace("( 75000 0 )", "( 80732 0 )").replace("( 25000 0 )", "( 30732 0 )")
+                      .replace("( 50000 0 )", "( 55732 0 )"))
+    config = tmp_path / "config.toml"
+    config.write_text(BUMP_CONFIG)
+    script = os.path.join(ROOT, "flow", "bumps.py")
+    result = subprocess.run([sys.executable, script, str(layout), "--write", str(config)],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
+    result = subprocess.run([sys.executable, script, str(layout), "--origin", "edges", "--check", str(config)],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
+    # and on a 100 um die they do not
+    code, output = bumps(tmp_path, "--write", str(config))
+    assert code == 0, output
+    code, output = bumps(tmp_path, "--origin", "edges", "--check", str(config))
+    assert code == 1, output
+
+
+def test_bumps_band_depth_fails_over_the_limit(tmp_path):
+    code, output = bumps(tmp_path, "--origin", "edges", "--max-band", "30")
+    assert code == 0, output
+    assert "VDD bands from the edges: west 25.00 um" in output
+    code, output = bumps(tmp_path, "--origin", "edges", "--max-band", "20")
+    assert code == 1, output
+    assert "bands deeper than 20 um: VDD west 25.00 um" in output
+
+
+def test_bumps_from_the_edges_differ_from_the_centre_on_another_die(tmp_path):
+    # 137 um high: from the centre the VSS rows leave 43 um bands (design review C5), from the edges no more than 31.
+    layout = tmp_path / "tall.def"
+    layout.write_text(BUMP_DEF.replace("( 100000 100000 )", "( 100000 137000 )").replace("* 100000", "* 137000"))
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "bumps.py"), str(layout), "--max-band", "31.3"],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "VSS south 43.50 um" in result.stdout + result.stderr
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "bumps.py"), str(layout), "--origin", "edges",
+                             "--max-band", "31.3"], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
