@@ -99,12 +99,16 @@ BENCH_COUNT_REF ?= 0e7d3b6
 bench-edge-count:
 	JOBS=$(SIM_THREADS) bash scripts/bench_edge_count.sh $(BENCH_COUNT_REF) $(BUILD)/bench_edge_count
 
-# continuous integration: function, the testbench's runs of the 1.25 GHz grade at its clock, the flow through global
-# placement, equivalence of its netlist, the early sign-off on the placed design and the floorplan and scan targets,
-# and the early sign-off of the grade on its placed design. Every step runs, and the summary counts them.
-CI_STEPS := ci-unit ci-signoff ci-grade-bench ci-place ci-equiv ci-early ci-floorplan ci-grade-early
+# continuous integration: function, the testbench's runs of the 1.25 GHz grade at its clock and of the compact
+# derivative at one lane, the flow through global placement, equivalence of its netlist, the early sign-off on the
+# placed design and the floorplan and scan targets, the early sign-off of the grade on its placed design, and the
+# derivative's early sign-off and floorplan check on its placed design, with the same check failing on rsd's
+# settings. Every step runs, and the summary counts them.
+CI_STEPS := ci-unit ci-signoff ci-grade-bench ci-compact-bench ci-place ci-equiv ci-early ci-floorplan ci-grade-early \
+            ci-compact-early ci-compact-floorplan
 
-.PHONY: ci ci-unit ci-signoff ci-grade-bench ci-place ci-equiv ci-early ci-floorplan ci-grade-early
+.PHONY: ci ci-unit ci-signoff ci-grade-bench ci-compact-bench ci-place ci-equiv ci-early ci-floorplan ci-grade-early \
+        ci-compact-early ci-compact-floorplan
 
 ci-unit: unit-tests
 ci-signoff:
@@ -116,6 +120,9 @@ ci-early: place
 ci-floorplan: check-floorplan
 ci-grade-bench: grade-signoff-bench
 ci-grade-early: grade-early
+ci-compact-bench: compact-signoff-bench
+ci-compact-early: compact-early
+ci-compact-floorplan: compact-check-floorplan compact-check-floorplan-rsd
 
 ci:
 	@passed=0; failed=""; \

@@ -1,0 +1,161 @@
+# rsd_compact, the block with the late change and one solver lane on a smaller outline (specification, section
+# Compact derivative rsd_compact), included by the top Makefile after flow/grade.mk. It is built from synthesis on by
+# the rules of rsd, from the late change's patched copy with RSD_LANES set to 1, with its own constraints
+# (constraints/rsd_compact_*.sdc, which read rsd's), its own settings (flow/rsd_compact.tcl, read by flow/setup.tcl
+# over rsd's) and its own floorplan script (flow/floorplan_compact.tcl), into $(BUILD)/rsd_compact.
+
+COMPACT := rsd_compact
+COMPACT_RESULTS := $(BUILD)/$(COMPACT)
+COMPACT_FUNC_SDC := constraints/$(COMPACT)_func.sdc
+COMPACT_SHIFT_SDC := constraints/$(COMPACT)_shift.sdc
+COMPACT_SDC_INCLUDES := constraints/rsd_func.sdc constraints/rsd_shift.sdc
+COMPACT_SETTINGS := flow/$(COMPACT).tcl
+COMPACT_SIGNOFF_CONFIG := signoff/$(COMPACT).toml
+COMPACT_SIGNOFF_OUT := $(BUILD)/signoff/$(COMPACT)
+COMPACT_DESIGN_JSON := $(COMPACT_RESULTS)/design.json
+COMPACT_DEFINES := RSD_LANES=1
+
+COMPACT_MAKE = $(MAKE) --no-print-directory RESULTS=$(COMPACT_RESULTS) FUNC_SDC=$(COMPACT_FUNC_SDC) \
+               SHIFT_SDC=$(COMPACT_SHIFT_SDC) SDC_INCLUDES="$(COMPACT_SDC_INCLUDES)" FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+               FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl POST_GLOBAL_PLACE_TCL=flow/global_place_def.tcl \
+               RTL_FILES="$(ECO_RTL_FILES)" RTL_DEFINES="$(COMPACT_DEFINES)"
+
+# The rules of rsd serve the derivative in a make of their own, with RESULTS set to its folder, which must not see
+# the rules below.
+ifneq ($(RESULTS),$(COMPACT_RESULTS))
+
+COMPACT_STAGES := 1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 5_eco.odb 6_final.odb
+COMPACT_FILES := 2_floorplan.def 3_place.def 3_place.v scan_chains.txt 5_route.def 5_eco.def \
+                 6_final.def 6_final.v 6_final.spef 6_final.sdc equiv/passed equiv_place/passed
+
+.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-eco compact-final \
+        compact-gds compact-sdc-check compact-equiv compact-design
+
+$(addprefix $(COMPACT_RESULTS)/,$(COMPACT_STAGES) $(COMPACT_FILES)): $(ECO_SRC)/files.f FORCE
+	@$(COMPACT_MAKE) $@
+
+compact-synth: $(COMPACT_RESULTS)/1_synth.v
+compact-floorplan: $(COMPACT_RESULTS)/2_floorplan.odb
+compact-place: $(COMPACT_RESULTS)/3_place.odb
+compact-cts: $(COMPACT_RESULTS)/4_cts.odb
+compact-route: $(COMPACT_RESULTS)/5_route.odb
+compact-eco: $(COMPACT_RESULTS)/5_eco.odb
+compact-final: $(COMPACT_RESULTS)/6_final.odb
+
+compact-sdc-check: $(COMPACT_RESULTS)/1_synth.v
+	@$(COMPACT_MAKE) sdc-check
+
+compact-equiv: $(COMPACT_RESULTS)/equiv/passed $(COMPACT_RESULTS)/equiv_place/passed
+
+# The derivative's design description: the patched copy's, with one solver lane for synthesis and the bench
+$(COMPACT_DESIGN_JSON): $(ECO_SRC)/files.f scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $(ECO_SRC)/design.json --out $@ --sdc $(COMPACT_FUNC_SDC) \
+	  $(addprefix --define ,$(COMPACT_DEFINES))
+
+compact-design: $(COMPACT_DESIGN_JSON)
+
+$(COMPACT_RESULTS)/6_final.gds: $(COMPACT_RESULTS)/6_final.odb $(COMPACT_RESULTS)/6_final.def flow/gds.py
+	$(PYTHON_KLAYOUT) flow/gds.py $(COMPACT_RESULTS)/6_final.def --out $@ --top $(DESIGN) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(KIT_GDS) --black-box $(MACRO_NAMES) \
+	  2>&1 | tee $(COMPACT_RESULTS)/gds.log
+
+compact-gds: $(COMPACT_RESULTS)/6_final.gds
+
+# own checks of the derivative
+COMPACT_OWN_CHECKS := compact-scan-shift compact-check-vt compact-xprop compact-latency compact-check-floorplan \
+                      compact-check-m7 compact-check-bumps compact-check-hold compact-check-clock-slew \
+                      compact-check-ir-shift
+
+.PHONY: $(COMPACT_OWN_CHECKS) compact-signoff compact-early compact-signoff-bench compact-layout-image \
+        compact-check-floorplan-rsd
+
+compact-scan-shift: $(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/scan_chains.txt
+	python3 scripts/scan_shift.py --netlist $(COMPACT_RESULTS)/6_final.v --chains $(COMPACT_RESULTS)/scan_chains.txt \
+	  --liberty $(LIBS_TT) --models $(ECO_MACRO_MODELS) --work $(COMPACT_RESULTS)/scan_shift --jobs $(SIM_THREADS)
+
+compact-check-vt: $(COMPACT_RESULTS)/6_final.v
+	python3 scripts/check_vt.py $(COMPACT_RESULTS)/6_final.v
+
+# The four-state run and the column latency of the patched copy, at one lane
+compact-xprop: $(ECO_SRC)/files.f
+	@$(MAKE) --no-print-directory xprop XPROP_RTL=$(ECO_SRC)/files.f XPROP_BENCH=$(ECO_SRC)/$(notdir $(XPROP_BENCH)) \
+	  XPROP_BUILD=$(COMPACT_RESULTS)/xprop XPROP_DEFINES="$(COMPACT_DEFINES)"
+
+compact-latency: $(ECO_SRC)/files.f
+	@$(MAKE) --no-print-directory latency LATENCY_ROOT=$(ECO_SRC) LATENCY_BUILD=$(abspath $(COMPACT_RESULTS))/latency \
+	  LANES=1
+
+# Die, ratio, utilization, pins, macros, keep-outs, chains and layers by the derivative's own settings
+COMPACT_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(COMPACT_RESULTS)/3_place.def \
+	  --floorplan $(COMPACT_RESULTS)/2_floorplan.def \
+	  --chains $(COMPACT_RESULTS)/scan_chains.txt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+compact-check-floorplan: $(COMPACT_RESULTS)/3_place.def $(COMPACT_RESULTS)/2_floorplan.def \
+                         $(COMPACT_RESULTS)/scan_chains.txt
+	$(COMPACT_CHECK_FLOORPLAN) --settings flow/setup.tcl --settings $(COMPACT_SETTINGS)
+
+# The same check with rsd's settings alone must fail on the derivative (design review C4).
+compact-check-floorplan-rsd: $(COMPACT_RESULTS)/3_place.def $(COMPACT_RESULTS)/2_floorplan.def \
+                             $(COMPACT_RESULTS)/scan_chains.txt
+	@if $(COMPACT_CHECK_FLOORPLAN) --settings flow/setup.tcl; then \
+	  echo "compact-check-floorplan-rsd: FAIL, rsd's settings pass the derivative"; exit 1; \
+	else \
+	  echo "compact-check-floorplan-rsd: PASS, the check fails the derivative on rsd's settings"; \
+	fi
+
+compact-check-m7: $(COMPACT_RESULTS)/6_final.def
+	python3 scripts/check_m7.py $(COMPACT_RESULTS)/6_final.def --lef $(TECH_LEF)
+
+compact-check-bumps: $(COMPACT_RESULTS)/6_final.def
+	python3 flow/bumps.py $(COMPACT_RESULTS)/6_final.def --origin edges --max-band $(COMPACT_MAX_BAND_UM) \
+	  --check $(COMPACT_SIGNOFF_CONFIG)
+
+compact-check-hold: $(COMPACT_RESULTS)/6_final.odb
+	@$(COMPACT_MAKE) check-hold
+
+compact-check-clock-slew: $(COMPACT_RESULTS)/6_final.odb
+	@$(COMPACT_MAKE) check-clock-slew
+
+compact-check-ir-shift: $(COMPACT_RESULTS)/6_final.odb
+	@$(COMPACT_MAKE) check-ir-shift IR_BUMP_ORIGIN=edges
+
+# Sign-off of the derivative: its GDS, the sign-off command on its own configuration and its own checks. make
+# signoff runs it after those of rsd, the late change and the grade.
+compact-signoff: $(COMPACT_RESULTS)/6_final.gds $(COMPACT_DESIGN_JSON)
+	@failed=""; \
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	for check in $(COMPACT_OWN_CHECKS) compact-check-floorplan-rsd; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "compact-signoff: failed:$$failed"; exit 1; \
+	fi; \
+	echo "compact-signoff: the sign-off command and all own checks of rsd_compact passed"
+
+SIGNOFF_EXTRA += compact-signoff
+signoff: $(COMPACT_RESULTS)/6_final.gds
+
+# picture of the routed derivative for the documents, as for rsd
+compact-layout-image: $(COMPACT_RESULTS)/6_final.odb
+	@$(COMPACT_MAKE) $(COMPACT_RESULTS)/layout.png
+	cp $(COMPACT_RESULTS)/layout.png doc/layout_rsd_compact.png
+
+all: compact-layout-image
+
+# sign-off's testbench runs of the derivative at one lane, for continuous integration
+compact-signoff-bench: $(COMPACT_DESIGN_JSON)
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(COMPACT)_bench
+
+# early sign-off of the derivative's placed design, for continuous integration
+compact-early: $(COMPACT_RESULTS)/3_place.def $(COMPACT_DESIGN_JSON)
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_RESULTS)/3_place.def --out $(BUILD)/signoff/$(COMPACT)_early
+
+endif
+
+# Deepest band from a die edge to the nearest bump row or column of either rail (design review C5): rsd's worst
+COMPACT_MAX_BAND_UM := 31.3
+
+# hand-off views of the derivative; its top keeps the name rsd
+HANDOFF_EXTRA += $(COMPACT_RESULTS):$(DESIGN):$(COMPACT_SIGNOFF_CONFIG):$(COMPACT_FUNC_SDC):$(COMPACT_SHIFT_SDC)

@@ -1,0 +1,27 @@
+# Layout settings of rsd_compact, the block with the late change and one solver lane on a smaller outline
+# (specification, section Compact derivative rsd_compact). flow/setup.tcl reads this file over rsd's settings, and
+# flow/floorplan_compact.tcl and the floorplan check read it; every setting not named here is rsd's.
+
+# Outline, fixed before the first placement (specification, section Compact derivative rsd_compact, Outline). The
+# syndrome columns stand 4 x 33.6 = 134.4 um, so the core is 498 rows (134.46 um) and the die 136.62 um high. Each
+# rail's bumps stand on a 50 um lattice, the two rails 25 um apart; across the die's width one rail then has three
+# columns 100 um apart, and its bands to the west and east edges stay within rsd's 31.3 um only while the die is at
+# most 100 + 2 x 31.3 = 162.6 um wide. 2,952 sites (159.408 um) make the die 161.568 um wide: 22,073 um2, 64.2% of
+# rsd's die, width to height 1.183.
+set frozen_die {161.568 136.62}
+set aspect_ratio_range {1.0 1.2}
+# The first synthesis at one lane: 30,424 cells, 4,343.5 um2, 364.6 um2 more for the scan swap; with the taps and
+# the memories' 7,537 um2 the floorplan holds this share of the core, as sign-off counts it (57.78% on the first
+# floorplan, run compact-fp-1).
+set target_utilization 57.8
+# No rooms are kept for a later change.
+set eco_reserve_pct 0
+
+# The solver lane's region: the strip between the syndrome columns and the reconstruction block, under the context
+# memory, and a band of this width east of the context memory, north of the reconstruction block. It holds the lane
+# at about 60% at global placement (design review C2).
+set lane_north_width 12.0
+
+# Hold is mended to 12 ps on sign-off's extraction (specification, section Compact derivative rsd_compact: 11 ps at
+# FF on sign-off's extraction; the memories' write pins read up to 0.75 ps lower in sign-off than in the flow).
+set eco_hold_margin 12
