@@ -68,7 +68,7 @@ COMPACT_OWN_CHECKS := compact-scan-shift compact-check-vt compact-xprop compact-
                       compact-check-ir-shift
 
 .PHONY: $(COMPACT_OWN_CHECKS) compact-signoff compact-early compact-signoff-bench compact-layout-image \
-        compact-check-floorplan-rsd
+        compact-check-floorplan-rsd compact-review
 
 compact-scan-shift: $(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/scan_chains.txt
 	python3 scripts/scan_shift.py --netlist $(COMPACT_RESULTS)/6_final.v --chains $(COMPACT_RESULTS)/scan_chains.txt \
@@ -143,6 +143,22 @@ compact-layout-image: $(COMPACT_RESULTS)/6_final.odb
 	cp $(COMPACT_RESULTS)/layout.png doc/layout_rsd_compact.png
 
 all: compact-layout-image
+
+# Review of the floorplan at global placement: region densities of the cells where global placement put them, and a
+# congestion map from a global route of the placed layout (flow/congestion_map.tcl, in the open OpenROAD for its
+# pictures)
+compact-review: $(COMPACT_RESULTS)/3_place.odb
+	python3 scripts/region_density.py $(COMPACT_RESULTS)/3_global_place.def --floorplan $(COMPACT_RESULTS)/2_floorplan.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(COMPACT_RESULTS)/reports/3_global_place_regions.rpt
+	python3 scripts/region_density.py $(COMPACT_RESULTS)/3_place.def --floorplan $(COMPACT_RESULTS)/2_floorplan.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(COMPACT_RESULTS)/reports/3_place_regions.rpt
+	RESULTS_DIR=$(COMPACT_RESULTS) REPORTS_DIR=$(COMPACT_RESULTS)/reports NETLIST=$(COMPACT_RESULTS)/1_synth.v \
+	  SDC_FILE=$(COMPACT_FUNC_SDC) FLOW_SETTINGS=$(COMPACT_SETTINGS) CONGESTION_DEF=$(COMPACT_RESULTS)/3_place.def \
+	  CONGESTION_PREFIX=$(COMPACT_RESULTS)/reports/3_place_congestion QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -gui -threads $(PNR_THREADS) flow/congestion_map.tcl > $(COMPACT_RESULTS)/reports/3_place_congestion.log 2>&1
+	@grep -A12 '^Layer' $(COMPACT_RESULTS)/reports/3_place_congestion.log | grep -E '^(Layer|M[0-9]|Total)'
+	python3 scripts/congestion_summary.py $(COMPACT_RESULTS)/reports/3_place_congestion.csv \
+	  --def $(COMPACT_RESULTS)/3_place.def --lef $(MACRO_LEFS)
 
 # sign-off's testbench runs of the derivative at one lane, for continuous integration
 compact-signoff-bench: $(COMPACT_DESIGN_JSON)

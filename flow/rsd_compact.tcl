@@ -25,3 +25,8 @@ set lane_north_width 12.0
 # Hold is mended to 12 ps on sign-off's extraction (specification, section Compact derivative rsd_compact: 11 ps at
 # FF on sign-off's extraction; the memories' write pins read up to 0.75 ps lower in sign-off than in the flow).
 set eco_hold_margin 12
+
+# The buffer that clocks the context memory drove its two clock pins at 64.1 ps at SS after the first layout, above
+# the 60 ps clock-path limit of the derivative's constraints (run compact-own-1), as in the grade (design review
+# G4). A BUFx24 drives them, as there.
+set macro_clock_buffer BUFx24_ASAP7_75t_L
