@@ -140,11 +140,40 @@ set west_control [concat [port_names s_axis_tuser*] s_axis_tlast s_axis_tvalid s
 set_io_pin_constraint -pin_names $west_control -region [format "left:%.2f-%.2f" [expr {$control_gap_bottom + 0.2}] \
   [expr {$control_gap_top - 0.2}]]
 
-# page output beside the reconstruction block, records north of it, both on the east edge
+# Page output and records on the east edge north of the reconstruction block, page output first. Beside the block
+# the pins would stand behind pages 1 and 3, which are flush with the core's east edge, and their port buffers 22 um
+# away on the block's west side (run compact-handoff-1).
 set page_output [port_names m_axis_*]
 set records [port_names rec_*]
-set_io_pin_constraint -pin_names $page_output -region [format "right:%.2f-%.2f" [expr {$recon_bottom + 1}] [expr {$recon_top - 1}]]
-set_io_pin_constraint -pin_names $records -region [format "right:%.2f-%.2f" [expr {$recon_top + 2}] [expr {[um [$core yMax]] - 2}]]
+set east_low [expr {$recon_top + 2}]
+set east_high [expr {[um [$core yMax]] - 2}]
+set east_split [expr {$east_low + ($east_high - $east_low) * [llength $page_output] / double([llength $page_output] + [llength $records])}]
+set_io_pin_constraint -pin_names $page_output -region [format "right:%.2f-%.2f" $east_low [expr {$east_split - 0.5}]]
+set_io_pin_constraint -pin_names $records -region [format "right:%.2f-%.2f" [expr {$east_split + 0.5}] $east_high]
+
+# The record queue stands beside its pins, in the north-east corner, so that its outputs reach the pins over short
+# wires. Placed by timing alone it sat over the reconstruction channel's mouth, 40 to 60 um from its pins, and the
+# timing models' clock-to-output of rec_valid came out 3% under the layout's own report (runs compact-handoff-1 and
+# compact-handoff-2). A region guides its cells during global placement, as the lane's does.
+set records_box [snap_box [expr {[um [$core xMax]] - $records_width}] [expr {$east_split - 2}] [um [$core xMax]] [um [$core yMax]]]
+set records_region [odb::dbRegion_create $block records]
+$records_region setRegionType INCLUSIVE
+lassign $records_box box_left box_bottom box_right box_top
+odb::dbBox_create $records_region [expr {round($box_left * $dbu)}] [expr {round($box_bottom * $dbu)}] \
+  [expr {round($box_right * $dbu)}] [expr {round($box_top * $dbu)}]
+set records_group [odb::dbGroup_create $records_region records]
+set records_cells 0
+set records_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match {u_records.*} [string map {\\ {}} [$inst getName]]]} {
+    $records_group addInst $inst
+    incr records_cells
+    set master [$inst getMaster]
+    set records_area [expr {$records_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+puts [format "floorplan: %d record queue cells, %.1f um2, in a region of %.1f um2: %s" $records_cells $records_area \
+  [expr {($box_right - $box_left) * ($box_top - $box_bottom)}] $records_box]
 
 # Clocks and resets in the middle of the north edge, AXI4-Lite and irq over the control logic east of it
 set clocks {core_clk cfg_clk core_rst_n cfg_rst_n}

@@ -4,7 +4,9 @@
 # HANDOFF: folder that receives the views, default $(HANDOFF_RESULTS)/handoff
 # HANDOFF_CONFIG: sign-off configuration of that database, for its clocks and exempt ports, default $(SIGNOFF_CONFIG)
 # HANDOFF_FUNC_SDC, HANDOFF_SHIFT_SDC: constraints of the two modes for that database, default $(FUNC_SDC) and $(SHIFT_SDC)
-# HANDOFF_EXTRA: further databases that `make handoff` also builds, as FOLDER:DESIGN:CONFIG[:FUNC_SDC:SHIFT_SDC], e.g.
+# HANDOFF_SETTINGS: layout settings that change rsd's for that database (a derivative's die), default none
+# HANDOFF_EXTRA: further databases that `make handoff` also builds, as FOLDER:DESIGN:CONFIG[:FUNC_SDC:SHIFT_SDC[:SETTINGS]],
+# e.g.
 # $(BUILD)/rsd_eco:rsd_eco:signoff/rsd_eco.toml
 
 HANDOFF_RESULTS ?= $(RESULTS)
@@ -13,6 +15,7 @@ HANDOFF ?= $(HANDOFF_RESULTS)/handoff
 HANDOFF_CONFIG ?= $(SIGNOFF_CONFIG)
 HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
 HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
+HANDOFF_SETTINGS ?=
 HANDOFF_EXTRA ?=
 
 HANDOFF_CORNERS := SS TT FF
@@ -69,6 +72,7 @@ check-views: $(HANDOFF)/SHA256SUMS $(HANDOFF_RESULTS)/6_final.def
 	@mkdir -p $(HANDOFF_LOGS)
 	python3 scripts/check_views.py --handoff $(HANDOFF) --design $(HANDOFF_DESIGN) \
 	  --def $(HANDOFF_RESULTS)/6_final.def --tech-lef $(TECH_LEF) --settings flow/setup.tcl \
+	  $(addprefix --settings ,$(HANDOFF_SETTINGS)) \
 	  --config $(HANDOFF_CONFIG) --reports $(HANDOFF_REPORTS) 2>&1 | tee $(HANDOFF_LOGS)/check_views.log
 
 handoff-views: check-views
@@ -76,8 +80,9 @@ handoff-views: check-views
 # Each database in HANDOFF_EXTRA gets a make of its own, so that its folders and names stay apart.
 handoff: handoff-views
 	@for entry in $(HANDOFF_EXTRA); do \
-	  IFS=: read -r folder design config func_sdc shift_sdc <<< "$$entry"; \
+	  IFS=: read -r folder design config func_sdc shift_sdc settings <<< "$$entry"; \
 	  $(MAKE) --no-print-directory handoff-views HANDOFF_EXTRA= HANDOFF_RESULTS=$$folder HANDOFF_DESIGN=$$design \
 	    HANDOFF=$$folder/handoff HANDOFF_CONFIG=$${config:-$(SIGNOFF_CONFIG)} \
-	    HANDOFF_FUNC_SDC=$${func_sdc:-$(FUNC_SDC)} HANDOFF_SHIFT_SDC=$${shift_sdc:-$(SHIFT_SDC)} || exit 1; \
+	    HANDOFF_FUNC_SDC=$${func_sdc:-$(FUNC_SDC)} HANDOFF_SHIFT_SDC=$${shift_sdc:-$(SHIFT_SDC)} \
+	    HANDOFF_SETTINGS="$$settings" || exit 1; \
 	done

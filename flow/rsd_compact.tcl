@@ -20,7 +20,9 @@ set eco_reserve_pct 0
 # The solver lane's region: the strip between the syndrome columns and the reconstruction block, under the context
 # memory, and a band of this width east of the context memory, north of the reconstruction block. It holds the lane
 # at about 60% at global placement (design review C2).
-set lane_north_width 12.0
+set lane_north_width 16.0
+# The record queue's region: the north-east corner beside the record pins, this wide
+set records_width 24.0
 
 # Hold is mended to 12 ps on sign-off's extraction (specification, section Compact derivative rsd_compact: 11 ps at
 # FF on sign-off's extraction; the memories' write pins read up to 0.75 ps lower in sign-off than in the flow).
@@ -30,3 +32,10 @@ set eco_hold_margin 12
 # the 60 ps clock-path limit of the derivative's constraints (run compact-own-1), as in the grade (design review
 # G4). A BUFx24 drives them, as there.
 set macro_clock_buffer BUFx24_ASAP7_75t_L
+
+# With the page output pins north of the reconstruction block, the global route after repair left one track of
+# overflow on M2 at (95.8, 66.1) um, in the lane's root search, the hot spot of the congestion map at global
+# placement (run compact-3), and with two sites of padding on the right of its cells, as in the grade, one on M3 at
+# (100.3, 66.1) um (run compact-4). Its cells get three sites (rsd: one), and the lane's band north of the
+# reconstruction block is 4 um wider (lane_north_width above), so that the region stays at about 60%.
+set search_padding 3

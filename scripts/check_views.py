@@ -620,7 +620,8 @@ def main():
     parser.add_argument("--design", default="rsd")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the track grid")
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--settings", required=True, help="layout settings (flow/setup.tcl)")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="layout settings (flow/setup.tcl), then the files that change them, later ones winning")
     parser.add_argument("--config", required=True, help="sign-off configuration, for the clocks and exempt ports")
     parser.add_argument("--reports", required=True, help="folder of the layout reports with handoff_CORNER.rpt")
     parser.add_argument("--output", default="rec_valid", help="output whose clock-to-output arcs are compared")
@@ -632,7 +633,9 @@ def main():
     view = os.path.join(args.handoff, args.design)
     try:
         ports = netlist_ports(f"{view}.v", args.design)
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         tech_layers, _ = read_lef_layers(args.tech_lef)
         with open(args.config, "rb") as stream:
             config = tomllib.load(stream)

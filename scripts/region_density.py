@@ -88,7 +88,8 @@ def main():
             ("band north of the reconstruction block", (context_box[2], recon[3], core[2], core[3])),
             ("reconstruction channel", (page_columns[0] + page_width, recon[1], page_columns[1], recon[3])),
         ]
-        lane_boxes = read_regions(args.floorplan).get("lanes")
+        named = read_regions(args.floorplan)
+        lane_boxes = named.get("lanes")
         if not lane_boxes:
             raise DefError(f"{args.floorplan} names no region 'lanes'")
         macros = synd + pages + context
@@ -121,6 +122,9 @@ def main():
     lane_um = [tuple(value / units for value in box) for box in lane_boxes]
     used, free = measure(lane_um)
     lines.append(f"{'lane region':42s} {used:10.1f} {free:10.1f} {100 * used / free:7.1f}%")
+    for name in sorted(set(named) - {"lanes"}):
+        used, free = measure([tuple(value / units for value in box) for box in named[name]])
+        lines.append(f"{name + ' region':42s} {used:10.1f} {free:10.1f} {100 * used / free:7.1f}%")
     lane_cells = [(x, y, area) for name, x, y, area in cells if LANE.match(name)]
     inside = sum(area for x, y, area in lane_cells if any(b[0] <= x < b[2] and b[1] <= y < b[3] for b in lane_um))
     total = sum(area for _, _, area in lane_cells)
