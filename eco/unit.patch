@@ -205,13 +205,13 @@ index 160a73b..b37c81d 100644
      check_register("SEG_FAILED", 12'h024, want_failed);
      check_register("COL_CORRECTED", 12'h028, want_col_corrected);
 diff --git a/tests/front/run.sh b/tests/front/run.sh
-index 9fecdf7..dbd44fa 100755
+index ca2c0bc..e17b533 100755
 --- a/tests/front/run.sh
 +++ b/tests/front/run.sh
 @@ -1,5 +1,5 @@
  #!/usr/bin/env bash
--# Front-end unit benches: ./run.sh [ingest|erasure|status|regs|wrappers ...]
-+# Front-end unit benches: ./run.sh [ingest|erasure|status|fail_log|regs|wrappers ...]
+-# Front-end unit benches: ./run.sh [ingest|erasure|status|regs|wrappers|synd_mem ...]
++# Front-end unit benches: ./run.sh [ingest|erasure|status|fail_log|regs|wrappers|synd_mem ...]
  set -u
  
  root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -219,8 +219,8 @@ index 9fecdf7..dbd44fa 100755
  rtl=${RTL:-$root/rtl}
  bench_dir=$(cd "$(dirname "$0")" && pwd)
  seed=${SEED:-1}
--benches=${*:-ingest erasure status regs wrappers}
-+benches=${*:-ingest erasure status fail_log regs wrappers}
+-benches=${*:-ingest erasure status regs wrappers synd_mem}
++benches=${*:-ingest erasure status fail_log regs wrappers synd_mem}
  
  sources_ingest="rsd_pkg.sv rsd_clock_gate.sv rsd_tp_ram_128x64.sv rsd_tp_ram_64x64.sv rsd_accum_slice.sv
    rsd_accum.sv rsd_synd_mem.sv rsd_erasure.sv rsd_ingest.sv models/fakeregfile_128x64.v models/fakeregfile_64x64.v"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Front-end unit benches: ./run.sh [ingest|erasure|status|regs|wrappers ...]
+# Front-end unit benches: ./run.sh [ingest|erasure|status|regs|wrappers|synd_mem ...]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -7,7 +7,7 @@ build=${BUILD:-$root/build/front}
 rtl=${RTL:-$root/rtl}
 bench_dir=$(cd "$(dirname "$0")" && pwd)
 seed=${SEED:-1}
-benches=${*:-ingest erasure status regs wrappers}
+benches=${*:-ingest erasure status regs wrappers synd_mem}
 
 sources_ingest="rsd_pkg.sv rsd_clock_gate.sv rsd_tp_ram_128x64.sv rsd_tp_ram_64x64.sv rsd_accum_slice.sv
   rsd_accum.sv rsd_synd_mem.sv rsd_erasure.sv rsd_ingest.sv models/fakeregfile_128x64.v models/fakeregfile_64x64.v"
@@ -16,6 +16,7 @@ sources_status="rsd_status.sv"
 sources_regs="rsd_regs.sv"
 sources_wrappers="rsd_reset_sync.sv rsd_clock_gate.sv rsd_tp_ram_128x64.sv rsd_tp_ram_64x64.sv
   models/fakeregfile_128x64.v models/fakeregfile_64x64.v"
+sources_synd_mem="rsd_clock_gate.sv rsd_tp_ram_128x64.sv rsd_synd_mem.sv models/fakeregfile_128x64.v"
 
 passed=0
 failed=0
@@ -33,7 +34,7 @@ for bench in $benches; do
   for f in ${!var}; do
     files="$files $rtl/$f"
   done
-  if [ "$bench" = ingest ] || [ "$bench" = wrappers ]; then
+  if [ "$bench" = ingest ] || [ "$bench" = wrappers ] || [ "$bench" = synd_mem ]; then
     files="$files $root/tb/models/ICGx2_ASAP7_75t_L.v"
   fi
 
