@@ -68,7 +68,7 @@ COMPACT_OWN_CHECKS := compact-scan-shift compact-check-vt compact-xprop compact-
                       compact-check-ir-shift
 
 .PHONY: $(COMPACT_OWN_CHECKS) compact-signoff compact-early compact-signoff-bench compact-layout-image \
-        compact-check-floorplan-rsd compact-review
+        compact-check-floorplan-rsd compact-review compact-signoff-ir-moved
 
 compact-scan-shift: $(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/scan_chains.txt
 	python3 scripts/scan_shift.py --netlist $(COMPACT_RESULTS)/6_final.v --chains $(COMPACT_RESULTS)/scan_chains.txt \
@@ -136,6 +136,27 @@ compact-signoff: $(COMPACT_RESULTS)/6_final.gds $(COMPACT_DESIGN_JSON)
 
 SIGNOFF_EXTRA += compact-signoff
 signoff: $(COMPACT_RESULTS)/6_final.gds
+
+# Sign-off's drop check on the routed derivative with its bump pattern moved by COMPACT_IR_MOVE_UM in x and y, in each
+# of the four diagonal directions, as for the grade: each run reads a copy of the configuration that differs from it
+# only in its power sources (flow/bumps.py --moved-copy, from the die's edges) and writes into a folder of its own.
+COMPACT_IR_MOVE_UM ?= 3
+COMPACT_IR_MOVES = $(foreach x,$(COMPACT_IR_MOVE_UM) -$(COMPACT_IR_MOVE_UM),\
+                     $(foreach y,$(COMPACT_IR_MOVE_UM) -$(COMPACT_IR_MOVE_UM),x$(x)_y$(y)))
+COMPACT_IR_MOVED := $(COMPACT_RESULTS)/ir_moved
+
+compact-signoff-ir-moved: $(COMPACT_RESULTS)/6_final.gds $(COMPACT_DESIGN_JSON)
+	@rm -rf $(COMPACT_IR_MOVED)/$(COMPACT_IR_MOVE_UM)
+	@for move in $(COMPACT_IR_MOVES); do \
+	  shift_x=$${move%_y*}; \
+	  python3 flow/bumps.py $(COMPACT_RESULTS)/6_final.def --origin edges --shift $${shift_x#x} $${move#*_y} \
+	    --moved-copy $(COMPACT_SIGNOFF_CONFIG) $(COMPACT_IR_MOVED)/$(COMPACT_IR_MOVE_UM)/$$move.toml || exit 1; \
+	done
+	@for move in $(COMPACT_IR_MOVES); do \
+	  signoff run $(COMPACT_IR_MOVED)/$(COMPACT_IR_MOVE_UM)/$$move.toml --only ir \
+	    --out $(BUILD)/signoff/$(COMPACT)_ir_$$move > $(COMPACT_IR_MOVED)/$(COMPACT_IR_MOVE_UM)/$$move.log 2>&1 & \
+	done; wait
+	python3 scripts/ir_moved.py --limit 3 $(foreach move,$(COMPACT_IR_MOVES),$(move)=$(BUILD)/signoff/$(COMPACT)_ir_$(move))
 
 # picture of the routed derivative for the documents, as for rsd
 compact-layout-image: $(COMPACT_RESULTS)/6_final.odb

@@ -14,4 +14,4 @@ gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_display_controls {Misc/Instances/Names} visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -width 900 -area [list 0 0 [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] $prefix.png
+save_image -width 600 -area [list 0 0 [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] $prefix.png
