@@ -198,3 +198,43 @@ The plan of the speed grade (specification, section Speed grade rsd_1g25) and it
      - low
      - The grade's constraints set the 60 ps limit on the clock path at every corner, and the tree is built to it at the slow corner.
      - sign-off's clock checks; our own slew check at every corner and mode (``make grade-check-clock-slew``)
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (specification, section Compact derivative rsd_compact) and its draft limits were read against the released floorplan, grid and figures, looking for faults in the budgets. The plan and the limits were fixed for each row below before the limits were locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The syndrome columns stand 134.4 um, so the die must be at least 136.6 um high, which the 22,341 um² cap allows only up to 163.6 um wide (ratio 1.2). At the draft's ratio of 1.3 the core is 128.9 um high; at 0.8 it is 131.5 um wide against at least 141 um of columns and reconstruction block. The fallback of two rows of eight macros facing a horizontal channel needs the macros turned a quarter, since their pins lie on the long edge.
+     - high
+     - The ratio runs from 1.0 to 1.2, the syndrome columns are kept, the fallback is dropped and the macros keep their orientation.
+     - the derivative's own floorplan check (die, ratio range, utilization, macro orientation and channels; ``make compact-check-floorplan``, in CI); sign-off's goal ``die_area_um2`` (22,073.4 um², run ``signoff-11``)
+   * - C2
+     - North of the reconstruction block the band east of the columns holds about 3,200 um², and the lane (1,665 um²), solver front, erasure unit, status and registers (about 730 um²), fail log (about 280 um²), scan swap and taps come to about 2,830 um², against a placement density of 0.62. The input strip is about 13% full and the channels about 33%.
+     - medium
+     - The lane gets a region of its own between the columns and the reconstruction block, held to about 60% at global placement, and the control logic goes where there is room.
+     - region densities and the congestion map at global placement in the floorplan's run record (``make compact-review``, run ``compact-review-2``: the lane's region at 54.8% of its cells' area, 62.4% with the root search's padding, with all of its cells; the band north of the block at 44.5%; no overflow)
+   * - C3
+     - ``cells = 60000`` lets synthesis hold 60,000 cells, so a netlist built with three lanes (55,118 cells in the grade) passes, as do the throughput and die goals.
+     - medium
+     - ``cells`` stays at twice the estimate, and a goal holds ``synth_cells`` at 40,000 or less (one lane about 30,000, two about 42,000).
+     - sign-off's goals on the synthesized netlist (30,424 cells, runs ``compact-synth-1`` and ``signoff-11``)
+   * - C4
+     - The floorplan check and the outline step used ``rsd``'s 46% and ratio 1.3 and looked for the late change's rooms. At 57% the check fails, and without a fixed die the outline step builds 188.6 x 145.6 um (27,456 um², 80% of ``rsd``'s), over the goal.
+     - medium
+     - The derivative has its own floorplan settings (its fixed die, its utilization, the ratio range, no rooms), read by its floorplan script and by the check, which replace the 1.3 and 46% for this level only.
+     - the floorplan check on the derivative in CI, which also runs it with ``rsd``'s settings and requires it to fail (``make compact-check-floorplan-rsd``: utilization, outline, die and keep-outs fail); the check's tests fail on a wrong ratio range, die or room share
+   * - C5
+     - On a die 136.6 um high, VSS rows at 25 + 50j um from the centre fall 43.3 um from the north and south edges, leaving 43 um bands over eight syndrome macros, where ``rsd``'s worst is 31.3 um and a 6 um shift (about 37 um) already read 3.3% in our own analysis. The plan said about 140 mW, but one lane decodes the same 2,048 columns, and the bank being read stays clocked three times as long, about 7 mW more: about 150 mW.
+     - medium
+     - The bump lattices are measured from the die's edges, so that no band of either rail is deeper than 31.3 um; the drop is judged at the workload's measured power.
+     - the bump pattern and band depths in the specification (30.81 um at most); ``make compact-check-bumps`` (fails on a band over 31.3 um); sign-off's IR-drop check at the nominal bumps; our own analysis with the bumps shifted by 3 um (``make compact-check-ir-shift``); in run ``signoff-11`` sign-off read 2.23% on VDD and 2.31% on VSS at the nominal bumps and our own analysis 2.86% at worst with the bumps 3 um off

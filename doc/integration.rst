@@ -292,6 +292,53 @@ The grade draws about 186 mW at the workload, 1.25 times ``rsd``'s 148.6 mW. Sig
 
 ``make handoff`` builds the grade's views into ``build/rsd_1g25/handoff/``, beside those of the two other databases.
 
+Compact derivative rsd_compact
+------------------------------
+
+The compact derivative ``rsd_compact`` (specification, section Compact derivative rsd_compact) is the ECO database's function with one solver lane, built again from synthesis on a smaller die for a cost-down controller. It has ``rsd``'s ports, clocks, modes and port budgets, and the same edges for each group of pins, but it is not a drop-in: its die, pin positions, bump pattern and abstract are its own, so the top needs its own floorplan for it. Unless a figure names another run, it comes from run ``compact-handoff-3`` (``make handoff-views`` for the derivative on the layout of run ``compact-6``) or, for sign-off's figures, from run ``signoff-11``.
+
+Die and pins. The die is 161.568 x 136.620 um (22,073.4 um², 64.2% of ``rsd``'s), the core 159.408 x 134.460 um with 1.08 um margins. Pins are on M4 (west and east) and M5 (north and south) at the die edge, in um from the die's lower-left corner with the block in orientation N:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - position
+   * - ``s_axis_tdata``, 128
+     - west
+     - y 4.524 to 135.084, 32 by syndrome row, 0.96 um apart within a row
+   * - ``s_axis_tuser``, ``tlast``, ``tvalid``, ``tready``
+     - west
+     - y 70.044 to 71.004
+   * - ``m_axis_*``, 83
+     - east
+     - y 87.612 to 95.484
+   * - ``rec_*``, 34
+     - east
+     - y 120.732 to 127.068
+   * - clocks and resets
+     - north
+     - x 77.820 to 83.964
+   * - ``s_axil_*``, 106, and ``irq``
+     - north
+     - x 88.956 to 156.636
+   * - ``scan_*``, 33
+     - south
+     - x 4.572 to 157.020, in chain order
+
+The supply pins are the M9 straps over the core's height, as in ``rsd``, at the same 2.688 um repeat for each net. Every third M7 track is reserved as in ``rsd``, counted from the die's first M7 track: 842 of its 2,525 M7 tracks. The die is not a whole number of M7 pitches wide either, so orientations N and FS keep the reserved tracks on the top's grid.
+
+Bumps and drop. Each rail keeps ``rsd``'s 50 um lattice, the two 25 um apart, with 16 um pads, but the lattices are measured from the die's edges: VDD at (30.784 + 50i, 30.81 + 50j) um and VSS at (5.784 + 50i, 5.81 + 50j) um from the lower-left corner, placed within 3 um of these positions. No rail's band from an edge to its nearest bump row or column is deeper than 30.81 um (``rsd``: 31.3 um). At the workload the block draws 149.2 mW (sign-off), the memories about 135 mW of it. Sign-off reads a static drop of 2.23% (15.6 mV) on VDD and 2.31% (16.1 mV) on VSS at the nominal bumps, which leaves the top 0.69% (4.8 mV at TT) of the 3% budget. Our own analysis with the pattern shifted by 3 um in each diagonal direction reads at worst 2.34% on VDD and 2.86% (20.0 mV) on VSS, with the pattern moved by (+3, −3) um, at the context memory (``make compact-check-ir-shift``), so the 3 um tolerance holds, with 0.14% of the supply to spare. Sign-off's own drop check with every bump point moved by 3 um in each diagonal direction (``make compact-signoff-ir-moved``, run ``compact-ir-moved-1``) reads at worst 2.22% (15.5 mV) on VDD and 2.51% (17.6 mV) on VSS, both with the pattern moved by (+3, −3) um, the latter at the context memory.
+
+Timing. The block has ``rsd``'s clocks and port budgets, and its timing models were written one corner a session, as ``rsd``'s. They give a ``core_clk`` latency of 234.4, 169.2 and 133.4 ps at SS, TT and FF (``cfg_clk`` 244.2, 169.2 and 128.8 ps), from which the port budgets count; the top's registers that talk to the block must be clocked at about that arrival. The ``core_clk`` minimum period is 825.5 ps at SS, and ``rec_valid``'s clock-to-output 353.4 ps at SS at 3 fF, nominal, within 0.3% of the block's own report times the derate. The views check found the models 3 to 4% under the block's own report on ``rec_valid`` when the record queue stood 20 to 60 um from its pins (runs ``compact-handoff-1`` and ``-2``), so the record queue is held beside its pins. The page output's drain logic lies in the reconstruction channel, 10 to 45 um from the ``m_axis`` pins, and the check compares only ``rec_valid``, so the models' clock-to-output arcs of ``m_axis_*`` may read a few percent early at the top; they have 273.7 ps at worst of setup inside the block against the 450 ps outside.
+
+Decode time. One lane decodes a segment's 2,048 columns one a cycle, so the page output and records of a segment start about 2,060 cycles after the solver takes its bank, against about 695 cycles in ``rsd``, and the block still takes one 32-page segment every 4,097 cycles (interface, section Throughput). Controller firmware that times out on a segment's first record must allow for it.
+
+What the block leaves the top: the supply from the bumps down, within the budget above; the bump pattern within 3 um; M7 on the reserved tracks; and nothing else above or around the block, which has no keep-out of its own beyond its outline.
+
+``make handoff`` builds the derivative's views into ``build/rsd_compact/handoff/``, named ``rsd`` like the others, from its own settings (``HANDOFF_EXTRA``'s sixth field), and the views check passes on them.
+
 Open points
 -----------
 
@@ -305,3 +352,4 @@ Open points
 - The views check compares one output (``rec_valid``) and one input (``rec_ready``) against the block's own reports at each corner. For every other port it checks only that the model has its clock, its arcs or a listed reason for having none.
 - The router's own extraction reads 9% more wire capacitance than sign-off's on this layout. The views, the final stage, the hold ECO and the late change's routing stage all extract the routed DEF as sign-off does, so the flow's own final figures rest on the same parasitics as sign-off's (runs table, head note).
 - The grade leaves the top 0.45% of the supply at its nominal bumps, and 0.24% on VDD with the bumps 3 um off in the worst direction, in sign-off's own reading (section Speed grade rsd_1g25).
+- The compact derivative leaves the top 0.14% of the supply on VSS with its bumps 3 um off in the worst direction, in our own analysis, and its page output's clock-to-output arcs are not compared with the block's own report (section Compact derivative rsd_compact).

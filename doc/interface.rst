@@ -6,7 +6,7 @@ This page describes everything that can be seen at the ports and registers of ``
 Ports
 -----
 
-All stream and record ports are on ``core_clk``. The AXI4-Lite slave and ``irq`` are on ``cfg_clk``. The speed grade rsd_1g25 (specification, section Speed grade rsd_1g25) has the ports and registers of the revision with the fail log, with ``core_clk`` at 1.25 GHz and ``cfg_clk`` at 625 MHz, and every figure on this page that is given in cycles holds for it unchanged.
+All stream and record ports are on ``core_clk``. The AXI4-Lite slave and ``irq`` are on ``cfg_clk``. The speed grade rsd_1g25 (specification, section Speed grade rsd_1g25) has the ports and registers of the revision with the fail log, with ``core_clk`` at 1.25 GHz and ``cfg_clk`` at 625 MHz, and every figure on this page that is given in cycles holds for it unchanged. The compact derivative rsd_compact has them too, with one solver lane (section Throughput).
 
 .. list-table::
    :header-rows: 1
@@ -481,3 +481,5 @@ Throughput
 ----------
 
 The block accepts one 32-page segment every 4,097 ``core_clk`` cycles (the descriptor and 4,096 data beats) while the page output and record port take every beat offered. Holding ``m_axis_tready`` or ``rec_ready`` low stalls decoding, and in the end ``s_axis_tready``. The specification, section Throughput, defines the figures that the testbench measures.
+
+The compact derivative ``rsd_compact`` (specification, section Compact derivative rsd_compact) has these ports and registers with one solver lane, so bits 1:0 of ``PARAM`` read 1. It accepts segments at the same rate, but decodes a segment's 2,048 columns one a cycle: its page output and records start about 2,060 cycles after the solver takes the segment's bank, against about 695 with three lanes. Every other figure on this page holds for it unchanged.

@@ -528,3 +528,163 @@ A 32-page segment carries 32 x 2,048 = 65,536 bytes of page data. At one segment
      - 211.464 x 162.540 um, as ``rsd``
 
 Scan is unchanged: 16 chains within 10% of each other, the ``cfg_clk`` flops behind a lockup latch, and shift at 100 MHz.
+
+Compact derivative rsd_compact
+------------------------------
+
+``rsd_compact`` is the block for a cost-down controller that needs the same decoder in less area, at the same 1.0 GHz and the same 4,096 cycles a segment. One solver lane keeps that throughput (section Timeline and throughput): decode and drain take 2,048 + 12 + 1,024 = 3,084 cycles, inside the 4,097 of the next ingest. The derivative carries the late change's function (the frozen RTL with the late change's patches, fail log included) with ``LANES`` = 1 and all 21 memories. It is a level of its own with its own locked limits, built from synthesis on, not as an ECO, and ``rsd``, its ECO database and ``rsd_1g25`` stay as released and build from the same checkout. It is not a drop-in: its die, pin positions, bump pattern and abstract are its own, while the pin names, the edges they lie on, the clocks, the modes and the port budgets are ``rsd``'s.
+
+The design description sets the macro ``RSD_LANES`` to 1 for synthesis and for the testbench, whose main runs are those of one lane; sign-off also runs the testbench at two and three lanes. Everything not named here is as for ``rsd``.
+
+Size
+~~~~
+
+The first synthesis at one lane gave 30,424 cells and 4,343.5 um² (run ``compact-synth-1``), within a fifth of the 30,000 estimated, so the estimate stands. One lane is 10,376 cells and 1,383.9 um². The scan swap adds 364 um², and the macros take 7,537 um² as in ``rsd``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - first synthesis
+   * - cells
+     - 60,000 at most, twice the 30,000 estimated
+     - 30,424
+   * - ``synth_cells`` (goal)
+     - 40,000 at most; two lanes would give about 42,000
+     - 30,424
+   * - ``die_area_um2`` (goal)
+     - 22,341.4 um² at most, 65% of ``rsd``'s 34,371.36 um²
+     - 22,073.4 um² (below)
+   * - ``bench_segment_cycles`` (goal)
+     - 4,096 at most
+     - see section Results below
+
+Outline
+~~~~~~~
+
+The outline is a rectangle with width to height from 1.0 to 1.2, fixed in ``flow/rsd_compact.tcl`` before the first placement run and derived as follows.
+
+- Height. The syndrome columns keep ``rsd``'s arrangement and stand 4 x 33.6 = 134.4 um. The core takes 498 rows (134.46 um) and the die, with 1.08 um margins, 136.62 um. That is the least height; at a ratio of 1.3 the core would be 128.9 um high, and the columns would not fit.
+- Width, by area. 22,341.4 / 136.62 = 163.5 um, a ratio of 1.197. A taller die would have to be narrower still.
+- Width, by the bumps. Each rail's bumps stand on a 50 um lattice, the two rails 25 um apart (section Power of the derivative). Across a die between 150 and 175 um wide, one rail has three columns 100 um apart, and its bands to the west and east edges stay within ``rsd``'s 31.3 um only if the die is at most 100 + 2 x 31.3 = 162.6 um wide.
+- Width, by the floorplan. The input strip, the four columns with their two channels (89.44 um from the core's west edge), a strip of at least 16 um for the lane's bank read and the 49.44 um of the reconstruction block add up to at least 154.9 um of core.
+
+The die is 2,952 sites wide: core 159.408 x 134.460 um, die 161.568 x 136.620 um, 22,073.4 um² (64.2% of ``rsd``'s die), width to height 1.183. On the floorplan, with the scan-swapped netlist and the taps, it is 57.78% full as sign-off counts it (run ``compact-fp-1``; ``rsd``: 46.18%). These replace the ratio of 1.3 and the 46% of section Floorplan for this level alone. The derivative's floorplan settings (its fixed die, the ratio range, 57.8% +/- 1 and no rooms for a later change) are read by the floorplan script and by the floorplan check, and the check fails the derivative on ``rsd``'s settings (design review C4).
+
+Floorplan
+~~~~~~~~~
+
+``rsd``'s row of blocks (input strip, the two banks' columns, the lanes, the reconstruction block with its channel and the record strip) is about 175 um wide and does not fit. The derivative keeps the accumulator's arrangement, since its read-modify-write is the block's hardest path: the syndrome columns at the west, flush with the north edge and now filling the core's height, each slice between its two banks, stripe pins by slice row, and the macros in their orientations, because their pins lie on the long edge. The context memory backs onto column B1 at the north edge, as in ``rsd``.
+
+The reconstruction 2 x 2 block (49.4 x 84.5 um with its channel) moves to the south-east corner, flush with the east and south core edges; its channel holds the staging and drain logic and opens to the north, where a soft blockage keeps its mouth free. The one lane takes the strip between the syndrome columns and the reconstruction block, from the south edge to the context memory, where it reads the banks on its west side and feeds the staging logic on its east side, and a band 16 um wide east of the context memory. A region holds its cells there during global placement. The record queue sits north of the reconstruction block, in the north-east corner beside its pins, held there by a region of its own. The solver's front, the erasure unit, the fail log, the status and the register logic take the rest of the band north of the reconstruction block, next to the north edge's AXI4-Lite pins. The plan had expected that band to be about 90% full with the lane in it (design review C2); with the lane in its own region it is 44.5% full, and the input strip, which would have taken control logic had the band filled, holds only the input registers. The root search, the densest logic of the lane, gets three sites of padding on the right of each cell (``rsd``: one), without which the global route left one track of overflow there.
+
+Densities at global placement, as the cells' area over the free area of each region (run ``compact-review-2``, ``make compact-review``, on the layout that sign-off passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - density
+   * - input strip, west of column A0 (its north third)
+     - 10.1% (9.2%)
+   * - channel A, slices 0 to 3
+     - 41.8%
+   * - channel B, slices 4 to 7
+     - 37.5%
+   * - strip east of the columns, under the context memory
+     - 52.7%
+   * - lane's region (that strip and the 16 um band)
+     - 54.8% of the cells' own area, 62.4% with the root search's padding, all of the lane's cells
+   * - record queue's region
+     - 34.3%
+   * - band north of the reconstruction block
+     - 44.5%
+   * - reconstruction channel
+     - 15.9%
+   * - core outside the macros
+     - 35.5%
+
+The global route of the placed layout leaves no overflow and uses 16.9% of the routing resources (run record of the compact derivative).
+
+Pins
+~~~~
+
+The pins keep ``rsd``'s edges: stripe input west, page output and records east, AXI4-Lite, interrupt and clocks north, scan south. The columns fill the west edge, so each row's 32 stripe data pins stand 0.96 um apart from the row's top (slice m in the upper part of row m mod 4, slice m + 4 below), and the stripe input's control pins take the 2.9 um left at the foot of the second row, in the middle of the edge. The page output and record pins lie on the east edge north of the reconstruction block, page output first: beside the block they would stand behind pages 1 and 3, which are flush with the east edge, and their port buffers 22 um away on the block's far side. Clocks and resets sit in the middle of the north edge, AXI4-Lite and ``irq`` over the control logic east of them, and the scan pins in chain order along the south edge. Signals use M1 to M7 with every third M7 track kept free, as in ``rsd``.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps ``rsd``'s construction (section Power grid and routing): rails, M5 straps over the memories, M6, via stacks, M8 and M9 at ``rsd``'s widths and pitches, with the supply pins on M9. The bumps keep ``rsd``'s 50 um lattices for the two rails, 25 um apart, and 16 um pads, but their position is set from the die's edges instead of its centre (design review C5). In each axis the lines of both rails, 25 um apart, are centred on the die, VSS on the first line from the west and from the south; on ``rsd``'s die this rule gives ``rsd``'s pattern exactly, and ``flow/bumps.py --origin edges`` writes it for either layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps, um from the die's lower-left corner
+     - band to the west, east, south and north edge
+   * - VDD
+     - (30.784 + 50i, 30.81 + 50j)
+     - 30.78, 30.78, 30.81, 5.81 um
+   * - VSS
+     - (5.784 + 50i, 5.81 + 50j)
+     - 5.78, 5.78, 5.81, 30.81 um
+
+No band is deeper than 30.81 um, against ``rsd``'s 31.3 um. Measured from the centre, the VSS rows of a die 136.6 um high would fall 43 um from the north and south edges, over eight syndrome macros.
+
+At the workload the memories draw most of the power. One lane decodes the same 2,048 columns a segment as three, and the bank being read stays clocked for 2,048 cycles instead of 683, so the workload draws about 150 mW on a die a third smaller. The drop budget is 3% per rail at the workload's measured power, with 4 mW for each two-port macro and 3 mW for each single-port macro on top of their Liberty power, fed at the bumps above. Figures are in section Timing of the derivative.
+
+Timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clocks, uncertainty, OCV and the port budgets are ``rsd``'s (section Timing). Hold keeps the 11 ps margin at FF on every endpoint on sign-off's extraction, and the flow repairs to 12 ps there. The derivative's constraints read ``rsd``'s and add the 60 ps slew limit on the clock paths at every corner, so the tree is built for the slow corner and our own slew check reads it at every corner and mode. Port-register skew stays within 5% of the period. The column latency stays 12 cycles (18 allowed), since the lane is ``rsd``'s.
+
+With one lane a segment's decode takes 2,048 cycles for its columns and 12 for the pipeline, about 2,060 cycles before its drain starts, against about 695 (2,048 / 3 + 12) with three lanes. The interface states it (interface, section Throughput).
+
+Results
+~~~~~~~
+
+Sign-off's figures on the routed derivative (run ``signoff-11``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+   * - setup at SS, 1.0 GHz
+     - slack >= 0
+     - +174.6 ps (TT +312.5, FF +367.0)
+   * - hold at FF, on sign-off's extraction
+     - 11 ps (own check); slack >= 0 in sign-off
+     - +11.4 ps (TT +19.3, SS +31.3)
+   * - ``segment_cycles``
+     - 4,096 or less
+     - 4,096 at one lane
+   * - column latency
+     - 18 cycles
+     - 12 cycles
+   * - synthesized cells (goal ``synth_cells``)
+     - 40,000 or less
+     - 30,424
+   * - die (goal ``die_area_um2``)
+     - 22,341.4 um² or less
+     - 22,073.4 um²
+   * - workload power
+     - about 150 mW expected
+     - 149.2 mW, 134.7 mW of it in the memories
+   * - static drop at the nominal bumps
+     - 3% per rail
+     - 2.23% on VDD, 2.31% on VSS
+   * - drop with the bumps 3 um off, our own analysis
+     - 3% per rail
+     - 2.34% on VDD, 2.86% on VSS at worst
+   * - SLVT share
+     - 35%
+     - 0.6%
+   * - scan chains
+     - 16 within 10%
+     - 311 to 312 flops
+   * - port-register skew, clock slew
+     - 50 ps, 60 ps
+     - 3.4 ps, 30.2 ps at TT; 60 ps at every corner (own check)

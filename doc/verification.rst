@@ -132,3 +132,19 @@ Speed grade rsd_1g25
 --------------------
 
 The grade has the late change's RTL, so the patched bench above judges it unchanged, at the grade's first clock, 0.8 ns, where sign-off runs it. Release 1.2's bench failed two runs there on the RTL and on both netlists (``random`` with seed 2 at cycle 4,749 and ``faillog`` at cycle 57,185, run ``signoff-9``), because it counted cycles from the time (section Cycle count). With the edge count every run passes at 0.8 ns in sign-off's bench and gate-level checks, and in ``tests/run_bench.sh`` at 0.79, 0.8, 0.81 and 0.9 ns (run ``edge-1``), and sign-off's coverage and mutant checks run on the grade itself: 100% of lines and branches, 29 of 30 drawn mutants and 19 of 20 in control logic caught (run ``signoff-10``), the survivors being the two listed above.
+
+Compact derivative rsd_compact
+------------------------------
+
+The derivative has the late change's RTL with one solver lane, so the patched bench judges it unchanged, built with ``RSD_LANES`` = 1 as its main runs; sign-off also builds it at two and three lanes and runs ``decode`` (short) and ``faillog`` there. In sign-off's runs on the routed derivative (``compact-signoff-3``, and ``signoff-11``) all 16 bench runs pass, ``segment_cycles`` reads 4,096 at one lane, the gate-level runs pass on both netlists (24 of 24), coverage reaches 100% of lines and branches, and the mutant check catches 27 of 30 drawn mutants and 19 of 20 in control logic. ``PARAM`` reads one lane, which the bench checks against the macro.
+
+The survivors are the two listed above for ``rsd`` (extra reads of the context memory, reconstruction macro 2 written when fewer than three pages are erased) and two in the syndrome memory's read enables. Neither of the latter changes an output of the block, at one, two or three lanes:
+
+- The solver's read enable inverted in the read request of syndrome bank 1, word 3. The solver drives all eight enables from one net, which the mutant names as bit 0. That macro then skips the solver's read edge, and the inverted term requests a read, and the bank's clock, on every edge without a solver read while the bank select rests on bank 1, so the macro reads on the next edge instead. In those cycles the solver's address is already the address of the columns being selected, so the word arrives one edge late and is otherwise reread unchanged; the accumulator writes only the other bank. Word 3 holds columns 6 and 7 of an address, and in the cycle after a read edge the select stage takes at most columns 0 to ``LANES`` − 1 of the new address (the carry register at three lanes takes columns 14 and 15). So nothing samples the late word at one, two or three lanes. The same inversion in word 0 fails the top bench at every lane count (9 of 13 runs at one lane), and in word 1 at three lanes, where a group can end in column 2.
+- The read enable of syndrome bank 0, word 2 stuck at 1. The macro then reads on every edge of its bank's gated clock, and that clock runs only with a request for bank 0. On the solver's reads every word is read anyway. While the accumulator fills bank 0, edges that only write (a first page, and the last writes after a page's beats) reread the word at the solver's address. The accumulator takes a word's read data only in the cycle after its own read of it, and the extra reads fall on later edges. The solver never holds bank 0 data while the accumulator works on it: the bank is released on the edge that takes the segment's last group, and a later segment there starts with a new read.
+
+Both were run with an unchanged copy of the locked bench, 13 runs at one and at three lanes each, against the unmutated RTL: every run passed, and the bench logs, every output port and every column handed to the lane were the same cycle for cycle, while the mutated macro's output differed on up to 18,747 logged edges. Sign-off's own build of its mutant netlist passes all of its runs with either mutant on.
+
+Since the locked bench cannot be extended, the unit bench ``synd_mem`` (``tests/front/tb_synd_mem.sv``, part of ``make unit-tests``) is the better test: it drives the syndrome memory as the block does, one bank filled while the other is read and the roles swapping every phase, and checks both read data ports in every cycle against a model of the macros, and each bank's gated clock edge by edge. It passes on the released RTL and on the patched copy with seeds 1 to 4, and fails on each of the two mutants (19,719 and 7,734 mismatches), and on the word 0 and word 1 variants. Its checks of held outputs are stricter than anything the block relies on.
+
+Not run: the two mutants at two lanes (argued above only), and the top bench with them in the four-state simulator except for the word 0 variant.

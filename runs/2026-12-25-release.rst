@@ -166,3 +166,48 @@ Its first try, beside the grade's release run and a CI run, was ended by the ker
 
 A CI run (``bash .ci/run``, with an empty home folder) on a fresh clone of 9c0fe4e ended in ``ci: 8 passed, 0 failed`` after 14 minutes, beside the release runs.
 
+
+Release 1.3 runs
+================
+
+Run ``signoff-11`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 4e58ae5, with the locked limits beside it. It took two hours on 15 cores, beside a CI run and four drop runs: the four databases from synthesis to GDS, sign-off and every own check on each, and ``runs/signoff.csv`` written. Its verdict lines are in ``signoff-11/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup SS
+     - hold FF
+     - IR drop
+     - own checks
+   * - ``rsd``
+     - SIGNOFF PASS, 28 checks
+     - +124.3 ps
+     - +10.3 ps
+     - 2.18%
+     - all passed
+   * - ``rsd-eco``
+     - SIGNOFF OPEN, 28 checks passed, equiv open (212 of 7,056 registers undecided)
+     - +116.4 ps
+     - +11.4 ps
+     - 2.17%
+     - all passed
+   * - ``rsd_1g25``
+     - SIGNOFF PASS, 28 checks
+     - +48.9 ps at 800 ps
+     - +12.0 ps
+     - 2.55%
+     - all passed
+   * - ``rsd_compact``
+     - SIGNOFF PASS, 28 checks: bench 16 of 16, gatesim 24 of 24, coverage 100% and 100%, mutants 90% and 95% at one lane
+     - +174.6 ps
+     - +11.4 ps
+     - 2.31%
+     - all passed, among them the floorplan check on its own settings and failing on rsd's, hold 11.4 ps at FF, clock slew at every corner, our drop 2.86% with the bumps 3 um off
+
+The synthesized netlists, final DEFs and final netlists of ``rsd``, ``rsd-eco`` and ``rsd_1g25`` are byte for byte those of ``signoff-10`` (SHA-256 of the final DEFs 8e096755..., e8c4aeade54929af... and da66f9bb274316c8...), and so are their figure lines and ``runs/signoff.csv`` rows; the run added the 17 rows of ``rsd_compact``. The compact derivative's synthesized netlist, final DEF (90b15dd0d60deb78...) and final netlist are byte for byte those of ``compact-6`` in the main build, so the hand-off views (``compact-handoff-3``), the region review (``compact-review-2``) and sign-off's drop with the bumps moved (``compact-ir-moved-1``) made there hold for it.
+
+The ECO's equivalence row on ``signoff/pending``, a fault of the tool, was tried again in this run: 212 of 7,056 registers stayed undecided, so it stays.
+
+A CI run (``bash .ci/run``, with an empty home folder) on a fresh clone of 1597cd6 ended in ``ci: 11 passed, 0 failed`` after 18 minutes, beside ``signoff-11``.

@@ -820,6 +820,215 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      - 0
      - 59,758
      - 8,615.6
+   * - idcheck-1
+     - d1fbbe8 (before commit), rsd
+     - 3
+     - make floorplan in a build of its own: synthesized netlist, floorplan database and DEF byte-identical to signoff-10's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - compact-synth-1
+     - c657f29, rsd_compact
+     - 1
+     - synthesis
+     - +4 (estimate)
+     - 0
+     -
+     -
+     -
+     - 30,424
+     - 4,343.5
+   * - compact-fp-1
+     - c657f29, rsd_compact
+     - 1
+     - floorplan, 57.78% as sign-off counts it
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - compact-1
+     - c657f29, rsd_compact
+     - 1
+     - final; clock slew 64.1 ps at SS (own check)
+     - +186.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - -
+     - -
+   * - compact-signoff-1
+     - c657f29, rsd_compact
+     - 1
+     - sign-off on compact-1: 28 passed, record missing
+     - +186.5 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - 0
+     - -
+     - -
+   * - compact-2
+     - 0fcd110, rsd_compact
+     - 1
+     - final, every own check passes
+     - +171.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - -
+     - -
+   * - compact-signoff-2
+     - 0fcd110, rsd_compact
+     - 1
+     - sign-off on compact-2: 28 passed, record missing
+     - +171.7 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 0
+     - 0
+     - -
+     - 5,055.6
+   * - compact-handoff-1
+     - 0fcd110, rsd_compact
+     - 1
+     - views check FAIL: abstract size held to rsd's die, rec_valid model 4.3% under the report
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - compact-3
+     - 0fcd110 and pins north of the block, rsd_compact
+     - 1
+     - global route stopped: 1 track of overflow on M2 in the root search
+     -
+     -
+     -
+     - 1
+     -
+     -
+     -
+   * - compact-4
+     - 0fcd110, pins north, padding 2, rsd_compact
+     - 1
+     - global route stopped: 1 track of overflow on M3 in the root search
+     -
+     -
+     -
+     - 1
+     -
+     -
+     -
+   * - compact-5
+     - 0fcd110, pins north, padding 3, north band 16 um, rsd_compact
+     - 1
+     - final; compact-handoff-2: rec_valid model 3.2% under the report
+     - +148.5 (global route)
+     - 0
+     -
+     - 0
+     - 0
+     -
+     -
+   * - compact-6
+     - c1ce8b0, rsd_compact
+     - 1
+     - final, every own check passes; compact-handoff-3: views check PASS
+     - +174.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - -
+     - -
+   * - compact-signoff-3
+     - c1ce8b0, rsd_compact
+     - 1
+     - sign-off on compact-6: 28 passed, record missing
+     - +174.6 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 0
+     - 0
+     - 34,745
+     - 5,016.9
+   * - compact-review-2
+     - c1ce8b0 (layout of compact-6), rsd_compact
+     - 1
+     - make compact-review: lane region 54.8% (62.4% with padding) at global placement, no overflow
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - compact-ir-moved-1
+     - 1597cd6 (layout of compact-6), rsd_compact
+     - 1
+     - make compact-signoff-ir-moved: sign-off's ir check with the bumps moved 3 um in four directions, worst 2.22% VDD, 2.51% VSS; PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-11
+     - 4e58ae5 (clean checkout), frozen
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF PASS; databases byte-identical to signoff-10's
+     - +124.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 58,205
+     - 8,174.0
+   * - signoff-11 ECO
+     - 4e58ae5 (clean checkout), late change
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF OPEN (equiv pending); databases byte-identical to signoff-10's
+     - +116.4 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 83
+     - 0
+     - 62,061
+     - 8,661.1
+   * - signoff-11 grade
+     - 4e58ae5 (clean checkout), rsd_1g25
+     - 3
+     - GDS, whole sign-off and own checks, SIGNOFF PASS; databases byte-identical to signoff-10's
+     - +48.9 (sign-off, 800 ps)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 59,758
+     - 8,615.6
+   * - signoff-11 compact
+     - 4e58ae5 (clean checkout), rsd_compact
+     - 1
+     - GDS, whole sign-off and own checks, SIGNOFF PASS; databases byte-identical to compact-6's
+     - +174.6 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 0
+     - 0
+     - 34,745
+     - 5,016.9
 
 Records
 -------
@@ -836,8 +1045,9 @@ Records
 - ``2026-12-25-ir.rst``: where the static drop lay and how the grid changed.
 - ``2026-12-25-signoff-2.rst``: the power grid change and the whole sign-offs that passed (signoff-2 and signoff-3).
 - ``2026-12-25-timing.rst``: the flow's timing against sign-off's and the hold ECO's margin (timing-1 to timing-3, and the rerouting probes reroute-1 to reroute-3, which leave the layout as it was).
-- ``2026-12-25-release.rst``: the release runs, for release 1.0 (signoff-6, release-rsd, release-eco), release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1), release 1.2 (signoff-9, handoff-5, release-rsd-1.2, release-grade-1.2) and release 1.2.1 (signoff-10, rebuild-1.2, release-rsd-1.2.1, release-grade-1.2.1), with the verdict lines in ``signoff-6/``, ``signoff-8/``, ``signoff-9/`` and ``signoff-10/``.
+- ``2026-12-25-release.rst``: the release runs, for release 1.0 (signoff-6, release-rsd, release-eco), release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1), release 1.2 (signoff-9, handoff-5, release-rsd-1.2, release-grade-1.2) release 1.2.1 (signoff-10, rebuild-1.2, release-rsd-1.2.1, release-grade-1.2.1) and release 1.3 (signoff-11 and the release runs), with the verdict lines in ``signoff-6/``, ``signoff-8/``, ``signoff-9/``, ``signoff-10/`` and ``signoff-11/``.
 - ``2026-12-25-eco.rst``: the late change's ECO stage and its sign-offs (eco-1, eco-2).
 - ``2026-12-25-eco-hold.rst``: the late change at the hold margin: clock buffers on frozen nets, hold repair on every endpoint, and the runs for release 1.1 (eco-3 to eco-7, signoff-7, signoff-8).
 - ``2026-12-25-grade.rst``: the speed grade rsd_1g25 from its first layout to ``grade-12``: hold and the setup floor, the memories' clock lead and the hook buffers, rsd's pins, the east ready inputs, the grid below M8, the testbench at 0.8 ns, and for release 1.2.1 the edge count (edge-1) and sign-off's drop with the bumps moved (ir-moved-1).
+- ``2026-12-26-compact.rst``: the compact derivative rsd_compact from its first synthesis to ``compact-6``: the outline, the floorplans tried, the clock buffer of the context memory, the east pins and the record queue, the root search's padding, the regions' densities and congestion at global placement, the sign-off and own checks.
 - ``2026-12-25-grid.rst``: the grid's own DRC markers, the top's bump feed, the grid of grid-1 and grid-2, and the grade's drop with the bumps moved (ir-moved-1).

@@ -50,3 +50,20 @@ rsd_1g25,setup_slack_ns,0.04886
 rsd_1g25,synth_cells,55118
 rsd_1g25,timed_endpoints,31860
 rsd_1g25,wire_length_um,385348
+rsd_compact,bench_backpressure_segment_cycles,5314
+rsd_compact,bench_interface_cycles,4097
+rsd_compact,bench_records_segment_cycles,4096
+rsd_compact,bench_segment_cycles,4096
+rsd_compact,cell_area_um2,5016.93
+rsd_compact,core_area_um2,21434
+rsd_compact,die_area_um2,22073.4
+rsd_compact,excepted_endpoints,4
+rsd_compact,exceptions,6
+rsd_compact,hold_slack_ns,0.011423
+rsd_compact,max_delays_ns,3
+rsd_compact,period_ns,1
+rsd_compact,power_mw,149.243
+rsd_compact,setup_slack_ns,0.1746
+rsd_compact,synth_cells,30424
+rsd_compact,timed_endpoints,23622
+rsd_compact,wire_length_um,230246
