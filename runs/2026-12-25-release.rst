@@ -211,3 +211,14 @@ The synthesized netlists, final DEFs and final netlists of ``rsd``, ``rsd-eco`` 
 The ECO's equivalence row on ``signoff/pending``, a fault of the tool, was tried again in this run: 212 of 7,056 registers stayed undecided, so it stays.
 
 A CI run (``bash .ci/run``, with an empty home folder) on a fresh clone of 1597cd6 ended in ``ci: 11 passed, 0 failed`` after 18 minutes, beside ``signoff-11``.
+
+Release 1.3 is commit 3590e35, which adds the documents, ``runs/signoff.csv``, the verdict lines and the pictures to 4e58ae5 and the commits after it, none of which builds a database, so its databases are those of ``signoff-11``. ``signoff run signoff/rsd_compact.toml --release`` on a clean checkout of 3590e35 with the build of ``signoff-11`` (run ``release-compact-1.3``) ended, with the record check comparing the run's 19 figures with ``runs/signoff.csv``::
+
+   SIGNOFF PASS rsd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+On the same checkout and build, ``signoff run signoff/rsd_1g25.toml --release`` (run ``release-grade-1.3``, beside the first) and then ``signoff run signoff/rsd.toml --release`` (run ``release-rsd-1.3``, alone) ended::
+
+   SIGNOFF PASS rsd_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each wrote into an output folder of its own, so the build's sign-off reports of ``signoff-11`` stayed as they were. Run ``handoff-6`` is ``make handoff`` on the clean checkout of 4e58ae5 with the build of ``signoff-11``: the views of all four databases, and the views check passed on each.

@@ -1029,6 +1029,61 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      - 0
      - 34,745
      - 5,016.9
+   * - handoff-6
+     - 4e58ae5 (build of signoff-11), all four databases
+     - 3, 1
+     - make handoff: hand-off views, views check PASS on all four
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-compact-1.3
+     - 3590e35 (clean checkout, build of signoff-11), rsd_compact
+     - 1
+     - signoff --release, SIGNOFF PASS
+     - +174.6 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 0
+     - 0
+     - 34,745
+     - 5,016.9
+   * - release-grade-1.3
+     - 3590e35 (clean checkout, build of signoff-11), rsd_1g25
+     - 3
+     - signoff --release, SIGNOFF PASS
+     - +48.9 (sign-off, 800 ps)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 59,758
+     - 8,615.6
+   * - release-rsd-1.3
+     - 3590e35 (clean checkout, build of signoff-11), frozen
+     - 3
+     - signoff --release, SIGNOFF PASS
+     - +124.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 58,205
+     - 8,174.0
+   * - ci-1.3
+     - 1597cd6 (fresh clone, empty home)
+     -
+     - bash .ci/run: ci: 11 passed, 0 failed, 18 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

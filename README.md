@@ -8,7 +8,7 @@ The picture, made by `make layout-image`, shows the routed frozen block of runs 
 
 ## Targets and results
 
-Release 1.3 of the block adds `rsd_compact`, the compact derivative (specification, section Compact derivative rsd_compact): the late change's function with `LANES` = 1 and all 21 memories, built from synthesis on as a level of its own, on a die of 161.568 x 136.620 um (22,073.4 um², 64.2% of `rsd`'s) at the same 1.0 GHz and 4,096 cycles a segment. It is not a drop-in: its die, pin positions, bump pattern (measured from the die's edges) and abstract are its own, on `rsd`'s edges. `make` builds it into `build/rsd_compact/` from the late change's patched copy, with its own design description (`RSD_LANES` = 1), constraints that read `rsd`'s, settings in `flow/rsd_compact.tcl` and its own floorplan script, and `signoff/rsd_compact.toml` signs it off to its locked limits. In run `signoff-11` it ends in SIGNOFF PASS, with every own check passing. `rsd`, `rsd-eco` and `rsd_1g25` are unchanged: in the same run their synthesized netlists, final DEFs and final netlists are byte for byte those of `signoff-10`, with release 1.1's and release 1.2's figures.
+Release 1.3 of the block is commit 3590e35. It adds `rsd_compact`, the compact derivative (specification, section Compact derivative rsd_compact): the late change's function with `LANES` = 1 and all 21 memories, built from synthesis on as a level of its own, on a die of 161.568 x 136.620 um (22,073.4 um², 64.2% of `rsd`'s) at the same 1.0 GHz and 4,096 cycles a segment. It is not a drop-in: its die, pin positions, bump pattern (measured from the die's edges) and abstract are its own, on `rsd`'s edges. `make` builds it into `build/rsd_compact/` from the late change's patched copy, with its own design description (`RSD_LANES` = 1), constraints that read `rsd`'s, settings in `flow/rsd_compact.tcl` and its own floorplan script, and `signoff/rsd_compact.toml` signs it off to its locked limits. In run `signoff-11` it ends in SIGNOFF PASS, with every own check passing, and `signoff run --release` on a clean checkout of 3590e35 with that run's build passes on it (run `release-compact-1.3`: SIGNOFF PASS, 29 checks, the record check among them), as on the grade (`release-grade-1.3`) and the frozen design (`release-rsd-1.3`). `make handoff` on the same build writes the views of all four databases, and the views check passes on each (run `handoff-6`). `rsd`, `rsd-eco` and `rsd_1g25` are unchanged: in the same run their synthesized netlists, final DEFs and final netlists are byte for byte those of `signoff-10`, with release 1.1's and release 1.2's figures.
 
 Which release each database belongs to: the frozen design `rsd` is release 1.0's (commit 4339a02), the late change `rsd-eco` release 1.1's (commit 79dfb61), the grade `rsd_1g25` release 1.2's (commit 0e7d3b6), signed off at its clock in release 1.2.1 (commit 9c0fe4e), and `rsd_compact` release 1.3's. Each release builds from a checkout of its commit with `make signoff`.
 
