@@ -16,7 +16,7 @@ Release 1.2.1 (commit 9c0fe4e) signed off `rsd_1g25` at its own clock, after the
 
 Run `signoff-11` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 4e58ae5: it rebuilt all four databases from synthesis to GDS, ran sign-off and every own check on each, and wrote `runs/signoff.csv`. It took two hours on 15 cores, beside a CI run and other runs. The frozen design ended in SIGNOFF PASS, the ECO in SIGNOFF OPEN on its one pending item (212 of 7,056 lane registers undecided, as in every release), the grade in SIGNOFF PASS and the compact derivative in SIGNOFF PASS, 28 checks each besides the record, which the run wrote. Every own check passed on all four. The synthesized netlists, final DEFs and final netlists of `rsd`, `rsd-eco` and `rsd_1g25` are byte for byte those of `signoff-10`, and their sign-off figures and `runs/signoff.csv` rows are unchanged; the compact derivative's databases are byte for byte those of run `compact-6`, on which its hand-off views, region review and moved-bump drop runs were made. The commits after 4e58ae5 change only documents, `runs/`, the tool notes and two targets that build no database (`make compact-signoff-ir-moved` and the congestion picture's width).
 
-| target | limit (`rsd` and ECO; grade and compact where they differ) | frozen design (release 1.0) | late change, ECO (release 1.1) | 1.25 GHz grade `rsd_1g25` (release 1.2.1) | compact `rsd_compact` (release 1.3) |
+| target | limit (`rsd` and ECO; grade and compact where they differ) | frozen design (release 1.0) | late change, ECO (release 1.1) | 1.25 GHz grade `rsd_1g25` (release 1.2.1) | compact `rsd_compact` (release 1.3, run `signoff-11` on 4e58ae5) |
 |---|---|---|---|---|---|
 | setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz; grade at 1.25 GHz | +124.3 ps (TT +285.1, FF +338.0) | +116.4 ps (TT +214.5, FF +267.7) | +48.9 ps at 800 ps (TT +132.3, FF +175.3) | +174.6 ps (TT +312.5, FF +367.0) |
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (11 ps margin in the specification; an own check for the grade) | +10.3 ps at FF (TT +13.3, SS +22.4) | +11.4 ps at FF (TT +16.8, SS +25.4) | +12.0 ps at FF (TT +18.4, SS +28.1) | +11.4 ps at FF (TT +19.3, SS +31.3); 11 ps own check passes |
