@@ -122,7 +122,7 @@ ci-grade-bench: grade-signoff-bench
 ci-grade-early: grade-early
 ci-compact-bench: compact-signoff-bench
 ci-compact-early: compact-early
-ci-compact-floorplan: compact-check-floorplan compact-check-floorplan-rsd
+ci-compact-floorplan: compact-check-floorplan compact-check-floorplan-rsd compact-check-spares-missing
 
 ci:
 	@passed=0; failed=""; \

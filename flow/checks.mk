@@ -48,6 +48,8 @@ check-clock-slew:
 
 # Hold at FF on every endpoint in both modes (specification, section Timing, Hold margin)
 HOLD_MIN_PS ?= 11
+# units whose worst hold is listed too, as NAME=PREFIX[,PREFIX...]
+HOLD_UNITS ?=
 HOLD_TABLES = $(foreach mode,$(CHECK_MODES),$(CHECK_REPORTS)/hold_ff_$(mode).tsv)
 
 check-hold:
@@ -64,4 +66,4 @@ check-hold:
 	  fi; \
 	done
 	python3 scripts/check_hold.py $(strip $(HOLD_TABLES)) --modes $(CHECK_MODES) --margin $(HOLD_MIN_PS) \
-	  --out $(CHECK_REPORTS)/hold_ff.tsv
+	  --out $(CHECK_REPORTS)/hold_ff.tsv $(addprefix --unit ,$(HOLD_UNITS))

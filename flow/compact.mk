@@ -18,6 +18,7 @@ COMPACT_DEFINES := RSD_LANES=1
 COMPACT_MAKE = $(MAKE) --no-print-directory RESULTS=$(COMPACT_RESULTS) FUNC_SDC=$(COMPACT_FUNC_SDC) \
                SHIFT_SDC=$(COMPACT_SHIFT_SDC) SDC_INCLUDES="$(COMPACT_SDC_INCLUDES)" FLOW_SETTINGS=$(COMPACT_SETTINGS) \
                FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl POST_GLOBAL_PLACE_TCL=flow/global_place_def.tcl \
+               SPARE_CELLS_TCL=flow/spares.tcl \
                RTL_FILES="$(ECO_RTL_FILES)" RTL_DEFINES="$(COMPACT_DEFINES)"
 
 # The rules of rsd serve the derivative in a make of their own, with RESULTS set to its folder, which must not see
@@ -68,7 +69,7 @@ COMPACT_OWN_CHECKS := compact-scan-shift compact-check-vt compact-xprop compact-
                       compact-check-ir-shift
 
 .PHONY: $(COMPACT_OWN_CHECKS) compact-signoff compact-early compact-signoff-bench compact-layout-image \
-        compact-check-floorplan-rsd compact-review compact-signoff-ir-moved
+        compact-check-floorplan-rsd compact-check-spares-missing compact-review compact-signoff-ir-moved
 
 compact-scan-shift: $(COMPACT_RESULTS)/6_final.v $(COMPACT_RESULTS)/scan_chains.txt
 	python3 scripts/scan_shift.py --netlist $(COMPACT_RESULTS)/6_final.v --chains $(COMPACT_RESULTS)/scan_chains.txt \
@@ -94,7 +95,22 @@ COMPACT_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(COMPACT_RESULTS)/
 
 compact-check-floorplan: $(COMPACT_RESULTS)/3_place.def $(COMPACT_RESULTS)/2_floorplan.def \
                          $(COMPACT_RESULTS)/scan_chains.txt
-	$(COMPACT_CHECK_FLOORPLAN) --settings flow/setup.tcl --settings $(COMPACT_SETTINGS)
+	$(COMPACT_CHECK_FLOORPLAN) --settings flow/setup.tcl --settings $(COMPACT_SETTINGS) --spares $(COMPACT_RESULTS)/spares.txt
+
+# The same check must fail on the placed layout with the control band's spare cells taken out.
+compact-check-spares-missing: $(COMPACT_RESULTS)/3_place.def $(COMPACT_RESULTS)/2_floorplan.def \
+                              $(COMPACT_RESULTS)/scan_chains.txt
+	@mkdir -p $(COMPACT_RESULTS)/spares_missing
+	python3 scripts/drop_components.py $(COMPACT_RESULTS)/3_place.def spare_control_ \
+	  --out $(COMPACT_RESULTS)/spares_missing/3_place.def
+	@if python3 scripts/check_floorplan.py $(COMPACT_RESULTS)/spares_missing/3_place.def \
+	    --floorplan $(COMPACT_RESULTS)/2_floorplan.def --chains $(COMPACT_RESULTS)/scan_chains.txt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --settings flow/setup.tcl --settings $(COMPACT_SETTINGS) \
+	    --spares $(COMPACT_RESULTS)/spares.txt; then \
+	  echo "compact-check-spares-missing: FAIL, the check passes a layout without the control band's spares"; exit 1; \
+	else \
+	  echo "compact-check-spares-missing: PASS, the check fails the layout without the control band's spares"; \
+	fi
 
 # The same check with rsd's settings alone must fail on the derivative (design review C4).
 compact-check-floorplan-rsd: $(COMPACT_RESULTS)/3_place.def $(COMPACT_RESULTS)/2_floorplan.def \
@@ -112,8 +128,11 @@ compact-check-bumps: $(COMPACT_RESULTS)/6_final.def
 	python3 flow/bumps.py $(COMPACT_RESULTS)/6_final.def --origin edges --max-band $(COMPACT_MAX_BAND_UM) \
 	  --check $(COMPACT_SIGNOFF_CONFIG)
 
+# The control band and the record queue are mended to 16 ps in the flow (design review M2); their worst is listed.
+COMPACT_HOLD_UNITS := control=u_regs.,u_status.,u_fail_log.,spare_control_ records=u_records.,spare_records_
+
 compact-check-hold: $(COMPACT_RESULTS)/6_final.odb
-	@$(COMPACT_MAKE) check-hold
+	@$(COMPACT_MAKE) check-hold HOLD_UNITS="$(COMPACT_HOLD_UNITS)"
 
 compact-check-clock-slew: $(COMPACT_RESULTS)/6_final.odb
 	@$(COMPACT_MAKE) check-clock-slew
@@ -126,7 +145,7 @@ compact-check-ir-shift: $(COMPACT_RESULTS)/6_final.odb
 compact-signoff: $(COMPACT_RESULTS)/6_final.gds $(COMPACT_DESIGN_JSON)
 	@failed=""; \
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	for check in $(COMPACT_OWN_CHECKS) compact-check-floorplan-rsd; do \
+	for check in $(COMPACT_OWN_CHECKS) compact-check-floorplan-rsd compact-check-spares-missing; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then \
@@ -179,7 +198,7 @@ compact-review: $(COMPACT_RESULTS)/3_place.odb
 	  openroad -exit -no_splash -gui -threads $(PNR_THREADS) flow/congestion_map.tcl > $(COMPACT_RESULTS)/reports/3_place_congestion.log 2>&1
 	@grep -A12 '^Layer' $(COMPACT_RESULTS)/reports/3_place_congestion.log | grep -E '^(Layer|M[0-9]|Total)'
 	python3 scripts/congestion_summary.py $(COMPACT_RESULTS)/reports/3_place_congestion.csv \
-	  --def $(COMPACT_RESULTS)/3_place.def --lef $(MACRO_LEFS)
+	  --def $(COMPACT_RESULTS)/3_place.def --lef $(MACRO_LEFS) --spares spare_
 
 # sign-off's testbench runs of the derivative at one lane, for continuous integration
 compact-signoff-bench: $(COMPACT_DESIGN_JSON)

@@ -256,13 +256,30 @@ proc trim_cfg_balance {} {
 
 # hold
 
-# Endpoints below the margin, worst corner, as {pin slack margin}
+# Endpoints of the units in eco_hold_unit_margins get the margin given there
+proc hold_margin_of {pin} {
+  set name [string map {\\ {}} $pin]
+  foreach {prefix margin} $::eco_hold_unit_margins {
+    if {[string first $prefix $name] == 0} {
+      return $margin
+    }
+  }
+  return $::eco_hold_margin
+}
+
+# Endpoints below their margin, worst corner, as {pin slack margin}
 proc hold_misses {} {
+  set limit $::eco_hold_margin
+  foreach {prefix margin} $::eco_hold_unit_margins {
+    set limit [expr {max($limit, $margin)}]
+  }
   set misses {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::eco_hold_margin] {
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
     set slack [get_property $end slack]
-    if {$slack < $::eco_hold_margin} {
-      lappend misses [list [get_full_name [get_property $end endpoint]] $slack $::eco_hold_margin]
+    set name [get_full_name [get_property $end endpoint]]
+    set margin [hold_margin_of $name]
+    if {$slack < $margin} {
+      lappend misses [list $name $slack $margin]
     }
   }
   return $misses

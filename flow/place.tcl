@@ -21,6 +21,10 @@ run_hook PRE_GLOBAL_PLACE_TCL
 # global placement
 global_placement -timing_driven -density $place_density
 
+# A tape-out revision's spare cells go in here, while the regions still stand
+# and before the chains are stitched, so that the stitch takes their flops.
+run_hook SPARE_CELLS_TCL
+
 # The lanes' region guides global placement only. Clock and repair buffers
 # join no group, so the legalizer would push those of the lanes out of it.
 foreach region [$block getRegions] {

@@ -27,6 +27,10 @@ set records_width 24.0
 # Hold is mended to 12 ps on sign-off's extraction (specification, section Compact derivative rsd_compact: 11 ps at
 # FF on sign-off's extraction; the memories' write pins read up to 0.75 ps lower in sign-off than in the flow).
 set eco_hold_margin 12
+# The tape-out revision leaves 16 ps in the control band and the record queue, where a metal-only change lands and
+# can mend hold only with spare delay cells: 11 ps and the 4.6 ps that new wires took from the frozen design's
+# status registers in its late change (specification, section Spare cells; design review M2).
+set eco_hold_unit_margins {u_regs. 16 u_status. 16 u_fail_log. 16 u_records. 16 spare_control_ 16 spare_records_ 16}
 
 # The buffer that clocks the context memory drove its two clock pins at 64.1 ps at SS after the first layout, above
 # the 60 ps clock-path limit of the derivative's constraints (run compact-own-1), as in the grade (design review
@@ -39,3 +43,33 @@ set macro_clock_buffer BUFx24_ASAP7_75t_L
 # (100.3, 66.1) um (run compact-4). Its cells get three sites (rsd: one), and the lane's band north of the
 # reconstruction block is 4 um wider (lane_north_width above), so that the region stays at about 60%.
 set search_padding 3
+
+# Spare cells of the tape-out revision (specification, section Spare cells): groups of a fixed mix, placed after
+# global placement by flow/spares.tcl. The control band (registers, status, fail log), the record queue and the
+# reconstruction channel get twice the share of their logic, with four delay cells a group; the control band's
+# groups also carry a flop on cfg_clk. The lane's groups stay out of its root search.
+set spare_control_units {u_regs. u_status. u_fail_log.}
+set spare_search_units {u_solver.g_lane[0].u_lane.u_search.}
+set spare_weights {records 2 control 2 recon_channel 2 lane 1 syndrome 1 north 1}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+# mixes: type, master, cells a group and clock, for each type
+set spare_mix_plain {flop SDFHx1_ASAP7_75t_L 1 core_clk nand2 NAND2x1_ASAP7_75t_L 2 - nor2 NOR2x1_ASAP7_75t_L 2 - inv INVx1_ASAP7_75t_L 2 - xor2 XOR2x1_ASAP7_75t_L 1 - aoi22 AOI22x1_ASAP7_75t_L 1 - ao22 AO22x1_ASAP7_75t_L 1 - buf BUFx2_ASAP7_75t_L 1 - delay HB2xp67_ASAP7_75t_L 1 -}
+set spare_mix_busy {flop SDFHx1_ASAP7_75t_L 2 core_clk nand2 NAND2x1_ASAP7_75t_L 2 - nor2 NOR2x1_ASAP7_75t_L 2 - inv INVx1_ASAP7_75t_L 2 - xor2 XOR2x1_ASAP7_75t_L 1 - aoi22 AOI22x1_ASAP7_75t_L 1 - ao22 AO22x1_ASAP7_75t_L 1 - buf BUFx2_ASAP7_75t_L 2 - delay HB1xp67_ASAP7_75t_L 1 - delay2 HB2xp67_ASAP7_75t_L 1 - delay3 HB3xp67_ASAP7_75t_L 1 - delay4 HB4xp67_ASAP7_75t_L 1 -}
+set spare_mix_control {flop SDFHx1_ASAP7_75t_L 1 core_clk cfgflop SDFHx1_ASAP7_75t_L 1 cfg_clk nand2 NAND2x1_ASAP7_75t_L 2 - nor2 NOR2x1_ASAP7_75t_L 2 - inv INVx1_ASAP7_75t_L 2 - xor2 XOR2x1_ASAP7_75t_L 1 - aoi22 AOI22x1_ASAP7_75t_L 1 - ao22 AO22x1_ASAP7_75t_L 1 - buf BUFx2_ASAP7_75t_L 2 - delay HB1xp67_ASAP7_75t_L 1 - delay2 HB2xp67_ASAP7_75t_L 1 - delay3 HB3xp67_ASAP7_75t_L 1 - delay4 HB4xp67_ASAP7_75t_L 1 -}
+set spare_group_mix {records busy control control recon_channel busy lane plain syndrome plain north plain}
+set spare_fraction 0.02
+set spare_groups {records 2 control 5 recon_channel 2 lane 17 syndrome 24 north 3}
+set spare_bin_um 4.32
+set spare_density_limit 0.85
+# Spares keep this far from the macros, whose pin sides are the most crowded bins of the channels: at 0.54 um one
+# group's gates sat 3.5 um from a syndrome macro's pins in a bin at 89% on the congestion map (run compact-spares-1).
+set spare_macro_margin_um 4.0
+
+# The spare flops, sinks of the root nets, made the core_clk tree about 20 ps longer; the syndrome banks' hooks then
+# climbed to the core_clk port's net, and their delay cells there took the slew at their inputs to 61.0 ps at SS,
+# over the 60 ps limit (run compact-spares-1), as in the grade. Each hook hangs on a buffer of its own beside the
+# driver of its tree net, as there.
+set macro_clock_root_buffer BUFx24_ASAP7_75t_L
+# Nor in the fifth of the bins with the most wire demand at global placement: a group in a bin free of cells but
+# crossed by many wires met 86% on the congestion map (run compact-spares-2).
+set spare_demand_quantile 0.80

@@ -109,6 +109,8 @@ set eco_lead_tolerance 3
 # most delay cells in front of a hook that the trim sizes together
 set eco_lead_trim_cells 2
 set eco_hold_margin 11
+# units whose endpoints are mended to a margin of their own, as {prefix margin} pairs
+set eco_hold_unit_margins {}
 set eco_setup_floor 80
 set eco_rounds 4
 # The memories' write pins get delay cells like any other endpoint. With 0,

@@ -460,6 +460,165 @@ def check_frozen_macros(report, components, frozen_path, lef):
                   else "; ".join(faults[:6]) or f"no macros in {frozen_path}")
 
 
+def spare_plan(settings):
+    """{region: {(type, master, clock): cells}} and the group counts, from the layout settings"""
+    words = settings["spare_groups"].split()
+    groups = {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
+    words = settings["spare_group_mix"].split()
+    mixes = {words[index]: words[index + 1] for index in range(0, len(words), 2)}
+    plan = {}
+    for region, count in groups.items():
+        words = settings["spare_mix_" + mixes[region]].split()
+        cells = {}
+        for index in range(0, len(words), 4):
+            kind, master, number, clock = words[index:index + 4]
+            cells[(kind, master, clock)] = count * int(number)
+        cells[("tie", settings["spare_tie_master"], "-")] = count
+        plan[region] = cells
+    return plan, groups
+
+
+def read_spare_regions(path):
+    """Region boxes in um from the spare file of the layout flow"""
+    regions = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words and words[0] == "region":
+                regions[words[1]] = [tuple(float(value) for value in box.split(",")) for box in words[2:]]
+    if not regions:
+        raise DefError(f"no regions in {path}")
+    return regions
+
+
+def read_nets(path):
+    """{net: [(instance, pin)]} of the DEF's NETS"""
+    nets = {}
+    for section, tokens in statements(path, ("NETS",)):
+        if section != "NETS" or not tokens or tokens[0] != "-":
+            continue
+        pins = []
+        index = 2
+        while index < len(tokens) and tokens[index] == "(":
+            pins.append((tokens[index + 1].replace("\\", ""), tokens[index + 2]))
+            index += 4
+        nets[tokens[1].replace("\\", "")] = pins
+    return nets
+
+
+SPARE_PINS_TIED = {"A", "A1", "A2", "B", "B1", "B2", "D"}
+SPARE_SLACK_UM = 2.0
+
+
+def clock_root(net, nets, masters, pin_net):
+    """The port that a clock net comes from, through buffers, inverters and clock gates, and whether a gate is on the
+    way; None where the trace ends elsewhere."""
+    gated = False
+    for _ in range(64):
+        pins = nets.get(net, [])
+        ports = [pin for inst, pin in pins if inst == "PIN"]
+        if ports:
+            return ports[0], gated
+        drivers = [(inst, pin) for inst, pin in pins if pin in ("Y", "GCLK")]
+        if len(drivers) != 1:
+            return None, gated
+        inst, pin = drivers[0]
+        master = masters.get(inst, "")
+        if master.startswith("ICG"):
+            gated = True
+            source = "CLK"
+        elif master.startswith(("BUF", "INV", "CKINV", "HB")):
+            source = "A"
+        else:
+            return None, gated
+        net = pin_net.get((inst, source))
+        if net is None:
+            return None, gated
+    return None, gated
+
+
+def check_spares(report, path, components, settings, spares_path, units, lef, used=()):
+    """Spare cells by region, type and clock against the plan of the settings: each inside its region, its inputs on
+    its group's tie, its clock pin on an ungated leaf of its clock, its outputs on nothing but its scan chain. Spares
+    that a change has taken (used) may leave their ties and drive logic."""
+    plan, groups = spare_plan(settings)
+    regions = read_spare_regions(spares_path)
+    nets = read_nets(path)
+    pin_net = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            pin_net[pin] = net
+    masters = {raw.replace("\\", ""): component["master"] for raw, component in components.items()}
+
+    def scan_load(load, depth=0):
+        # a spare flop's output goes on along its chain, through repair buffers, to a scan input, a lockup latch or
+        # the chain's port
+        inst, pin = load
+        master = masters.get(inst, "")
+        if pin == "SI" or inst == "PIN" or (master.startswith("DLL") and pin == "D"):
+            return True
+        if master.startswith(("BUF", "HB")) and pin == "A" and depth < 8:
+            net = pin_net.get((inst, "Y"))
+            return net is not None and all(scan_load(item, depth + 1) for item in nets[net] if item != (inst, "Y"))
+        return False
+
+    names = sorted(plan, key=len, reverse=True)
+    found = {region: {} for region in plan}
+    faults = []
+    for raw, component in components.items():
+        name = raw.replace("\\", "")
+        if not name.startswith("spare_"):
+            continue
+        region = next((region for region in names if name.startswith(f"spare_{region}_")), None)
+        match = re.fullmatch(r"(\d+)_(?:(tie)|([a-z0-9]+)_\d+)", name[len(f"spare_{region}_"):]) if region else None
+        if not match:
+            faults.append(f"{name} has no region and type in its name")
+            continue
+        group = f"spare_{region}_{match.group(1)}"
+        kind = match.group(2) or match.group(3)
+        clock = "-"
+        if kind != "tie" and (name, "CLK") in pin_net:
+            clock, gated = clock_root(pin_net[(name, "CLK")], nets, masters, pin_net)
+            if clock is None or gated:
+                faults.append(f"{name}/CLK is on {pin_net[(name, 'CLK')]}, "
+                              + ("behind a clock gate" if gated else "which no trace takes to a clock port"))
+        if kind != "tie" and name not in used:
+            for pin in SPARE_PINS_TIED:
+                net = pin_net.get((name, pin))
+                if net is not None and net != f"{group}_lo":
+                    faults.append(f"{name}/{pin} is on {net}, not on its tie")
+            for pin in ("Y", "QN", "Q"):
+                net = pin_net.get((name, pin))
+                if net is None:
+                    continue
+                loads = [item for item in nets[net] if item != (name, pin)]
+                if any(not scan_load(load) for load in loads):
+                    faults.append(f"{name}/{pin} drives {net}")
+        key = (kind, component["master"], clock)
+        found[region][key] = found[region].get(key, 0) + 1
+        size = lef.get(component["master"], {}).get("size", (0.0, 0.0))
+        x = component.get("x", 0) / units + size[0] / 2
+        y = component.get("y", 0) / units + size[1] / 2
+        if not any(box[0] - SPARE_SLACK_UM <= x <= box[2] + SPARE_SLACK_UM and
+                   box[1] - SPARE_SLACK_UM <= y <= box[3] + SPARE_SLACK_UM for box in regions.get(region, [])):
+            faults.append(f"{name} at ({x:.1f}, {y:.1f}) um is outside its region {region}")
+    for region, cells in plan.items():
+        for key in sorted(set(cells) | set(found[region])):
+            want = cells.get(key, 0)
+            have = found[region].get(key, 0)
+            if want != have:
+                faults.append(f"{region}: {have} {key[0]} ({key[1]}, {key[2]}), the plan has {want}")
+    total = sum(sum(cells.values()) for cells in found.values())
+    missing = sorted(set(used) - {raw.replace("\\", "") for raw in components})
+    if missing:
+        faults.append(f"{len(missing)} spares named as used are not in the DEF, first {missing[0]}")
+    report.result("spare cells", not faults,
+                  (f"{len(used)} taken, " if used else "") +
+                  f"{total} cells in {sum(groups.values())} groups as planned: " +
+                  ", ".join(f"{region} {sum(found[region].values())}" for region in plan) if not faults
+                  else "; ".join(faults[:8]) + (f"; and {len(faults) - 8} more" if len(faults) > 8 else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
@@ -469,6 +628,8 @@ def main():
                         help="layout settings (flow/setup.tcl), then the files that change them, later ones winning")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--frozen", help="DEF of a frozen layout, whose macros the checked one must keep in place")
+    parser.add_argument("--spares", help="spare file of the layout flow, when the settings plan spare cells")
+    parser.add_argument("--spares-used", help="list of the spares that a change has taken, one a line")
     args = parser.parse_args()
 
     report = Report()
@@ -494,6 +655,14 @@ def main():
         check_reservation(report, args.def_file, blockages, settings, units, die)
         if args.frozen:
             check_frozen_macros(report, components, args.frozen, lef)
+        if "spare_groups" in settings:
+            if not args.spares:
+                raise DefError("the settings plan spare cells, and no spare file is given")
+            used = set()
+            if args.spares_used:
+                with open(args.spares_used) as stream:
+                    used = {line.split()[0] for line in stream if line.strip() and not line.startswith("#")}
+            check_spares(report, args.def_file, components, settings, args.spares, units, lef, used)
     except (DefError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error!r}")
         return 2

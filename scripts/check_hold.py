@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--margin", type=float, required=True, help="least hold slack in ps")
     parser.add_argument("--count", type=int, default=20, help="endpoints listed below the margin")
     parser.add_argument("--out", help="summary table: corner, mode, worst slack, endpoint, endpoints below")
+    parser.add_argument("--unit", action="append", default=[], metavar="NAME=PREFIX[,PREFIX...]",
+                        help="also list the worst slack of the endpoints whose names start with a prefix")
     args = parser.parse_args()
 
     try:
@@ -80,6 +82,24 @@ def main():
             failed.append(name)
         summary.append("\t".join([args.corner, mode, f"{worst[0]:.2f}", worst[1], worst[2], str(len(below)),
                                   f"{args.margin:g}"]))
+
+    units = []
+    for item in args.unit:
+        name, _, prefixes = item.partition("=")
+        if not name or not prefixes:
+            print(f"check_hold: cannot read the unit {item!r}")
+            return 2
+        units.append((name, tuple(prefix.strip() for prefix in prefixes.split(","))))
+    for mode in args.modes:
+        slacks = runs[(args.corner, mode)]["slacks"]
+        for name, prefixes in units:
+            ends = [item for item in slacks if item[1].replace("\\", "").startswith(prefixes)]
+            if not ends:
+                print(f"check_hold: no endpoint of the unit {name} in {mode} mode")
+                return 2
+            worst = min(ends)
+            print(f"  unit {name} {args.corner} {mode}: worst {worst[0]:.2f} ps at {worst[1]}, {len(ends)} endpoints, "
+                  f"{sum(1 for item in ends if item[0] < 16)} below 16 ps")
 
     if args.out:
         with open(args.out, "w") as stream:

@@ -19,6 +19,8 @@ def main():
     parser.add_argument("heatmap", help="CSV: x0,y0,x1,y1,value (%%)")
     parser.add_argument("--def", dest="def_file", required=True, help="the placed DEF that was routed")
     parser.add_argument("--lef", nargs="+", required=True, help="macro LEFs")
+    parser.add_argument("--spares", metavar="PREFIX", help="also give the bins under the cells of this prefix")
+    parser.add_argument("--spare-limit", type=float, default=85.0, help="most use of a bin under a spare cell, in %%")
     args = parser.parse_args()
     try:
         units, _, _ = header(args.def_file)
@@ -27,14 +29,27 @@ def main():
         macros = [box_of(component, lef, units) for component in components.values()
                   if lef.get(component["master"], {}).get("class") == "BLOCK"]
         bins = []
+        grid = []
         with open(args.heatmap) as stream:
             rows = csv.reader(stream)
             next(rows)
             for row in rows:
                 x0, y0, x1, y1, value = (float(word) for word in row)
+                grid.append((x0, y0, x1, y1, value))
                 cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
                 if not any(m[0] <= cx <= m[2] and m[1] <= cy <= m[3] for m in macros):
                     bins.append((value, cx, cy))
+        spares = []
+        if args.spares:
+            for name, component in components.items():
+                if name.replace("\\", "").startswith(args.spares) and "x" in component:
+                    x, y = component["x"] / units, component["y"] / units
+                    under = [value for x0, y0, x1, y1, value in grid if x0 <= x < x1 and y0 <= y < y1]
+                    if not under:
+                        raise DefError(f"no bin under {name}")
+                    spares.append((under[0], name, x, y))
+            if not spares:
+                raise DefError(f"no cell of the DEF starts with {args.spares}")
         if not bins:
             raise DefError("no bins outside the macros")
     except (DefError, OSError, ValueError, KeyError, StopIteration) as error:
@@ -46,6 +61,16 @@ def main():
     mean = sum(value for value, _, _ in bins) / len(bins)
     print(f"congestion: {len(bins)} bins outside the macros, mean {mean:.1f}%, worst {worst[0]:.1f}% at "
           f"({worst[1]:.1f}, {worst[2]:.1f}) um, {over80} bins at 80% or more, {over100} at 100% or more")
+    if spares:
+        worst = max(spares)
+        over = [item for item in spares if item[0] > args.spare_limit]
+        print(f"congestion: {len(spares)} spare cells, worst bin under one {worst[0]:.1f}% ({worst[1]} at "
+              f"({worst[2]:.1f}, {worst[3]:.1f}) um), {len(over)} above {args.spare_limit:g}%")
+        for value, name, x, y in sorted(over, reverse=True)[:10]:
+            print(f"  {value:5.1f}%  {name} at ({x:.1f}, {y:.1f}) um")
+        if over:
+            print("congestion: FAIL, spare cells in bins above the limit")
+            return 1
     return 0
 
 
