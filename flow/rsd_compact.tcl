@@ -57,8 +57,11 @@ set spare_mix_plain {flop SDFHx1_ASAP7_75t_L 1 core_clk nand2 NAND2x1_ASAP7_75t_
 set spare_mix_busy {flop SDFHx1_ASAP7_75t_L 2 core_clk nand2 NAND2x1_ASAP7_75t_L 2 - nor2 NOR2x1_ASAP7_75t_L 2 - inv INVx1_ASAP7_75t_L 2 - xor2 XOR2x1_ASAP7_75t_L 1 - aoi22 AOI22x1_ASAP7_75t_L 1 - ao22 AO22x1_ASAP7_75t_L 1 - buf BUFx2_ASAP7_75t_L 2 - delay HB1xp67_ASAP7_75t_L 1 - delay2 HB2xp67_ASAP7_75t_L 1 - delay3 HB3xp67_ASAP7_75t_L 1 - delay4 HB4xp67_ASAP7_75t_L 1 -}
 set spare_mix_control {flop SDFHx1_ASAP7_75t_L 1 core_clk cfgflop SDFHx1_ASAP7_75t_L 1 cfg_clk nand2 NAND2x1_ASAP7_75t_L 2 - nor2 NOR2x1_ASAP7_75t_L 2 - inv INVx1_ASAP7_75t_L 2 - xor2 XOR2x1_ASAP7_75t_L 1 - aoi22 AOI22x1_ASAP7_75t_L 1 - ao22 AO22x1_ASAP7_75t_L 1 - buf BUFx2_ASAP7_75t_L 2 - delay HB1xp67_ASAP7_75t_L 1 - delay2 HB2xp67_ASAP7_75t_L 1 - delay3 HB3xp67_ASAP7_75t_L 1 - delay4 HB4xp67_ASAP7_75t_L 1 -}
 set spare_group_mix {records busy control control recon_channel busy lane plain syndrome plain north plain}
+# Groups of each region: 2% of the 31,726 cells placed before the spares, shared by the regions' logic at global
+# placement times their weights, in groups of the region's mix, rounded (flow/spares.tcl reports the shares:
+# 1.8, 4.6, 2.1, 15.7, 22.0 and 3.1 groups).
 set spare_fraction 0.02
-set spare_groups {records 2 control 5 recon_channel 2 lane 17 syndrome 24 north 3}
+set spare_groups {records 2 control 5 recon_channel 2 lane 16 syndrome 22 north 3}
 set spare_bin_um 4.32
 set spare_density_limit 0.85
 # Spares keep this far from the macros, whose pin sides are the most crowded bins of the channels: at 0.54 um one
