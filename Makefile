@@ -99,16 +99,17 @@ BENCH_COUNT_REF ?= 0e7d3b6
 bench-edge-count:
 	JOBS=$(SIM_THREADS) bash scripts/bench_edge_count.sh $(BENCH_COUNT_REF) $(BUILD)/bench_edge_count
 
-# continuous integration: function, the testbench's runs of the 1.25 GHz grade at its clock and of the compact
-# derivative at one lane, the flow through global placement, equivalence of its netlist, the early sign-off on the
-# placed design and the floorplan and scan targets, the early sign-off of the grade on its placed design, and the
-# derivative's early sign-off and floorplan check on its placed design, with the same check failing on rsd's
-# settings. Every step runs, and the summary counts them.
-CI_STEPS := ci-unit ci-signoff ci-grade-bench ci-compact-bench ci-place ci-equiv ci-early ci-floorplan ci-grade-early \
-            ci-compact-early ci-compact-floorplan
+# continuous integration: function, the testbench's runs of the 1.25 GHz grade at its clock, of the compact
+# derivative at one lane and of its metal-only change with both test patches, the change's unit benches, the flow
+# through global placement, equivalence of its netlist, the early sign-off on the placed design and the floorplan and
+# scan targets, the early sign-off of the grade on its placed design, and the derivative's early sign-off and
+# floorplan check on its placed design, with the same check failing on rsd's settings and without the control band's
+# spare cells. Every step runs, and the summary counts them.
+CI_STEPS := ci-unit ci-signoff ci-grade-bench ci-compact-bench ci-metal-unit ci-metal-bench ci-place ci-equiv ci-early \
+            ci-floorplan ci-grade-early ci-compact-early ci-compact-floorplan
 
-.PHONY: ci ci-unit ci-signoff ci-grade-bench ci-compact-bench ci-place ci-equiv ci-early ci-floorplan ci-grade-early \
-        ci-compact-early ci-compact-floorplan
+.PHONY: ci ci-unit ci-signoff ci-grade-bench ci-compact-bench ci-metal-unit ci-metal-bench ci-place ci-equiv ci-early \
+        ci-floorplan ci-grade-early ci-compact-early ci-compact-floorplan
 
 ci-unit: unit-tests
 ci-signoff:
@@ -123,6 +124,8 @@ ci-grade-early: grade-early
 ci-compact-bench: compact-signoff-bench
 ci-compact-early: compact-early
 ci-compact-floorplan: compact-check-floorplan compact-check-floorplan-rsd compact-check-spares-missing
+ci-metal-unit: metal-unit-tests
+ci-metal-bench: metal-signoff-bench
 
 ci:
 	@passed=0; failed=""; \
@@ -143,3 +146,4 @@ FORCE:
 -include flow/late_change.mk
 -include flow/grade.mk
 -include flow/compact.mk
+-include flow/metal.mk

@@ -49,3 +49,31 @@ that copy only.
   into ``tests/cases/eco/``).
 
 The files are written by ``git diff`` in a patched copy of the repository and are not edited by hand.
+
+Metal-only change of the compact derivative
+-------------------------------------------
+
+The firmware request on ``rsd_compact``'s tape-out revision (specification, section Metal-only change; interface,
+section Registers) is kept in ``eco/metal/``. Make applies those patches to a copy of the repository after the late
+change's, into ``build/metal/src``, and works on that copy only; the patches above do not see them, so ``rsd-eco``,
+``rsd_1g25`` and ``rsd_compact`` build as before.
+
+``metal/rtl.patch`` holds the design change:
+
+- ``rsd_fail_log`` gains the output ``drop``, high in the cycle whose edge counts one or more dropped columns. It
+  compares the columns taken with those accepted, both from the log's own registered flags.
+- ``rsd_status`` takes it as ``ev_col_dropped`` into ``IRQ_STATUS`` bit 3, next to the three other causes. A clear
+  and a drop in the same cycle leave the bit set, as for every cause. The clear mask grows to four bits.
+- ``rsd_regs`` has a four-bit ``IRQ_ENABLE`` and clear command mask, reads bit 3 of both registers, takes bit 3 into
+  ``irq``, and reads ``ID`` 0x52534403.
+- ``rsd`` wires the event through.
+
+That is four flops (status and clear mask bit 3 on ``core_clk``, enable and command mask bit 3 on ``cfg_clk``) and
+a few gates of logic.
+
+``metal/unit.patch`` holds the unit benches of the changed copy: ``tb_regs`` with the new ``ID``, the four-bit
+registers and ``irq`` from bit 3 alone, ``tb_status`` with drops, clears of bit 3 alone and with the other causes,
+drops in the cycle of a clear and resets with bit 3 set, and the fail-log bench with the drop output checked against
+its cycle model.
+
+``metal/tests.patch`` holds the top testbench's changes, written from the specification apart from the RTL.

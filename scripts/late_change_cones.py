@@ -972,9 +972,10 @@ class Change:
             out.write("\n# registers that the change removes\n")
             out.write("set change_removed {\n" + "\n".join(f"  {tcl_word(name)}" for name in self.removed) + "\n}\n")
 
-    def write_netlist(self, path):
+    def write_netlist(self, path, spare_prefix=None):
         """The layout's netlist with the edits made and the scan lockup latches tied off, as Verilog, for the checker
-        to compare with the new netlist before the layout is touched."""
+        to compare with the new netlist before the layout is touched. Spare flops, whose data input is tied, are
+        tied off as the latches are."""
         layout = self.layout
         alias = {layout.port_net.get(port, port): port for port in layout.ports}
         # A lockup latch only passes the chain on, which scan_en = 0 leaves unread; a tie stands in for it.
@@ -984,6 +985,9 @@ class Change:
                 continue
             if stem(master).startswith("DLL"):
                 insts[name] = ("TIELOx1_ASAP7_75t_L", {"L": connections["Q"]})
+            elif spare_prefix and name.startswith(spare_prefix) and stem(master).startswith("SDF"):
+                if "QN" in connections:
+                    insts[name] = ("TIELOx1_ASAP7_75t_L", {"L": connections["QN"]})
             else:
                 insts[name] = (master, dict(connections))
         for raw in self.removed:
@@ -1100,6 +1104,8 @@ def main():
     parser.add_argument("--netlist-out", help="the layout's netlist with the edits, as Verilog, for the checker")
     parser.add_argument("--unmatched", help="points whose cones are built by structure alone, as the checker lists "
                         "them")
+    parser.add_argument("--spare-prefix", help="name prefix of the layout's spare cells, whose flops the netlist for "
+                        "the checker ties off")
     args = parser.parse_args()
 
     try:
@@ -1116,7 +1122,7 @@ def main():
         change = Change(before, after, layout, points, unmatched)
         change.work_out()
         if args.netlist_out:
-            change.write_netlist(args.netlist_out)
+            change.write_netlist(args.netlist_out, args.spare_prefix)
     except (NetlistError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"late_change_cones: FAIL: {error}")
         return 1

@@ -941,3 +941,97 @@ def test_bumps_from_the_edges_differ_from_the_centre_on_another_die(tmp_path):
     result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "bumps.py"), str(layout), "--origin", "edges",
                              "--max-band", "31.3"], capture_output=True, text=True, timeout=60)
     assert result.returncode == 0, result.stdout + result.stderr
+
+
+# metal-only change: held layers, spliced nets and blockages on free tracks
+
+ROUTED_DEF = """VERSION 5.8 ;
+DESIGN top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2000 2000 ) ;
+TRACKS Y 16 DO 31 STEP 64 LAYER M6 ;
+TRACKS X 16 DO 31 STEP 64 LAYER M7 ;
+NETS 2 ;
+    - a ( u1 Y ) ( u2 A ) + USE SIGNAL
+      + ROUTED M2 ( 100 100 ) ( 900 100 )
+      NEW M6 ( 100 208 ) ( 900 208 ) ;
+    - b ( u3 Y ) ( u4 A ) + USE SIGNAL
+      + ROUTED M3 ( 500 100 ) ( 500 900 ) ;
+END NETS
+END DESIGN
+"""
+
+TECH_LEF = """LAYER M6
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  WIDTH 0.032 ;
+END M6
+LAYER M7
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  WIDTH 0.032 ;
+END M7
+"""
+
+
+def write(tmp_path, name, text):
+    path = tmp_path / name
+    path.write_text(text)
+    return str(path)
+
+
+def test_layer_diff_passes_when_held_layers_keep_their_shapes(tmp_path):
+    before = write(tmp_path, "before.def", ROUTED_DEF)
+    after = write(tmp_path, "after.def", ROUTED_DEF.replace("( 500 100 ) ( 500 900 )", "( 500 100 ) ( 500 700 )"))
+    lef = write(tmp_path, "tech.lef", TECH_LEF)
+    code, output = run("layer_diff.py", before, after, "--lef", lef, "--keep", "M6", "M7")
+    assert code == 0, output
+    assert "M3: 1 shapes removed, 1 added, on 1 nets" in output
+
+
+def test_layer_diff_fails_when_a_held_layer_changes(tmp_path):
+    before = write(tmp_path, "before.def", ROUTED_DEF)
+    after = write(tmp_path, "after.def", ROUTED_DEF.replace("NEW M6 ( 100 208 ) ( 900 208 )",
+                                                             "NEW M6 ( 100 208 ) ( 700 208 )"))
+    lef = write(tmp_path, "tech.lef", TECH_LEF)
+    code, output = run("layer_diff.py", before, after, "--lef", lef, "--keep", "M6", "M7")
+    assert code == 1 and "held layers changed: M6" in output, output
+
+
+def test_splice_takes_the_listed_nets_alone(tmp_path):
+    base = write(tmp_path, "base.def", ROUTED_DEF)
+    routed = write(tmp_path, "routed.def", ROUTED_DEF.replace("( 500 100 ) ( 500 900 )", "( 500 100 ) ( 500 800 )")
+                   .replace("( 100 100 ) ( 900 100 )", "( 100 100 ) ( 800 100 )"))
+    nets = write(tmp_path, "nets.txt", "b\n")
+    out = str(tmp_path / "out.def")
+    code, output = run("splice_nets.py", base, routed, "--nets", nets, "--out", out)
+    assert code == 0, output
+    text = open(out).read()
+    assert "( 500 100 ) ( 500 800 )" in text and "( 100 100 ) ( 900 100 )" in text
+
+
+def test_splice_fails_on_a_net_that_is_not_routed(tmp_path):
+    base = write(tmp_path, "base.def", ROUTED_DEF)
+    routed = write(tmp_path, "routed.def", ROUTED_DEF.replace("    - b ( u3 Y ) ( u4 A ) + USE SIGNAL\n"
+                                                              "      + ROUTED M3 ( 500 100 ) ( 500 900 ) ;\n", ""))
+    nets = write(tmp_path, "nets.txt", "b\n")
+    code, output = run("splice_nets.py", base, routed, "--nets", nets, "--out", str(tmp_path / "out.def"))
+    assert code == 1 and "1 not routed" in output, output
+
+
+def test_blockages_cover_free_tracks_and_clear_the_wires(tmp_path):
+    layout = write(tmp_path, "layout.def", ROUTED_DEF)
+    lef = write(tmp_path, "tech.lef", TECH_LEF)
+    out = str(tmp_path / "blockages.tcl")
+    users = str(tmp_path / "users.txt")
+    code, output = run("metal_blockages.py", layout, "--lef", lef, "--layers", "M6", "M7", "--out", out,
+                       "--users", users)
+    assert code == 0, output
+    boxes = [tuple(int(value) for value in line.split("]")[-2].split()[-4:])
+             for line in open(out) if "findLayer M6" in line]
+    # the wire of net a on the track at y = 208 stays clear, with room ahead of its ends
+    for x1, y1, x2, y2 in boxes:
+        if y1 <= 208 <= y2:
+            assert x2 <= 100 - 16 - 80 or x1 >= 900 + 16 + 80
+    assert any(y1 <= 16 <= y2 and x1 == 0 and x2 == 2000 for x1, y1, x2, y2 in boxes)
+    assert open(users).read() == "a\n"
