@@ -248,8 +248,10 @@ metal-check-hold: $(METAL_RESULTS)/6_final.odb
 metal-check-clock-slew: $(METAL_RESULTS)/6_final.odb
 	@$(METAL_CHECK_MAKE) check-clock-slew
 
+# The stage rules of rsd would rebuild the change's database from a floorplan: -o holds its files as they are.
 metal-check-ir-shift: $(METAL_RESULTS)/6_final.odb
-	@$(METAL_CHECK_MAKE) check-ir-shift IR_BUMP_ORIGIN=edges
+	@$(METAL_CHECK_MAKE) $(addprefix -o $(METAL_RESULTS)/,6_final.odb 6_final.def 6_final.spef) check-ir-shift \
+	  IR_BUMP_ORIGIN=edges
 
 $(METAL_RESULTS)/spares_used.txt: $(METAL_RESULTS)/7_3_hold.odb
 

@@ -1,3 +1,14 @@
+--- a/tests/back/tb_back.sv
++++ b/tests/back/tb_back.sv
+@@ -700,7 +700,7 @@
+       $display("ERROR %0d first offers of logged columns' records checked, want 24", first_offers_logged);
+       errors++;
+     end
+-    check_register("ID", 12'h000, 32'h5253_4402);
++    check_register("ID", 12'h000, 32'h5253_4403);
+ 
+     check_register("SEG_DONE", 12'h020, want_done);
+     check_register("SEG_FAILED", 12'h024, want_failed);
 --- a/tests/front/tb_fail_log.sv
 +++ b/tests/front/tb_fail_log.sv
 @@ -81,6 +81,7 @@
