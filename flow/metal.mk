@@ -286,6 +286,19 @@ endif
 # hand-off views of the change; its top keeps the name rsd
 HANDOFF_EXTRA += $(METAL_RESULTS):$(DESIGN):$(METAL_SIGNOFF_CONFIG):$(COMPACT_FUNC_SDC):$(COMPACT_SHIFT_SDC):$(COMPACT_SETTINGS)
 
+# picture of the change for the documents: the spares left and taken and the nets routed
+$(METAL_RESULTS)/layout.png: $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/spares_used.txt flow/image_metal.tcl
+	cat $(METAL_RESULTS)/7_1_bind_nets.txt $(METAL_RESULTS)/7_3_hold_bind_nets.txt > $(METAL_RESULTS)/routed_nets.txt
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(METAL_RESULTS)/6_final.def IMAGE_USED=$(METAL_RESULTS)/spares_used.txt \
+	  IMAGE_NETS=$(METAL_RESULTS)/routed_nets.txt IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
+	  openroad -exit -no_splash -gui flow/image_metal.tcl 2>&1 | tee $(METAL_RESULTS)/image.log
+
+.PHONY: metal-layout-image
+metal-layout-image: $(METAL_RESULTS)/layout.png
+	cp $< doc/layout_rsd_compact_metal.png
+
+all: metal-layout-image
+
 # The change's abstract must be the tape-out revision's (size, pins, obstructions): run after make handoff.
 .PHONY: metal-check-abstract
 metal-check-abstract:
