@@ -257,7 +257,7 @@ $(METAL_RESULTS)/spares_used.txt: $(METAL_RESULTS)/7_3_hold.odb
 
 # Sign-off of the change: its GDS, the sign-off command on its own configuration and its own checks. make signoff
 # runs it after the tape-out revision's.
-metal-signoff: $(METAL_RESULTS)/6_final.gds $(METAL_DESIGN_JSON)
+metal-signoff: $(METAL_RESULTS)/6_final.gds $(METAL_DESIGN_JSON) $(METAL_RESULTS)/1_synth.v
 	@failed=""; \
 	signoff run $(METAL_SIGNOFF_CONFIG) --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	for check in $(METAL_OWN_CHECKS); do \
@@ -269,7 +269,7 @@ metal-signoff: $(METAL_RESULTS)/6_final.gds $(METAL_DESIGN_JSON)
 	echo "metal-signoff: the sign-off command and all own checks of rsd_compact-metal passed"
 
 SIGNOFF_EXTRA += metal-signoff
-signoff: $(METAL_RESULTS)/6_final.gds
+signoff: $(METAL_RESULTS)/6_final.gds $(METAL_RESULTS)/1_synth.v
 
 # The unit benches of the registers, the status and the fail log on the patched copy (eco/metal/unit.patch)
 metal-unit-tests: $(METAL_SRC)/files.f
