@@ -255,6 +255,10 @@ metal-check-ir-shift: $(METAL_RESULTS)/6_final.odb
 
 $(METAL_RESULTS)/spares_used.txt: $(METAL_RESULTS)/7_3_hold.odb
 
+# The change keeps the revision's chains, which its hand-off views carry.
+$(METAL_RESULTS)/scan_chains.txt: $(COMPACT_RESULTS)/scan_chains.txt
+	cp $< $@
+
 # Sign-off of the change: its GDS, the sign-off command on its own configuration and its own checks. make signoff
 # runs it after the tape-out revision's.
 metal-signoff: $(METAL_RESULTS)/6_final.gds $(METAL_DESIGN_JSON) $(METAL_RESULTS)/1_synth.v
