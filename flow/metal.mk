@@ -309,8 +309,4 @@ metal-check-abstract:
 	@for lef in $(COMPACT_RESULTS)/handoff/$(DESIGN).lef $(METAL_RESULTS)/handoff/$(DESIGN).lef; do \
 	  test -s $$lef || { echo "metal-check-abstract: FAIL, $$lef missing; run make handoff"; exit 1; }; \
 	done
-	@if diff $(COMPACT_RESULTS)/handoff/$(DESIGN).lef $(METAL_RESULTS)/handoff/$(DESIGN).lef > $(METAL_REPORTS)/abstract.diff; then \
-	  echo "metal-check-abstract: PASS, the abstract is the tape-out revision's"; \
-	else \
-	  echo "metal-check-abstract: FAIL, the abstracts differ, see $(METAL_REPORTS)/abstract.diff"; exit 1; \
-	fi
+	python3 scripts/compare_abstracts.py $(COMPACT_RESULTS)/handoff/$(DESIGN).lef $(METAL_RESULTS)/handoff/$(DESIGN).lef

@@ -1035,3 +1035,45 @@ def test_blockages_cover_free_tracks_and_clear_the_wires(tmp_path):
             assert x2 <= 100 - 16 - 80 or x1 >= 900 + 16 + 80
     assert any(y1 <= 16 <= y2 and x1 == 0 and x2 == 2000 for x1, y1, x2, y2 in boxes)
     assert open(users).read() == "a\n"
+
+
+ABSTRACT = """VERSION 5.8 ;
+MACRO rsd
+  CLASS BLOCK ;
+  SIZE 10 BY 10 ;
+  PIN a
+    DIRECTION INPUT ;
+    PORT
+      LAYER M4 ;
+        RECT 0 1 0.2 1.1 ;
+    END
+  END a
+  PIN VDD
+    USE POWER ;
+    PORT
+      LAYER M9 ;
+        RECT 1 0 2 10 ;
+    END
+  END VDD
+  OBS
+    LAYER M1 ;
+      RECT 0 0 10 10 ;
+  END
+END rsd
+"""
+
+
+def test_abstracts_compare_by_content_not_order(tmp_path):
+    reference = write(tmp_path, "a.lef", ABSTRACT)
+    pin_a = ABSTRACT[ABSTRACT.index("  PIN a"):ABSTRACT.index("  PIN VDD")]
+    pin_vdd = ABSTRACT[ABSTRACT.index("  PIN VDD"):ABSTRACT.index("  OBS")]
+    reordered = write(tmp_path, "b.lef", ABSTRACT.replace(pin_a + pin_vdd, pin_vdd + pin_a))
+    code, output = run("compare_abstracts.py", reference, reordered)
+    assert code == 0, output
+
+
+def test_abstracts_differ_on_a_moved_pin(tmp_path):
+    reference = write(tmp_path, "a.lef", ABSTRACT)
+    moved = write(tmp_path, "b.lef", ABSTRACT.replace("RECT 0 1 0.2 1.1", "RECT 0 2 0.2 2.1"))
+    code, output = run("compare_abstracts.py", reference, moved)
+    assert code == 1 and "pin a differs" in output, output
