@@ -238,3 +238,38 @@ The plan of the compact derivative (specification, section Compact derivative rs
      - medium
      - The bump lattices are measured from the die's edges, so that no band of either rail is deeper than 31.3 um; the drop is judged at the workload's measured power.
      - the bump pattern and band depths in the specification (30.81 um at most); ``make compact-check-bumps`` (fails on a band over 31.3 um); sign-off's IR-drop check at the nominal bumps; our own analysis with the bumps shifted by 3 um (``make compact-check-ir-shift``); in run ``signoff-11`` sign-off read 2.23% on VDD and 2.31% on VSS at the nominal bumps and our own analysis 2.86% at worst with the bumps 3 um off
+
+Tape-out revision and metal-only change
+---------------------------------------
+
+The plan of the tape-out revision and the metal-only change (specification, sections Spare cells and Metal-only change) was read against the released compact layout, its run records, the register RTL, the late change's patches and the scan flow, looking for faults against the budgets and between the parts. The plan was fixed for each row below. No limit changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The locked bench's register run reads ``ID`` and expects 0x52534402, writes all ones to ``IRQ_ENABLE`` with strobe 0001 and expects 0x7; the fail-log run opens with the same ``ID`` read and, once segment 6 drops columns, expects ``IRQ_STATUS`` bits 31:3 zero; the register unit bench also expects the old ``ID``. With the change these read 0x52534403, 0xF and bit 3 set.
+     - high
+     - The change's test patch edits the patched copy of the bench (``ID``, four-bit enable and status, bit 3 from the bench's own log model, every run that read the old values) and adds the new cause's directed runs to the fail-log run, with a reset in each cycle of the clear's transfer between the clocks. The unit benches follow in a patch of their own. The locked files stay as they are.
+     - sign-off's bench on ``rsd_compact-metal`` with both test patches (run ``signoff-12``: 16 of 16, the twelve runs at one lane and the extra benches at two and three lanes); the same runs fail on the tape-out revision's RTL (all but ``errors`` and ``records``); the unit benches pass on the change and fail on the revision's RTL (``make metal-unit-tests``, in CI)
+   * - M2
+     - The compact closes every endpoint at 12 ps in the flow and +11.4 ps at FF in sign-off. In the frozen design's late change, new wires beside the status registers' clock leaf made those registers about 4 ps late, and rerouting pulled other endpoints to +2.7 ps. The same wiring here lands near 8 ps, and a metal-only change can mend it only with spare delay cells, about one a group in the plan.
+     - high
+     - The tape-out revision repairs the control band and the record queue to 16 ps at FF, and their spare groups carry four delay cells each.
+     - our own hold check at 11 ps on both databases, with the units' worst listed (run ``signoff-12``: +12.02 ps at worst on both, control band +16.04 ps on the revision and +16.03 ps on the change, record queue +16.01 ps on both); the metal-only change's hold step, which took two spares (run record of the metal-only change)
+   * - M3
+     - The place stage stitches the chains right after global placement and only then runs its post-placement hook, so spares made there join no chain, and a second stitch fails because the scan outputs are no longer driven by a constant.
+     - medium
+     - Spares are made after global placement and before stitching, by a hook that is empty for ``rsd``, ``rsd-eco`` and ``rsd_1g25``.
+     - the chains' lengths in the floorplan check (16 chains of 315 to 316 flops, spare flops included) and the shift simulation through every chain on both databases; the three released databases byte for byte as in release 1.3 (run ``signoff-12``)
+   * - M4
+     - 2% of the lane's 10,376 cells is about 208 spares, and the root search holds 45% of the lane, so about 94 spares would sit where the tightest bin reads 99% with three sites of padding and overflowed with two. Each group adds about 30 pins of ties, scan and clock wiring.
+     - medium
+     - No spares in the root search or in crowded bins: the groups take the freest bins of their regions, away from the macros and from the fifth of the bins with the most wire demand, and the lane's share goes to the rest of its strip.
+     - the spare counts by region in the floorplan check; the congestion map of the revision's placement with the bin under each spare (worst 79.4%, none above 85%) and no overflow at global route (``make compact-review``, run ``compact-spares-4``)

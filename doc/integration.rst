@@ -339,6 +339,15 @@ What the block leaves the top: the supply from the bumps down, within the budget
 
 ``make handoff`` builds the derivative's views into ``build/rsd_compact/handoff/``, named ``rsd`` like the others, from its own settings (``HANDOFF_EXTRA``'s sixth field), and the views check passes on them.
 
+Metal-only change rsd_compact-metal
+-----------------------------------
+
+``rsd_compact`` as built from this repository is the tape-out revision with spare cells in its base layers (specification, section Spare cells); release 1.3's derivative builds from commit 3590e35 and has none. The two differ in their placement and wiring but not in their outside: die, pins, bumps, abstract and function are the same, and their timing views differ only in their figures.
+
+``rsd_compact-metal`` is the firmware request of the specification's section Metal-only change, made on the tape-out revision with its spares: ``IRQ_STATUS`` bit 3 for columns that the fail log drops, its enable, and ``ID`` 0x52534403 (interface, section Interrupt on dropped columns). Only the masks of M1 to M5 and V1 to V4 change. The base layers, V5 to M9 (the grid, the M7 reservation, the supply pins), the clock tree and every pin keep the revision's shapes, so the top keeps its floorplan, its bumps and the block's abstract, and firmware reads ``ID`` to tell the two apart.
+
+What the top sees change is timing, in the paths that the new gates join: the AXI4-Lite address inputs and read data and ``irq``. The scan chains are the revision's, four spare flops taken where they stood. ``make handoff`` (run ``handoff-7``, on the build of ``signoff-12``) writes the change's views as it writes the revision's, and the views check passes on both and on the three other databases. The change's abstract equals the revision's by content, size, pins with their shapes and obstructions (``make metal-check-abstract``; the writer orders the supply pins otherwise). Of the timing models only the arcs that the views check compares were held against each other: ``rec_valid``'s clock-to-output at SS reads 358.1 ps on the change and 357.9 ps on the revision, and ``rec_ready``'s setup 30.2 and 30.4 ps. A top that moves from the revision to the change takes the change's own models.
+
 Open points
 -----------
 

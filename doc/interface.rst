@@ -421,6 +421,29 @@ Column and tag sit where a record has them, so an entry can be matched with the 
 
 When the log holds 16 entries, a column to be logged is dropped and counted in bits 15:8 of ``FAIL_STATUS``. It is still reported by its record and counted in ``COL_UNCORRECTABLE``. The dropped count is never cleared but by a core reset, so firmware compares it with its last reading. Other addresses in the window read zero and ignore writes.
 
+Interrupt on dropped columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only change of the compact derivative (``rsd_compact-metal``; specification, section Metal-only change) adds a fourth interrupt cause. The tape-out revision of ``rsd_compact``, like every other level with the log, keeps ``ID`` 0x52534402 and three causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - in ``rsd_compact-metal``
+   * - 0x000
+     - ``ID``
+     - 0x52534403
+   * - 0x008
+     - ``IRQ_ENABLE``
+     - bits 3:0: enable of each interrupt cause
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - bit 3 set by each column that the fail log drops, cleared by writing 1 to it; bits 2:0 as above
+
+``irq`` is high while any of the four cause bits is set together with its enable bit. Bit 3 is set on the ``core_clk`` edge that counts the drop in ``FAIL_STATUS``, so a read that sees the new dropped count sees bit 3 too. Several columns dropped in one cycle set it once. A clear of bit 3 and a drop in the same ``core_clk`` cycle leave the bit set, as for every cause (section Where requests meet). A core reset clears the bit, and a configuration reset clears its enable.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 

@@ -644,7 +644,7 @@ With one lane a segment's decode takes 2,048 cycles for its columns and 12 for t
 Results
 ~~~~~~~
 
-Sign-off's figures on the routed derivative (run ``signoff-11``):
+Sign-off's figures on the routed tape-out revision, with its spare cells (run ``signoff-12``). Release 1.3's derivative, without spares, is in the run record of the compact derivative (run ``signoff-11``: setup +174.6 ps, hold +11.4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -654,10 +654,10 @@ Sign-off's figures on the routed derivative (run ``signoff-11``):
      - result
    * - setup at SS, 1.0 GHz
      - slack >= 0
-     - +174.6 ps (TT +312.5, FF +367.0)
+     - +161.0 ps (TT +303.1, FF +359.8)
    * - hold at FF, on sign-off's extraction
      - 11 ps (own check); slack >= 0 in sign-off
-     - +11.4 ps (TT +19.3, SS +31.3)
+     - +11.8 ps (TT +19.4, SS +27.0); control band +16.04 ps and record queue +16.01 ps (own check)
    * - ``segment_cycles``
      - 4,096 or less
      - 4,096 at one lane
@@ -672,19 +672,201 @@ Sign-off's figures on the routed derivative (run ``signoff-11``):
      - 22,073.4 um²
    * - workload power
      - about 150 mW expected
-     - 149.2 mW, 134.7 mW of it in the memories
+     - 149.5 mW, 134.7 mW of it in the memories
    * - static drop at the nominal bumps
      - 3% per rail
-     - 2.23% on VDD, 2.31% on VSS
+     - 2.15% on VDD, 2.31% on VSS
    * - drop with the bumps 3 um off, our own analysis
      - 3% per rail
-     - 2.34% on VDD, 2.86% on VSS at worst
+     - 2.34% on VDD, 2.87% on VSS at worst
    * - SLVT share
      - 35%
-     - 0.6%
+     - 0.5%
    * - scan chains
      - 16 within 10%
-     - 311 to 312 flops
+     - 315 to 316 flops, spare flops included
    * - port-register skew, clock slew
      - 50 ps, 60 ps
-     - 3.4 ps, 30.2 ps at TT; 60 ps at every corner (own check)
+     - 10.0 ps, 30.9 ps at TT; 46.4 ps at SS at worst (own check, every corner)
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative goes to masks, so its tape-out revision keeps spare cells in the base layers, and a late request can then be met by changing metal alone (section Metal-only change). The plan is generic: it knows nothing of any change. The die, pins, macros, grid and bumps stay as above.
+
+Spares come in groups of a fixed mix, each with a ``TIELOx1`` that ties every input. A plain group holds a scan flop (``SDFHx1``), two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, an ``XOR2x1``, an ``AOI22x1``, an ``AO22x1`` (the kit has no 2:1 multiplexer), a ``BUFx2`` and an ``HB2xp67`` delay cell, 12 cells. Firmware-visible changes land in the control band (registers, status and fail log), the record queue and the reconstruction channel. Their groups are busy groups of 17 cells: two scan flops, a second ``BUFx2`` and four delay cells (``HB1xp67`` to ``HB4xp67``) in place of one, because a metal-only change can mend hold only with spares. In the control band one of the two flops is on ``cfg_clk``, since every ``cfg_clk`` flop lies there.
+
+The plan takes 2% of the 31,726 cells placed before the spares. Each region's share is its logic at global placement times its weight, twice as much for the three busy regions, so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells at global placement
+     - weight
+     - groups by the share
+     - groups
+   * - record queue
+     - 856
+     - 2
+     - 1.8
+     - 2 busy
+   * - control band
+     - 2,204
+     - 2
+     - 4.6
+     - 5 busy, with a ``cfg_clk`` flop each
+   * - reconstruction channel
+     - 1,007
+     - 2
+     - 2.1
+     - 2 busy
+   * - lane's region, root search left out
+     - 10,635
+     - 1
+     - 15.7
+     - 16
+   * - syndrome columns and input strip
+     - 14,895
+     - 1
+     - 22.0
+     - 22
+   * - the rest (north band, channel's mouth)
+     - 2,129
+     - 1
+     - 3.1
+     - 3
+
+That is 645 spare cells and 50 ties (2.03%), by type and clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - record queue
+     - control band
+     - reconstruction channel
+     - lane
+     - syndrome columns
+     - rest
+     - all
+   * - scan flop on ``core_clk``
+     - 4
+     - 5
+     - 4
+     - 16
+     - 22
+     - 3
+     - 54
+   * - scan flop on ``cfg_clk``
+     - 0
+     - 5
+     - 0
+     - 0
+     - 0
+     - 0
+     - 5
+   * - NAND2, NOR2, INV (each)
+     - 4
+     - 10
+     - 4
+     - 32
+     - 44
+     - 6
+     - 100
+   * - XOR2, AOI22, AO22 (each)
+     - 2
+     - 5
+     - 2
+     - 16
+     - 22
+     - 3
+     - 50
+   * - BUF
+     - 4
+     - 10
+     - 4
+     - 16
+     - 22
+     - 3
+     - 59
+   * - delay cells
+     - 8
+     - 20
+     - 8
+     - 16
+     - 22
+     - 3
+     - 77
+   * - tie
+     - 2
+     - 5
+     - 2
+     - 16
+     - 22
+     - 3
+     - 50
+
+Each group goes to the freest 4.32 um bin of its region on the global placement, the groups of a region spread apart, and each cell takes the free site nearest the bin's centre and keeps it (``flow/spares.tcl``). Bins in the root search, above 85% cell density, within 4 um of a macro or among the fifth of the bins with the most wire demand (by the signal nets' bounding boxes) take no group, so the lane's share goes to the rest of its strip, mostly the band north of the reconstruction block (design review M4). Spares are made right after global placement, before the chains are stitched, by a hook that is empty for the other levels, so the one stitch puts the spare flops on the chains (M3): 16 chains of 315 to 316 flops. Spare flops hang on the root nets of their clocks, so the tree takes them as sinks of ungated leaves, and using one changes no clock net. Combinational spares and ties are dont_touch, and spare outputs drive nothing but the chains. The floorplan check counts the spares by region, type and clock against the plan, checks their ties, clocks and outputs, and fails on the placed layout with the control band's spares taken out (``make compact-check-spares-missing``, in CI).
+
+The spares made the ``core_clk`` tree about 20 ps longer, and the syndrome banks' clock hooks then climbed to the port's net, where their delay cells saw 61.0 ps of slew at SS. As in the grade, each hook now hangs on a buffer of its own beside the driver of its tree net.
+
+Hold is repaired with headroom where a change will land: every endpoint of the control band and the record queue to 16 ps at FF on sign-off's extraction (the 11 ps margin and the 4.6 ps that new wires took from the frozen design's status registers in its late change), the rest to 12 ps as before (M2). That takes 1,085 delay cells in all (release 1.3: 1,202, when the tree was built without the spares and the hooks hung on the port's net).
+
+Metal-only change
+-----------------
+
+After tape-out, firmware asks for an interrupt when the fail log drops a column. The change is made on the tape-out revision's routed database with its spare cells alone, as the level ``rsd_compact-metal``. Interface, section Registers, states the new registers.
+
+Function. ``IRQ_STATUS`` bit 3 is set by each dropped column and cleared by writing 1 to it, ``IRQ_ENABLE`` bit 3 is its enable, ``irq`` is high while any cause is set together with its enable, and ``ID`` reads 0x52534403. Records, counters and the log behave as before. The fail log already decides a drop from its own registered flags (the columns taken against those accepted), so that compare is the event, and bit 3 is set on the edge that counts the drop, one edge ahead of where bits 2:0 follow their events. A clear and a drop in the same cycle leave the bit set, as for every cause. The RTL change is four flops (status and clear mask bit 3 on ``core_clk``, enable and command mask bit 3 on ``cfg_clk``) and the logic around them. It is kept as patches in ``eco/metal``, applied after the late change's.
+
+Rules. No cell is added, removed, moved or resized, fill included. Only connections change, on M1 to M5 and V1 to V4. V5 and everything above (M6 to M9 with the grid and the M7 reservation) keep their shapes, and the clock tree keeps its cells, places and sinks. Sign-off's ``[frozen]`` table starts from the tape-out revision's final DEF and keeps ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``, with the layers V5 to M9. Hold can be mended with spare buffers and delay cells only.
+
+Steps (``flow/metal.mk``), each saving a database:
+
+- Synthesis of the patched RTL at one lane as for the derivative, which is sign-off's reference, and once more with every cell but the spare types barred, for the cones.
+- The equivalence checker lists the points whose function changes between the tape-out revision's synthesized netlist and the mapped one: ``rdata`` bits 0 and 3, ``irq`` and the four new registers. Their cones are built in the layout's terms, reusing layout gates of the same structure or the same values, and the edited netlist is proved equal to the mapped one before the layout is touched, as for the late change.
+- Binding (``flow/metal_change.tcl``). Each gate and flop takes the nearest free spare of its type, a flop also of its clock. A cut tie leaves the spare's inputs. A signal that buffers or pairs of inverters repeat is read from the copy nearest the spare, and copies with wires on V5 and up come last, because a net that gains a pin is routed again. Inputs are read behind their port buffers.
+- Routing (``flow/metal_route.tcl``) in a scratch design read from the DEF. Every net that did not gain or lose a pin is made special, so the router keeps its wires as they are, and blockages cover every free track of M6 and M7, so no new wire reaches V5. The routed nets are spliced back into the DEF, the whole layout is checked against the rules and the layers from V5 up are compared with the tape-out revision's (``scripts/layer_diff.py``).
+- Hold at FF on sign-off's extraction: an endpoint under 12 ps gets the nearest free spare delay cell or buffer in front of it, and its nets are routed as above.
+- The final step extracts and writes the hand-off files with no fill step, since the fill is the tape-out revision's.
+
+Routing the changed nets in the full design moved neighbours and the clock trunks, and with the top layer at M5 every net with wires above it was routed anew (about 33,000 violations). With the held nets special but M6 and M7 open, 19 new nets took those layers, and the reset synchronizer's long net, which gained a pin, lost its M6 and M7 wires. The blockages and the nearest-copy rule closed both (run record of the metal-only change).
+
+Results of the change (run ``signoff-12``, flow figures of run ``metal-8``, which it rebuilt byte for byte):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tape-out revision
+     - metal-only change
+   * - spares taken
+     - 
+     - 102: 4 scan flops (2 on ``cfg_clk``), 32 NOR2, 25 INV, 20 NAND2, 13 AO22, 6 AOI22 for the change's logic, and a BUF and an HB2 for hold
+   * - cells added, removed, moved, resized (sign-off)
+     - 
+     - 0, 0, 0, 0
+   * - nets routed again (sign-off)
+     - 
+     - 181: 176 for the change's logic and 6 for the hold step, one of them in both
+   * - masks changed
+     - 
+     - M1 to M5, V1 to V4; V5 to M9 unchanged
+   * - wire length
+     - 233,640 um
+     - 236,551 um (+2,911 um)
+   * - setup at SS
+     - +161.0 ps
+     - +135.4 ps, ``s_axil_araddr`` through the read multiplexer's new gates to ``rdata``
+   * - hold at FF
+     - +11.8 ps
+     - +11.8 ps; control band +16.03 ps, record queue +16.01 ps (own check)
+   * - static drop at the nominal bumps
+     - 2.15% VDD, 2.31% VSS
+     - the same
+   * - equivalence with the resynthesized RTL
+     - pass
+     - open: 6 registers of the lane's value units undecided (run ``signoff-12b``; see the run record)
+
+The change's new logic came out larger than the some twenty gates expected: synthesis onto five gate types rebuilt the read multiplexer's cones of ``rdata`` bits 0 and 3 and ``irq``, and only 26 of their gates were found in the layout. The control band's and the record queue's groups gave 33 of those gates, so the rest came mostly from the lane's groups north of the reconstruction block, up to 31 um from where the logic belongs (16 um on average), and the read path of ``rdata[3]`` runs through 13 spare gates.

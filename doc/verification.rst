@@ -148,3 +148,22 @@ Both were run with an unchanged copy of the locked bench, 13 runs at one and at 
 Since the locked bench cannot be extended, the unit bench ``synd_mem`` (``tests/front/tb_synd_mem.sv``, part of ``make unit-tests``) is the better test: it drives the syndrome memory as the block does, one bank filled while the other is read and the roles swapping every phase, and checks both read data ports in every cycle against a model of the macros, and each bank's gated clock edge by edge. It passes on the released RTL and on the patched copy with seeds 1 to 4, and fails on each of the two mutants (19,719 and 7,734 mismatches), and on the word 0 and word 1 variants. Its checks of held outputs are stricter than anything the block relies on.
 
 Not run: the two mutants at two lanes (argued above only), and the top bench with them in the four-state simulator except for the word 0 variant.
+
+Metal-only change rsd_compact-metal
+-----------------------------------
+
+The change's RTL and unit benches are ``eco/metal/rtl.patch`` and ``eco/metal/unit.patch``, and the top bench's changes ``eco/metal/tests.patch``, written from the specification apart from the RTL. Make applies them to a copy after the late change's patches, so the locked bench and the late change's test patch stay as they are (design review M1).
+
+The bench's register model expects ``ID`` 0x52534403 and four-bit ``IRQ_ENABLE`` and ``IRQ_STATUS``, with bit 3 set from its own copy of the fail log whenever a segment drops a column, and every run that reads those registers (``axil``, ``events``, ``resets``, ``workload``, ``range``, ``random`` and ``faillog``) reads the new values. Sign-off allows twelve runs, so the new cause's directed runs follow the fail-log run in the same simulation, after a reset of both domains that restarts the stream at segment 0:
+
+- a log filled to exactly 16 entries leaves bit 3 clear;
+- the first drops with cause 3 enabled: bit 3 appears no earlier than the dropped count moves, and within four cycles of it, and ``irq`` rises;
+- drops with cause 3 disabled set the bit and leave ``irq`` low, and enables of 0111, 1000 and 0000 then give low, high and low;
+- write-1-to-clear of bit 3 alone and with the other causes (masks 0x8 without its strobe, 0xFFFFFFF0, 0x7, 0x8, 0x3, 0x9, 0xA, all ones), the bits not written staying;
+- a clear swept over 15 core cycles across the last dropped column of a segment, with masks 0x8 and 0xF, and 16 clears while a segment drops a column every cycle: bit 3 is never lost;
+- ``core_rst_n`` and ``cfg_rst_n`` alone, idle and in traffic: the core reset clears the status and keeps the enable, the configuration reset the other way round, and an access in the first cycle after each;
+- a reset of each domain in every cycle from 8 before to 5 after a clear of mask 0xA on status 1011: afterwards the status reads 1011 or 0001, never a mix, and after a core reset a later drop sets bit 3 again.
+
+At one lane the fail-log run takes 322,651 cycles (3.5 s in Verilator, against the bench's watchdog of 400,000 cycles). All twelve runs pass on the change at one lane, and the fail-log and short decode runs at two and three lanes. On the tape-out revision's RTL every run fails but ``errors`` and ``records``, which do not read the changed registers; the fail-log run first on ``ID`` (read 52534402, expected 52534403). The unit benches check the register block (``ID``, the four-bit registers, ``irq`` from bit 3 alone), the status block (drops, clears of bit 3 with and without other causes, a drop meeting a clear, resets with bit 3 set) and the fail log's drop output against its cycle model. They pass on the change and fail on the revision's RTL, and 15 of 16 hand-made mutants of the change fail them. The survivor reads the command mask bit straight from its ``cfg_clk`` register instead of its ``core_clk`` copy; that register holds its value for both core cycles of the command, so no input tells the two apart.
+
+Known weakness: where a clear and a drop meet, the rule that the drop wins is checked in the unit bench cycle by cycle, but the top bench cannot tell it from a clear that acts one core cycle later, because it samples everything on ``cfg_clk``. A stand-in of the change in which the clear wins passed the top bench's sweep; the status unit bench catches that mutant. The every-cycle drop stream is checked at one lane only, since at two and three lanes the record port takes the columns in groups.

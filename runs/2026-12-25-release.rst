@@ -222,3 +222,58 @@ On the same checkout and build, ``signoff run signoff/rsd_1g25.toml --release`` 
    SIGNOFF PASS rsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Each wrote into an output folder of its own, so the build's sign-off reports of ``signoff-11`` stayed as they were. Run ``handoff-6`` is ``make handoff`` on the clean checkout of 4e58ae5 with the build of ``signoff-11``: the views of all four databases, and the views check passed on each.
+
+
+Release 1.4 runs
+================
+
+Run ``signoff-12`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit eb017b9, with the locked limits beside it. It took 124 minutes on 15 cores, beside a CI run (``ci-1.4``) and the rebuild of release 1.3 (``rebuild-1.3``): the five databases from synthesis to GDS, sign-off and every own check on each, and ``runs/signoff.csv`` written. Its verdict lines are in ``signoff-12/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup SS
+     - hold FF
+     - IR drop
+     - own checks
+   * - ``rsd``
+     - SIGNOFF PASS, 28 checks
+     - +124.3 ps
+     - +10.3 ps
+     - 2.18%
+     - all passed
+   * - ``rsd-eco``
+     - SIGNOFF OPEN, 28 checks passed, equiv open (212 of 7,056 registers undecided)
+     - +116.4 ps
+     - +11.4 ps
+     - 2.17%
+     - all passed
+   * - ``rsd_1g25``
+     - SIGNOFF PASS, 28 checks
+     - +48.9 ps at 800 ps
+     - +12.0 ps
+     - 2.55%
+     - all passed
+   * - ``rsd_compact`` (tape-out revision)
+     - SIGNOFF PASS, 28 checks
+     - +161.0 ps
+     - +11.8 ps
+     - 2.31%
+     - all passed, among them the spare plan (695 cells in 50 groups), hold 12.02 ps at worst and 16.04 ps in the control band at FF, clock slew 46.41 ps at SS, our drop 2.87% with the bumps 3 um off
+   * - ``rsd_compact-metal``
+     - SIGNOFF OPEN in ``signoff-12b``, 28 checks passed, equiv open (6 of 5,048 registers undecided); frozen passed (no cell added, removed, moved or resized, 181 nets rerouted, V5 to M9 unchanged)
+     - +135.4 ps
+     - +11.8 ps
+     - 2.31%
+     - all passed in ``signoff-12b``, among them the spare plan with 102 taken, hold 12.02 ps at worst and 16.03 ps in the control band at FF, the unit benches, our drop 2.87% with the bumps 3 um off
+
+The metal-only change's sign-off failed in ``signoff-12``: no rule built its resynthesized netlist, which is sign-off's reference and which no stage needs (the main build had it from a manual ``make metal-synth``), and the disk filled during its own checks (``No space left on device``), which failed four of them. With the rule fixed in 3b8e0aa and old build folders removed, run ``signoff-12b`` is ``make metal-signoff SIGNOFF_ARGS=--record`` on the same checkout updated to 3b8e0aa, with the build of ``signoff-12``: the change's database stayed as ``signoff-12`` built it (its final DEF, netlist and GDS byte for byte those of ``metal-8`` in the main build), its reference was synthesized, and it wrote the change's rows of ``runs/signoff.csv``. Its verdict lines are in ``signoff-12/rsd_compact_metal.txt``.
+
+The synthesized netlists, final DEFs and final netlists of ``rsd``, ``rsd-eco`` and ``rsd_1g25`` are the same, byte for byte, as those of ``signoff-11``, and their figures as in release 1.3. The revision's and the change's final DEFs are those of runs ``compact-spares-4`` and ``metal-8`` in the main build. Sign-off's equivalence check on the ECO, tried again in this run as the tool's row on ``signoff/pending`` asks, left the same 212 registers undecided, so that row stays.
+
+Run ``rebuild-1.3`` is ``make compact-final`` on a clean checkout of release 1.3's commit 3590e35: its synthesized netlist, final DEF and final netlist are the same, byte for byte, as ``signoff-11``'s, so release 1.3's derivative still builds from its commit.
+
+Run ``handoff-7`` is ``make handoff`` on the checkout of ``signoff-12``, updated to 5656400 (the change's views needed its chain file, which that commit copies from the revision), with that run's build: the views of all five databases, and the views check passes on each. ``make metal-check-abstract`` then found the change's abstract equal to the revision's by content; a plain comparison of the two files failed only on the order in which the writer put the supply pins, and the content comparison fails on ``rsd``'s abstract in place of the change's, as it must.
+

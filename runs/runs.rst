@@ -1084,6 +1084,259 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      -
      -
      -
+   * - idcheck-2
+     - 694fd29 (before commit), rsd
+     - 3
+     - make final in a build of its own: synthesized netlist, 3_place, 5_eco and final DEF and netlist byte-identical to signoff-11's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - compact-spares-1
+     - 694fd29 (before commit), rsd_compact
+     - 1
+     - final; 53 spare groups legalized with the rest; clock slew 61.03 ps at SS (own check); a spare in a bin at 89.2%
+     - +166.8
+     - 0
+     - +12.0
+     - 0
+     - 0
+     -
+     -
+   * - compact-spares-2
+     - 694fd29 (before commit), rsd_compact
+     - 1
+     - final; spares held on their sites, 4 um from the macros, a hook buffer for each tree net; two spares in bins at 86.1%
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - compact-spares-3
+     - 694fd29, rsd_compact
+     - 1
+     - final and sign-off: all but the record (cell area over release 1.3's); spares' worst bin 80.6%
+     - +168.1 (+168.2 sign-off)
+     - 0
+     - +12.0 (+11.4 sign-off)
+     - 0
+     - 0
+     -
+     -
+   * - compact-spares-4
+     - 85332d7, rsd_compact
+     - 1
+     - final; 645 spares and 50 ties, worst bin under a spare 79.4%
+     - +160.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 36,163
+     - 5,153.4
+   * - metal-1
+     - b6c2663 (before commit), rsd_compact-metal
+     - 1
+     - route: incremental, top layer M5; 2,024 violations after 12 rounds, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - metal-2
+     - b6c2663 (before commit), rsd_compact-metal
+     - 1
+     - route: top layer M7, touched wires removed; clean, 39 nets changed on V5 to M7
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - metal-3
+     - b6c2663 (before commit), rsd_compact-metal
+     - 1
+     - route: wires kept, layer limits, first nets, no M6 and M7 tracks, blockages with the nets live; 35 to 950 nets changed on V5 to M7
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - metal-4
+     - b6c2663 (before commit), rsd_compact-metal
+     - 1
+     - route in a scratch design with the other nets special: no access to five spare pins
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - metal-5
+     - b6c2663 (before commit), rsd_compact-metal
+     - 1
+     - route: 19 nets on M6, the reset net's M6 and M7 wires lost
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - metal-6
+     - b6c2663 (before commit), rsd_compact-metal
+     - 1
+     - route: the reset net's M6 and M7 wires lost
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - metal-7
+     - b6c2663 (before commit), rsd_compact-metal
+     - 1
+     - final on compact-spares-3: V5 to M9 unchanged
+     - +8.9
+     - 0
+     - +12.0
+     -
+     - 0
+     -
+     -
+   * - metal-signoff-1
+     - b6c2663 (before commit), rsd_compact-metal
+     - 1
+     - sign-off on metal-7: port_buffers, 13 bench runs, equiv (4 undecided) failed; frozen passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - metal-8
+     - b6c2663, rsd_compact-metal
+     - 1
+     - final on compact-spares-4: 4 flops and 96 gates on spares, 176 + 6 nets routed, V5 to M9 unchanged
+     - +135.3
+     - 0
+     - +12.0
+     -
+     - 0
+     - 36,163
+     - 5,153.4
+   * - metal-signoff-2
+     - b6c2663 (before commit), rsd_compact-metal
+     - 1
+     - sign-off on metal-8 with the resynthesis built like the revision's (synthesize -like): equiv 6 undecided, bench 13 runs; the rest passed
+     - +135.4 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     -
+     - 0
+     -
+     -
+   * - metal-eq-1
+     - b6c2663 (before commit), rsd_compact-metal
+     - 1
+     - sign-off's equiv alone with patience = 4: 4 undecided
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - metal-eq-2
+     - b6c2663 (before commit), rsd_compact-metal
+     - 1
+     - sign-off's equiv alone, both syntheses with -provable, on the synthesized netlists: 34 undecided
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - metal-equiv-1, -2
+     - b6c2663 (before commit), rsd_compact-metal
+     - 1
+     - make metal-equiv: inconclusive (spare flops without partner; with them tied, no relation found)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rebuild-1.3
+     - 3590e35 (clean checkout), rsd_compact
+     - 1
+     - make compact-final: synthesized netlist, final DEF and netlist byte-identical to signoff-11's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-1.4
+     - 4c78c57 (fresh clone, empty home)
+     -
+     - bash .ci/run: ci: 13 passed, 0 failed, 17 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-12
+     - eb017b9 (clean checkout), all five
+     -
+     - make signoff SIGNOFF_ARGS=--record, 124 minutes: rsd PASS, rsd-eco OPEN (equiv), rsd_1g25 PASS, rsd_compact PASS, rsd_compact-metal FAIL (no reference netlist, disk full)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-12 (rsd_compact)
+     - eb017b9, rsd_compact tape-out revision
+     - 1
+     - sign-off, SIGNOFF PASS, every own check passed
+     - +161.0 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0
+     - 36,163
+     - 5,153.4
+   * - signoff-12b
+     - 3b8e0aa (signoff-12's checkout and build), rsd_compact-metal
+     - 1
+     - make metal-signoff SIGNOFF_ARGS=--record: SIGNOFF OPEN on equiv (6 undecided), every own check passed
+     - +135.4 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0
+     - 36,163
+     - 5,153.4
 
 Records
 -------
@@ -1100,9 +1353,10 @@ Records
 - ``2026-12-25-ir.rst``: where the static drop lay and how the grid changed.
 - ``2026-12-25-signoff-2.rst``: the power grid change and the whole sign-offs that passed (signoff-2 and signoff-3).
 - ``2026-12-25-timing.rst``: the flow's timing against sign-off's and the hold ECO's margin (timing-1 to timing-3, and the rerouting probes reroute-1 to reroute-3, which leave the layout as it was).
-- ``2026-12-25-release.rst``: the release runs, for release 1.0 (signoff-6, release-rsd, release-eco), release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1), release 1.2 (signoff-9, handoff-5, release-rsd-1.2, release-grade-1.2) release 1.2.1 (signoff-10, rebuild-1.2, release-rsd-1.2.1, release-grade-1.2.1) and release 1.3 (signoff-11 and the release runs), with the verdict lines in ``signoff-6/``, ``signoff-8/``, ``signoff-9/``, ``signoff-10/`` and ``signoff-11/``.
+- ``2026-12-25-release.rst``: the release runs, for release 1.0 (signoff-6, release-rsd, release-eco), release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1), release 1.2 (signoff-9, handoff-5, release-rsd-1.2, release-grade-1.2) release 1.2.1 (signoff-10, rebuild-1.2, release-rsd-1.2.1, release-grade-1.2.1) release 1.3 (signoff-11 and the release runs) and release 1.4 (signoff-12, signoff-12b, rebuild-1.3, handoff-7 and the release runs), with the verdict lines in ``signoff-6/``, ``signoff-8/``, ``signoff-9/``, ``signoff-10/``, ``signoff-11/`` and ``signoff-12/``.
 - ``2026-12-25-eco.rst``: the late change's ECO stage and its sign-offs (eco-1, eco-2).
 - ``2026-12-25-eco-hold.rst``: the late change at the hold margin: clock buffers on frozen nets, hold repair on every endpoint, and the runs for release 1.1 (eco-3 to eco-7, signoff-7, signoff-8).
 - ``2026-12-25-grade.rst``: the speed grade rsd_1g25 from its first layout to ``grade-12``: hold and the setup floor, the memories' clock lead and the hook buffers, rsd's pins, the east ready inputs, the grid below M8, the testbench at 0.8 ns, and for release 1.2.1 the edge count (edge-1) and sign-off's drop with the bumps moved (ir-moved-1).
+- ``2026-12-26-metal.rst``: the tape-out revision of rsd_compact with spare cells (compact-spares-1 to -4) and the metal-only change on it: the routing runs (metal-1 to metal-8), the spares taken and the equivalence check's remedies (metal-signoff-1 and -2, metal-eq-1 and -2, metal-equiv-1 and -2).
 - ``2026-12-26-compact.rst``: the compact derivative rsd_compact from its first synthesis to ``compact-6``: the outline, the floorplans tried, the clock buffer of the context memory, the east pins and the record queue, the root search's padding, the regions' densities and congestion at global placement, the sign-off and own checks.
 - ``2026-12-25-grid.rst``: the grid's own DRC markers, the top's bump feed, the grid of grid-1 and grid-2, and the grade's drop with the bumps moved (ir-moved-1).

@@ -54,16 +54,33 @@ rsd_compact,bench_backpressure_segment_cycles,5314
 rsd_compact,bench_interface_cycles,4097
 rsd_compact,bench_records_segment_cycles,4096
 rsd_compact,bench_segment_cycles,4096
-rsd_compact,cell_area_um2,5016.93
+rsd_compact,cell_area_um2,5153.43
 rsd_compact,core_area_um2,21434
 rsd_compact,die_area_um2,22073.4
 rsd_compact,excepted_endpoints,4
 rsd_compact,exceptions,6
-rsd_compact,hold_slack_ns,0.011423
+rsd_compact,hold_slack_ns,0.011805
 rsd_compact,max_delays_ns,3
 rsd_compact,period_ns,1
-rsd_compact,power_mw,149.243
-rsd_compact,setup_slack_ns,0.1746
+rsd_compact,power_mw,149.482
+rsd_compact,setup_slack_ns,0.160986
 rsd_compact,synth_cells,30424
-rsd_compact,timed_endpoints,23622
-rsd_compact,wire_length_um,230246
+rsd_compact,timed_endpoints,23740
+rsd_compact,wire_length_um,233640
+rsd_compact-metal,bench_backpressure_segment_cycles,5314
+rsd_compact-metal,bench_interface_cycles,4097
+rsd_compact-metal,bench_records_segment_cycles,4096
+rsd_compact-metal,bench_segment_cycles,4096
+rsd_compact-metal,cell_area_um2,5153.43
+rsd_compact-metal,core_area_um2,21434
+rsd_compact-metal,die_area_um2,22073.4
+rsd_compact-metal,excepted_endpoints,4
+rsd_compact-metal,exceptions,6
+rsd_compact-metal,hold_slack_ns,0.011805
+rsd_compact-metal,max_delays_ns,3
+rsd_compact-metal,period_ns,1
+rsd_compact-metal,power_mw,149.485
+rsd_compact-metal,setup_slack_ns,0.13536
+rsd_compact-metal,synth_cells,30424
+rsd_compact-metal,timed_endpoints,23748
+rsd_compact-metal,wire_length_um,236551

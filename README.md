@@ -1,6 +1,6 @@
 # antiparos-rsd
 
-`rsd` is the stripe-level Reed-Solomon erasure-and-error decoder of an SSD controller. Each byte column of a stripe of up to 32 NAND pages is a codeword over GF(2^8) with up to four parity pages. The block rebuilds the pages whose LDPC decode failed and corrects the byte errors that LDPC left in the others, with 2e + f <= P. Stripe segments come in on a 128-bit AXI4-Stream, rebuilt pages leave on a 64-bit AXI4-Stream and residual corrections as 32-bit records, and an AXI4-Lite slave on a half-rate clock holds counters and interrupts. It is one flat block in ASAP7 at 1.0 GHz with three solver lanes, about 58,000 placed cells and 21 SRAM macros, and comes in a second grade, `rsd_1g25`, at 1.25 GHz, and as `rsd_compact`, a derivative with one solver lane on 64% of the die for a cost-down controller.
+`rsd` is the stripe-level Reed-Solomon erasure-and-error decoder of an SSD controller. Each byte column of a stripe of up to 32 NAND pages is a codeword over GF(2^8) with up to four parity pages. The block rebuilds the pages whose LDPC decode failed and corrects the byte errors that LDPC left in the others, with 2e + f <= P. Stripe segments come in on a 128-bit AXI4-Stream, rebuilt pages leave on a 64-bit AXI4-Stream and residual corrections as 32-bit records, and an AXI4-Lite slave on a half-rate clock holds counters and interrupts. It is one flat block in ASAP7 at 1.0 GHz with three solver lanes, about 58,000 placed cells and 21 SRAM macros, and comes in a second grade, `rsd_1g25`, at 1.25 GHz, and as `rsd_compact`, a derivative with one solver lane on 64% of the die for a cost-down controller. The derivative's tape-out revision keeps spare cells in its base layers, and `rsd_compact-metal` is a later firmware request, an interrupt when the fail log drops a column, made on it by changing metal alone.
 
 ![Routed rsd](doc/layout.png)
 
@@ -8,41 +8,51 @@ The picture, made by `make layout-image`, shows the routed frozen block of runs 
 
 ## Targets and results
 
-Release 1.3 of the block is commit 3590e35. It adds `rsd_compact`, the compact derivative (specification, section Compact derivative rsd_compact): the late change's function with `LANES` = 1 and all 21 memories, built from synthesis on as a level of its own, on a die of 161.568 x 136.620 um (22,073.4 um², 64.2% of `rsd`'s) at the same 1.0 GHz and 4,096 cycles a segment. It is not a drop-in: its die, pin positions, bump pattern (measured from the die's edges) and abstract are its own, on `rsd`'s edges. `make` builds it into `build/rsd_compact/` from the late change's patched copy, with its own design description (`RSD_LANES` = 1), constraints that read `rsd`'s, settings in `flow/rsd_compact.tcl` and its own floorplan script, and `signoff/rsd_compact.toml` signs it off to its locked limits. In run `signoff-11` it ends in SIGNOFF PASS, with every own check passing, and `signoff run --release` on a clean checkout of 3590e35 with that run's build passes on it (run `release-compact-1.3`: SIGNOFF PASS, 29 checks, the record check among them), as on the grade (`release-grade-1.3`) and the frozen design (`release-rsd-1.3`). `make handoff` on the same build writes the views of all four databases, and the views check passes on each (run `handoff-6`). `rsd`, `rsd-eco` and `rsd_1g25` are unchanged: in the same run their synthesized netlists, final DEFs and final netlists are byte for byte those of `signoff-10`, with release 1.1's and release 1.2's figures.
+Release 1.4 of the block brings the tape-out revision of `rsd_compact` and the metal-only change `rsd_compact-metal` on it (specification, sections Spare cells and Metal-only change):
 
-Which release each database belongs to: the frozen design `rsd` is release 1.0's (commit 4339a02), the late change `rsd-eco` release 1.1's (commit 79dfb61), the grade `rsd_1g25` release 1.2's (commit 0e7d3b6), signed off at its clock in release 1.2.1 (commit 9c0fe4e), and `rsd_compact` release 1.3's. Each release builds from a checkout of its commit with `make signoff`.
+- `rsd_compact` as built from this repository is the tape-out revision: 645 spare cells in 50 groups with their ties (2.03% of the placed cells), placed after global placement and before the chains are stitched, by region in proportion to the logic and twice that in the control band, the record queue and the reconstruction channel, none in the root search or in crowded bins, with hold repaired to 16 ps at FF where a change will land. Die, pins, macros, grid and bumps are release 1.3's. In run `signoff-12` it ends in SIGNOFF PASS with every own check passing, and `signoff run --release` passes on it (run `release-compact-1.4`). Release 1.3's derivative, without spares, builds from commit 3590e35 (run `rebuild-1.3`: its synthesized netlist, final DEF and final netlist byte for byte those of `signoff-11`).
+- `rsd_compact-metal` adds `IRQ_STATUS` bit 3 for the columns that the fail log drops, its enable and `ID` 0x52534403, taken as a metal-only change on the revision's routed database (`flow/metal.mk`): the RTL and test changes are patches in `eco/metal`, the change's cones are synthesized onto the spare types, bound to the nearest free spares (4 flops and 98 gates, 102 spares) and routed with every other net held, so that no cell is added, removed, moved or resized and only M1 to M5 and V1 to V4 change. Sign-off's frozen check on the revision's DEF passes (base layers, clock tree, pins, pin order, outline, V5 to M9), as do every other check but one and every own check. Sign-off's equivalence check against the resynthesized patched RTL leaves 6 registers of the lane's value units undecided, after three remedies, so it ends in SIGNOFF OPEN and is not signed off (see below).
+- `rsd`, `rsd-eco` and `rsd_1g25` are unchanged: in run `signoff-12` their synthesized netlists, final DEFs and final netlists are byte for byte those of `signoff-11`, with their release figures.
+
+Which release each database belongs to: the frozen design `rsd` is release 1.0's (commit 4339a02), the late change `rsd-eco` release 1.1's (commit 79dfb61), the grade `rsd_1g25` release 1.2's (commit 0e7d3b6), signed off at its clock in release 1.2.1 (commit 9c0fe4e), the compact derivative without spares release 1.3's (commit 3590e35), and the compact derivative's tape-out revision and its metal-only change release 1.4's. Each release builds from a checkout of its commit with `make signoff`.
+
+Release 1.3 (commit 3590e35) added `rsd_compact`, the derivative with the late change's function and one solver lane on a die of 161.568 x 136.620 um (22,073.4 um², 64.2% of `rsd`'s), signed off in run `signoff-11`; its figures are in the run record of the compact derivative.
 
 Release 1.2.1 (commit 9c0fe4e) signed off `rsd_1g25` at its own clock, after the testbench was made to count `core_clk` rising edges rather than divide the simulation time by the period (verification notes, section Cycle count), and measured the grade's drop with the bumps 3 um off in sign-off's own terms (2.76% at worst, run `ir-moved-1`). Release 1.2 (commit 0e7d3b6) added `rsd_1g25`, the block with the late change at 1.25 GHz, a drop-in for `rsd` at the top with other timing views. Release 1.1 (commit 79dfb61) took the late change to the specification's hold margin, and release 1.0 (commit 4339a02) is the frozen design with the late change as an ECO.
 
-Run `signoff-11` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 4e58ae5: it rebuilt all four databases from synthesis to GDS, ran sign-off and every own check on each, and wrote `runs/signoff.csv`. It took two hours on 15 cores, beside a CI run and other runs. The frozen design ended in SIGNOFF PASS, the ECO in SIGNOFF OPEN on its one pending item (212 of 7,056 lane registers undecided, as in every release), the grade in SIGNOFF PASS and the compact derivative in SIGNOFF PASS, 28 checks each besides the record, which the run wrote. Every own check passed on all four. The synthesized netlists, final DEFs and final netlists of `rsd`, `rsd-eco` and `rsd_1g25` are byte for byte those of `signoff-10`, and their sign-off figures and `runs/signoff.csv` rows are unchanged; the compact derivative's databases are byte for byte those of run `compact-6`, on which its hand-off views, region review and moved-bump drop runs were made. The commits after 4e58ae5 change only documents, `runs/`, the tool notes and two targets that build no database (`make compact-signoff-ir-moved` and the congestion picture's width).
+Run `signoff-12` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of eb017b9: it rebuilt all five databases from synthesis to GDS, ran sign-off and every own check on each, and wrote `runs/signoff.csv`. It took 124 minutes on 15 cores, beside a CI run and a rebuild of release 1.3. The frozen design ended in SIGNOFF PASS, the ECO in SIGNOFF OPEN on its one pending item (212 of 7,056 lane registers undecided, as in every release), and the grade and the compact tape-out revision in SIGNOFF PASS, 28 checks each besides the record, which the run wrote, and every own check passed on these four. The metal-only change's sign-off failed there: no rule built its resynthesized netlist, sign-off's reference, and the disk filled during its own checks. With the rule fixed (3b8e0aa) and space freed, run `signoff-12b` is `make metal-signoff SIGNOFF_ARGS=--record` on the same checkout and build, updated to 3b8e0aa: the change's database was kept as `signoff-12` built it, its reference was synthesized, and it ended in SIGNOFF OPEN on its one pending item (6 registers undecided), 28 checks besides the record, with every own check passing. The synthesized netlists, final DEFs and final netlists of `rsd`, `rsd-eco` and `rsd_1g25` are byte for byte those of `signoff-11`; the revision's and the change's final DEFs are those of runs `compact-spares-4` and `metal-8`, on which the pictures were made. The commits after eb017b9 change only documents, `runs/`, the picture targets, two make rules of the change (its reference netlist and its hand-off chain file) and the comparison of its abstract, none of which touches a database. `make handoff` on the same build (run `handoff-7`) wrote the views of all five databases, the views check passed on each, and the change's abstract equals the revision's by content.
 
-| target | limit (`rsd` and ECO; grade and compact where they differ) | frozen design (release 1.0) | late change, ECO (release 1.1) | 1.25 GHz grade `rsd_1g25` (release 1.2.1) | compact `rsd_compact` (release 1.3, run `signoff-11` on 4e58ae5) |
-|---|---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz; grade at 1.25 GHz | +124.3 ps (TT +285.1, FF +338.0) | +116.4 ps (TT +214.5, FF +267.7) | +48.9 ps at 800 ps (TT +132.3, FF +175.3) | +174.6 ps (TT +312.5, FF +367.0) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (11 ps margin in the specification; an own check for the grade) | +10.3 ps at FF (TT +13.3, SS +22.4) | +11.4 ps at FF (TT +16.8, SS +25.4) | +12.0 ps at FF (TT +18.4, SS +28.1) | +11.4 ps at FF (TT +19.3, SS +31.3); 11 ps own check passes |
-| scan shift, 100 MHz | slack >= 0 | setup +4.80 ns, hold +10.3 ps | setup +4.62 ns, hold +11.4 ps | setup +4.79 ns, hold +12.0 ps | setup +4.82 ns, hold +11.4 ps |
-| throughput, `segment_cycles` | <= 4,096 | 4,096 (`interface_cycles` 4,097, 15.996 GB/s) | 4,096 (4,097) | 4,096 (4,097), 20.0 GB/s at 1.25 GHz | 4,096 (4,097) at one lane |
-| records, two residual errors in every column | <= 4,096 cycles a segment | 4,096 | 4,096 | 4,096 | 4,096 |
-| column decode latency | <= 18 cycles | 12 cycles (lane 10) | 12 cycles | 12 cycles | 12 cycles |
-| cells after scan | about 48,000; grade at most 96,000 | 53,041 synthesized, 58,205 placed | 54,548 synthesized, 62,061 placed | 55,118 synthesized, 59,758 placed | 30,424 synthesized (goal <= 40,000), 34,745 placed (limit 60,000) |
-| SLVT share | <= 35% | 0.4% | 0.7% | 1.0% | 0.6% |
-| outline (locked goal `die_area_um2`) | 211.464 x 162.540 um | 34,371.36 um² (1.301), 46.18% on the floorplan, 47.37% final | unchanged, 48.82% final | unchanged, 47.44% on the floorplan | 161.568 x 136.620 um, 22,073.4 um² (goal <= 22,341.4), 1.183 (1.0 to 1.2), 57.78% on the floorplan |
-| pins, pin order, macros, placement | ECO: as frozen; grade: as `rsd` | all 402 pins on their edges | unchanged; 4,148 cells added, 292 removed, none moved or resized | every pin, the die, the 21 macros and the abstract as `rsd`'s (`make grade-check-drop-in`) | own positions on `rsd`'s edges; no rooms (`make compact-check-floorplan`, which fails with `rsd`'s settings) |
-| scan chains | 16, within 10% | 407 to 408 flops, every bit shifted as predicted | 440 to 441 flops, every bit shifted as predicted | 440 to 441 flops, every bit shifted as predicted | 311 to 312 flops, every bit shifted as predicted |
-| clock skew at port registers, clock slew | <= 5% of the period, <= 60 ps at TT; grade: <= 60 ps at every corner (own check) | 11.3 ps, 24.1 ps | 32.3 ps, 53.9 ps | 7.1 ps, 32.5 ps; 52.4 ps at SS on any clock pin | 3.4 ps, 30.2 ps; 60 ps at every corner (own check) |
-| routing layers and M7 reservation | signals M1 to M7, every third M7 track free | no signal above M7, none of 1,102 reserved tracks used | the same | the same | no signal above M7, none of 842 reserved tracks used |
-| static IR drop at the workload, fed at the top's bumps | <= 3% per rail; grade also with the bumps 3 um off | 2.18% (15.2 mV) | 2.17% | 2.55% (17.8 mV) at 185.7 mW; 2.76% (19.3 mV) with the bumps 3 um off, worst of four directions (`ir-moved-1`) | 2.31% (16.1 mV) at 149.2 mW; 2.86% with the bumps 3 um off (own analysis) |
-| DRC, LVS, router checks | clean | clean | clean | clean | clean |
-| equivalence | pass | pass | to the RTL: pass (sign-off's `rtl`, `make eco-equiv`); to the resynthesized netlist: open, see below | pass | pass |
-| gate-level runs | pass | pass | pass | pass at 0.8 ns, 12 runs on each netlist | pass, 12 runs on each netlist |
-| coverage (lines, branches) | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% at 0.8 ns | 100%, 100% at one lane |
-| mutants (all, control) | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% at 0.8 ns | 90%, 95% at one lane (survivors: verification notes) |
+| target | limit (`rsd` and ECO; grade and compact where they differ) | frozen design (release 1.0) | late change, ECO (release 1.1) | 1.25 GHz grade `rsd_1g25` (release 1.2.1) | compact tape-out revision `rsd_compact` (release 1.4, run `signoff-12`) | metal-only change `rsd_compact-metal` (release 1.4, run `signoff-12`) |
+|---|---|---|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 1.0 GHz; grade at 1.25 GHz | +124.3 ps (TT +285.1, FF +338.0) | +116.4 ps (TT +214.5, FF +267.7) | +48.9 ps at 800 ps (TT +132.3, FF +175.3) | +161.0 ps (TT +303.1, FF +359.8) | +135.4 ps (TT +303.2, FF +359.7) |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 (11 ps margin in the specification; an own check for the grade) | +10.3 ps at FF (TT +13.3, SS +22.4) | +11.4 ps at FF (TT +16.8, SS +25.4) | +12.0 ps at FF (TT +18.4, SS +28.1) | +11.8 ps at FF (TT +19.4, SS +27.0); 11 ps own check passes, 16 ps in the control band and record queue | +11.8 ps at FF (TT +19.4, SS +27.0); 11 ps own check passes, control band +16.03 ps |
+| scan shift, 100 MHz | slack >= 0 | setup +4.80 ns, hold +10.3 ps | setup +4.62 ns, hold +11.4 ps | setup +4.79 ns, hold +12.0 ps | setup +4.84 ns, hold +11.8 ps | setup +4.84 ns, hold +11.8 ps |
+| throughput, `segment_cycles` | <= 4,096 | 4,096 (`interface_cycles` 4,097, 15.996 GB/s) | 4,096 (4,097) | 4,096 (4,097), 20.0 GB/s at 1.25 GHz | 4,096 (4,097) at one lane | 4,096 (4,097) at one lane |
+| records, two residual errors in every column | <= 4,096 cycles a segment | 4,096 | 4,096 | 4,096 | 4,096 | 4,096 |
+| column decode latency | <= 18 cycles | 12 cycles (lane 10) | 12 cycles | 12 cycles | 12 cycles | 12 cycles |
+| cells after scan | about 48,000; grade at most 96,000 | 53,041 synthesized, 58,205 placed | 54,548 synthesized, 62,061 placed | 55,118 synthesized, 59,758 placed | 30,424 synthesized (goal <= 40,000), 36,163 placed with 695 spare cells and ties (limit 60,000) | the revision's 36,163: none added, removed, moved or resized (sign-off) |
+| SLVT share | <= 35% | 0.4% | 0.7% | 1.0% | 0.5% | 0.5% |
+| outline (locked goal `die_area_um2`) | 211.464 x 162.540 um | 34,371.36 um² (1.301), 46.18% on the floorplan, 47.37% final | unchanged, 48.82% final | unchanged, 47.44% on the floorplan | release 1.3's: 161.568 x 136.620 um, 22,073.4 um² (goal <= 22,341.4), 1.183, 57.78% on the floorplan | the revision's (sign-off's frozen outline) |
+| pins, pin order, macros, placement | ECO: as frozen; grade: as `rsd` | all 402 pins on their edges | unchanged; 4,148 cells added, 292 removed, none moved or resized | every pin, the die, the 21 macros and the abstract as `rsd`'s (`make grade-check-drop-in`) | release 1.3's pins, macros and bumps; 50 spare groups by the plan (`make compact-check-floorplan`, which fails with `rsd`'s settings and without the control band's spares) | the revision's base layers, clock tree, pins and pin order, and V5 to M9 (sign-off's frozen check); 102 spares taken |
+| scan chains | 16, within 10% | 407 to 408 flops, every bit shifted as predicted | 440 to 441 flops, every bit shifted as predicted | 440 to 441 flops, every bit shifted as predicted | 315 to 316 flops with the spare flops, every bit shifted as predicted | the revision's chains, four spare flops taken, every bit shifted as predicted |
+| clock skew at port registers, clock slew | <= 5% of the period, <= 60 ps at TT; grade: <= 60 ps at every corner (own check) | 11.3 ps, 24.1 ps | 32.3 ps, 53.9 ps | 7.1 ps, 32.5 ps; 52.4 ps at SS on any clock pin | 10.0 ps, 30.9 ps; 60 ps at every corner (own check) | 9.9 ps, 31.6 ps; 60 ps at every corner (own check) |
+| routing layers and M7 reservation | signals M1 to M7, every third M7 track free | no signal above M7, none of 1,102 reserved tracks used | the same | the same | no signal above M7, none of 842 reserved tracks used | the same; new wires on M1 to M5 only |
+| static IR drop at the workload, fed at the top's bumps | <= 3% per rail; grade also with the bumps 3 um off | 2.18% (15.2 mV) | 2.17% | 2.55% (17.8 mV) at 185.7 mW; 2.76% (19.3 mV) with the bumps 3 um off, worst of four directions (`ir-moved-1`) | 2.31% (16.2 mV) at 149.5 mW; 2.87% with the bumps 3 um off (own analysis) | 2.31% (16.2 mV) at 149.5 mW; 2.87% with the bumps 3 um off (own analysis) |
+| DRC, LVS, router checks | clean | clean | clean | clean | clean | clean |
+| equivalence | pass | pass | to the RTL: pass (sign-off's `rtl`, `make eco-equiv`); to the resynthesized netlist: open, see below | pass | pass | to the RTL: pass (sign-off's `rtl`); to the resynthesized netlist: open, see below |
+| gate-level runs | pass | pass | pass | pass at 0.8 ns, 12 runs on each netlist | pass, 12 runs on each netlist | pass, 12 runs on each netlist |
+| coverage (lines, branches) | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% at 0.8 ns | 100%, 100% at one lane | 100%, 100% at one lane |
+| mutants (all, control) | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% at 0.8 ns | 90%, 95% at one lane | 90%, 95% at one lane |
 
-The frozen design, the grade and the compact derivative are signed off. The ECO is not: sign-off's equivalence check of the final netlist with the resynthesized one leaves registers of the lanes undecided (212 of 7,056 at the default time-outs in `signoff-11`, as in every release since 1.0, and again when the check was tried alone in run `equiv-retry-1`). The final netlist keeps the frozen gates of the lanes' unchanged cones, which resynthesis built in other shapes, and the check's solver stops at its conflict limit on the GF multiply trees between them. It stands in `signoff/pending` as a fault of the tool; sign-off's own `rtl` check of the final netlist against the patched RTL passes, and `make eco-equiv` proves the two equal. `signoff run --release` on the ECO therefore fails on that open item (run `release-eco-1.1`), and neither release 1.2.1 nor 1.3 signs the ECO off. The grade is signed off at 0.8 ns: sign-off runs the testbench, its coverage, mutants and gate-level runs at the grade's first clock, and all of them pass with the edge count. Flat timing across levels does not apply to a flat block. Figures that involve the memories rest on the kit's typical-only views and are estimates, and sign-off's DRC reads the kit's deck on a sample of 75 of the die's 374 windows.
+The frozen design, the grade and the compact tape-out revision are signed off. The ECO and the metal-only change are not, for the same fault of the tool. For the ECO, sign-off's equivalence check of the final netlist with the resynthesized one leaves registers of the lanes undecided (212 of 7,056 at the default time-outs in `signoff-11`, as in every release since 1.0, and again when the check was tried alone in run `equiv-retry-1`). The final netlist keeps the frozen gates of the lanes' unchanged cones, which resynthesis built in other shapes, and the check's solver stops at its conflict limit on the GF multiply trees between them. It stands in `signoff/pending` as a fault of the tool; sign-off's own `rtl` check of the final netlist against the patched RTL passes, and `make eco-equiv` proves the two equal. `signoff run --release` on the ECO therefore fails on that open item (run `release-eco-1.1`), and no later release signs the ECO off. The metal-only change keeps the revision's gates of the lane's value units, which a resynthesis of the patched RTL builds in other shapes, and the check leaves 6 of their registers undecided; patience, the revision's operator choices in the resynthesis and synthesis without hard rewrites did not close it (run record of the metal-only change). It stands in `signoff/pending` as a fault of the tool; sign-off's `rtl` check of the final netlist against the patched RTL passes, and the change's edits were proved equal to the mapped resynthesis before binding, but the equivalence checker on the final netlist ended inconclusive, so `signoff run --release` on the change fails on that item (run `release-metal-1.4`). The grade is signed off at 0.8 ns: sign-off runs the testbench, its coverage, mutants and gate-level runs at the grade's first clock, and all of them pass with the edge count. Flat timing across levels does not apply to a flat block. Figures that involve the memories rest on the kit's typical-only views and are estimates, and sign-off's DRC reads the kit's deck on a sample of 75 of the die's 374 windows.
 
 What is open or weak:
 
-- The compact derivative keeps 0.14% of the supply on VSS with its bumps 3 um off in the worst direction in our own analysis (2.86%, `make compact-check-ir-shift` in run `signoff-11`); sign-off's own check of the same shift reads 2.51% (run `compact-ir-moved-1`).
+- The metal-only change's equivalence with the resynthesized RTL, above.
+- The metal-only change took 98 spare gates where the plan expected about twenty, because synthesis onto five gate types rebuilt the read multiplexer's cones; 65 of them come from the lane's groups and the rest of the block, up to 31 um from the logic, and the read path of `rdata[3]` runs through 13 of them (setup +135.4 ps at SS). The control band's groups are nearly used up: a second change of this size there would have to reach further.
+- The top bench checks that a drop wins over a clear of bit 3 in the same cycle only as far as it can see from `cfg_clk`; the status unit bench checks the rule cycle by cycle (verification notes, section Metal-only change rsd_compact-metal).
+- The new wires of the metal-only change are not kept at a distance from the clock nets, which were held and routed as they were; the hold check passes at 11.8 ps on both databases.
+- The compact derivative keeps 0.13% of the supply on VSS with its bumps 3 um off in the worst direction in our own analysis (2.87%, `make compact-check-ir-shift` in run `signoff-12`, the same on the metal-only change); sign-off's own check of the same shift read 2.51% on release 1.3's layout (run `compact-ir-moved-1`).
 - On the compact derivative sign-off's mutant check leaves two survivors besides `rsd`'s two, in the syndrome memory's read enables. Neither changes an output at one, two or three lanes; the locked testbench cannot be extended, and the unit bench `synd_mem` catches both (verification notes, section Compact derivative rsd_compact).
 - The compact derivative's page output drain logic lies in the reconstruction channel, 10 to 45 um from its pins, and the views check compares only `rec_valid`'s clock-to-output with the block's own report, so the models' `m_axis_*` arcs may read a few percent early at the top (integration notes, section Compact derivative rsd_compact).
 - The ECO's equivalence check, above.
@@ -70,13 +80,19 @@ The routed grade of run `signoff-9` (`make grade-layout-image`), with the same f
 
 ![Routed rsd_compact](doc/layout_rsd_compact.png)
 
-The routed derivative of run `signoff-11` (`make compact-layout-image`): the syndrome columns as in `rsd` but filling the core's height, the context memory at the top of the last column, the one lane in yellow in the strip east of the columns and in a band north of the reconstruction block, the reconstruction macros (R0 to R3) in the south-east corner against the east edge, the record queue in the north-east corner beside its pins, and the status and register logic north of the reconstruction block. What the derivative changes over `rsd`'s flow, each with its run, is in `flow/rsd_compact.tcl`, `flow/floorplan_compact.tcl` and the run record of the compact derivative: the fixed die and its derivation, the reconstruction block in the corner, the lane's region, the page output and record pins north of the block, the record queue's region, three sites of padding in the root search, a BUFx24 for the context memory's clock, hold repaired to 12 ps, and the bumps measured from the die's edges. `make compact-review` gives the regions' densities at global placement and a congestion map.
+The routed tape-out revision of run `signoff-12` (`make compact-layout-image`): the syndrome columns as in `rsd` but filling the core's height, the context memory at the top of the last column, the one lane in yellow in the strip east of the columns and in a band north of the reconstruction block, the reconstruction macros (R0 to R3) in the south-east corner against the east edge, the record queue in the north-east corner beside its pins, and the status and register logic north of the reconstruction block. What the derivative changes over `rsd`'s flow, each with its run, is in `flow/rsd_compact.tcl`, `flow/floorplan_compact.tcl` and the run record of the compact derivative: the fixed die and its derivation, the reconstruction block in the corner, the lane's region, the page output and record pins north of the block, the record queue's region, three sites of padding in the root search, a BUFx24 for the context memory's clock, hold repaired to 12 ps, and the bumps measured from the die's edges. The small grey clusters are the spare groups (`flow/spares.tcl`, settings in `flow/rsd_compact.tcl`). `make compact-review` gives the regions' densities at global placement, a congestion map and the bin under each spare.
+
+### Metal-only change rsd_compact-metal
+
+![rsd_compact-metal](doc/layout_rsd_compact_metal.png)
+
+The change of run `signoff-12` (`make metal-layout-image`): the spare groups left in red, the spares taken in grey, and the 181 nets routed in magenta, north of the reconstruction block. The RTL and test changes are patches in `eco/metal` (described in `eco/README.rst`), and `flow/metal.mk` takes the change from the revision's final database through synthesis onto the spare types, binding, routing in a scratch design with every other net held and blockages over the free M6 and M7 tracks, and a hold step with spare delay cells; `signoff/rsd_compact_metal.toml` signs it off to the derivative's locked limits with a `[frozen]` table on the revision's DEF. The run record of the metal-only change gives the spares taken by type and region, the routing runs that failed, and the equivalence check's remedies.
 
 ## Build and test
 
-The test command is `make ci`. It runs the reference model's and the checks' tests, the unit benches, the sign-off groups lock, design, bench and mutants, sign-off's testbench runs of the grade at 0.8 ns and of the compact derivative at one lane (with its extra runs at two and three lanes), the layout flow through global placement, a proof that the placed netlist with its scan chains equals the RTL, the early sign-off on the placed design, the floorplan and scan checks, the grade's early sign-off on its placed design, and the compact derivative's early sign-off and floorplan check on its placed design, with the same check required to fail on `rsd`'s settings. It took 18 minutes on 1597cd6 in a fresh clone with an empty HOME, beside a whole sign-off run (`ci: 11 passed, 0 failed`).
+The test command is `make ci`. It runs the reference model's and the checks' tests, the unit benches, the sign-off groups lock, design, bench and mutants, sign-off's testbench runs of the grade at 0.8 ns, of the compact derivative at one lane (with its extra runs at two and three lanes) and of the metal-only change with both test patches, the change's register, status and fail-log unit benches, the layout flow through global placement, a proof that the placed netlist with its scan chains equals the RTL, the early sign-off on the placed design, the floorplan and scan checks, the grade's early sign-off on its placed design, and the compact derivative's early sign-off and floorplan check on its placed design, with the same check required to fail on `rsd`'s settings and without the control band's spare cells. It took 17 minutes on 4c78c57 in a fresh clone with an empty HOME, beside a whole sign-off run (`ci: 13 passed, 0 failed`).
 
-`make` rebuilds every result from the committed files into `build/`: the four databases (`build/rsd`, `build/rsd_eco`, `build/rsd_1g25`, `build/rsd_compact`), their hand-off views and the pictures. `make final` runs `rsd`'s layout to the extracted database, `make eco-gds` the ECO's, `make grade-final` the grade's and `make compact-gds` the compact derivative's, and `make signoff` runs the whole sign-off and the project's own checks on all four. Release 1.2.1 builds from a checkout of 9c0fe4e, release 1.2 from 0e7d3b6, release 1.1 from 79dfb61 and release 1.0 from 4339a02, each with `make signoff`; `make bench-edge-count` compares the testbench's cycle count with release 1.2's. The top make runs its targets one at a time, also under `-j`.
+`make` rebuilds every result from the committed files into `build/`: the five databases (`build/rsd`, `build/rsd_eco`, `build/rsd_1g25`, `build/rsd_compact`, `build/rsd_compact_metal`), their hand-off views and the pictures. `make final` runs `rsd`'s layout to the extracted database, `make eco-gds` the ECO's, `make grade-final` the grade's, `make compact-gds` the compact tape-out revision's and `make metal-gds` the metal-only change's, and `make signoff` runs the whole sign-off and the project's own checks on all five; `make metal-check-abstract` after `make handoff` compares the change's abstract with the revision's. Release 1.3 builds from a checkout of 3590e35, release 1.2.1 from 9c0fe4e, release 1.2 from 0e7d3b6, release 1.1 from 79dfb61 and release 1.0 from 4339a02, each with `make signoff`; `make bench-edge-count` compares the testbench's cycle count with release 1.2's. The top make runs its targets one at a time, also under `-j`.
 
 The project needs:
 
@@ -94,6 +110,7 @@ The project needs:
 | `tb/` | the top-level testbench |
 | `model/` | the Python reference model and its tests |
 | `tests/` | the case generator and cases, unit benches (`lane`, `front`, `back`), the checks' tests |
+| `eco/` | the late change's RTL and test patches, and in `eco/metal/` the metal-only change's |
 | `constraints/` | SDC per mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, final and GDS scripts |
 | `scripts/` | the project's own checks |
