@@ -277,3 +277,23 @@ Run ``rebuild-1.3`` is ``make compact-final`` on a clean checkout of release 1.3
 
 Run ``handoff-7`` is ``make handoff`` on the checkout of ``signoff-12``, updated to 5656400 (the change's views needed its chain file, which that commit copies from the revision), with that run's build: the views of all five databases, and the views check passes on each. ``make metal-check-abstract`` then found the change's abstract equal to the revision's by content; a plain comparison of the two files failed only on the order in which the writer put the supply pins, and the content comparison fails on ``rsd``'s abstract in place of the change's, as it must.
 
+Release 1.4 is commit fc3313d, which adds the documents, ``runs/signoff.csv`` and the verdict lines to 3b8e0aa and the two later rules, so its databases are those of ``signoff-12`` and ``signoff-12b``. ``signoff run --release`` on the checkout of ``signoff-12`` updated to fc3313d, with that run's build, ended as follows. The first two ran side by side, and the last two side by side after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - verdict
+   * - ``release-compact-1.4``
+     - ``signoff/rsd_compact.toml``
+     - SIGNOFF PASS rsd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``release-metal-1.4``
+     - ``signoff/rsd_compact_metal.toml``
+     - SIGNOFF FAIL rsd_compact-metal (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+   * - ``release-grade-1.4``
+     - ``signoff/rsd_1g25.toml``
+     - SIGNOFF PASS rsd_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``release-rsd-1.4``
+     - ``signoff/rsd.toml``
+     - SIGNOFF PASS rsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

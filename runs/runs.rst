@@ -1337,6 +1337,61 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      - 0
      - 36,163
      - 5,153.4
+   * - handoff-7
+     - 5656400 (signoff-12's checkout and build), all five
+     -
+     - make handoff: views check PASS on all five; make metal-check-abstract: the change's abstract equals the revision's by content
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-compact-1.4
+     - fc3313d (signoff-12's checkout and build), rsd_compact
+     - 1
+     - signoff --release, SIGNOFF PASS, 29 checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-metal-1.4
+     - fc3313d (signoff-12's checkout and build), rsd_compact-metal
+     - 1
+     - signoff --release, SIGNOFF FAIL on equiv alone, 29 checks passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-grade-1.4
+     - fc3313d (signoff-12's checkout and build), rsd_1g25
+     - 3
+     - signoff --release, SIGNOFF PASS, 29 checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-rsd-1.4
+     - fc3313d (signoff-12's checkout and build), frozen
+     - 3
+     - signoff --release, SIGNOFF PASS, 29 checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

@@ -8,9 +8,9 @@ The picture, made by `make layout-image`, shows the routed frozen block of runs 
 
 ## Targets and results
 
-Release 1.4 of the block brings the tape-out revision of `rsd_compact` and the metal-only change `rsd_compact-metal` on it (specification, sections Spare cells and Metal-only change):
+Release 1.4 of the block is commit fc3313d. It brings the tape-out revision of `rsd_compact` and the metal-only change `rsd_compact-metal` on it (specification, sections Spare cells and Metal-only change):
 
-- `rsd_compact` as built from this repository is the tape-out revision: 645 spare cells in 50 groups with their ties (2.03% of the placed cells), placed after global placement and before the chains are stitched, by region in proportion to the logic and twice that in the control band, the record queue and the reconstruction channel, none in the root search or in crowded bins, with hold repaired to 16 ps at FF where a change will land. Die, pins, macros, grid and bumps are release 1.3's. In run `signoff-12` it ends in SIGNOFF PASS with every own check passing, and `signoff run --release` passes on it (run `release-compact-1.4`). Release 1.3's derivative, without spares, builds from commit 3590e35 (run `rebuild-1.3`: its synthesized netlist, final DEF and final netlist byte for byte those of `signoff-11`).
+- `rsd_compact` as built from this repository is the tape-out revision: 645 spare cells in 50 groups with their ties (2.03% of the placed cells), placed after global placement and before the chains are stitched, by region in proportion to the logic and twice that in the control band, the record queue and the reconstruction channel, none in the root search or in crowded bins, with hold repaired to 16 ps at FF where a change will land. Die, pins, macros, grid and bumps are release 1.3's. In run `signoff-12` it ends in SIGNOFF PASS with every own check passing, and `signoff run --release` on a clean checkout of fc3313d with that run's build passes on it (run `release-compact-1.4`: SIGNOFF PASS, 29 checks, the record check among them), as on the grade (`release-grade-1.4`) and the frozen design (`release-rsd-1.4`). Release 1.3's derivative, without spares, builds from commit 3590e35 (run `rebuild-1.3`: its synthesized netlist, final DEF and final netlist byte for byte those of `signoff-11`).
 - `rsd_compact-metal` adds `IRQ_STATUS` bit 3 for the columns that the fail log drops, its enable and `ID` 0x52534403, taken as a metal-only change on the revision's routed database (`flow/metal.mk`): the RTL and test changes are patches in `eco/metal`, the change's cones are synthesized onto the spare types, bound to the nearest free spares (4 flops and 98 gates, 102 spares) and routed with every other net held, so that no cell is added, removed, moved or resized and only M1 to M5 and V1 to V4 change. Sign-off's frozen check on the revision's DEF passes (base layers, clock tree, pins, pin order, outline, V5 to M9), as do every other check but one and every own check. Sign-off's equivalence check against the resynthesized patched RTL leaves 6 registers of the lane's value units undecided, after three remedies, so it ends in SIGNOFF OPEN and is not signed off (see below).
 - `rsd`, `rsd-eco` and `rsd_1g25` are unchanged: in run `signoff-12` their synthesized netlists, final DEFs and final netlists are byte for byte those of `signoff-11`, with their release figures.
 
@@ -44,7 +44,7 @@ Run `signoff-12` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout o
 | coverage (lines, branches) | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% at 0.8 ns | 100%, 100% at one lane | 100%, 100% at one lane |
 | mutants (all, control) | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% at 0.8 ns | 90%, 95% at one lane | 90%, 95% at one lane |
 
-The frozen design, the grade and the compact tape-out revision are signed off. The ECO and the metal-only change are not, for the same fault of the tool. For the ECO, sign-off's equivalence check of the final netlist with the resynthesized one leaves registers of the lanes undecided (212 of 7,056 at the default time-outs in `signoff-11`, as in every release since 1.0, and again when the check was tried alone in run `equiv-retry-1`). The final netlist keeps the frozen gates of the lanes' unchanged cones, which resynthesis built in other shapes, and the check's solver stops at its conflict limit on the GF multiply trees between them. It stands in `signoff/pending` as a fault of the tool; sign-off's own `rtl` check of the final netlist against the patched RTL passes, and `make eco-equiv` proves the two equal. `signoff run --release` on the ECO therefore fails on that open item (run `release-eco-1.1`), and no later release signs the ECO off. The metal-only change keeps the revision's gates of the lane's value units, which a resynthesis of the patched RTL builds in other shapes, and the check leaves 6 of their registers undecided; patience, the revision's operator choices in the resynthesis and synthesis without hard rewrites did not close it (run record of the metal-only change). It stands in `signoff/pending` as a fault of the tool; sign-off's `rtl` check of the final netlist against the patched RTL passes, and the change's edits were proved equal to the mapped resynthesis before binding, but the equivalence checker on the final netlist ended inconclusive, so `signoff run --release` on the change fails on that item (run `release-metal-1.4`). The grade is signed off at 0.8 ns: sign-off runs the testbench, its coverage, mutants and gate-level runs at the grade's first clock, and all of them pass with the edge count. Flat timing across levels does not apply to a flat block. Figures that involve the memories rest on the kit's typical-only views and are estimates, and sign-off's DRC reads the kit's deck on a sample of 75 of the die's 374 windows.
+The frozen design, the grade and the compact tape-out revision are signed off. The ECO and the metal-only change are not, for the same fault of the tool. For the ECO, sign-off's equivalence check of the final netlist with the resynthesized one leaves registers of the lanes undecided (212 of 7,056 at the default time-outs in `signoff-11`, as in every release since 1.0, and again when the check was tried alone in run `equiv-retry-1`). The final netlist keeps the frozen gates of the lanes' unchanged cones, which resynthesis built in other shapes, and the check's solver stops at its conflict limit on the GF multiply trees between them. It stands in `signoff/pending` as a fault of the tool; sign-off's own `rtl` check of the final netlist against the patched RTL passes, and `make eco-equiv` proves the two equal. `signoff run --release` on the ECO therefore fails on that open item (run `release-eco-1.1`), and no later release signs the ECO off. The metal-only change keeps the revision's gates of the lane's value units, which a resynthesis of the patched RTL builds in other shapes, and the check leaves 6 of their registers undecided; patience, the revision's operator choices in the resynthesis and synthesis without hard rewrites did not close it (run record of the metal-only change). It stands in `signoff/pending` as a fault of the tool; sign-off's `rtl` check of the final netlist against the patched RTL passes, and the change's edits were proved equal to the mapped resynthesis before binding, but the equivalence checker on the final netlist ended inconclusive, so `signoff run --release` on the change fails on that item alone (run `release-metal-1.4`: 29 checks passed, equiv failed). The grade is signed off at 0.8 ns: sign-off runs the testbench, its coverage, mutants and gate-level runs at the grade's first clock, and all of them pass with the edge count. Flat timing across levels does not apply to a flat block. Figures that involve the memories rest on the kit's typical-only views and are estimates, and sign-off's DRC reads the kit's deck on a sample of 75 of the die's 374 windows.
 
 What is open or weak:
 
