@@ -81,7 +81,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True, help="working folder, below which the inputs are copied")
-    parser.add_argument("--stages", help="the synthesis stages, as hints")
+    parser.add_argument("--stages", action="append", default=[],
+                        help="a synthesis's stages, as hints (once for each synthesis that the netlist comes from)")
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     args = parser.parse_args()
@@ -112,9 +113,10 @@ def main():
     else:
         shutil.copyfile(args.netlist, os.path.join(inputs, "net.v"))
     hints = []
-    if args.stages:
-        shutil.copytree(args.stages, os.path.join(inputs, "stages"))
-        hints.append("in/stages")
+    for index, stages in enumerate(args.stages):
+        folder = "stages" if index == 0 else f"stages_{index}"
+        shutil.copytree(stages, os.path.join(inputs, folder))
+        hints.append(f"in/{folder}")
 
     # The netlist is first held to every value that an x of the RTL may take. Only where that fails and the findings
     # show such values is it tried again with each x free to match either value, which is the weaker claim.
