@@ -2,6 +2,7 @@
 """Prove a netlist of rsd equal to the RTL with eqcheck."""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -77,6 +78,38 @@ def run_job(work, template, libs, golden_x, args, threads, hints):
     return code, verdicts, log_path
 
 
+def check_complete(work):
+    """After a pass: every compare point of both designs compared, none open, one-sided, skipped or let off."""
+    with open(os.path.join(work, "report.json")) as handle:
+        report = json.load(handle)
+    faults = []
+    for design in report["designs"]:
+        points = design["compare_points"]
+        for key in ("one_sided", "open", "agreed_open", "broken", "cell_mismatch", "pass_through"):
+            if points[key]:
+                faults.append(f"{design['role']}: {points[key]} compare points {key}")
+        for key, count in points["skipped"].items():
+            if count:
+                faults.append(f"{design['role']}: {count} compare points skipped ({key})")
+        if design["free_variables"]["one_sided"]:
+            faults.append(f"{design['role']}: {design['free_variables']['one_sided']} one-sided inputs or registers")
+    comparison, counted = report["comparison"], report["counted"]
+    if comparison["compare_points_compared"] != comparison["compare_points_comparable"]:
+        faults.append(f"{comparison['compare_points_compared']} of {comparison['compare_points_comparable']} "
+                      "points compared")
+    if comparison["differences_found"]:
+        faults.append(f"{comparison['differences_found']} differences")
+    if counted["sinks_let_off"] or any(counted["instances_dropped"]) or any(counted["no_source_let_off"]):
+        faults.append(f"let off: sinks {counted['sinks_let_off']}, instances dropped {counted['instances_dropped']}, "
+                      f"no source {counted['no_source_let_off']}")
+    if faults:
+        print("\n".join(faults))
+        sys.exit("equiv: FAILED, the proof is not complete")
+    print(f"equiv: complete: {counted['outputs_compared']} outputs and {counted['box_pins_compared']} macro pins "
+          f"compared, registers {counted['stores'][0]} (RTL) and {counted['stores'][1]} (netlist), none open, "
+          "one-sided, skipped or let off")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -85,6 +118,8 @@ def main():
                         help="a synthesis's stages, as hints (once for each synthesis that the netlist comes from)")
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
+    parser.add_argument("--complete", action="store_true",
+                        help="fail unless every compare point was compared, with none open, one-sided or let off")
     args = parser.parse_args()
 
     rtl = env_words("RTL_FILES")
@@ -142,6 +177,8 @@ def main():
             break
     if code != 0:
         sys.exit(f"equiv: FAILED (exit {code}), see {log_path}")
+    if args.complete:
+        check_complete(work)
     print("equiv: PASSED")
 
 
