@@ -19,12 +19,30 @@ ECO_RTL_FILES = $(shell sed -e 's|//.*||' $(ECO_SRC)/files.f)
 ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
            RTL_FILES="$(ECO_RTL_FILES)"
 
+# Sign-off's reference netlist of a change: the base's synthesized netlist, whose gates the routed database keeps,
+# with the cones of the changed points taken from the resynthesis. It is proved equal to the patched RTL before it
+# takes its name. $(call change_reference,BASE,CHANGE,RTL_FILES,RTL_DEFINES,OUT,MORE) with the result folders of
+# the base and of the change; MORE are further arguments of the script.
+REFERENCE_SCRIPT := scripts/reference_netlist.py
+
+define change_reference
+@mkdir -p $(dir $(5))
+python3 $(REFERENCE_SCRIPT) --base $(1)/1_synth.v --resynthesis $(2)/1_synth.v --points $(2)/points.txt \
+  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(basename $(5))_unproved.v --report $(basename $(5)).rpt $(6)
+RTL_FILES="$(3)" RTL_DEFINES="$(4)" $(EQUIV_RUNNER) --complete --netlist $(basename $(5))_unproved.v \
+  --stages $(1)/synth/stages --stages $(2)/synth/stages --work $(basename $(5))_equiv
+mv $(basename $(5))_unproved.v $(5)
+endef
+
+# The same steps with one changed register left as the base has it must end in a difference (tests/reference).
+REFERENCE_STALE = bash tests/reference/stale.sh
+
 # The synthesis and equivalence rules of the top Makefile serve the copy in a make of their own, with RESULTS set to
 # the ECO's folder, which must not see the rules below.
 ifneq ($(RESULTS),$(ECO_RESULTS))
 
-.PHONY: eco-copy eco-synth eco-equiv eco-netlist eco-place eco-repair eco-route eco-final eco-gds \
-        eco-check-floorplan eco-check-m7 eco-check-except eco-except eco-scan-shift eco-check-vt eco-xprop eco-latency \
+.PHONY: eco-copy eco-synth eco-equiv eco-reference eco-reference-stale eco-reference-stale-build eco-netlist eco-place \
+        eco-repair eco-route eco-final eco-gds eco-check-floorplan eco-check-m7 eco-check-except eco-except eco-scan-shift eco-check-vt eco-xprop eco-latency \
         eco-signoff
 
 # patched copy
@@ -58,6 +76,24 @@ $(ECO_RESULTS)/points.inputs: $(RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v FORC
 
 $(ECO_RESULTS)/points.txt: $(ECO_RESULTS)/points.inputs
 	$(ECO_POINTS) --before $(RESULTS)/1_synth.v --after $(ECO_RESULTS)/1_synth.v --work $(ECO_RESULTS)/points --out $@
+
+$(ECO_RESULTS)/reference.inputs: $(ECO_RESULTS)/points.txt FORCE
+	$(call stamp,$(RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v $(ECO_RESULTS)/points.txt $(ECO_RTL_FILES) \
+	  $(REFERENCE_SCRIPT) scripts/late_change_cones.py tools/equiv.py tools/equiv.yaml,$(TOOL_VERSIONS) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(ECO_RESULTS)/reference.v: $(ECO_RESULTS)/reference.inputs
+	$(call change_reference,$(RESULTS),$(ECO_RESULTS),$(ECO_RTL_FILES),,$@)
+
+eco-reference: $(ECO_RESULTS)/reference.v
+
+ECO_STALE_POINT := u_regs.s_axil_rdata[0]
+
+eco-reference-stale: $(ECO_RESULTS)/reference.inputs
+	$(REFERENCE_STALE) $(BUILD)/eco/reference_stale/reference.v "$(ECO_STALE_POINT)" \
+	  $(MAKE) --no-print-directory eco-reference-stale-build ECO_STALE_OUT=$(BUILD)/eco/reference_stale/reference.v
+
+eco-reference-stale-build:
+	$(call change_reference,$(RESULTS),$(ECO_RESULTS),$(ECO_RTL_FILES),,$(ECO_STALE_OUT),--keep-base '$(ECO_STALE_POINT)')
 
 # the edits: changed cones, with the frozen layout's gates where they serve
 $(RESULTS)/5_eco.def: $(RESULTS)/5_eco.odb
@@ -209,7 +245,7 @@ eco-except: $(ECO_REMOVED)
 
 # Sign-off of the change: its GDS, the sign-off command on its own configuration and its own checks. make signoff
 # runs it after the frozen design's.
-eco-signoff: $(ECO_RESULTS)/6_final.gds
+eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/reference.v
 	@failed=""; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	for check in $(ECO_OWN_CHECKS); do \
@@ -221,7 +257,7 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds
 	echo "eco-signoff: the sign-off command and all own checks of the late change passed"
 
 SIGNOFF_EXTRA += eco-signoff
-signoff: $(ECO_RESULTS)/6_final.gds
+signoff: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/reference.v
 
 endif
 

@@ -2,8 +2,8 @@
 # revision's routed database with its spare cells alone. Included by the top Makefile after flow/compact.mk.
 #
 # eco/metal/*.patch go onto a copy made as the late change's is, after its patches. The copy is synthesized twice
-# at one lane: as every level is, for sign-off's equivalence check, and onto the spare cells' types alone, for the
-# cones of the change. The stages then bind the cones' gates and flops to spare cells of the routed database and
+# at one lane: as every level is, for the cones of sign-off's reference netlist, and onto the spare cells' types
+# alone, for the cones of the change. The stages then bind the cones' gates and flops to spare cells of the routed database and
 # route the changed nets on M1 to M5.
 
 METAL := rsd_compact_metal
@@ -23,7 +23,8 @@ METAL_SYNTH_MAKE = $(MAKE) --no-print-directory FUNC_SDC=$(COMPACT_FUNC_SDC) SHI
 ifneq ($(RESULTS),$(METAL_RESULTS))
 ifneq ($(RESULTS),$(METAL_MAP))
 
-.PHONY: metal-copy metal-synth metal-map metal-points metal-change metal-bind metal-route metal-hold metal-final \
+.PHONY: metal-copy metal-synth metal-map metal-points metal-reference metal-reference-stale metal-reference-stale-build \
+        metal-change metal-bind metal-route metal-hold metal-final \
         metal-gds metal-design
 
 # patched copy
@@ -84,6 +85,25 @@ $(METAL_RESULTS)/points.txt: $(METAL_RESULTS)/points.inputs
 	  --out $@
 
 metal-points: $(METAL_RESULTS)/points.txt
+
+# Sign-off's reference: the tape-out revision's synthesized netlist with the resynthesis's cones of those points
+$(METAL_RESULTS)/reference.inputs: $(METAL_RESULTS)/points.txt $(METAL_RESULTS)/1_synth.v FORCE
+	$(call stamp,$(COMPACT_RESULTS)/1_synth.v $(METAL_RESULTS)/1_synth.v $(METAL_RESULTS)/points.txt $(METAL_RTL_FILES) \
+	  $(REFERENCE_SCRIPT) scripts/late_change_cones.py tools/equiv.py tools/equiv.yaml,$(TOOL_VERSIONS) $(CELL_LEFS) $(MACRO_LEFS) $(COMPACT_DEFINES))
+
+$(METAL_RESULTS)/reference.v: $(METAL_RESULTS)/reference.inputs
+	$(call change_reference,$(COMPACT_RESULTS),$(METAL_RESULTS),$(METAL_RTL_FILES),$(COMPACT_DEFINES),$@)
+
+metal-reference: $(METAL_RESULTS)/reference.v
+
+METAL_STALE_POINT := u_regs.s_axil_rdata[0]
+
+metal-reference-stale: $(METAL_RESULTS)/reference.inputs
+	$(REFERENCE_STALE) $(BUILD)/metal/reference_stale/reference.v "$(METAL_STALE_POINT)" \
+	  $(MAKE) --no-print-directory metal-reference-stale-build METAL_STALE_OUT=$(BUILD)/metal/reference_stale/reference.v
+
+metal-reference-stale-build:
+	$(call change_reference,$(COMPACT_RESULTS),$(METAL_RESULTS),$(METAL_RTL_FILES),$(COMPACT_DEFINES),$(METAL_STALE_OUT),--keep-base '$(METAL_STALE_POINT)')
 
 # The cones of those points in the routed layout's terms, checked as the late change's are
 $(METAL_RESULTS)/change.inputs: $(METAL_RESULTS)/points.txt $(COMPACT_RESULTS)/6_final.def FORCE
@@ -261,7 +281,7 @@ $(METAL_RESULTS)/scan_chains.txt: $(COMPACT_RESULTS)/scan_chains.txt
 
 # Sign-off of the change: its GDS, the sign-off command on its own configuration and its own checks. make signoff
 # runs it after the tape-out revision's.
-metal-signoff: $(METAL_RESULTS)/6_final.gds $(METAL_DESIGN_JSON) $(METAL_RESULTS)/1_synth.v
+metal-signoff: $(METAL_RESULTS)/6_final.gds $(METAL_DESIGN_JSON) $(METAL_RESULTS)/reference.v
 	@failed=""; \
 	signoff run $(METAL_SIGNOFF_CONFIG) --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	for check in $(METAL_OWN_CHECKS); do \
@@ -273,7 +293,7 @@ metal-signoff: $(METAL_RESULTS)/6_final.gds $(METAL_DESIGN_JSON) $(METAL_RESULTS
 	echo "metal-signoff: the sign-off command and all own checks of rsd_compact-metal passed"
 
 SIGNOFF_EXTRA += metal-signoff
-signoff: $(METAL_RESULTS)/6_final.gds $(METAL_RESULTS)/1_synth.v
+signoff: $(METAL_RESULTS)/6_final.gds $(METAL_RESULTS)/reference.v
 
 # The unit benches of the registers, the status and the fail log on the patched copy (eco/metal/unit.patch)
 metal-unit-tests: $(METAL_SRC)/files.f

@@ -6,7 +6,7 @@ design = "build/rsd_compact_metal/design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/rsd_compact_metal/1_synth.v"
+synth = "build/rsd_compact_metal/reference.v"
 def = "build/rsd_compact_metal/6_final.def"
 gds = "build/rsd_compact_metal/6_final.gds"
 

@@ -5,7 +5,7 @@ design = "build/eco/src/design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/rsd_eco/1_synth.v"
+synth = "build/rsd_eco/reference.v"
 def = "build/rsd_eco/6_final.def"
 gds = "build/rsd_eco/6_final.gds"
 

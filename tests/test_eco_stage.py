@@ -128,3 +128,74 @@ def test_except_list_fails_when_it_names_a_kept_cell(tmp_path):
     code, output = run("late_change_except.py", removed, "--config", config)
     assert code == 1, output
     assert "listed but not removed: u_regs._2_" in output
+
+
+def reference(out, *more):
+    return run("reference_netlist.py", "--base", os.path.join(CASES, "before.v"),
+               "--resynthesis", os.path.join(CASES, "after.v"), "--points", os.path.join(CASES, "points.txt"),
+               "--lef", os.path.join(CASES, "cells.lef"), "--out", str(out), *more)
+
+
+def read_case_netlist(path):
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import late_change_cones
+    library = late_change_cones.Library([os.path.join(CASES, "cells.lef")])
+    return late_change_cones.read_verilog(str(path), library)
+
+
+def test_reference_takes_the_changed_cones_from_the_resynthesis(tmp_path):
+    out = tmp_path / "reference.v"
+    code, output = reference(out)
+    assert code == 0, output
+    netlist = read_case_netlist(out)
+    # r2 reads a copy of the resynthesis's NAND of r1 and c, r3 comes in whole, and _2_ drives nothing any more
+    assert netlist.insts["r2$_DFF_P_"][1]["D"] == "reference_m2"
+    assert netlist.insts["reference__8_"][1] == {"Y": "reference_m2", "A": "q1", "B": "c"}
+    assert netlist.insts["r3$_DFF_P_"][1] == {"QN": "reference_q3", "CLK": "clk", "D": "reference_m3"}
+    assert netlist.insts["reference__9_"][1] == {"Y": "reference_m3", "A": "q2"}
+    assert "_2_" not in netlist.insts
+    assert netlist.insts["_1_"][1] == {"Y": "n1", "A": "a", "B": "b"}
+    assert netlist.insts["_3_"][1] == {"Y": "y", "A": "q2"}
+    assert "base instances removed: 1 (0 registers)" in output
+    # unchanged statements stay as the base wrote them
+    assert "  NAND2x1_ASAP7_75t_L _1_ (\n    .Y(n1),\n    .A(a),\n    .B(b)\n  );" in out.read_text()
+
+
+def test_reference_can_leave_a_point_as_the_base_has_it(tmp_path):
+    out = tmp_path / "reference.v"
+    code, output = reference(out, "--keep-base", "r2")
+    assert code == 0, output
+    netlist = read_case_netlist(out)
+    assert netlist.insts["r2$_DFF_P_"][1]["D"] == "n2"
+    assert netlist.insts["_2_"][1] == {"Y": "n2", "A": "q1"}
+    assert "names kept as the base has them: 1" in output
+
+
+def test_reference_refuses_a_point_to_keep_that_it_lacks(tmp_path):
+    code, output = reference(tmp_path / "reference.v", "--keep-base", "r9")
+    assert code == 1, output
+    assert "points to keep not found: ['r9']" in output
+
+
+def test_equivalence_runner_refuses_an_incomplete_proof(tmp_path, capsys):
+    sys.path.insert(0, os.path.join(ROOT, "tools"))
+    import equiv
+    points = {"one_sided": 0, "open": 0, "agreed_open": 0, "broken": 0, "cell_mismatch": 0, "pass_through": 0,
+              "skipped": {"unconnected": 0, "no_driver": 0}}
+    design = {"role": "golden", "compare_points": points, "free_variables": {"one_sided": 0}}
+    report = {"designs": [design, dict(design, role="candidate")],
+              "comparison": {"compare_points_compared": 10, "compare_points_comparable": 10, "differences_found": 0},
+              "counted": {"outputs_compared": 4, "box_pins_compared": 6, "stores": [3, 3], "sinks_let_off": 0,
+                          "instances_dropped": [0, 0], "no_source_let_off": [False, False]}}
+    (tmp_path / "report.json").write_text(json.dumps(report))
+    equiv.check_complete(str(tmp_path))
+    assert "none open" in capsys.readouterr().out
+    report["designs"][1] = dict(design, role="candidate", compare_points=dict(points, open=2))
+    (tmp_path / "report.json").write_text(json.dumps(report))
+    try:
+        equiv.check_complete(str(tmp_path))
+    except SystemExit as stop:
+        assert "not complete" in str(stop)
+    else:
+        raise AssertionError("an open point passed")
+    assert "candidate: 2 compare points open" in capsys.readouterr().out
