@@ -202,8 +202,9 @@ $(ECO_RESULTS)/equiv_final/passed: $(ECO_RESULTS)/equiv_final.inputs
 
 eco-equiv: $(ECO_RESULTS)/equiv/passed $(ECO_RESULTS)/equiv_final/passed
 
-# own checks of the change's layout, as for the frozen one
-ECO_OWN_CHECKS := eco-scan-shift eco-check-vt eco-xprop eco-latency eco-check-floorplan eco-check-m7 eco-check-except
+# own checks of the change's layout, as for the frozen one, and the final netlist proved equal to the patched RTL
+ECO_OWN_CHECKS := eco-scan-shift eco-check-vt eco-xprop eco-latency eco-check-floorplan eco-check-m7 eco-check-except \
+                  eco-equiv
 ECO_REMOVED := $(ECO_REPORTS)/5_1_netlist_removed.rpt $(ECO_REPORTS)/5_2_place_removed.rpt
 ECO_MACRO_MODELS := $(foreach macro,$(MACRO_NAMES),$(ECO_SRC)/rtl/models/$(macro).v)
 
