@@ -2,12 +2,13 @@
 """Prove a netlist of rsd equal to the RTL with eqcheck."""
 
 import argparse
-import json
 import os
 import re
 import shutil
 import subprocess
 import sys
+
+import equiv_account
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 X_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
@@ -78,49 +79,21 @@ def run_job(work, template, libs, golden_x, args, threads, hints):
     return code, verdicts, log_path
 
 
-def check_complete(work):
-    """After a pass: every compare point of both designs compared, none open, one-sided, skipped or let off."""
-    with open(os.path.join(work, "report.json")) as handle:
-        report = json.load(handle)
-    faults = []
-    for design in report["designs"]:
-        points = design["compare_points"]
-        for key in ("one_sided", "open", "agreed_open", "broken", "cell_mismatch", "pass_through"):
-            if points[key]:
-                faults.append(f"{design['role']}: {points[key]} compare points {key}")
-        for key, count in points["skipped"].items():
-            if count:
-                faults.append(f"{design['role']}: {count} compare points skipped ({key})")
-        if design["free_variables"]["one_sided"]:
-            faults.append(f"{design['role']}: {design['free_variables']['one_sided']} one-sided inputs or registers")
-    comparison, counted = report["comparison"], report["counted"]
-    if comparison["compare_points_compared"] != comparison["compare_points_comparable"]:
-        faults.append(f"{comparison['compare_points_compared']} of {comparison['compare_points_comparable']} "
-                      "points compared")
-    if comparison["differences_found"]:
-        faults.append(f"{comparison['differences_found']} differences")
-    if counted["sinks_let_off"] or any(counted["instances_dropped"]) or any(counted["no_source_let_off"]):
-        faults.append(f"let off: sinks {counted['sinks_let_off']}, instances dropped {counted['instances_dropped']}, "
-                      f"no source {counted['no_source_let_off']}")
-    if faults:
-        print("\n".join(faults))
-        sys.exit("equiv: FAILED, the proof is not complete")
-    print(f"equiv: complete: {counted['outputs_compared']} outputs and {counted['box_pins_compared']} macro pins "
-          f"compared, registers {counted['stores'][0]} (RTL) and {counted['stores'][1]} (netlist), none open, "
-          "one-sided, skipped or let off")
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True, help="working folder, below which the inputs are copied")
-    parser.add_argument("--stages", action="append", default=[],
-                        help="a synthesis's stages, as hints (once for each synthesis that the netlist comes from)")
+    parser.add_argument("--stages", help="the synthesis stages, as hints")
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
-    parser.add_argument("--complete", action="store_true",
-                        help="fail unless every compare point was compared, with none open, one-sided or let off")
+    parser.add_argument("--renamed", help="registers that the netlist holds on other cells: two names a line, the "
+                                          "synthesized instance and the netlist's")
+    parser.add_argument("--spare-flops", help="untaken spare flops: the instance and the value that it stores a line")
+    parser.add_argument("--every-point", action="store_true",
+                        help="account for every register and, after a pass, read the report for points left")
     args = parser.parse_args()
+    if args.spare_flops and not args.every_point:
+        parser.error("--spare-flops goes with --every-point")
 
     rtl = env_words("RTL_FILES")
     libs = env_words("LIBS_SS") + env_words("MACRO_LIBS")
@@ -148,10 +121,20 @@ def main():
     else:
         shutil.copyfile(args.netlist, os.path.join(inputs, "net.v"))
     hints = []
-    for index, stages in enumerate(args.stages):
-        folder = "stages" if index == 0 else f"stages_{index}"
-        shutil.copytree(stages, os.path.join(inputs, folder))
-        hints.append(f"in/{folder}")
+    if args.stages:
+        shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+        hints.append("in/stages")
+    folders = [os.path.join(work, hint) for hint in hints]
+    renames = equiv_account.rename_registers(folders, args.renamed) if args.renamed else {}
+
+    # The checker pairs registers through the records but takes no list of those without partner, so they are
+    # accounted for here before the run.
+    tally = None
+    if args.every_point:
+        if not folders:
+            sys.exit("equiv: --every-point wants the synthesis stages")
+        tally = equiv_account.account_registers(inputs, folders, libs, args.spare_flops)
+        tally["renamed"] = len(renames)
 
     # The netlist is first held to every value that an x of the RTL may take. Only where that fails and the findings
     # show such values is it tried again with each x free to match either value, which is the weaker claim.
@@ -176,9 +159,10 @@ def main():
         if code == 0:
             break
     if code != 0:
-        sys.exit(f"equiv: FAILED (exit {code}), see {log_path}")
-    if args.complete:
-        check_complete(work)
+        reason = ", the netlist differs" if code == 1 else ""
+        sys.exit(f"equiv: FAILED{reason} (exit {code}), see {log_path}")
+    if tally:
+        equiv_account.check_report(work, tally)
     print("equiv: PASSED")
 
 
