@@ -30,7 +30,8 @@ COMPACT_FILES := 2_floorplan.def 3_place.def 3_place.v scan_chains.txt 5_route.d
                  6_final.def 6_final.v 6_final.spef 6_final.sdc equiv/passed equiv_place/passed
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-eco compact-final \
-        compact-gds compact-sdc-check compact-equiv compact-design
+        compact-gds compact-sdc-check compact-equiv compact-equiv-final compact-equiv-final-changed-gate \
+        compact-equiv-final-spare-undeclared compact-design
 
 $(addprefix $(COMPACT_RESULTS)/,$(COMPACT_STAGES) $(COMPACT_FILES)): $(ECO_SRC)/files.f FORCE
 	@$(COMPACT_MAKE) $@
@@ -47,6 +48,61 @@ compact-sdc-check: $(COMPACT_RESULTS)/1_synth.v
 	@$(COMPACT_MAKE) sdc-check
 
 compact-equiv: $(COMPACT_RESULTS)/equiv/passed $(COMPACT_RESULTS)/equiv_place/passed
+
+# The tape-out revision's final netlist against the compact RTL, scan held off, with the synthesis's stages as the
+# equivalence checker's guide. The untaken spare flops stay in the netlist and are declared to the runner as
+# constant registers without partner. The rule fails unless every point is proved and every register of the netlist
+# is paired by the synthesis record or declared.
+COMPACT_EQUIV_FINAL = RTL_FILES="$(ECO_RTL_FILES)" RTL_DEFINES="$(COMPACT_DEFINES)" $(EQUIV_RUNNER) --scan \
+                      --every-point --stages $(COMPACT_RESULTS)/synth/stages
+
+$(COMPACT_RESULTS)/equiv_final.inputs: $(COMPACT_RESULTS)/6_final.v FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(COMPACT_RESULTS)/6_final.v tools/equiv.py tools/equiv_account.py tools/equiv.yaml scripts/spare_flops.py,$(TOOL_VERSIONS) $(COMPACT_DEFINES))
+
+$(COMPACT_RESULTS)/equiv_final/passed: $(COMPACT_RESULTS)/equiv_final.inputs
+	python3 scripts/spare_flops.py $(COMPACT_RESULTS)/6_final.v --out $(COMPACT_RESULTS)/spare_flops.txt
+	$(COMPACT_EQUIV_FINAL) --netlist $(COMPACT_RESULTS)/6_final.v --spare-flops $(COMPACT_RESULTS)/spare_flops.txt \
+	  --work $(COMPACT_RESULTS)/equiv_final
+	@touch $@
+
+compact-equiv-final: $(COMPACT_RESULTS)/equiv_final/passed
+
+# The same rule must fail on the netlist with one gate changed, the AND3 before the s_axil_awready buffer made an
+# OR3, and on a list of untaken spare flops that leaves one out.
+COMPACT_CHANGED_GATE := _3726_
+COMPACT_EQUIV_BAD := $(COMPACT_RESULTS)/equiv_bad
+
+compact-equiv-final-changed-gate: $(COMPACT_RESULTS)/equiv_final/passed
+	@mkdir -p $(COMPACT_EQUIV_BAD)
+	sed 's/^ AND3x1_ASAP7_75t_L $(COMPACT_CHANGED_GATE) (/ OR3x1_ASAP7_75t_L $(COMPACT_CHANGED_GATE) (/' \
+	  $(COMPACT_RESULTS)/6_final.v > $(COMPACT_EQUIV_BAD)/6_final_changed.v
+	@if ! grep -q '^ OR3x1_ASAP7_75t_L $(COMPACT_CHANGED_GATE) (' $(COMPACT_EQUIV_BAD)/6_final_changed.v; then \
+	  echo "compact-equiv-final-changed-gate: FAIL, no AND3 $(COMPACT_CHANGED_GATE) in the netlist to change"; exit 1; \
+	fi
+	@if $(COMPACT_EQUIV_FINAL) --netlist $(COMPACT_EQUIV_BAD)/6_final_changed.v \
+	    --spare-flops $(COMPACT_RESULTS)/spare_flops.txt --work $(COMPACT_EQUIV_BAD)/changed_gate \
+	    > $(COMPACT_EQUIV_BAD)/changed_gate.log 2>&1; then \
+	  echo "compact-equiv-final-changed-gate: FAIL, the rule passes a netlist with a changed gate"; exit 1; \
+	elif grep -q '^equiv: FAILED, the netlist differs' $(COMPACT_EQUIV_BAD)/changed_gate.log; then \
+	  echo "compact-equiv-final-changed-gate: PASS, the rule finds the changed gate"; \
+	else \
+	  tail -3 $(COMPACT_EQUIV_BAD)/changed_gate.log; \
+	  echo "compact-equiv-final-changed-gate: FAIL, the rule stops for another reason"; exit 1; \
+	fi
+
+compact-equiv-final-spare-undeclared: $(COMPACT_RESULTS)/equiv_final/passed
+	@mkdir -p $(COMPACT_EQUIV_BAD)
+	grep -v '^#' $(COMPACT_RESULTS)/spare_flops.txt | tail -n +2 > $(COMPACT_EQUIV_BAD)/spare_flops_short.txt
+	@if $(COMPACT_EQUIV_FINAL) --netlist $(COMPACT_RESULTS)/6_final.v \
+	    --spare-flops $(COMPACT_EQUIV_BAD)/spare_flops_short.txt --work $(COMPACT_EQUIV_BAD)/spare_undeclared \
+	    > $(COMPACT_EQUIV_BAD)/spare_undeclared.log 2>&1; then \
+	  echo "compact-equiv-final-spare-undeclared: FAIL, the rule passes with a spare flop left out"; exit 1; \
+	elif grep -q '^equiv: flops without partner that are not declared' $(COMPACT_EQUIV_BAD)/spare_undeclared.log; then \
+	  echo "compact-equiv-final-spare-undeclared: PASS, the rule finds the spare flop left out"; \
+	else \
+	  tail -3 $(COMPACT_EQUIV_BAD)/spare_undeclared.log; \
+	  echo "compact-equiv-final-spare-undeclared: FAIL, the rule stops for another reason"; exit 1; \
+	fi
 
 # The derivative's design description: the patched copy's, with one solver lane for synthesis and the bench
 $(COMPACT_DESIGN_JSON): $(ECO_SRC)/files.f scripts/grade_design.py
@@ -66,7 +122,7 @@ compact-gds: $(COMPACT_RESULTS)/6_final.gds
 # own checks of the derivative
 COMPACT_OWN_CHECKS := compact-scan-shift compact-check-vt compact-xprop compact-latency compact-check-floorplan \
                       compact-check-m7 compact-check-bumps compact-check-hold compact-check-clock-slew \
-                      compact-check-ir-shift
+                      compact-check-ir-shift compact-equiv-final
 
 .PHONY: $(COMPACT_OWN_CHECKS) compact-signoff compact-early compact-signoff-bench compact-layout-image \
         compact-check-floorplan-rsd compact-check-spares-missing compact-review compact-signoff-ir-moved

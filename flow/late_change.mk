@@ -20,17 +20,18 @@ ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) FUNC_SDC=$(ECO_FU
            RTL_FILES="$(ECO_RTL_FILES)"
 
 # Sign-off's reference netlist of a change: the base's synthesized netlist, whose gates the routed database keeps,
-# with the cones of the changed points taken from the resynthesis. It is proved equal to the patched RTL before it
-# takes its name. $(call change_reference,BASE,CHANGE,RTL_FILES,RTL_DEFINES,OUT,MORE) with the result folders of
-# the base and of the change; MORE are further arguments of the script.
+# with the cones of the changed points taken from the resynthesis. It is proved equal to the patched RTL, every
+# point and register accounted for, before it takes its name; the resynthesis's register record guides the proof.
+# $(call change_reference,BASE,CHANGE,RTL_FILES,RTL_DEFINES,OUT,MORE) with the result folders of the base and of
+# the change; MORE are further arguments of the script.
 REFERENCE_SCRIPT := scripts/reference_netlist.py
 
 define change_reference
 @mkdir -p $(dir $(5))
 python3 $(REFERENCE_SCRIPT) --base $(1)/1_synth.v --resynthesis $(2)/1_synth.v --points $(2)/points.txt \
   --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(basename $(5))_unproved.v --report $(basename $(5)).rpt $(6)
-RTL_FILES="$(3)" RTL_DEFINES="$(4)" $(EQUIV_RUNNER) --complete --netlist $(basename $(5))_unproved.v \
-  --stages $(1)/synth/stages --stages $(2)/synth/stages --work $(basename $(5))_equiv
+RTL_FILES="$(3)" RTL_DEFINES="$(4)" $(EQUIV_RUNNER) --every-point --netlist $(basename $(5))_unproved.v \
+  --stages $(2)/synth/stages --work $(basename $(5))_equiv
 mv $(basename $(5))_unproved.v $(5)
 endef
 

@@ -208,29 +208,57 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_fi
 
 metal-gds: $(METAL_RESULTS)/6_final.gds
 
-# The change's final netlist against the patched RTL, with scan held off, by the equivalence checker, as for the late
-# change; the spare flops that the change left are tied off in its copy (scripts/tie_spare_flops.py). It was tried as
-# a stand-in for sign-off's check against the resynthesized netlist (signoff/pending) and ends inconclusive (run
-# metal-equiv-2), so it is not among the own checks.
-$(METAL_RESULTS)/equiv_final.inputs: $(METAL_RESULTS)/6_final.v FORCE
-	$(call stamp,$(METAL_RTL_FILES) $(METAL_RESULTS)/6_final.v scripts/tie_spare_flops.py tools/equiv.py tools/equiv.yaml,$(TOOL_VERSIONS) $(COMPACT_DEFINES))
+# The change's final netlist against the patched RTL, scan held off, with the stages of the patched copy's synthesis
+# as the equivalence checker's guide, as for the late change. The change's four registers sit on spare flops, so
+# their instances in that synthesis's record are renamed to the flops named in the binding report. Without this the
+# checker finds no relation between the registers (run metal-equiv-3). The untaken spare flops stay in the netlist
+# and are declared to the runner as constant registers without partner. The rule fails unless every point is proved
+# and every register of the netlist is paired by the record or declared. It is among the change's own checks.
+METAL_EQUIV_FINAL = RTL_FILES="$(METAL_RTL_FILES)" RTL_DEFINES="$(COMPACT_DEFINES)" $(EQUIV_RUNNER) --scan \
+                    --every-point --stages $(METAL_RESULTS)/synth/stages --renamed $(METAL_RESULTS)/registers_bound.txt
 
+$(METAL_REPORTS)/7_1_bind.rpt: $(METAL_RESULTS)/7_1_bind.odb
+
+$(METAL_RESULTS)/equiv_final.inputs: $(METAL_RESULTS)/6_final.v $(METAL_REPORTS)/7_1_bind.rpt FORCE
+	$(call stamp,$(METAL_RTL_FILES) $(METAL_RESULTS)/6_final.v $(METAL_REPORTS)/7_1_bind.rpt tools/equiv.py tools/equiv_account.py tools/equiv.yaml scripts/spare_flops.py,$(TOOL_VERSIONS) $(COMPACT_DEFINES))
+
+# Flops of the binding report carry a clock in the last column.
 $(METAL_RESULTS)/equiv_final/passed: $(METAL_RESULTS)/equiv_final.inputs
-	python3 scripts/tie_spare_flops.py $(METAL_RESULTS)/6_final.v --out $(METAL_RESULTS)/6_final_tied.v
-	RTL_FILES="$(METAL_RTL_FILES)" RTL_DEFINES="$(COMPACT_DEFINES)" $(EQUIV_RUNNER) --scan \
-	  --netlist $(METAL_RESULTS)/6_final_tied.v --stages $(METAL_RESULTS)/synth/stages --work $(METAL_RESULTS)/equiv_final
+	python3 scripts/spare_flops.py $(METAL_RESULTS)/6_final.v --out $(METAL_RESULTS)/spare_flops.txt
+	awk 'NR > 1 && $$5 != "-" { gsub(/\\/, "", $$1); print $$1, $$3 }' $(METAL_REPORTS)/7_1_bind.rpt \
+	  > $(METAL_RESULTS)/registers_bound.txt
+	$(METAL_EQUIV_FINAL) --netlist $(METAL_RESULTS)/6_final.v --spare-flops $(METAL_RESULTS)/spare_flops.txt \
+	  --work $(METAL_RESULTS)/equiv_final
 	@touch $@
 
 metal-equiv: $(METAL_RESULTS)/equiv/passed $(METAL_RESULTS)/equiv_final/passed
 
+# The same rule must fail with a spare flop that the change took listed as untaken.
+METAL_EQUIV_BAD := $(METAL_RESULTS)/equiv_bad
+
+metal-equiv-final-wrong-spare: $(METAL_RESULTS)/equiv_final/passed
+	@mkdir -p $(METAL_EQUIV_BAD)
+	cp $(METAL_RESULTS)/spare_flops.txt $(METAL_EQUIV_BAD)/spare_flops_wrong.txt
+	echo "$$(head -1 $(METAL_RESULTS)/registers_bound.txt | cut -d' ' -f2) 0" >> $(METAL_EQUIV_BAD)/spare_flops_wrong.txt
+	@if $(METAL_EQUIV_FINAL) --netlist $(METAL_RESULTS)/6_final.v --spare-flops $(METAL_EQUIV_BAD)/spare_flops_wrong.txt \
+	    --work $(METAL_EQUIV_BAD)/wrong_spare > $(METAL_EQUIV_BAD)/wrong_spare.log 2>&1; then \
+	  echo "metal-equiv-final-wrong-spare: FAIL, the rule passes with a taken spare flop declared untaken"; exit 1; \
+	elif grep -q '^equiv: declared spare flops that the synthesis record names' $(METAL_EQUIV_BAD)/wrong_spare.log; then \
+	  echo "metal-equiv-final-wrong-spare: PASS, the rule finds the taken spare flop declared untaken"; \
+	else \
+	  tail -3 $(METAL_EQUIV_BAD)/wrong_spare.log; \
+	  echo "metal-equiv-final-wrong-spare: FAIL, the rule stops for another reason"; exit 1; \
+	fi
+
 # own checks of the change's layout, as for the tape-out revision
 METAL_OWN_CHECKS := metal-unit-tests metal-scan-shift metal-check-vt metal-xprop metal-latency metal-check-floorplan \
-                    metal-check-m7 metal-check-bumps metal-check-hold metal-check-clock-slew metal-check-ir-shift
+                    metal-check-m7 metal-check-bumps metal-check-hold metal-check-clock-slew metal-check-ir-shift \
+                    metal-equiv
 METAL_CHECK_MAKE = $(MAKE) --no-print-directory RESULTS=$(METAL_RESULTS) FUNC_SDC=$(COMPACT_FUNC_SDC) \
                    SHIFT_SDC=$(COMPACT_SHIFT_SDC) SDC_INCLUDES="$(COMPACT_SDC_INCLUDES)" FLOW_SETTINGS=$(COMPACT_SETTINGS)
 METAL_MACRO_MODELS := $(foreach macro,$(MACRO_NAMES),$(METAL_SRC)/rtl/models/$(macro).v)
 
-.PHONY: $(METAL_OWN_CHECKS) metal-signoff metal-signoff-bench metal-equiv
+.PHONY: $(METAL_OWN_CHECKS) metal-signoff metal-signoff-bench metal-equiv metal-equiv-final-wrong-spare
 
 # The chains are the tape-out revision's: a spare flop that the change takes stays where it was on them.
 metal-scan-shift: $(METAL_RESULTS)/6_final.v $(COMPACT_RESULTS)/scan_chains.txt

@@ -177,25 +177,30 @@ def test_reference_refuses_a_point_to_keep_that_it_lacks(tmp_path):
     assert "points to keep not found: ['r9']" in output
 
 
-def test_equivalence_runner_refuses_an_incomplete_proof(tmp_path, capsys):
+def test_equivalence_report_check_refuses_points_left(tmp_path, capsys):
     sys.path.insert(0, os.path.join(ROOT, "tools"))
-    import equiv
-    points = {"one_sided": 0, "open": 0, "agreed_open": 0, "broken": 0, "cell_mismatch": 0, "pass_through": 0,
+    import equiv_account
+    points = {"collected": 10, "open": 0, "agreed_open": 0, "broken": 0, "one_sided": 0, "cell_mismatch": 0,
               "skipped": {"unconnected": 0, "no_driver": 0}}
     design = {"role": "golden", "compare_points": points, "free_variables": {"one_sided": 0}}
-    report = {"designs": [design, dict(design, role="candidate")],
-              "comparison": {"compare_points_compared": 10, "compare_points_comparable": 10, "differences_found": 0},
+    report = {"verdict": "EQUIVALENT", "exit_code": 0, "end": "pass", "hints": "data only. With them: ladder: it served",
+              "designs": [design, dict(design, role="candidate")],
+              "comparison": {"compare_points_compared": 10, "compare_points_comparable": 10, "differences_found": 0,
+                             "sat_result": "UNSAT"},
               "counted": {"outputs_compared": 4, "box_pins_compared": 6, "stores": [3, 3], "sinks_let_off": 0,
-                          "instances_dropped": [0, 0], "no_source_let_off": [False, False]}}
-    (tmp_path / "report.json").write_text(json.dumps(report))
-    equiv.check_complete(str(tmp_path))
-    assert "none open" in capsys.readouterr().out
-    report["designs"][1] = dict(design, role="candidate", compare_points=dict(points, open=2))
-    (tmp_path / "report.json").write_text(json.dumps(report))
-    try:
-        equiv.check_complete(str(tmp_path))
-    except SystemExit as stop:
-        assert "not complete" in str(stop)
-    else:
-        raise AssertionError("an open point passed")
-    assert "candidate: 2 compare points open" in capsys.readouterr().out
+                          "ports_for_bits": 0, "no_source_let_off": [False, False]}}
+    tally = {"paired": 3, "renamed": 0, "spares": 0, "removed": 0, "gates": 0, "latches": 0, "stores": [3, 3]}
+
+    def check(changed):
+        (tmp_path / "report.json").write_text(json.dumps(changed))
+        try:
+            equiv_account.check_report(str(tmp_path), tally)
+        except SystemExit as stop:
+            return str(stop) + capsys.readouterr().out
+        return "passed " + capsys.readouterr().out
+
+    assert check(report).startswith("passed equiv: 10 points proved (4 outputs, 6 macro pins)")
+    left = dict(report, designs=[design, dict(design, role="candidate", compare_points=dict(points, open=2))])
+    assert "candidate: 2 points open" in check(left)
+    assert "the synthesis record did not serve" in check(dict(report, hints="data only. With them: ladder: refused"))
+    assert "the checker counts [3, 4] stores" in check(dict(report, counted=dict(report["counted"], stores=[3, 4])))

@@ -21,7 +21,7 @@ if [ "$code" -eq 0 ] || [ -e "$out" ]; then
   echo "stale: FAIL: the reference with $point left as the base has it passed its proof"
   exit 1
 fi
-if ! grep -q "^equiv: FAILED (exit 1)" "$log"; then
+if ! grep -q "^equiv: FAILED, the netlist differs (exit 1)" "$log"; then
   echo "stale: FAIL: the proof ended without a difference, see $log"
   exit 1
 fi
