@@ -79,30 +79,16 @@ compact-equiv-final-changed-gate: $(COMPACT_RESULTS)/equiv_final/passed
 	@if ! grep -q '^ OR3x1_ASAP7_75t_L $(COMPACT_CHANGED_GATE) (' $(COMPACT_EQUIV_BAD)/6_final_changed.v; then \
 	  echo "compact-equiv-final-changed-gate: FAIL, no AND3 $(COMPACT_CHANGED_GATE) in the netlist to change"; exit 1; \
 	fi
-	@if $(COMPACT_EQUIV_FINAL) --netlist $(COMPACT_EQUIV_BAD)/6_final_changed.v \
-	    --spare-flops $(COMPACT_RESULTS)/spare_flops.txt --work $(COMPACT_EQUIV_BAD)/changed_gate \
-	    > $(COMPACT_EQUIV_BAD)/changed_gate.log 2>&1; then \
-	  echo "compact-equiv-final-changed-gate: FAIL, the rule passes a netlist with a changed gate"; exit 1; \
-	elif grep -q '^equiv: FAILED, the netlist differs' $(COMPACT_EQUIV_BAD)/changed_gate.log; then \
-	  echo "compact-equiv-final-changed-gate: PASS, the rule finds the changed gate"; \
-	else \
-	  tail -3 $(COMPACT_EQUIV_BAD)/changed_gate.log; \
-	  echo "compact-equiv-final-changed-gate: FAIL, the rule stops for another reason"; exit 1; \
-	fi
+	$(MUST_FAIL) $@ "equiv: FAILED, the netlist differs" $(COMPACT_EQUIV_BAD)/changed_gate.log \
+	  env $(COMPACT_EQUIV_FINAL) --netlist $(COMPACT_EQUIV_BAD)/6_final_changed.v \
+	  --spare-flops $(COMPACT_RESULTS)/spare_flops.txt --work $(COMPACT_EQUIV_BAD)/changed_gate
 
 compact-equiv-final-spare-undeclared: $(COMPACT_RESULTS)/equiv_final/passed
 	@mkdir -p $(COMPACT_EQUIV_BAD)
 	grep -v '^#' $(COMPACT_RESULTS)/spare_flops.txt | tail -n +2 > $(COMPACT_EQUIV_BAD)/spare_flops_short.txt
-	@if $(COMPACT_EQUIV_FINAL) --netlist $(COMPACT_RESULTS)/6_final.v \
-	    --spare-flops $(COMPACT_EQUIV_BAD)/spare_flops_short.txt --work $(COMPACT_EQUIV_BAD)/spare_undeclared \
-	    > $(COMPACT_EQUIV_BAD)/spare_undeclared.log 2>&1; then \
-	  echo "compact-equiv-final-spare-undeclared: FAIL, the rule passes with a spare flop left out"; exit 1; \
-	elif grep -q '^equiv: flops without partner that are not declared' $(COMPACT_EQUIV_BAD)/spare_undeclared.log; then \
-	  echo "compact-equiv-final-spare-undeclared: PASS, the rule finds the spare flop left out"; \
-	else \
-	  tail -3 $(COMPACT_EQUIV_BAD)/spare_undeclared.log; \
-	  echo "compact-equiv-final-spare-undeclared: FAIL, the rule stops for another reason"; exit 1; \
-	fi
+	$(MUST_FAIL) $@ "equiv: flops without partner that are not declared" $(COMPACT_EQUIV_BAD)/spare_undeclared.log \
+	  env $(COMPACT_EQUIV_FINAL) --netlist $(COMPACT_RESULTS)/6_final.v \
+	  --spare-flops $(COMPACT_EQUIV_BAD)/spare_flops_short.txt --work $(COMPACT_EQUIV_BAD)/spare_undeclared
 
 # The derivative's design description: the patched copy's, with one solver lane for synthesis and the bench
 $(COMPACT_DESIGN_JSON): $(ECO_SRC)/files.f scripts/grade_design.py

@@ -38,6 +38,9 @@ endef
 # The same steps with one changed register left as the base has it must end in a difference (tests/reference).
 REFERENCE_STALE = bash tests/reference/stale.sh
 
+# a check that must fail on a bad input: $(MUST_FAIL) NAME MESSAGE LOG COMMAND...
+MUST_FAIL = bash tests/must_fail.sh
+
 # The synthesis and equivalence rules of the top Makefile serve the copy in a make of their own, with RESULTS set to
 # the ECO's folder, which must not see the rules below.
 ifneq ($(RESULTS),$(ECO_RESULTS))

@@ -240,15 +240,9 @@ metal-equiv-final-wrong-spare: $(METAL_RESULTS)/equiv_final/passed
 	@mkdir -p $(METAL_EQUIV_BAD)
 	cp $(METAL_RESULTS)/spare_flops.txt $(METAL_EQUIV_BAD)/spare_flops_wrong.txt
 	echo "$$(head -1 $(METAL_RESULTS)/registers_bound.txt | cut -d' ' -f2) 0" >> $(METAL_EQUIV_BAD)/spare_flops_wrong.txt
-	@if $(METAL_EQUIV_FINAL) --netlist $(METAL_RESULTS)/6_final.v --spare-flops $(METAL_EQUIV_BAD)/spare_flops_wrong.txt \
-	    --work $(METAL_EQUIV_BAD)/wrong_spare > $(METAL_EQUIV_BAD)/wrong_spare.log 2>&1; then \
-	  echo "metal-equiv-final-wrong-spare: FAIL, the rule passes with a taken spare flop declared untaken"; exit 1; \
-	elif grep -q '^equiv: declared spare flops that the synthesis record names' $(METAL_EQUIV_BAD)/wrong_spare.log; then \
-	  echo "metal-equiv-final-wrong-spare: PASS, the rule finds the taken spare flop declared untaken"; \
-	else \
-	  tail -3 $(METAL_EQUIV_BAD)/wrong_spare.log; \
-	  echo "metal-equiv-final-wrong-spare: FAIL, the rule stops for another reason"; exit 1; \
-	fi
+	$(MUST_FAIL) $@ "equiv: declared spare flops that the synthesis record names" $(METAL_EQUIV_BAD)/wrong_spare.log \
+	  env $(METAL_EQUIV_FINAL) --netlist $(METAL_RESULTS)/6_final.v --spare-flops $(METAL_EQUIV_BAD)/spare_flops_wrong.txt \
+	  --work $(METAL_EQUIV_BAD)/wrong_spare
 
 # own checks of the change's layout, as for the tape-out revision
 METAL_OWN_CHECKS := metal-unit-tests metal-scan-shift metal-check-vt metal-xprop metal-latency metal-check-floorplan \
