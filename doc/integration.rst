@@ -351,7 +351,6 @@ What the top sees change is timing, in the paths that the new gates join: the AX
 Open points
 -----------
 
-- The ECO's equivalence with its resynthesized netlist is left undecided by sign-off's solver on 212 lane registers. The final netlist is proved equal to the patched RTL by our own check, and sign-off's check against the RTL passes (run record of the late change).
 - The ECO database's new registers hang on new clock buffers at the drivers of five frozen clock nets, which delay the frozen registers' clock by 1.3 to 1.9 ps on average at FF, up to 4.4 ps (run record of the late change at the hold margin). Its hold repair covers this inside the block, at 12 ps on every endpoint.
 - The drop leaves the top 0.82% of the supply and holds only with the bump pattern above, centred within 3 um.
 - The memories have typical views only and no layout (section Memories).

@@ -824,7 +824,7 @@ Rules. No cell is added, removed, moved or resized, fill included. Only connecti
 
 Steps (``flow/metal.mk``), each saving a database:
 
-- Synthesis of the patched RTL at one lane as for the derivative, which is sign-off's reference, and once more with every cell but the spare types barred, for the cones.
+- Synthesis of the patched RTL at one lane as for the derivative, and once more with every cell but the spare types barred, for the cones. Sign-off's reference netlist is the tape-out revision's synthesized netlist with the first synthesis's cones of the changed points (verification notes, section Equivalence of the changes).
 - The equivalence checker lists the points whose function changes between the tape-out revision's synthesized netlist and the mapped one: ``rdata`` bits 0 and 3, ``irq`` and the four new registers. Their cones are built in the layout's terms, reusing layout gates of the same structure or the same values, and the edited netlist is proved equal to the mapped one before the layout is touched, as for the late change.
 - Binding (``flow/metal_change.tcl``). Each gate and flop takes the nearest free spare of its type, a flop also of its clock. A cut tie leaves the spare's inputs. A signal that buffers or pairs of inverters repeat is read from the copy nearest the spare, and copies with wires on V5 and up come last, because a net that gains a pin is routed again. Inputs are read behind their port buffers.
 - Routing (``flow/metal_route.tcl``) in a scratch design read from the DEF. Every net that did not gain or lose a pin is made special, so the router keeps its wires as they are, and blockages cover every free track of M6 and M7, so no new wire reaches V5. The routed nets are spliced back into the DEF, the whole layout is checked against the rules and the layers from V5 up are compared with the tape-out revision's (``scripts/layer_diff.py``).
@@ -865,8 +865,8 @@ Results of the change (run ``signoff-12``, flow figures of run ``metal-8``, whic
    * - static drop at the nominal bumps
      - 2.15% VDD, 2.31% VSS
      - the same
-   * - equivalence with the resynthesized RTL
+   * - equivalence with the reference netlist (sign-off)
      - pass
-     - open: 6 registers of the lane's value units undecided (run ``signoff-12b``; see the run record)
+     - pass (run ``signoff-13``; until release 1.4, against the resynthesis, 6 registers of the lane's value units were left undecided)
 
 The change's new logic came out larger than the some twenty gates expected: synthesis onto five gate types rebuilt the read multiplexer's cones of ``rdata`` bits 0 and 3 and ``irq``, and only 26 of their gates were found in the layout. The control band's and the record queue's groups gave 33 of those gates, so the rest came mostly from the lane's groups north of the reconstruction block, up to 31 um from where the logic belongs (16 um on average), and the read path of ``rdata[3]`` runs through 13 spare gates.

@@ -167,3 +167,75 @@ The bench's register model expects ``ID`` 0x52534403 and four-bit ``IRQ_ENABLE``
 At one lane the fail-log run takes 322,651 cycles (3.5 s in Verilator, against the bench's watchdog of 400,000 cycles). All twelve runs pass on the change at one lane, and the fail-log and short decode runs at two and three lanes. On the tape-out revision's RTL every run fails but ``errors`` and ``records``, which do not read the changed registers; the fail-log run first on ``ID`` (read 52534402, expected 52534403). The unit benches check the register block (``ID``, the four-bit registers, ``irq`` from bit 3 alone), the status block (drops, clears of bit 3 with and without other causes, a drop meeting a clear, resets with bit 3 set) and the fail log's drop output against its cycle model. They pass on the change and fail on the revision's RTL, and 15 of 16 hand-made mutants of the change fail them. The survivor reads the command mask bit straight from its ``cfg_clk`` register instead of its ``core_clk`` copy; that register holds its value for both core cycles of the command, so no input tells the two apart.
 
 Known weakness: where a clear and a drop meet, the rule that the drop wins is checked in the unit bench cycle by cycle, but the top bench cannot tell it from a clear that acts one core cycle later, because it samples everything on ``cfg_clk``. A stand-in of the change in which the clear wins passed the top bench's sweep; the status unit bench catches that mutant. The every-cycle drop stream is checked at one lane only, since at two and three lanes the record port takes the columns in groups.
+
+Equivalence of the changes
+--------------------------
+
+Sign-off's equivalence check compares a database's final netlist with the netlist that its configuration names as synthesized. For the frozen design, the grade and the tape-out revision that is their own synthesis, whose gates the layout keeps. A change keeps its base's gates wherever the function has not changed, so its reference is built the same way: ``scripts/reference_netlist.py`` starts from the base's synthesized netlist (``rsd``'s for the late change, the tape-out revision's for the metal-only change), drives each point that the change's own comparison lists as changed by a copy of the resynthesis's cone, adds the new registers as plain flops under the resynthesis's names and removes the base gates that then drive nothing. Until release 1.4 the reference was the resynthesis itself, which builds the lanes' GF multiply trees in other shapes, and the check's solver left 212 registers of the late change and 6 of the metal-only change undecided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reference
+     - points rewired
+     - registers added
+     - gates added
+     - base gates removed
+   * - late change (``make eco-reference``)
+     - 134
+     - 521
+     - 3,436
+     - 331
+   * - metal-only change (``make metal-reference``)
+     - 3
+     - 4
+     - 105
+     - 13
+
+Each change has a chain of three proofs, and the tape-out revision one of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - late change ``rsd-eco``
+     - metal-only change ``rsd_compact-metal``
+   * - final netlist equal to the reference
+     - sign-off's ``equiv``
+     - sign-off's ``equiv``
+   * - reference equal to the patched RTL
+     - the equivalence checker in the rule of ``build/rsd_eco/reference.v``, before the file takes its name
+     - the same for ``build/rsd_compact_metal/reference.v``, on the RTL with both patch sets
+   * - final netlist equal to the patched RTL
+     - sign-off's ``rtl``, and ``make eco-equiv`` (own check)
+     - sign-off's ``rtl``, and ``make metal-equiv`` (own check)
+
+``make compact-equiv-final`` (own check) proves the tape-out revision's final netlist equal to its RTL.
+
+The equivalence checker's proofs hold scan off (``scan_en`` = 0, ``scan_out`` not compared), relate the registers through the synthesis's register record rather than pair them one by one, and do not look for glitches on clocks and resets, because the block has two clocks. With ``--every-point`` a proof passes only if every compare point was compared and proved, none open, one-sided, skipped or let off, and every flop of the netlist is a register of the record or an untaken spare flop declared with the constant that it loads. The checker itself takes no list of registers without a partner, so the runner checks the declarations. The metal-only change's four new registers sit on spare flops, whose names the binding report gives to the record; without them the checker found no relation between the registers (run ``metal-equiv-3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof (run ``merge-1``)
+     - points proved
+     - registers paired
+     - spare flops declared
+   * - late change's reference
+     - 2,972
+     - 7,052
+     - 0
+   * - metal-only change's reference
+     - 2,972
+     - 4,998
+     - 0
+   * - tape-out revision's final netlist
+     - 2,956
+     - 4,994
+     - 59
+   * - metal-only change's final netlist
+     - 2,956
+     - 4,998 (4 renamed)
+     - 55
+
+Each rule has a test that must see it fail. ``make eco-reference-stale`` and ``metal-reference-stale`` (``tests/reference/stale.sh``) build the reference with ``u_regs.s_axil_rdata[0]`` left as the base has it, and pass only if the proof ends in a difference. ``make compact-equiv-final-changed-gate`` turns the AND3 in front of ``s_axil_awready`` into an OR3, ``compact-equiv-final-spare-undeclared`` leaves one spare flop off the list and ``metal-equiv-final-wrong-spare`` declares a spare flop that the change took. All five failed as they must in run ``merge-1``.

@@ -36,7 +36,7 @@ Runs
 Findings
 --------
 
-Sign-off's equivalence check compares the final netlist with the resynthesized one. The final netlist keeps the frozen gates of the lanes' unchanged cones, which resynthesis built in other shapes, and the check's solver leaves the Forney and error-value registers undecided at its conflict limit: 212 of 7,056 registers at the default time-outs, 20 with ``patience = 4`` and 16 with ``patience = 16`` (17 minutes for this check alone), all in the lanes' error-value and Forney registers. This stands in ``signoff/pending`` as a fault of the tool, with ``make eco-equiv`` and sign-off's ``rtl`` check standing in. We also tried the edited netlist (before placement) as the synthesized netlist, since it keeps the same frozen gates. Then 522 registers differ: the new flops are plain flops there and scan flops in the final netlist, and chain 11's lockup latch is rewired by the stitching. That was dropped.
+Sign-off's equivalence check compares the final netlist with the resynthesized one. The final netlist keeps the frozen gates of the lanes' unchanged cones, which resynthesis built in other shapes, and the check's solver leaves the Forney and error-value registers undecided at its conflict limit: 212 of 7,056 registers at the default time-outs, 20 with ``patience = 4`` and 16 with ``patience = 16`` (17 minutes for this check alone), all in the lanes' error-value and Forney registers. This stands in ``signoff/pending`` as a fault of the tool, with ``make eco-equiv`` and sign-off's ``rtl`` check standing in. We also tried the edited netlist (before placement) as the synthesized netlist, since it keeps the same frozen gates. Then 522 registers differ: the new flops are plain flops there and scan flops in the final netlist, and chain 11's lockup latch is rewired by the stitching. That was dropped. Release 1.4.1 gives sign-off a reference that keeps the frozen synthesized netlist, no scan and no lockup latch, with the changed cones from the resynthesis, and the check then decides every register (run record of the changes' reference netlists).
 
 Only 39 of the 3,429 new cells landed in the three squares that the frozen design kept free. The legalizer puts new cells beside the logic they join, and the area around the status logic was about 14% used. A trial that pulled them into the squares took SS setup to -23.7 ps, because the log's inputs then cross the block, so it was dropped.
 

@@ -297,3 +297,40 @@ Release 1.4 is commit fc3313d, which adds the documents, ``runs/signoff.csv`` an
    * - ``release-rsd-1.4``
      - ``signoff/rsd.toml``
      - SIGNOFF PASS rsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.4.1 runs
+==================
+
+Run ``signoff-13`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit 4ae7215, with the locked limits beside it. It took 129 minutes on 15 cores: the five databases from synthesis to GDS, the two changes' reference netlists with their proofs, sign-off and every own check on each, and ``runs/signoff.csv`` written. Its verdict lines are in ``signoff-13/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - equiv
+     - own checks
+   * - ``rsd``
+     - SIGNOFF PASS, 28 checks
+     - against its synthesized netlist
+     - all passed
+   * - ``rsd-eco``
+     - SIGNOFF PASS, 29 checks
+     - against its reference netlist: 7,056 of 7,056 registers, 158 outputs, 2,780 macro inputs
+     - all passed, ``make eco-equiv`` among them
+   * - ``rsd_1g25``
+     - SIGNOFF PASS, 28 checks
+     - against its synthesized netlist
+     - all passed
+   * - ``rsd_compact`` (tape-out revision)
+     - SIGNOFF PASS, 28 checks
+     - against its synthesized netlist
+     - all passed
+   * - ``rsd_compact-metal``
+     - SIGNOFF PASS, 29 checks, frozen among them
+     - against its reference netlist: 5,048 of 5,048 registers, 158 outputs, 2,780 macro inputs
+     - all passed
+
+The synthesized netlists, final DEFs, final netlists and GDS files of all five are the same, byte for byte, as those of ``signoff-12`` and, for the metal-only change, ``signoff-12b``, and every figure of ``runs/signoff.csv`` is theirs but sign-off's ``synth_cells`` of the two changes, which now counts the reference netlists (56,667 for ``rsd-eco``, 54,548 before; 30,520 for ``rsd_compact-metal``, 30,424 before). The two reference netlists are the same as those of run ``ref-equiv-1``.
+
+Run ``post-13`` is, on the checkout of ``signoff-13`` updated to ead6ab6 and with its build, ``make compact-equiv-final metal-equiv``, the two proofs that became own checks after 4ae7215, with the reference rules and every test that must see a rule fail (6 minutes). Both final netlists were proved, 2,956 points each (4,994 registers paired and 59 spare flops declared on the revision, 4,998 paired with 4 renamed and 55 declared on the change). The reference rules proved the references again under the resynthesis's record and wrote them byte for byte as before, and each of the five tests saw its rule fail.

@@ -156,7 +156,7 @@ Sign-off's equivalence check of the final netlist against the resynthesized patc
      - the equivalence checker on the final netlist against the patched RTL, as for the late change, the untaken spare flops tied off in the second
      - inconclusive: the first stopped at 50 points behind spare flops without a partner, the second found no relation between the registers
 
-None closed it, so the item stands in ``signoff/pending`` as a fault of the tool, with the revision's own synthesis and flow unchanged (the remedies were taken back). Sign-off's ``rtl`` check of the final netlist against the patched RTL passes, and the change's edits were proved equal to the mapped resynthesis before binding.
+None closed it, so the item stands in ``signoff/pending`` as a fault of the tool, with the revision's own synthesis and flow unchanged (the remedies were taken back). Release 1.4.1 closes it with a reference that keeps the revision's synthesized gates, and proves the final netlist equal to the patched RTL once the four registers on spare flops are named in the synthesis's register record (run record of the changes' reference netlists). Sign-off's ``rtl`` check of the final netlist against the patched RTL passes, and the change's edits were proved equal to the mapped resynthesis before binding.
 
 What failed on the way besides the routing: sign-off's electrical check failed ``port_buffers`` on ``metal-7`` (11 inputs read before their port buffers), its design check counted 13 bench runs against the twelve it allows (the new runs now follow the fail-log run in the same simulation), and the back-end unit bench still expected the old ``ID``.
 

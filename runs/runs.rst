@@ -1392,6 +1392,72 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      -
      -
      -
+   * - metal-equiv-3
+     - 4f41b31 (signoff-12's build), rsd_compact-metal
+     - 1
+     - the final netlist against the patched RTL by the old rule (spare flops tied off): inconclusive twice, no relation between the registers, 5,820 points differing, 12 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ref-equiv-1
+     - 3d83ac5 (signoff-12's build), rsd-eco and rsd_compact-metal
+     -
+     - make eco-reference metal-reference, then sign-off's equiv alone on each with the reference netlists: PASS in 58 s and 35 s (the references proved without a guide, the second record refused)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - merge-1
+     - 4edf4e8 (main build, the databases of signoff-12), all five
+     -
+     - the references proved with the resynthesis's record (2,972 points each), make compact-equiv-final (2,956 points, 59 spare flops declared) and metal-equiv (2,956 points, 4 registers renamed, 55 declared) passed; the five tests that must see a rule fail failed as they must
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - mustfail-1
+     - ead6ab6 (main build)
+     -
+     - the three final-netlist tests through tests/must_fail.sh: each rule fails on its bad input
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-13
+     - 4ae7215 (clean checkout), all five
+     -
+     - make signoff SIGNOFF_ARGS=--record, 129 minutes: rsd, rsd-eco, rsd_1g25, rsd_compact and rsd_compact-metal SIGNOFF PASS, every own check passed; databases byte for byte those of signoff-12 and signoff-12b
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - post-13
+     - ead6ab6 (signoff-13's checkout and build), rsd_compact and rsd_compact-metal
+     -
+     - make compact-equiv-final metal-equiv, the reference rules and the five tests that must see a rule fail: all as expected, references byte for byte as before
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -1408,10 +1474,11 @@ Records
 - ``2026-12-25-ir.rst``: where the static drop lay and how the grid changed.
 - ``2026-12-25-signoff-2.rst``: the power grid change and the whole sign-offs that passed (signoff-2 and signoff-3).
 - ``2026-12-25-timing.rst``: the flow's timing against sign-off's and the hold ECO's margin (timing-1 to timing-3, and the rerouting probes reroute-1 to reroute-3, which leave the layout as it was).
-- ``2026-12-25-release.rst``: the release runs, for release 1.0 (signoff-6, release-rsd, release-eco), release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1), release 1.2 (signoff-9, handoff-5, release-rsd-1.2, release-grade-1.2) release 1.2.1 (signoff-10, rebuild-1.2, release-rsd-1.2.1, release-grade-1.2.1) release 1.3 (signoff-11 and the release runs) and release 1.4 (signoff-12, signoff-12b, rebuild-1.3, handoff-7 and the release runs), with the verdict lines in ``signoff-6/``, ``signoff-8/``, ``signoff-9/``, ``signoff-10/``, ``signoff-11/`` and ``signoff-12/``.
+- ``2026-12-25-release.rst``: the release runs, for release 1.0 (signoff-6, release-rsd, release-eco), release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1), release 1.2 (signoff-9, handoff-5, release-rsd-1.2, release-grade-1.2) release 1.2.1 (signoff-10, rebuild-1.2, release-rsd-1.2.1, release-grade-1.2.1) release 1.3 (signoff-11 and the release runs) release 1.4 (signoff-12, signoff-12b, rebuild-1.3, handoff-7 and the release runs) and release 1.4.1 (signoff-13, post-13 and the release runs), with the verdict lines in ``signoff-6/``, ``signoff-8/``, ``signoff-9/``, ``signoff-10/``, ``signoff-11/``, ``signoff-12/`` and ``signoff-13/``.
 - ``2026-12-25-eco.rst``: the late change's ECO stage and its sign-offs (eco-1, eco-2).
 - ``2026-12-25-eco-hold.rst``: the late change at the hold margin: clock buffers on frozen nets, hold repair on every endpoint, and the runs for release 1.1 (eco-3 to eco-7, signoff-7, signoff-8).
 - ``2026-12-25-grade.rst``: the speed grade rsd_1g25 from its first layout to ``grade-12``: hold and the setup floor, the memories' clock lead and the hook buffers, rsd's pins, the east ready inputs, the grid below M8, the testbench at 0.8 ns, and for release 1.2.1 the edge count (edge-1) and sign-off's drop with the bumps moved (ir-moved-1).
 - ``2026-12-26-metal.rst``: the tape-out revision of rsd_compact with spare cells (compact-spares-1 to -4) and the metal-only change on it: the routing runs (metal-1 to metal-8), the spares taken and the equivalence check's remedies (metal-signoff-1 and -2, metal-eq-1 and -2, metal-equiv-1 and -2).
+- ``2026-12-26-reference.rst``: the changes' reference netlists for sign-off's equivalence check and the proofs of the final netlists with spare cells (metal-equiv-3, ref-equiv-1, merge-1, mustfail-1, signoff-13, post-13).
 - ``2026-12-26-compact.rst``: the compact derivative rsd_compact from its first synthesis to ``compact-6``: the outline, the floorplans tried, the clock buffer of the context memory, the east pins and the record queue, the root search's padding, the regions' densities and congestion at global placement, the sign-off and own checks.
 - ``2026-12-25-grid.rst``: the grid's own DRC markers, the top's bump feed, the grid of grid-1 and grid-2, and the grade's drop with the bumps moved (ir-moved-1).

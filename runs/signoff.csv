@@ -30,7 +30,7 @@ rsd-eco,max_delays_ns,3
 rsd-eco,period_ns,1
 rsd-eco,power_mw,149.547
 rsd-eco,setup_slack_ns,0.116369
-rsd-eco,synth_cells,54548
+rsd-eco,synth_cells,56667
 rsd-eco,timed_endpoints,31860
 rsd-eco,wire_length_um,428341
 rsd_1g25,bench_backpressure_segment_cycles,4440
@@ -81,6 +81,6 @@ rsd_compact-metal,max_delays_ns,3
 rsd_compact-metal,period_ns,1
 rsd_compact-metal,power_mw,149.485
 rsd_compact-metal,setup_slack_ns,0.13536
-rsd_compact-metal,synth_cells,30424
+rsd_compact-metal,synth_cells,30520
 rsd_compact-metal,timed_endpoints,23748
 rsd_compact-metal,wire_length_um,236551
