@@ -334,3 +334,29 @@ Run ``signoff-13`` is ``make signoff SIGNOFF_ARGS=--record`` from a clean checko
 The synthesized netlists, final DEFs, final netlists and GDS files of all five are the same, byte for byte, as those of ``signoff-12`` and, for the metal-only change, ``signoff-12b``, and every figure of ``runs/signoff.csv`` is theirs but sign-off's ``synth_cells`` of the two changes, which now counts the reference netlists (56,667 for ``rsd-eco``, 54,548 before; 30,520 for ``rsd_compact-metal``, 30,424 before). The two reference netlists are the same as those of run ``ref-equiv-1``.
 
 Run ``post-13`` is, on the checkout of ``signoff-13`` updated to ead6ab6 and with its build, ``make compact-equiv-final metal-equiv``, the two proofs that became own checks after 4ae7215, with the reference rules and every test that must see a rule fail (6 minutes). Both final netlists were proved, 2,956 points each (4,994 registers paired and 59 spare flops declared on the revision, 4,998 paired with 4 renamed and 55 declared on the change). The reference rules proved the references again under the resynthesis's record and wrote them byte for byte as before, and each of the five tests saw its rule fail.
+
+Release 1.4.1 is commit d0dd287, which adds the documents, ``runs/signoff.csv`` and the verdict lines to ead6ab6, so its databases are those of ``signoff-13``. ``signoff run --release`` on the checkout of ``signoff-13`` updated to d0dd287, with that run's build, ended as follows. The late change and the metal-only change ran side by side with CI (``ci-1.4.1``), the compact derivative and the grade joined as places freed, and the frozen design ran last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - verdict
+   * - ``release-eco-1.4.1``
+     - ``signoff/rsd_eco.toml``
+     - SIGNOFF PASS rsd-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   * - ``release-metal-1.4.1``
+     - ``signoff/rsd_compact_metal.toml``
+     - SIGNOFF PASS rsd_compact-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   * - ``release-compact-1.4.1``
+     - ``signoff/rsd_compact.toml``
+     - SIGNOFF PASS rsd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``release-grade-1.4.1``
+     - ``signoff/rsd_1g25.toml``
+     - SIGNOFF PASS rsd_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``release-rsd-1.4.1``
+     - ``signoff/rsd.toml``
+     - SIGNOFF PASS rsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+These are the first release runs that pass on the two changes.

@@ -1458,6 +1458,72 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      -
      -
      -
+   * - release-eco-1.4.1
+     - d0dd287 (signoff-13's checkout and build), rsd-eco
+     - 3
+     - signoff --release, SIGNOFF PASS, 30 checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-metal-1.4.1
+     - d0dd287 (signoff-13's checkout and build), rsd_compact-metal
+     - 1
+     - signoff --release, SIGNOFF PASS, 30 checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-compact-1.4.1
+     - d0dd287 (signoff-13's checkout and build), rsd_compact
+     - 1
+     - signoff --release, SIGNOFF PASS, 29 checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-grade-1.4.1
+     - d0dd287 (signoff-13's checkout and build), rsd_1g25
+     - 3
+     - signoff --release, SIGNOFF PASS, 29 checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-rsd-1.4.1
+     - d0dd287 (signoff-13's checkout and build), frozen
+     - 3
+     - signoff --release, SIGNOFF PASS, 29 checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-1.4.1
+     - d0dd287 (fresh clone, empty home)
+     -
+     - bash .ci/run: ci: 13 passed, 0 failed, 22 minutes beside four release runs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

@@ -8,7 +8,7 @@ The picture, made by `make layout-image`, shows the routed frozen block of runs 
 
 ## Targets and results
 
-Release 1.4.1 of the block signs off the late change `rsd-eco` and the metal-only change `rsd_compact-metal` on sign-off's equivalence check, the one check that both had left open. Each change's final netlist is now compared with a reference netlist that keeps its base's synthesized gates, as the base levels' own references do: `rsd`'s synthesized netlist for the late change and the tape-out revision's for the metal-only change, with the cones of the points that the change alters taken from the resynthesis of the patched RTL and its new registers added as plain flops (`scripts/reference_netlist.py`; verification notes, section Equivalence of the changes). The equivalence checker proves each reference equal to its patched RTL before sign-off reads it, and the final netlists of the tape-out revision and the metal-only change are proved equal to their RTL as well. No RTL, test patch, constraint, floorplan or layout script changed, and every database is byte for byte as released.
+Release 1.4.1 of the block is commit d0dd287. It signs off the late change `rsd-eco` and the metal-only change `rsd_compact-metal` on sign-off's equivalence check, the one check that both had left open. Each change's final netlist is now compared with a reference netlist that keeps its base's synthesized gates, as the base levels' own references do: `rsd`'s synthesized netlist for the late change and the tape-out revision's for the metal-only change, with the cones of the points that the change alters taken from the resynthesis of the patched RTL and its new registers added as plain flops (`scripts/reference_netlist.py`; verification notes, section Equivalence of the changes). The equivalence checker proves each reference equal to its patched RTL before sign-off reads it, and the final netlists of the tape-out revision and the metal-only change are proved equal to their RTL as well. No RTL, test patch, constraint, floorplan or layout script changed, and every database is byte for byte as released.
 
 Release 1.4 (commit fc3313d) brought the tape-out revision of `rsd_compact` and the metal-only change on it (specification, sections Spare cells and Metal-only change):
 
@@ -21,7 +21,7 @@ Release 1.3 (commit 3590e35) added `rsd_compact`, the derivative with the late c
 
 Release 1.2.1 (commit 9c0fe4e) signed off `rsd_1g25` at its own clock, after the testbench was made to count `core_clk` rising edges rather than divide the simulation time by the period (verification notes, section Cycle count), and measured the grade's drop with the bumps 3 um off in sign-off's own terms (2.76% at worst, run `ir-moved-1`). Release 1.2 (commit 0e7d3b6) added `rsd_1g25`, the block with the late change at 1.25 GHz, a drop-in for `rsd` at the top with other timing views. Release 1.1 (commit 79dfb61) took the late change to the specification's hold margin, and release 1.0 (commit 4339a02) is the frozen design with the late change as an ECO.
 
-Run `signoff-13` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 4ae7215: it rebuilt all five databases from synthesis to GDS and the two changes' reference netlists, ran sign-off and every own check on each, and wrote `runs/signoff.csv`. It took 129 minutes on 15 cores. All five ended in SIGNOFF PASS, with every own check passing: `rsd`, `rsd_1g25` and `rsd_compact` with 28 checks besides the record, which the run wrote, and `rsd-eco` and `rsd_compact-metal` with 29, their frozen checks among them. Sign-off's equivalence check proved all 7,056 registers of the late change and all 5,048 of the metal-only change equal to their references. The synthesized netlists, final DEFs, final netlists and GDS files of all five are byte for byte those of `signoff-12` (the metal-only change's those of `signoff-12b`), so the figures below are theirs. The commits after 4ae7215 add the final-netlist proofs of the tape-out revision and the metal-only change as own checks, which ran on the same build in run `post-13`, and change documents; none touches a database.
+Run `signoff-13` is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 4ae7215: it rebuilt all five databases from synthesis to GDS and the two changes' reference netlists, ran sign-off and every own check on each, and wrote `runs/signoff.csv`. It took 129 minutes on 15 cores. All five ended in SIGNOFF PASS, with every own check passing: `rsd`, `rsd_1g25` and `rsd_compact` with 28 checks besides the record, which the run wrote, and `rsd-eco` and `rsd_compact-metal` with 29, their frozen checks among them. Sign-off's equivalence check proved all 7,056 registers of the late change and all 5,048 of the metal-only change equal to their references. The synthesized netlists, final DEFs, final netlists and GDS files of all five are byte for byte those of `signoff-12` (the metal-only change's those of `signoff-12b`), so the figures below are theirs. The commits after 4ae7215 add the final-netlist proofs of the tape-out revision and the metal-only change as own checks, which ran on the same build in run `post-13`, and change documents; none touches a database. `signoff run --release` on the checkout of `signoff-13` updated to d0dd287, with that run's build, passes on all five: runs `release-rsd-1.4.1` (29 checks), `release-eco-1.4.1` (30), `release-grade-1.4.1` (29), `release-compact-1.4.1` (29) and `release-metal-1.4.1` (30), the record check among them.
 
 | target | limit (`rsd` and ECO; grade and compact where they differ) | frozen design (release 1.0) | late change, ECO (release 1.1) | 1.25 GHz grade `rsd_1g25` (release 1.2.1) | compact tape-out revision `rsd_compact` (release 1.4, run `signoff-13`) | metal-only change `rsd_compact-metal` (release 1.4, run `signoff-13`) |
 |---|---|---|---|---|---|---|
@@ -90,7 +90,7 @@ The change of run `signoff-12` (`make metal-layout-image`): the spare groups lef
 
 ## Build and test
 
-The test command is `make ci`. It runs the reference model's and the checks' tests, the unit benches, the sign-off groups lock, design, bench and mutants, sign-off's testbench runs of the grade at 0.8 ns, of the compact derivative at one lane (with its extra runs at two and three lanes) and of the metal-only change with both test patches, the change's register, status and fail-log unit benches, the layout flow through global placement, a proof that the placed netlist with its scan chains equals the RTL, the early sign-off on the placed design, the floorplan and scan checks, the grade's early sign-off on its placed design, and the compact derivative's early sign-off and floorplan check on its placed design, with the same check required to fail on `rsd`'s settings and without the control band's spare cells. It took 17 minutes on 4c78c57 in a fresh clone with an empty HOME, beside a whole sign-off run (`ci: 13 passed, 0 failed`).
+The test command is `make ci`. It runs the reference model's and the checks' tests, the unit benches, the sign-off groups lock, design, bench and mutants, sign-off's testbench runs of the grade at 0.8 ns, of the compact derivative at one lane (with its extra runs at two and three lanes) and of the metal-only change with both test patches, the change's register, status and fail-log unit benches, the layout flow through global placement, a proof that the placed netlist with its scan chains equals the RTL, the early sign-off on the placed design, the floorplan and scan checks, the grade's early sign-off on its placed design, and the compact derivative's early sign-off and floorplan check on its placed design, with the same check required to fail on `rsd`'s settings and without the control band's spare cells. It took 22 minutes on d0dd287 in a fresh clone with an empty HOME, beside four release sign-off runs (`ci: 13 passed, 0 failed`, run `ci-1.4.1`).
 
 `make` rebuilds every result from the committed files into `build/`: the five databases (`build/rsd`, `build/rsd_eco`, `build/rsd_1g25`, `build/rsd_compact`, `build/rsd_compact_metal`), their hand-off views and the pictures. `make final` runs `rsd`'s layout to the extracted database, `make eco-gds` the ECO's, `make grade-final` the grade's, `make compact-gds` the compact tape-out revision's and `make metal-gds` the metal-only change's, and `make signoff` runs the whole sign-off and the project's own checks on all five; `make metal-check-abstract` after `make handoff` compares the change's abstract with the revision's. `make eco-reference` and `make metal-reference` write and prove the changes' reference netlists, and `make eco-equiv`, `make compact-equiv-final` and `make metal-equiv` prove the final netlists equal to their RTL; `make eco-reference-stale`, `metal-reference-stale`, `compact-equiv-final-changed-gate`, `compact-equiv-final-spare-undeclared` and `metal-equiv-final-wrong-spare` must see those rules fail on a bad input. Release 1.3 builds from a checkout of 3590e35, release 1.2.1 from 9c0fe4e, release 1.2 from 0e7d3b6, release 1.1 from 79dfb61 and release 1.0 from 4339a02, each with `make signoff`; `make bench-edge-count` compares the testbench's cycle count with release 1.2's. The top make runs its targets one at a time, also under `-j`.
 
