@@ -90,18 +90,24 @@ check-floorplan: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def $(RESULTS)/sc
 check-m7: $(RESULTS)/6_final.def
 	python3 scripts/check_m7.py $(RESULTS)/6_final.def --lef $(TECH_LEF)
 
-# picture of the routed block for the documents, with a strip of M7 where the signal nets use it most
+# picture of the routed block for the documents, with a strip of M7 where the signal nets use it most, and a small
+# copy of the block alone for the README
 IMAGE_RESOLUTION := 0.2
+IMAGE_SMALL_WIDTH := 600
 
 $(RESULTS)/layout.inputs: $(RESULTS)/6_final.odb FORCE
-	$(call stamp,$(RESULTS)/6_final.def flow/image.tcl scripts/layout_image.py,$(PLATFORM_DIR) $(IMAGE_RESOLUTION))
+	$(call stamp,$(RESULTS)/6_final.def flow/image.tcl scripts/layout_image.py,$(PLATFORM_DIR) $(IMAGE_RESOLUTION) $(IMAGE_SMALL_WIDTH))
 
 $(RESULTS)/layout.png: $(RESULTS)/layout.inputs
 	area="$$(python3 scripts/layout_image.py window $(RESULTS)/6_final.def)"; \
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=$(RESULTS)/layout_block.png \
+	  IMAGE_PLAIN_FILE=$(RESULTS)/layout_plain.png \
 	  IMAGE_DETAIL_FILE=$(RESULTS)/layout_m7.png IMAGE_DETAIL_AREA="$$area" IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) \
 	  openroad -exit -no_splash -gui flow/image.tcl 2>&1 | tee $(RESULTS)/image.log
 	python3 scripts/layout_image.py stack $(RESULTS)/layout_block.png $(RESULTS)/layout_m7.png --out $@
+	python3 scripts/layout_image.py shrink $(RESULTS)/layout_plain.png --width $(IMAGE_SMALL_WIDTH) \
+	  --out $(RESULTS)/layout_small.png
 
 layout-image: $(RESULTS)/layout.png
 	cp $(RESULTS)/layout.png doc/layout.png
+	cp $(RESULTS)/layout_small.png doc/layout_small.png

@@ -121,6 +121,24 @@ foreach entry [spread_labels $group_labels 7.0 16.0 [expr {$die_height - 2.0}]] 
   gui::add_label $x $y $label "center" "white" 18
 }
 
+gui::set_display_controls {Misc/Instances/Names} visible false
+gui::set_display_controls {Misc/Scale bar} visible true
+proc save_block {file} {
+  global die_width die_height
+  save_image -resolution $::env(IMAGE_RESOLUTION) -area [list 0 0 $die_width $die_height] \
+    -display_option {{Layers/*} false} \
+    -display_option {{Layers/M7} true} \
+    -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} \
+    -display_option {{Instances/Physical/*} false} \
+    $file
+}
+
+# block alone, for the small copy on the front page
+if {[info exists ::env(IMAGE_PLAIN_FILE)]} {
+  save_block $::env(IMAGE_PLAIN_FILE)
+}
+
 # M7 strip: the window is picked where the signal nets use M7 most
 set detail [split $::env(IMAGE_DETAIL_AREA)]
 lassign $detail x0 y0 x1 y1
@@ -129,15 +147,7 @@ foreach {xa ya xb yb} [list $x0 $y0 $x1 $y0 $x1 $y0 $x1 $y1 $x1 $y1 $x0 $y1 $x0 
 }
 gui::add_label [expr {($x0 + $x1) / 2.0}] [expr {$y1 + 3.0}] "M7 strip below" "center" "white" 14
 
-gui::set_display_controls {Misc/Instances/Names} visible false
-gui::set_display_controls {Misc/Scale bar} visible true
-save_image -resolution $::env(IMAGE_RESOLUTION) -area [list 0 0 $die_width $die_height] \
-  -display_option {{Layers/*} false} \
-  -display_option {{Layers/M7} true} \
-  -display_option {{Nets/Power} false} \
-  -display_option {{Nets/Ground} false} \
-  -display_option {{Instances/Physical/*} false} \
-  $::env(IMAGE_FILE)
+save_block $::env(IMAGE_FILE)
 
 gui::clear_labels
 gui::clear_rulers

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Helpers of the layout picture: the M7 strip's window, and stacking the block and the strip into one PNG."""
+"""Helpers of the layout picture: the M7 strip's window, stacking the block and the strip into one PNG, and a small copy."""
 
 import argparse
 import re
@@ -112,6 +112,47 @@ def stack(paths, out, gap):
     write_png(out, width, rows)
 
 
+def resample(values, size):
+    """Area average of a list of pixel rows or values onto size cells: each cell takes the mean of the span it covers."""
+    scale = len(values) / size
+    cells = []
+    for cell in range(size):
+        start = cell * scale
+        end = start + scale
+        parts = []
+        position = int(start)
+        while position < end - 1e-9:
+            weight = min(position + 1, end) - max(position, start)
+            parts.append((weight, values[position]))
+            position += 1
+        cells.append(parts)
+    return cells
+
+
+def shrink(path, out, width):
+    source_width, rows = read_png(path)
+    if width >= source_width:
+        raise SystemExit(f"layout_image: {path} is {source_width} px wide, not more than {width}")
+    height = round(len(rows) * width / source_width)
+    columns = resample(list(range(source_width)), width)
+    narrow = []
+    for row in rows:
+        line = bytearray()
+        for parts in columns:
+            for channel in range(3):
+                total = sum(weight * row[3 * index + channel] for weight, index in parts)
+                line.append(min(255, round(total * width / source_width)))
+        narrow.append(line)
+    small = []
+    for parts in resample(narrow, height):
+        line = bytearray()
+        for byte in range(3 * width):
+            total = sum(weight * row[byte] for weight, row in parts)
+            line.append(min(255, round(total * height / len(rows))))
+        small.append(line)
+    write_png(out, width, small)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -123,11 +164,17 @@ def main():
     join.add_argument("images", nargs="+")
     join.add_argument("--out", required=True)
     join.add_argument("--gap", type=int, default=8)
+    small = commands.add_parser("shrink", help="scale a PNG file down to a width, by area average")
+    small.add_argument("image")
+    small.add_argument("--out", required=True)
+    small.add_argument("--width", type=int, required=True)
     args = parser.parse_args()
     if args.command == "window":
         print(" ".join(f"{value:g}" for value in m7_window(args.def_file, args.width, args.height)))
-    else:
+    elif args.command == "stack":
         stack(args.images, args.out, args.gap)
+    else:
+        shrink(args.image, args.out, args.width)
     return 0
 
 
