@@ -38,6 +38,7 @@ OWN_CHECK_LINES = [
     re.compile(r"^  unit \w+ "),
     re.compile(r"^[a-z]+-signoff: "),
     re.compile(r"^signoff: "),
+    re.compile(r"^FIGURE \w+ "),
 ]
 LEVEL_HEADER = re.compile(r"^signoff \S+: (\S+) \(")
 
