@@ -237,7 +237,12 @@ Routing over the block
 
 Signals inside the block use M1 to M7. Every third M7 track is kept free from the block's own wiring: the M7 tracks start at x = 0.016 um from the die's left edge with a pitch of 0.064 um, and the tracks of index 0, 3, 6 and so on are reserved, at x = 0.016 + 0.192 k um for k = 0 to 1101 (1,102 tracks). The abstract leaves a channel of 0.096 um centred on each, a 0.032 um wire and its 0.032 um spacing on either side, over the full height of the die, and blocks M7 between them. M1 to M6, M8 and M9 are blocked over the whole die, apart from the supply pins on M9.
 
-The top's buses can therefore cross the block north to south on M7, one wire of minimum width on each reserved track. The block's origin must sit on the top's M7 grid (a multiple of 0.064 um from the top's track offset), so that its tracks are the top's. Orientations N and FS keep the reserved tracks where they are. FN and S mirror them to x = 211.448 - 0.192 k, which lies off the M7 grid, because the die is not a whole number of M7 pitches wide.
+The top's buses can therefore cross the block north to south on M7, one wire of minimum width on each reserved track.
+
+.. figure:: layout.png
+   :alt: Routed rsd with a strip of M7
+
+   The routed ``rsd`` of run ``signoff-13`` (``make layout-image``), the same byte for byte since run ``signoff-4``: the 16 syndrome macros in four columns (A0, A1, B0, B1) west of centre with the accumulator slices in the channels between them, the context memory at the top of the last column, the three solver lanes in colour in the centre, the four reconstruction macros (R0 to R3) near the east edge with the record queue between them, and the status and register logic at the north edge. M7 signal wiring is pink. The strip below is a 10 x 2.5 um window of M7 where the signal nets use it most. Wires run on two of every three tracks, and the dim lines are the blockages that keep every third track free for the top's buses. The block's origin must sit on the top's M7 grid (a multiple of 0.064 um from the top's track offset), so that its tracks are the top's. Orientations N and FS keep the reserved tracks where they are. FN and S mirror them to x = 211.448 - 0.192 k, which lies off the M7 grid, because the die is not a whole number of M7 pitches wide.
 
 Power
 -----
@@ -292,6 +297,11 @@ The grade draws about 186 mW at the workload, 1.25 times ``rsd``'s 148.6 mW. Sig
 
 ``make handoff`` builds the grade's views into ``build/rsd_1g25/handoff/``, beside those of the two other databases.
 
+.. figure:: layout_rsd_1g25.png
+   :alt: Routed rsd_1g25
+
+   The routed grade (``make grade-layout-image``, database of run ``signoff-13``, the same byte for byte since run ``signoff-9``), with ``rsd``'s floorplan. What the grade changes in ``rsd``'s flow is in ``flow/rsd_1g25.tcl`` and the run record of the speed grade: hold repaired to 12 ps with a 40 ps setup floor, the memories' write pins held by an 85 ps clock lead from three delay cells ahead of the register tree and a buffer of its own for each memory hook, the pins copied from ``rsd``'s floorplan, more padding in the root search, and M5 straps at 0.576 um over the memories and a second set of core M5 straps from x 12 to 126 um for the drop with the bumps 3 um off. M8, M9 and the bumps are ``rsd``'s.
+
 Compact derivative rsd_compact
 ------------------------------
 
@@ -329,7 +339,7 @@ Die and pins. The die is 161.568 x 136.620 um (22,073.4 um², 64.2% of ``rsd``'s
 
 The supply pins are the M9 straps over the core's height, as in ``rsd``, at the same 2.688 um repeat for each net. Every third M7 track is reserved as in ``rsd``, counted from the die's first M7 track: 842 of its 2,525 M7 tracks. The die is not a whole number of M7 pitches wide either, so orientations N and FS keep the reserved tracks on the top's grid.
 
-Bumps and drop. Each rail keeps ``rsd``'s 50 um lattice, the two 25 um apart, with 16 um pads, but the lattices are measured from the die's edges: VDD at (30.784 + 50i, 30.81 + 50j) um and VSS at (5.784 + 50i, 5.81 + 50j) um from the lower-left corner, placed within 3 um of these positions. No rail's band from an edge to its nearest bump row or column is deeper than 30.81 um (``rsd``: 31.3 um). At the workload the block draws 149.2 mW (sign-off), the memories about 135 mW of it. Sign-off reads a static drop of 2.23% (15.6 mV) on VDD and 2.31% (16.1 mV) on VSS at the nominal bumps, which leaves the top 0.69% (4.8 mV at TT) of the 3% budget. Our own analysis with the pattern shifted by 3 um in each diagonal direction reads at worst 2.34% on VDD and 2.86% (20.0 mV) on VSS, with the pattern moved by (+3, −3) um, at the context memory (``make compact-check-ir-shift``), so the 3 um tolerance holds, with 0.14% of the supply to spare. Sign-off's own drop check with every bump point moved by 3 um in each diagonal direction (``make compact-signoff-ir-moved``, run ``compact-ir-moved-1``) reads at worst 2.22% (15.5 mV) on VDD and 2.51% (17.6 mV) on VSS, both with the pattern moved by (+3, −3) um, the latter at the context memory.
+Bumps and drop. Each rail keeps ``rsd``'s 50 um lattice, the two 25 um apart, with 16 um pads, but the lattices are measured from the die's edges: VDD at (30.784 + 50i, 30.81 + 50j) um and VSS at (5.784 + 50i, 5.81 + 50j) um from the lower-left corner, placed within 3 um of these positions. No rail's band from an edge to its nearest bump row or column is deeper than 30.81 um (``rsd``: 31.3 um). At the workload the block draws 149.2 mW (sign-off), the memories about 135 mW of it. Sign-off reads a static drop of 2.23% (15.6 mV) on VDD and 2.31% (16.1 mV) on VSS at the nominal bumps, which leaves the top 0.69% (4.8 mV at TT) of the 3% budget. Our own analysis with the pattern shifted by 3 um in each diagonal direction reads at worst 2.34% on VDD and 2.86% (20.0 mV) on VSS, with the pattern moved by (+3, −3) um, at the context memory (``make compact-check-ir-shift``), so the 3 um tolerance holds, with 0.14% of the supply to spare. Sign-off's own drop check with every bump point moved by 3 um in each diagonal direction (``make compact-signoff-ir-moved``, run ``compact-ir-moved-1``) reads at worst 2.22% (15.5 mV) on VDD and 2.51% (17.6 mV) on VSS, both with the pattern moved by (+3, −3) um, the latter at the context memory. These figures are of release 1.3's layout. On the tape-out revision, whose spares and hold repair changed the placement, our own analysis reads 2.865% (20.06 mV) on VSS at worst, again with the pattern moved by (+3, −3) um at the context memory, which leaves 0.135% of the supply, and 2.866% on the metal-only change, which leaves 0.134% (``make compact-check-ir-shift`` and its metal-only twin in run ``signoff-13``). Sign-off's drop at the nominal bumps is 2.31% on both.
 
 Timing. The block has ``rsd``'s clocks and port budgets, and its timing models were written one corner a session, as ``rsd``'s. They give a ``core_clk`` latency of 234.4, 169.2 and 133.4 ps at SS, TT and FF (``cfg_clk`` 244.2, 169.2 and 128.8 ps), from which the port budgets count; the top's registers that talk to the block must be clocked at about that arrival. The ``core_clk`` minimum period is 825.5 ps at SS, and ``rec_valid``'s clock-to-output 353.4 ps at SS at 3 fF, nominal, within 0.3% of the block's own report times the derate. The views check found the models 3 to 4% under the block's own report on ``rec_valid`` when the record queue stood 20 to 60 um from its pins (runs ``compact-handoff-1`` and ``-2``), so the record queue is held beside its pins. The page output's drain logic lies in the reconstruction channel, 10 to 45 um from the ``m_axis`` pins, and the check compares only ``rec_valid``, so the models' clock-to-output arcs of ``m_axis_*`` may read a few percent early at the top; they have 273.7 ps at worst of setup inside the block against the 450 ps outside.
 
@@ -338,6 +348,11 @@ Decode time. One lane decodes a segment's 2,048 columns one a cycle, so the page
 What the block leaves the top: the supply from the bumps down, within the budget above; the bump pattern within 3 um; M7 on the reserved tracks; and nothing else above or around the block, which has no keep-out of its own beyond its outline.
 
 ``make handoff`` builds the derivative's views into ``build/rsd_compact/handoff/``, named ``rsd`` like the others, from its own settings (``HANDOFF_EXTRA``'s sixth field), and the views check passes on them.
+
+.. figure:: layout_rsd_compact.png
+   :alt: Routed rsd_compact
+
+   The routed tape-out revision (``make compact-layout-image``, database of run ``signoff-13``, the same byte for byte since run ``signoff-12``): the syndrome columns as in ``rsd`` but filling the core's height, the context memory at the top of the last column, the one lane in yellow in the strip east of the columns and in a band north of the reconstruction block, the reconstruction macros (R0 to R3) in the south-east corner against the east edge, the record queue in the north-east corner beside its pins, and the status and register logic north of the reconstruction block. The small grey clusters are the spare groups (``flow/spares.tcl``, settings in ``flow/rsd_compact.tcl``). What the derivative changes in ``rsd``'s flow is in ``flow/rsd_compact.tcl``, ``flow/floorplan_compact.tcl`` and the run record of the compact derivative: the fixed die and its derivation, the reconstruction block in the corner, the lane's region, the page output and record pins north of the block, the record queue's region, three sites of padding in the root search, a BUFx24 for the context memory's clock, hold repaired to 12 ps and to 16 ps in the control band and the record queue, and the bumps measured from the die's edges. ``make compact-review`` gives the regions' densities at global placement, a congestion map and the bin under each spare.
 
 Metal-only change rsd_compact-metal
 -----------------------------------
@@ -348,16 +363,22 @@ Metal-only change rsd_compact-metal
 
 What the top sees change is timing, in the paths that the new gates join: the AXI4-Lite address inputs and read data and ``irq``. The scan chains are the revision's, four spare flops taken where they stood. ``make handoff`` (run ``handoff-7``, on the build of ``signoff-12``) writes the change's views as it writes the revision's, and the views check passes on both and on the three other databases. The change's abstract equals the revision's by content, size, pins with their shapes and obstructions (``make metal-check-abstract``; the writer orders the supply pins otherwise). Of the timing models only the arcs that the views check compares were held against each other: ``rec_valid``'s clock-to-output at SS reads 358.1 ps on the change and 357.9 ps on the revision, and ``rec_ready``'s setup 30.2 and 30.4 ps. A top that moves from the revision to the change takes the change's own models.
 
+.. figure:: layout_rsd_compact_metal.png
+   :alt: rsd_compact-metal
+
+   The metal-only change (``make metal-layout-image``, database of run ``signoff-13``, the same byte for byte since run ``signoff-12``): the spare groups left in red, the spares taken in grey, and the 181 nets routed again in magenta, north of the reconstruction block. The RTL and test changes are patches in ``eco/metal`` (described in ``eco/README.rst``). ``flow/metal.mk`` takes the change from the revision's final database through synthesis onto the spare types, binding, routing in a scratch design with every other net held and blockages over the free M6 and M7 tracks, and a hold step with spare delay cells. ``signoff/rsd_compact_metal.toml`` signs it off to the derivative's locked limits with a ``[frozen]`` table on the revision's DEF, and its reference for sign-off's equivalence check is the revision's synthesized netlist with the changed cones (``make metal-reference``). The run record of the metal-only change gives the spares taken by type and region and the routing runs that failed.
+
 Open points
 -----------
 
-- The ECO database's new registers hang on new clock buffers at the drivers of five frozen clock nets, which delay the frozen registers' clock by 1.3 to 1.9 ps on average at FF, up to 4.4 ps (run record of the late change at the hold margin). Its hold repair covers this inside the block, at 12 ps on every endpoint.
+- The ECO database's new registers hang on new clock buffers at the drivers of five frozen clock nets, which delay the frozen registers' clock by 1.3 to 1.9 ps on average at FF, up to 4.4 ps, partly through coupling to new wires (run record of the late change at the hold margin). Its hold repair covers this inside the block, at 12 ps on every endpoint, with 343 delay cells.
 - The drop leaves the top 0.82% of the supply and holds only with the bump pattern above, centred within 3 um.
 - The memories have typical views only and no layout (section Memories).
+- Sign-off's DRC samples 75 of the die's 374 windows, and the grid breaks rules of the kit's deck that sign-off does not judge (specification, section Power grid and routing).
 - Hold at FF is +10.3 ps inside the block (``signoff-4``), which the hold repair sets at 11 ps to leave about 6 ps for flat timing at the top (specification, section Timing). A flat analysis at the top that reads the block's wires or clock differently can show small misses there, which the models cannot show.
 - The timing models cover the functional mode only. The shift mode is in ``rsd_shift.sdc`` and needs flat timing at the top.
 - The three SPEF files are equal, because the kit has one set of extraction rules. No corner of wire variation is modelled beyond the 5% derate.
 - The views check compares one output (``rec_valid``) and one input (``rec_ready``) against the block's own reports at each corner. For every other port it checks only that the model has its clock, its arcs or a listed reason for having none.
 - The router's own extraction reads 9% more wire capacitance than sign-off's on this layout. The views, the final stage, the hold ECO and the late change's routing stage all extract the routed DEF as sign-off does, so the flow's own final figures rest on the same parasitics as sign-off's (runs table, head note).
 - The grade leaves the top 0.45% of the supply at its nominal bumps, and 0.24% on VDD with the bumps 3 um off in the worst direction, in sign-off's own reading (section Speed grade rsd_1g25).
-- The compact derivative leaves the top 0.14% of the supply on VSS with its bumps 3 um off in the worst direction, in our own analysis, and its page output's clock-to-output arcs are not compared with the block's own report (section Compact derivative rsd_compact).
+- The compact derivative's tape-out revision and its metal-only change leave the top 0.135% and 0.134% of the supply on VSS with their bumps 3 um off in the worst direction, in our own analysis (run ``signoff-13``, 0.14% on release 1.3's layout), and its page output's clock-to-output arcs are not compared with the block's own report (section Compact derivative rsd_compact).

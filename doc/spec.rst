@@ -282,6 +282,8 @@ The top must feed the block from flip-chip bumps over it, in this pattern:
 
 Sign-off feeds each rail at points every 2 um along the M9 straps under its pads, and reads 2.16% on VDD and 1.97% on VSS (run grid-2). Shifted by 3 um in x and y, the pattern kept our own analysis of the drop under 2.7%, and 6 um took it to 3.3%. Fed only at the ends of its M9 straps, as by a top with no bumps over the block, the grid drops 9.7% (run ir-6), so side feeding is not enough.
 
+Sign-off's DRC runs the kit's deck on a sample of 75 of the die's 374 windows. The grid breaks rules of the deck that sign-off does not judge and that stock blocks break too (run record of the grid, run ``grid-2``). ``V7.M8.AUX.2`` marks every V7 of the M6-to-M9 stacks (3,854 markers in the windows), because the deck wants each V7 as wide as its M8 in x while the kit's only V7 is a 32 nm square, and a wider one would need an M7 landing wider than the reservation allows. ``V5.M6.AUX.2`` rose from 7,388 to 8,481 markers with the wider memory straps, and ``V4.M5.AUX.2`` stays below the first layout's count. ``M8.W.2`` and the crossings without a via are gone.
+
 Timing
 ------
 
@@ -373,6 +375,8 @@ The log is a ring of 16 entries with a head and a count. Firmware reads ``FAIL_S
 Where it goes. The root flags and f are present in the lane's error-value stages, and L is computed in its locator. The frozen synthesis removed L's pipeline registers because nothing read them, so the ECO brings back about 40 flops in the lanes to carry it. The count of the four root points and the compare with L + f sit in lane stage 9, beside the error values, so the column latency stays at 12 cycles. A σ_L = 0 column cannot be found by the count alone: the lane keeps σ scaled by its denominator, which is zero there, so Ψ is zero and every page below n would count as a root. The locator therefore gets a second flag that tells σ_L = 0 apart from 2L > N, and the lane logs a column on that flag or on a short count. The context number joins the tag in each parameter copy of the solver, loaded while the copy is free, so the entry names the stripe. The log is a module of its own, ``rsd_fail_log``, beside ``rsd_status`` on ``core_clk``. It registers the lanes' flags once before it writes, which keeps the record FIFO's late advance signal off the entry enables and still leaves each entry present a cycle before its record can first be offered. ``rsd_regs`` reads the log through the synchronous path that it uses for the counters.
 
 Physical plan. The frozen design reserves the address window 0x100 to 0x17F, which reads zero there, and leaves about 3% of the core free around ``rsd_records``, the lanes' output stage and ``rsd_status`` (three squares of 18.3 um, 1,007 um² in all). The ECO keeps the outline, pins and macro placement, places new cells in free space with every existing cell locked, and stitches the new flops onto the ends of all 16 chains, so the chains stay within 10% of each other. On the chain that ends with the ``cfg_clk`` flops, the new ``core_clk`` flops go ahead of its lockup latch and the new ``cfg_clk`` flops after the last ``cfg_clk`` flop. The change adds about 520 flops: 384 for the entries, 17 for head, count and dropped counter, about 100 for the lanes' flags, the context bits of the parameter copies and the event stages into ``rsd_status``, and a few for the release command. That is about 33 a chain on chains of 407 to 408, and 300 to 350 um² of cells, which is more than the north square holds at legal density but fits with the area around it, which is about 14% used. All chains start and end at the south edge, so taking each one to the north square and back adds about 6 mm of scan wire in all. Shift runs at 100 MHz, so this costs no timing, only routing.
+
+The squares stayed mostly empty. The legalizer puts new cells beside the logic they join, so only 39 of release 1.0's 3,429 new cells (run ``eco-2``) and 42 of release 1.1's 4,148 landed in them. A trial that pulled the new cells into the squares took setup at SS from +51.5 ps to −23.7 ps, because the log's inputs then cross the block, so it was dropped (run records of the late change and of the late change at the hold margin).
 
 Timing of the change. The new flops get copies of the leaf clock buffers that stand nearest to them. A copy, or a copy of its parent where several copies share one, hangs on the existing clock net that feeds the buffer it copies. Placed where the buffer it copies stands, it would add its input and a wire across the block to that net: four of them on the lanes' root net delayed the lane registers' clock by 3.5 ps on average at FF, and up to 6 ps. So each existing clock net keeps exactly one new buffer, placed at the net's driver, and where several would share a net one of them takes all their loads, a ``BUFx24_ASAP7_75t_L`` above 16 loads. The new flops then sit as deep in the tree as the existing ones. A buffer in front of them would have used a smaller input, but it put the fail log's chain-end flops, which are port registers through ``scan_out``, 51 ps after the mean port register at SS, over the 50 ps port skew limit. With the merged buffers the existing registers' clock moves by 1.9 ps on average in the lanes and 1.3 ps elsewhere. What is left comes from the 2.7 fF inputs at the drivers and from new wires that run beside existing clock wires, and the hold repair below covers it. New logic reads existing signals through a buffer of its own at the nearest existing pin, so an existing net gains one input at most.
 
@@ -869,4 +873,6 @@ Results of the change (run ``signoff-12``, flow figures of run ``metal-8``, whic
      - pass
      - pass (run ``signoff-13``; until release 1.4, against the resynthesis, 6 registers of the lane's value units were left undecided)
 
-The change's new logic came out larger than the some twenty gates expected: synthesis onto five gate types rebuilt the read multiplexer's cones of ``rdata`` bits 0 and 3 and ``irq``, and only 26 of their gates were found in the layout. The control band's and the record queue's groups gave 33 of those gates, so the rest came mostly from the lane's groups north of the reconstruction block, up to 31 um from where the logic belongs (16 um on average), and the read path of ``rdata[3]`` runs through 13 spare gates.
+The change's new logic came out larger than the some twenty gates expected: synthesis onto five gate types rebuilt the read multiplexer's cones of ``rdata`` bits 0 and 3 and ``irq``, and only 26 of their gates were found in the layout. The control band's and the record queue's groups gave 33 of those gates, and the rest came mostly from the lane's groups north of the reconstruction block, up to 31 um from where the logic belongs (16 um on average), and the read path of ``rdata[3]`` runs through 13 spare gates. The change took 21 gates and 3 flops from the control band's groups and 12 gates from the record queue's, every NOR2 and AO22 of the record queue among them (run record of the metal-only change).
+
+The change's new wires are not kept at a distance from the clock nets, which were held and routed as they were. The hold check reads no loss beyond the revision's +11.8 ps at FF (runs ``signoff-12b`` and ``signoff-13``).

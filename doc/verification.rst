@@ -212,7 +212,7 @@ Each change has a chain of three proofs, and the tape-out revision one of its ow
 
 ``make compact-equiv-final`` (own check) proves the tape-out revision's final netlist equal to its RTL.
 
-The equivalence checker's proofs hold scan off (``scan_en`` = 0, ``scan_out`` not compared), relate the registers through the synthesis's register record rather than pair them one by one, and do not look for glitches on clocks and resets, because the block has two clocks. With ``--every-point`` a proof passes only if every compare point was compared and proved, none open, one-sided, skipped or let off, and every flop of the netlist is a register of the record or an untaken spare flop declared with the constant that it loads. The checker itself takes no list of registers without a partner, so the runner checks the declarations. The metal-only change's four new registers sit on spare flops, whose names the binding report gives to the record; without them the checker found no relation between the registers (run ``metal-equiv-3``).
+The equivalence checker's proofs hold scan off (``scan_en`` = 0, ``scan_out`` not compared), relate the registers through the synthesis's register record rather than pair them one by one, and do not look for glitches on clocks and resets, because the block has two clocks. With ``--every-point`` a proof passes only if every compare point was compared and proved, none open, one-sided, skipped or let off, and every flop of the netlist is a register of the record or an untaken spare flop declared with the constant that it loads. The checker itself takes no list of registers without a partner, so the runner checks the declarations, and the checker's own list of registers that it left without a partner is not read back. The metal-only change's four new registers sit on spare flops, whose names the binding report gives to the record; without them the checker found no relation between the registers (run ``metal-equiv-3``).
 
 .. list-table::
    :header-rows: 1

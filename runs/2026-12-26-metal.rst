@@ -127,7 +127,7 @@ Spares taken in ``metal-8``, by region and type:
      - 1 BUF
      - 1
 
-The lane's groups in the band north of the reconstruction block are the nearest after the control band's and the record queue's, which the 96 gates exhaust. Masks changed: M1 to M5 and V1 to V4 (``reports/7_3_hold_layers.tsv``); V5 to M9 and the base layers are the revision's.
+Each gate took the nearest free spare of its type, and for 65 of them that was in the lane's groups north of the reconstruction block or elsewhere, although the control band kept free spares of every type. Of the record queue's spares every NOR2 and AO22 was taken. Masks changed: M1 to M5 and V1 to V4 (``reports/7_3_hold_layers.tsv``); V5 to M9 and the base layers are the revision's.
 
 Equivalence
 -----------

@@ -1524,6 +1524,17 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      -
      -
      -
+   * - image-small-1
+     - 149942e, copies of signoff-13's databases
+     - 3
+     - make layout-image grade-layout-image compact-layout-image metal-layout-image: doc/layout_small.png 600 x 461 px, 350 kB; doc/layout.png and the three other levels' pictures byte for byte as committed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
