@@ -17,10 +17,10 @@ Dates are those of the release commits. A sign-off run made with ``SIGNOFF_ARGS=
      - sign-off run
      - release runs
    * - 1.4.2
-     - the commit that adds these notes
+     - 401abed
      - 2026-12-26
      - ``signoff-13`` (release 1.4.1's)
-     - in the release record, made after the release commit
+     - ``release-eco-1.4.2``, ``release-metal-1.4.2``, ``release-compact-1.4.2``, ``release-grade-1.4.2``, ``release-rsd-1.4.2``
    * - 1.4.1
      - d0dd287
      - 2026-12-26
@@ -106,11 +106,37 @@ Release 1.4.1 (d0dd287) signs off the late change and the metal-only change with
 Release 1.4.2
 -------------
 
-This release changes documents only, and no database, lock file, constraint or check. The README became a short front page with one small picture of ``rsd``, these notes took the release history from it, and the pictures of ``rsd_1g25``, ``rsd_compact`` and ``rsd_compact-metal`` moved to their sections of the integration notes. ``make layout-image`` writes the small picture as a second output, and the picture of ``rsd`` with the M7 strip and those of the other levels come out byte for byte as before (run ``image-small-1``). ``scripts/run_excerpt.py`` writes excerpts of a sign-off run's reports and of the own checks' results, and ``runs/signoff-13/figures.txt`` and ``runs/signoff-13/own_checks.txt`` now back the figures that the documents quote from run ``signoff-13``.
+Release 1.4.2 is commit 401abed. It changes documents only, and no database, lock file, constraint or check. The README became a short front page with one small picture of ``rsd``, these notes took the release history from it, and the pictures of ``rsd_1g25``, ``rsd_compact`` and ``rsd_compact-metal`` moved to their sections of the integration notes. ``make layout-image`` writes the small picture as a second output, and the picture of ``rsd`` with the M7 strip and those of the other levels come out byte for byte as before (run ``image-small-1``). ``scripts/run_excerpt.py`` writes excerpts of a sign-off run's reports and of the own checks' results, and ``runs/signoff-13/figures.txt`` and ``runs/signoff-13/own_checks.txt`` now back the figures that the documents quote from run ``signoff-13``.
 
 Reading the documents against those excerpts corrected a few figures. The cell limit of ``rsd`` and the ECO is the 96,000 planned in the locked limits (twice the estimate of 48,000), which the README had given as the estimate. With the bumps 3 um off our own analysis leaves 0.135% of the supply on VSS on the tape-out revision (2.865%, run ``signoff-13``) and 0.134% on the metal-only change (2.866%), where the README had 2.87% and 0.13% for both and the integration notes release 1.3's 0.14%. The metal-only change took 21 gates from the control band's spares and 12 from the record queue's, which the README and the run record of the change had called used up. The spare cells are 2.03% of the cells placed before them, not of the placed cells.
 
-The databases, and so every figure, are those of release 1.4.1 and run ``signoff-13``. What is open is as in release 1.4.1, and the README lists it with the section that explains each point. To build it, run ``make signoff`` on a checkout of its commit. The release runs are ``signoff run --release`` on the checkout of ``signoff-13`` updated to the release commit, with that run's build (release record).
+The databases, and so every figure, are those of release 1.4.1 and run ``signoff-13``. What is open is as in release 1.4.1, and the README lists it with the section that explains each point. To build it, run ``make signoff`` on a checkout of 401abed.
+
+The release runs are ``signoff run --release`` on the checkout of ``signoff-13`` updated to 401abed, with that run's build (release record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - release run
+     - release verdict
+   * - ``rsd``
+     - ``release-rsd-1.4.2``
+     - PASS, 29 checks
+   * - ``rsd-eco``
+     - ``release-eco-1.4.2``
+     - PASS, 30 checks
+   * - ``rsd_1g25``
+     - ``release-grade-1.4.2``
+     - PASS, 29 checks
+   * - ``rsd_compact``
+     - ``release-compact-1.4.2``
+     - PASS, 29 checks
+   * - ``rsd_compact-metal``
+     - ``release-metal-1.4.2``
+     - PASS, 30 checks
+
+CI run ``ci-1.4.2`` on a fresh clone of 401abed with an empty HOME ended in ``ci: 13 passed, 0 failed`` after 27 minutes, beside two of the release runs.
 
 Release 1.4.1
 -------------

@@ -360,3 +360,38 @@ Release 1.4.1 is commit d0dd287, which adds the documents, ``runs/signoff.csv`` 
      - SIGNOFF PASS rsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 These are the first release runs that pass on the two changes.
+
+Release 1.4.2 runs
+==================
+
+Release 1.4.2 is commit 401abed. It changes documents, the small picture's output of ``make layout-image`` and the script that writes the run excerpts in ``runs/signoff-13/``, and no input of a database, so its databases are those of ``signoff-13``. ``signoff run --release`` on the checkout of ``signoff-13`` updated to 401abed, with that run's build, ended as follows. The late change and the metal-only change ran side by side with CI (``ci-1.4.2``), the compact derivative followed, and the grade and the frozen design ran last, side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - minutes
+     - verdict
+   * - ``release-eco-1.4.2``
+     - ``signoff/rsd_eco.toml``
+     - 34
+     - SIGNOFF PASS rsd-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   * - ``release-metal-1.4.2``
+     - ``signoff/rsd_compact_metal.toml``
+     - 27
+     - SIGNOFF PASS rsd_compact-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   * - ``release-compact-1.4.2``
+     - ``signoff/rsd_compact.toml``
+     - 10
+     - SIGNOFF PASS rsd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``release-grade-1.4.2``
+     - ``signoff/rsd_1g25.toml``
+     - 28
+     - SIGNOFF PASS rsd_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``release-rsd-1.4.2``
+     - ``signoff/rsd.toml``
+     - 28
+     - SIGNOFF PASS rsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI run ``ci-1.4.2`` (``bash .ci/run`` in a fresh clone of 401abed with an empty HOME) ended in ``ci: 13 passed, 0 failed`` after 27 minutes.

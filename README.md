@@ -16,7 +16,7 @@ The routed `rsd`, drawn by `make layout-image` from the database of run `signoff
 
 ## Targets and results
 
-The figures are those of release 1.4.1, commit d0dd287, from its sign-off run `signoff-13` unless a cell names another run, and excerpts of that run's reports are in `runs/signoff-13/`. All five levels ended in SIGNOFF PASS with every own check passing, and `signoff run --release` at d0dd287 passed on each. The final-netlist proofs of the compact levels became own checks after that run and passed on its build in run `post-13`. Release 1.4.2 changes documents only and keeps those databases and figures (release notes). Limits are the specification's.
+The figures are those of release 1.4.1, commit d0dd287, from its sign-off run `signoff-13` unless a cell names another run, and excerpts of that run's reports are in `runs/signoff-13/`. All five levels ended in SIGNOFF PASS with every own check passing, and `signoff run --release` at d0dd287 passed on each. The final-netlist proofs of the compact levels became own checks after that run and passed on its build in run `post-13`. Release 1.4.2, commit 401abed, changes documents only and keeps those databases and figures, and its release runs passed on all five levels (release notes, section Release 1.4.2). Limits are the specification's.
 
 | target | limit | `rsd` | `rsd-eco` | `rsd_1g25` | `rsd_compact` | `rsd_compact-metal` |
 |---|---|---|---|---|---|---|
@@ -62,7 +62,7 @@ The grade's bench runs are at its 0.8 ns clock and the compact levels' at one la
 
 ## Build and test
 
-The test command is `make ci`. It runs the model's and the checks' tests and the unit benches, sign-off's lock, design, bench, coverage and mutant checks on `rsd` and its testbench runs on the grade, the compact derivative and the metal-only change, and the layout flow of `rsd`, the grade and the compact derivative through global placement with a proof of the placed netlist, early sign-off and the floorplan checks. It took 22 minutes on d0dd287 in a fresh clone with an empty HOME (run `ci-1.4.1`).
+The test command is `make ci`. It runs the model's and the checks' tests and the unit benches, sign-off's lock, design, bench, coverage and mutant checks on `rsd` and its testbench runs on the grade, the compact derivative and the metal-only change, and the layout flow of `rsd`, the grade and the compact derivative through global placement with a proof of the placed netlist, early sign-off and the floorplan checks. It took 27 minutes on 401abed in a fresh clone with an empty HOME (`ci: 13 passed, 0 failed`, run `ci-1.4.2`).
 
 `make` rebuilds every result from the committed files into `build/`, `make signoff` runs sign-off and the own checks on all five levels, and `make handoff` writes the views for chip integration. Each make include in `flow/` describes its targets, and the release notes say how to build each release. The commits after release 1.4.1 (d0dd287) change documents only, apart from the small picture's output of `make layout-image` and the script of the run excerpts. No database, lock file or check changed.
 
