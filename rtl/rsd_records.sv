@@ -3,8 +3,10 @@
 // Every cycle of lane results that holds a record, or ends a segment, is pushed as one group into a
 // short FIFO. A serializer takes the head group into its own register and hands its records on in
 // lane order, lower page first, to the port register and its skid buffer. The solver advances only
-// while the FIFO has room for the group it may push next. Once the last group of a segment is taken
-// apart and none of its records is left in the port registers, the segment is flushed.
+// while the FIFO has room for the group it may push next. Each parameter copy counts the records of
+// its segment that are pushed and not yet transferred, and notes when the segment's last group is
+// pushed. Once both say so, the segment is flushed, whatever records of other segments, or a failed
+// segment's record, are still queued ahead of its own.
 
 module rsd_records
   import rsd_pkg::*;
@@ -52,7 +54,7 @@ module rsd_records
 
   typedef struct packed {
     logic                  seg;
-    logic                  last;
+    logic                  own;
     logic [6:0]            tag;
     logic [10:0]           column;
     logic [SLOTS-1:0][14:0] slot;
@@ -69,6 +71,7 @@ module rsd_records
     lane_last = 1'b0;
     lane_any = 1'b0;
     group_in.seg = lane_seg;
+    group_in.own = 1'b1;
     group_in.tag = seg_tag[lane_seg];
     group_in.column = lane_column[0];
     for (int i = 0; i < LANES; i++) begin
@@ -92,9 +95,7 @@ module rsd_records
       lane_any = lane_any | low.valid | high.valid;
       lane_last = lane_last | (lane_valid[i] & (lane_column[i] == 11'(COLUMNS - 1)));
     end
-    group_in.last = lane_last;
-
-    // The failed-segment record goes in while the lanes are empty.
+    // The failed-segment record goes in while the lanes are empty. It belongs to no parameter copy.
     if (fail_push) begin
       group_in = '0;
       group_in.tag = fail_tag;
@@ -151,7 +152,6 @@ module rsd_records
   logic             up_ready;
   slot_t            picked;
   logic [10:0]      picked_column;
-  logic [1:0]       flush_wait;
 
   always_comb begin
     pick = '0;
@@ -197,7 +197,9 @@ module rsd_records
   logic [31:0] skid_data;
   logic        skid_valid;
   logic        skid_seg;
+  logic        skid_own;
   logic        out_seg;
+  logic        out_own;
   logic [31:0] up_data;
   logic        out_free;
 
@@ -221,37 +223,70 @@ module rsd_records
     if (out_free) begin
       rec_data <= skid_valid ? skid_data : up_data;
       out_seg <= skid_valid ? skid_seg : current.seg;
+      out_own <= skid_valid ? skid_own : current.own;
     end
     if (~out_free & take_record) begin
       skid_data <= up_data;
       skid_seg <= current.seg;
+      skid_own <= current.own;
     end
   end
 
   // segment flush
-  logic [1:0] flush_ready;
+  // A copy's count holds its segment's records in the FIFO, the serializer and the port registers:
+  // at most DEPTH + 1 groups and the two port registers.
+  localparam int COUNT_BITS = $clog2((DEPTH + 1) * SLOTS + 3);
+
+  logic [$clog2(SLOTS + 1)-1:0] push_records;
+  logic                         rec_taken;
+  logic [1:0][COUNT_BITS-1:0]   seg_records;
+  logic [1:0]                   seg_last;
+  logic [1:0]                   flush_ready;
+
+  always_comb begin
+    push_records = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      push_records = push_records + ($clog2(SLOTS + 1))'(group_in.slot[j][14]);
+    end
+  end
+
+  assign rec_taken = rec_valid & rec_ready & out_own;
 
   for (genvar s = 0; s < 2; s++) begin : g_flush
-    assign flush_ready[s] = flush_wait[s] & ~(rec_valid & (out_seg == 1'(s))) & ~(skid_valid & (skid_seg == 1'(s)));
+    logic own_push;
+    logic own_taken;
+
+    assign own_push = group_push & ~fail_push & (lane_seg == 1'(s));
+    assign own_taken = rec_taken & (out_seg == 1'(s));
+    assign flush_ready[s] = seg_last[s] & (seg_records[s] == '0);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        seg_records[s] <= '0;
+      end else begin
+        seg_records[s] <= seg_records[s] + (own_push ? COUNT_BITS'(push_records) : '0)
+                          - COUNT_BITS'(own_taken);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      flush_wait <= '0;
+      seg_last <= '0;
       flush <= 1'b0;
       flush_seg <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (current_done & current.last & (current.seg == 1'(s))) begin
-          flush_wait[s] <= 1'b1;
+        if (group_push & ~fail_push & lane_last & (lane_seg == 1'(s))) begin
+          seg_last[s] <= 1'b1;
         end
       end
       flush <= |flush_ready;
       flush_seg <= ~flush_ready[0];
       if (flush_ready[0]) begin
-        flush_wait[0] <= 1'b0;
+        seg_last[0] <= 1'b0;
       end else if (flush_ready[1]) begin
-        flush_wait[1] <= 1'b0;
+        seg_last[1] <= 1'b0;
       end
     end
   end
