@@ -15,10 +15,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-# The memories have only a typical view, so their delays get 10% either way in place of 5%.
+# The memories have only a typical view, so their delays get 10% either way in place of 5%, and their setup and hold
+# checks 10% more each (specification, sections Memories and Memory paths).
 foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro]
 }
 
 # mode
