@@ -17,7 +17,8 @@ COMPACT_DEFINES := RSD_LANES=1
 
 COMPACT_MAKE = $(MAKE) --no-print-directory RESULTS=$(COMPACT_RESULTS) FUNC_SDC=$(COMPACT_FUNC_SDC) \
                SHIFT_SDC=$(COMPACT_SHIFT_SDC) SDC_INCLUDES="$(COMPACT_SDC_INCLUDES)" FLOW_SETTINGS=$(COMPACT_SETTINGS) \
-               FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl POST_GLOBAL_PLACE_TCL=flow/global_place_def.tcl \
+               FLOORPLAN_SCRIPT=flow/floorplan_compact.tcl PRE_GLOBAL_PLACE_TCL=flow/solver_padding.tcl \
+               POST_GLOBAL_PLACE_TCL=flow/global_place_def.tcl \
                SPARE_CELLS_TCL=flow/spares.tcl \
                RTL_FILES="$(ECO_RTL_FILES)" RTL_DEFINES="$(COMPACT_DEFINES)"
 

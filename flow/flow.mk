@@ -29,18 +29,20 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.inputs
 	$(LAYOUT_ENV) $(PNR) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(RESULTS)/2_floorplan.log
 	python3 scripts/check_m7.py --supply-only $(RESULTS)/2_floorplan.def --lef $(TECH_LEF) | tee -a $(RESULTS)/2_floorplan.log
 
-# A derivative can name a script that runs after global placement (POST_GLOBAL_PLACE_TCL), such as one that writes
-# the placement for the review of its regions.
+# A derivative can name a script that runs before global placement (PRE_GLOBAL_PLACE_TCL), such as one that pads
+# cells, and one that runs after it (POST_GLOBAL_PLACE_TCL), such as one that writes the placement for the review of
+# its regions.
+PRE_GLOBAL_PLACE_TCL ?=
 POST_GLOBAL_PLACE_TCL ?=
 # A tape-out revision names the script that makes its spare cells (SPARE_CELLS_TCL), which runs after global
 # placement and before the scan chains are stitched.
 SPARE_CELLS_TCL ?=
 
 $(RESULTS)/3_place.inputs: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan.tcl $(POST_GLOBAL_PLACE_TCL) $(SPARE_CELLS_TCL),$(LAYOUT_SETTINGS))
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan.tcl $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(SPARE_CELLS_TCL),$(LAYOUT_SETTINGS))
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_place.inputs
-	$(LAYOUT_ENV) POST_GLOBAL_PLACE_TCL=$(POST_GLOBAL_PLACE_TCL) SPARE_CELLS_TCL=$(SPARE_CELLS_TCL) $(PNR) flow/place.tcl 2>&1 | tee $(RESULTS)/3_place.log
+	$(LAYOUT_ENV) PRE_GLOBAL_PLACE_TCL=$(PRE_GLOBAL_PLACE_TCL) POST_GLOBAL_PLACE_TCL=$(POST_GLOBAL_PLACE_TCL) SPARE_CELLS_TCL=$(SPARE_CELLS_TCL) $(PNR) flow/place.tcl 2>&1 | tee $(RESULTS)/3_place.log
 
 $(RESULTS)/4_cts.inputs: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$(RESULTS)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan.tcl,$(LAYOUT_SETTINGS))

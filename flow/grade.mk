@@ -16,7 +16,7 @@ GRADE_DESIGN_JSON := $(GRADE_RESULTS)/design.json
 GRADE_PIN_REFERENCE := $(RESULTS)/2_floorplan.def
 GRADE_MAKE = $(MAKE) --no-print-directory RESULTS=$(GRADE_RESULTS) FUNC_SDC=$(GRADE_FUNC_SDC) \
              SHIFT_SDC=$(GRADE_SHIFT_SDC) SDC_INCLUDES="$(GRADE_SDC_INCLUDES)" FLOW_SETTINGS=$(GRADE_SETTINGS) \
-             PIN_REFERENCE_DEF=$(GRADE_PIN_REFERENCE) RTL_FILES="$(ECO_RTL_FILES)"
+             PIN_REFERENCE_DEF=$(GRADE_PIN_REFERENCE) PRE_GLOBAL_PLACE_TCL=flow/solver_padding.tcl RTL_FILES="$(ECO_RTL_FILES)"
 
 # The rules of rsd serve the grade in a make of their own, with RESULTS set to the grade's folder, which must not
 # see the rules below.
