@@ -67,3 +67,32 @@ check-hold:
 	done
 	python3 scripts/check_hold.py $(strip $(HOLD_TABLES)) --modes $(CHECK_MODES) --margin $(HOLD_MIN_PS) \
 	  --out $(CHECK_REPORTS)/hold_ff.tsv $(addprefix --unit ,$(HOLD_UNITS))
+
+# Skew between the core_clk and cfg_clk pins that the crossings allow, each way, at SS and FF in both modes
+# (integration notes, section Clocks and resets). CROSS_CLOCK_MIN_PS is the skew that the notes allow.
+CROSS_CLOCK_CORNERS := ss ff
+CROSS_CLOCK_MIN_PS ?= 0
+CROSS_CLOCK_NAME ?= $(DESIGN)
+CROSS_CLOCK_TABLES = $(foreach corner,$(CROSS_CLOCK_CORNERS),$(foreach mode,$(CHECK_MODES),\
+                       $(CHECK_REPORTS)/cross_clock_$(corner)_$(mode).tsv))
+
+.PHONY: check-cross-clock
+check-cross-clock:
+	@test -f $(RESULTS)/6_final.odb && test -f $(RESULTS)/6_final.spef || \
+	  { echo "check-cross-clock: FAIL, 6_final.odb or 6_final.spef missing in $(RESULTS)"; exit 1; }
+	@mkdir -p $(CHECK_REPORTS)
+	@rm -f $(CROSS_CLOCK_TABLES)
+	@for corner in $(CROSS_CLOCK_CORNERS); do \
+	  for mode in $(CHECK_MODES); do \
+	    sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	    log=$(CHECK_REPORTS)/cross_clock_$${corner}_$$mode.log; \
+	    echo "check-cross-clock: $$corner $$mode ($$sdc)"; \
+	    if ! $(CHECK_ENV) SDC_FILE=$$sdc CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	        $(PNR) flow/cross_clock.tcl > $$log 2>&1; then \
+	      tail -5 $$log; echo "check-cross-clock: FAIL, the $$corner $$mode session stopped, see $$log"; exit 1; \
+	    fi; \
+	  done; \
+	done
+	python3 scripts/cross_clock.py $(strip $(CROSS_CLOCK_TABLES)) --corners $(CROSS_CLOCK_CORNERS) \
+	  --modes $(CHECK_MODES) --name $(CROSS_CLOCK_NAME) --min-ps $(CROSS_CLOCK_MIN_PS) \
+	  --out $(CHECK_REPORTS)/cross_clock.tsv

@@ -109,7 +109,7 @@ compact-gds: $(COMPACT_RESULTS)/6_final.gds
 # own checks of the derivative
 COMPACT_OWN_CHECKS := compact-scan-shift compact-check-vt compact-xprop compact-latency compact-check-floorplan \
                       compact-check-m7 compact-check-bumps compact-check-hold compact-check-clock-slew \
-                      compact-check-ir-shift compact-equiv-final
+                      compact-check-ir-shift compact-equiv-final compact-check-cross-clock
 
 .PHONY: $(COMPACT_OWN_CHECKS) compact-signoff compact-early compact-signoff-bench compact-layout-image \
         compact-check-floorplan-rsd compact-check-spares-missing compact-review compact-signoff-ir-moved
@@ -179,6 +179,9 @@ compact-check-hold: $(COMPACT_RESULTS)/6_final.odb
 
 compact-check-clock-slew: $(COMPACT_RESULTS)/6_final.odb
 	@$(COMPACT_MAKE) check-clock-slew
+
+compact-check-cross-clock: $(COMPACT_RESULTS)/6_final.odb
+	@$(COMPACT_MAKE) check-cross-clock CROSS_CLOCK_NAME=rsd_compact
 
 compact-check-ir-shift: $(COMPACT_RESULTS)/6_final.odb
 	@$(COMPACT_MAKE) check-ir-shift IR_BUMP_ORIGIN=edges

@@ -63,7 +63,8 @@ grade-gds: $(GRADE_RESULTS)/6_final.gds
 
 # own checks of the grade
 GRADE_OWN_CHECKS := grade-scan-shift grade-check-vt grade-xprop grade-latency grade-check-floorplan grade-check-m7 \
-                    grade-check-bumps grade-check-drop-in grade-check-hold grade-check-clock-slew grade-check-ir-shift
+                    grade-check-bumps grade-check-drop-in grade-check-hold grade-check-clock-slew grade-check-ir-shift \
+                    grade-check-cross-clock
 GRADE_MACRO_MW := fakeregfile_128x64=5.0 fakeregfile_64x64=5.0 fakeram_256x64=3.75
 
 .PHONY: $(GRADE_OWN_CHECKS) grade-signoff grade-early grade-signoff-bench grade-signoff-ir-moved grade-layout-image
@@ -107,6 +108,9 @@ grade-check-hold: $(GRADE_RESULTS)/6_final.odb
 
 grade-check-clock-slew: $(GRADE_RESULTS)/6_final.odb
 	@$(GRADE_MAKE) check-clock-slew
+
+grade-check-cross-clock: $(GRADE_RESULTS)/6_final.odb
+	@$(GRADE_MAKE) check-cross-clock CROSS_CLOCK_NAME=rsd_1g25
 
 grade-check-ir-shift: $(GRADE_RESULTS)/6_final.odb
 	@$(GRADE_MAKE) check-ir-shift IR_MACRO_MW="$(GRADE_MACRO_MW)"

@@ -208,7 +208,7 @@ eco-equiv: $(ECO_RESULTS)/equiv/passed $(ECO_RESULTS)/equiv_final/passed
 
 # own checks of the change's layout, as for the frozen one, and the final netlist proved equal to the patched RTL
 ECO_OWN_CHECKS := eco-scan-shift eco-check-vt eco-xprop eco-latency eco-check-floorplan eco-check-m7 eco-check-except \
-                  eco-equiv
+                  eco-equiv eco-check-cross-clock
 ECO_REMOVED := $(ECO_REPORTS)/5_1_netlist_removed.rpt $(ECO_REPORTS)/5_2_place_removed.rpt
 ECO_MACRO_MODELS := $(foreach macro,$(MACRO_NAMES),$(ECO_SRC)/rtl/models/$(macro).v)
 
@@ -237,6 +237,9 @@ eco-check-floorplan: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/scan_chains.txt $
 
 eco-check-m7: $(ECO_RESULTS)/6_final.def
 	python3 scripts/check_m7.py $(ECO_RESULTS)/6_final.def --lef $(TECH_LEF)
+
+eco-check-cross-clock: $(ECO_RESULTS)/6_final.odb
+	@$(ECO_MAKE) check-cross-clock CROSS_CLOCK_NAME=rsd-eco
 
 # The [frozen] except list of the sign-off configuration names exactly the frozen cells that the steps removed.
 # make eco-except prints the list to paste there after a change of the patches or of the frozen layout.

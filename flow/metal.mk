@@ -247,7 +247,7 @@ metal-equiv-final-wrong-spare: $(METAL_RESULTS)/equiv_final/passed
 # own checks of the change's layout, as for the tape-out revision
 METAL_OWN_CHECKS := metal-unit-tests metal-scan-shift metal-check-vt metal-xprop metal-latency metal-check-floorplan \
                     metal-check-m7 metal-check-bumps metal-check-hold metal-check-clock-slew metal-check-ir-shift \
-                    metal-equiv
+                    metal-equiv metal-check-cross-clock
 METAL_CHECK_MAKE = $(MAKE) --no-print-directory RESULTS=$(METAL_RESULTS) FUNC_SDC=$(COMPACT_FUNC_SDC) \
                    SHIFT_SDC=$(COMPACT_SHIFT_SDC) SDC_INCLUDES="$(COMPACT_SDC_INCLUDES)" FLOW_SETTINGS=$(COMPACT_SETTINGS)
 METAL_MACRO_MODELS := $(foreach macro,$(MACRO_NAMES),$(METAL_SRC)/rtl/models/$(macro).v)
@@ -289,6 +289,9 @@ metal-check-hold: $(METAL_RESULTS)/6_final.odb
 
 metal-check-clock-slew: $(METAL_RESULTS)/6_final.odb
 	@$(METAL_CHECK_MAKE) check-clock-slew
+
+metal-check-cross-clock: $(METAL_RESULTS)/6_final.odb
+	@$(METAL_CHECK_MAKE) check-cross-clock CROSS_CLOCK_NAME=rsd_compact-metal
 
 # The stage rules of rsd would rebuild the change's database from a floorplan: -o holds its files as they are.
 metal-check-ir-shift: $(METAL_RESULTS)/6_final.odb

@@ -8,7 +8,7 @@ PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 MACRO_MODELS := $(foreach macro,$(MACRO_NAMES),rtl/models/$(macro).v)
-OWN_CHECKS := scan-shift check-vt xprop latency check-floorplan check-m7 check-bumps
+OWN_CHECKS := scan-shift check-vt xprop latency check-floorplan check-m7 check-bumps check-cross-clock
 
 .PHONY: gds scan-shift check-vt xprop latency signoff check-bumps bumps
 
