@@ -332,81 +332,80 @@ layers = ["M8", "V8", "M9"]
 # written by scripts/late_change_except.py from build/rsd_eco/reports/5_1_netlist_removed.rpt build/rsd_eco/reports/5_2_place_removed.rpt
 except = [
   # buffer of the old chain end, left without loads
-  "load_slew3436", "load_slew3437",
+  "load_slew3572",
   # dead behind a rewired input
-  "rebuffer1", "rebuffer1879", "rebuffer8", "rebuffer844",
-  "rebuffer845", "rebuffer847", "u_regs._263_", "u_regs._277_",
+  "rebuffer1", "rebuffer1969", "rebuffer2106", "rebuffer2107",
+  "rebuffer8", "u_regs._263_", "u_regs._278_", "u_regs._279_",
   "u_regs._280_", "u_regs._281_", "u_regs._282_", "u_regs._283_",
-  "u_regs._284_", "u_regs._285_", "u_regs._287_", "u_regs._288_",
-  "u_regs._289_", "u_regs._290_", "u_regs._291_", "u_regs._292_",
-  "u_regs._293_", "u_regs._294_", "u_regs._295_", "u_regs._296_",
-  "u_regs._297_", "u_regs._298_", "u_regs._299_", "u_regs._300_",
-  "u_regs._301_", "u_regs._302_", "u_regs._303_", "u_regs._304_",
-  "u_regs._305_", "u_regs._306_", "u_regs._307_", "u_regs._308_",
-  "u_regs._309_", "u_regs._313_", "u_regs._317_", "u_regs._318_",
-  "u_regs._319_", "u_regs._320_", "u_regs._321_", "u_regs._322_",
-  "u_regs._323_", "u_regs._324_", "u_regs._328_", "u_regs._329_",
-  "u_regs._331_", "u_regs._332_", "u_regs._333_", "u_regs._334_",
-  "u_regs._335_", "u_regs._336_", "u_regs._337_", "u_regs._338_",
-  "u_regs._339_", "u_regs._340_", "u_regs._341_", "u_regs._342_",
-  "u_regs._344_", "u_regs._345_", "u_regs._346_", "u_regs._347_",
-  "u_regs._348_", "u_regs._349_", "u_regs._351_", "u_regs._352_",
-  "u_regs._353_", "u_regs._355_", "u_regs._356_", "u_regs._357_",
-  "u_regs._358_", "u_regs._359_", "u_regs._360_", "u_regs._362_",
-  "u_regs._363_", "u_regs._365_", "u_regs._366_", "u_regs._367_",
-  "u_regs._368_", "u_regs._369_", "u_regs._370_", "u_regs._382_",
-  "u_regs._383_", "u_regs._384_", "u_regs._386_", "u_regs._387_",
+  "u_regs._284_", "u_regs._285_", "u_regs._286_", "u_regs._287_",
+  "u_regs._288_", "u_regs._289_", "u_regs._290_", "u_regs._291_",
+  "u_regs._292_", "u_regs._293_", "u_regs._294_", "u_regs._295_",
+  "u_regs._296_", "u_regs._298_", "u_regs._300_", "u_regs._359_",
+  "u_regs._362_", "u_regs._363_", "u_regs._364_", "u_regs._365_",
+  "u_regs._369_", "u_regs._373_", "u_regs._374_", "u_regs._375_",
+  "u_regs._376_", "u_regs._377_", "u_regs._378_", "u_regs._379_",
+  "u_regs._380_", "u_regs._384_", "u_regs._385_", "u_regs._387_",
   "u_regs._388_", "u_regs._389_", "u_regs._390_", "u_regs._391_",
-  "u_regs._392_", "u_regs._402_", "u_regs._403_", "u_regs._404_",
-  "u_regs._405_", "u_solver.g_lane[0].u_lane._05833_", "u_solver.g_lane[0].u_lane._05980_", "u_solver.g_lane[0].u_lane._05981_",
-  "u_solver.g_lane[0].u_lane._05982_", "u_solver.g_lane[0].u_lane._05983_", "u_solver.g_lane[0].u_lane._05984_", "u_solver.g_lane[0].u_lane._05985_",
-  "u_solver.g_lane[0].u_lane._07540_", "u_solver.g_lane[0].u_lane._07542_", "u_solver.g_lane[0].u_lane._07547_", "u_solver.g_lane[0].u_lane._07550_",
-  "u_solver.g_lane[0].u_lane._07551_", "u_solver.g_lane[0].u_lane._07552_", "u_solver.g_lane[0].u_lane._07553_", "u_solver.g_lane[0].u_lane._07554_",
-  "u_solver.g_lane[0].u_lane._07555_", "u_solver.g_lane[0].u_lane._07556_", "u_solver.g_lane[0].u_lane._07557_", "u_solver.g_lane[0].u_lane._07558_",
-  "u_solver.g_lane[0].u_lane._07561_", "u_solver.g_lane[0].u_lane._07562_", "u_solver.g_lane[0].u_lane._07563_", "u_solver.g_lane[0].u_lane._08517_",
-  "u_solver.g_lane[0].u_lane._08518_", "u_solver.g_lane[0].u_lane._08532_", "u_solver.g_lane[0].u_lane._08567_", "u_solver.g_lane[0].u_lane._08573_",
-  "u_solver.g_lane[0].u_lane._08574_", "u_solver.g_lane[0].u_lane._08976_", "u_solver.g_lane[0].u_lane._08977_", "u_solver.g_lane[0].u_lane._08978_",
-  "u_solver.g_lane[0].u_lane._08979_", "u_solver.g_lane[0].u_lane._08980_", "u_solver.g_lane[0].u_lane._08981_", "u_solver.g_lane[0].u_lane._09038_",
-  "u_solver.g_lane[0].u_lane._09039_", "u_solver.g_lane[0].u_lane._09040_", "u_solver.g_lane[0].u_lane._09041_", "u_solver.g_lane[0].u_lane._09048_",
-  "u_solver.g_lane[0].u_lane._09049_", "u_solver.g_lane[0].u_lane._09050_", "u_solver.g_lane[0].u_lane._09097_", "u_solver.g_lane[0].u_lane._09098_",
-  "u_solver.g_lane[0].u_lane._09099_", "u_solver.g_lane[0].u_lane._09103_", "u_solver.g_lane[0].u_lane._09104_", "u_solver.g_lane[0].u_lane._09110_",
-  "u_solver.g_lane[0].u_lane._09111_", "u_solver.g_lane[0].u_lane._09129_", "u_solver.g_lane[0].u_lane._09130_", "u_solver.g_lane[0].u_lane._09145_",
-  "u_solver.g_lane[0].u_lane._09146_", "u_solver.g_lane[0].u_lane._09147_", "u_solver.g_lane[0].u_lane._09148_", "u_solver.g_lane[0].u_lane._09153_",
-  "u_solver.g_lane[0].u_lane._09154_", "u_solver.g_lane[0].u_lane._09155_", "u_solver.g_lane[0].u_lane._09156_", "u_solver.g_lane[0].u_lane._09161_",
-  "u_solver.g_lane[0].u_lane._09162_", "u_solver.g_lane[0].u_lane._09163_", "u_solver.g_lane[0].u_lane._09164_", "u_solver.g_lane[0].u_lane._09165_",
-  "u_solver.g_lane[0].u_lane._09166_", "u_solver.g_lane[0].u_lane._09167_", "u_solver.g_lane[0].u_lane._09168_", "u_solver.g_lane[1].u_lane._05611_",
-  "u_solver.g_lane[1].u_lane._05620_", "u_solver.g_lane[1].u_lane._05867_", "u_solver.g_lane[1].u_lane._06998_", "u_solver.g_lane[1].u_lane._07153_",
-  "u_solver.g_lane[1].u_lane._07154_", "u_solver.g_lane[1].u_lane._07267_", "u_solver.g_lane[1].u_lane._07268_", "u_solver.g_lane[1].u_lane._07269_",
-  "u_solver.g_lane[1].u_lane._07271_", "u_solver.g_lane[1].u_lane._07272_", "u_solver.g_lane[1].u_lane._08315_", "u_solver.g_lane[1].u_lane._08316_",
-  "u_solver.g_lane[1].u_lane._08358_", "u_solver.g_lane[1].u_lane._08359_", "u_solver.g_lane[1].u_lane._08360_", "u_solver.g_lane[1].u_lane._08361_",
-  "u_solver.g_lane[1].u_lane._08362_", "u_solver.g_lane[1].u_lane._08363_", "u_solver.g_lane[1].u_lane._08364_", "u_solver.g_lane[1].u_lane._08397_",
-  "u_solver.g_lane[1].u_lane._08398_", "u_solver.g_lane[1].u_lane._08399_", "u_solver.g_lane[1].u_lane._08400_", "u_solver.g_lane[1].u_lane._08401_",
-  "u_solver.g_lane[1].u_lane._08402_", "u_solver.g_lane[1].u_lane._08403_", "u_solver.g_lane[1].u_lane._08404_", "u_solver.g_lane[1].u_lane._08405_",
-  "u_solver.g_lane[1].u_lane._08406_", "u_solver.g_lane[1].u_lane._08416_", "u_solver.g_lane[1].u_lane._08417_", "u_solver.g_lane[1].u_lane._08418_",
-  "u_solver.g_lane[1].u_lane._08420_", "u_solver.g_lane[1].u_lane._08815_", "u_solver.g_lane[1].u_lane._08816_", "u_solver.g_lane[1].u_lane._08817_",
-  "u_solver.g_lane[1].u_lane._08818_", "u_solver.g_lane[1].u_lane._08821_", "u_solver.g_lane[1].u_lane._08847_", "u_solver.g_lane[1].u_lane._08848_",
-  "u_solver.g_lane[1].u_lane._08856_", "u_solver.g_lane[1].u_lane._08857_", "u_solver.g_lane[1].u_lane._08858_", "u_solver.g_lane[1].u_lane._08859_",
-  "u_solver.g_lane[1].u_lane._08861_", "u_solver.g_lane[1].u_lane._08862_", "u_solver.g_lane[1].u_lane._08863_", "u_solver.g_lane[1].u_lane._08864_",
-  "u_solver.g_lane[1].u_lane._08865_", "u_solver.g_lane[1].u_lane._08866_", "u_solver.g_lane[1].u_lane._08871_", "u_solver.g_lane[1].u_lane._08872_",
-  "u_solver.g_lane[1].u_lane._08873_", "u_solver.g_lane[1].u_lane._08874_", "u_solver.g_lane[1].u_lane._08875_", "u_solver.g_lane[1].u_lane._08876_",
-  "u_solver.g_lane[1].u_lane._09026_", "u_solver.g_lane[1].u_lane._09027_", "u_solver.g_lane[1].u_lane._09028_", "u_solver.g_lane[1].u_lane._09031_",
-  "u_solver.g_lane[1].u_lane._09032_", "u_solver.g_lane[1].u_lane._09033_", "u_solver.g_lane[1].u_lane._09034_", "u_solver.g_lane[1].u_lane._09074_",
-  "u_solver.g_lane[2].u_lane._05601_", "u_solver.g_lane[2].u_lane._05627_", "u_solver.g_lane[2].u_lane._05628_", "u_solver.g_lane[2].u_lane._05629_",
-  "u_solver.g_lane[2].u_lane._05630_", "u_solver.g_lane[2].u_lane._07388_", "u_solver.g_lane[2].u_lane._08679_", "u_solver.g_lane[2].u_lane._08680_",
-  "u_solver.g_lane[2].u_lane._08681_", "u_solver.g_lane[2].u_lane._08682_", "u_solver.g_lane[2].u_lane._08683_", "u_solver.g_lane[2].u_lane._08684_",
-  "u_solver.g_lane[2].u_lane._08685_", "u_solver.g_lane[2].u_lane._08686_", "u_solver.g_lane[2].u_lane._08687_", "u_solver.g_lane[2].u_lane._08688_",
-  "u_solver.g_lane[2].u_lane._08689_", "u_solver.g_lane[2].u_lane._08690_", "u_solver.g_lane[2].u_lane._08741_", "u_solver.g_lane[2].u_lane._08742_",
-  "u_solver.g_lane[2].u_lane._08743_", "u_solver.g_lane[2].u_lane._08744_", "u_solver.g_lane[2].u_lane._08745_", "u_solver.g_lane[2].u_lane._08746_",
-  "u_solver.g_lane[2].u_lane._08747_", "u_solver.g_lane[2].u_lane._08748_", "u_solver.g_lane[2].u_lane._08749_", "u_solver.g_lane[2].u_lane._08750_",
-  "u_solver.g_lane[2].u_lane._08751_", "u_solver.g_lane[2].u_lane._08752_", "u_solver.g_lane[2].u_lane._08753_", "u_solver.g_lane[2].u_lane._08775_",
-  "u_solver.g_lane[2].u_lane._08776_", "u_solver.g_lane[2].u_lane._08779_", "u_solver.g_lane[2].u_lane._08905_", "u_solver.g_lane[2].u_lane._08906_",
-  "u_solver.g_lane[2].u_lane._08907_", "u_solver.g_lane[2].u_lane._08908_", "u_solver.g_lane[2].u_lane._08909_", "u_solver.g_lane[2].u_lane._09045_",
-  "u_solver.g_lane[2].u_lane._09046_", "u_solver.g_lane[2].u_lane._09049_", "u_solver.g_lane[2].u_lane._09050_", "u_solver.g_lane[2].u_lane._09051_",
-  "u_solver.g_lane[2].u_lane._09052_", "u_solver.g_lane[2].u_lane._09053_", "u_solver.g_lane[2].u_lane._09054_", "u_solver.g_lane[2].u_lane._09055_",
-  "u_solver.g_lane[2].u_lane._09056_", "u_solver.g_lane[2].u_lane._09057_", "u_solver.g_lane[2].u_lane._09058_", "u_solver.g_lane[2].u_lane._09076_",
-  "u_solver.g_lane[2].u_lane._09077_", "u_solver.g_lane[2].u_lane._09078_", "u_solver.g_lane[2].u_lane._09079_", "u_solver.g_lane[2].u_lane._09080_",
-  "u_solver.g_lane[2].u_lane._09082_", "u_solver.g_lane[2].u_lane._09083_", "u_solver.g_lane[2].u_lane._09116_", "u_solver.g_lane[2].u_lane._09117_",
-  "u_solver.g_lane[2].u_lane._09119_", "u_solver.g_lane[2].u_lane._09120_",
+  "u_regs._392_", "u_regs._393_", "u_regs._394_", "u_regs._395_",
+  "u_regs._396_", "u_regs._397_", "u_regs._398_", "u_regs._400_",
+  "u_regs._401_", "u_regs._402_", "u_regs._403_", "u_regs._404_",
+  "u_regs._405_", "u_regs._407_", "u_regs._408_", "u_regs._409_",
+  "u_regs._411_", "u_regs._412_", "u_regs._413_", "u_regs._414_",
+  "u_regs._415_", "u_regs._416_", "u_regs._418_", "u_regs._419_",
+  "u_regs._420_", "u_regs._421_", "u_regs._422_", "u_regs._430_",
+  "u_regs._431_", "u_regs._432_", "u_regs._433_", "u_regs._434_",
+  "u_regs._435_", "u_regs._436_", "u_regs._437_", "u_regs._438_",
+  "u_regs._440_", "u_regs._441_", "u_regs._442_", "u_regs._443_",
+  "u_regs._444_", "u_regs._445_", "u_regs._446_", "u_regs._447_",
+  "u_regs._450_", "u_regs._451_", "u_regs._452_", "u_regs._453_",
+  "u_solver.g_lane[0].u_lane._05282_", "u_solver.g_lane[0].u_lane._05286_", "u_solver.g_lane[0].u_lane._05287_", "u_solver.g_lane[0].u_lane._05288_",
+  "u_solver.g_lane[0].u_lane._05289_", "u_solver.g_lane[0].u_lane._05290_", "u_solver.g_lane[0].u_lane._05291_", "u_solver.g_lane[0].u_lane._06204_",
+  "u_solver.g_lane[0].u_lane._06209_", "u_solver.g_lane[0].u_lane._06212_", "u_solver.g_lane[0].u_lane._06214_", "u_solver.g_lane[0].u_lane._06215_",
+  "u_solver.g_lane[0].u_lane._06216_", "u_solver.g_lane[0].u_lane._06217_", "u_solver.g_lane[0].u_lane._06218_", "u_solver.g_lane[0].u_lane._06219_",
+  "u_solver.g_lane[0].u_lane._06220_", "u_solver.g_lane[0].u_lane._06221_", "u_solver.g_lane[0].u_lane._06222_", "u_solver.g_lane[0].u_lane._06223_",
+  "u_solver.g_lane[0].u_lane._06224_", "u_solver.g_lane[0].u_lane._07034_", "u_solver.g_lane[0].u_lane._07038_", "u_solver.g_lane[0].u_lane._07039_",
+  "u_solver.g_lane[0].u_lane._07040_", "u_solver.g_lane[0].u_lane._07041_", "u_solver.g_lane[0].u_lane._07051_", "u_solver.g_lane[0].u_lane._08362_",
+  "u_solver.g_lane[0].u_lane._08363_", "u_solver.g_lane[0].u_lane._08364_", "u_solver.g_lane[0].u_lane._08365_", "u_solver.g_lane[0].u_lane._08366_",
+  "u_solver.g_lane[0].u_lane._08367_", "u_solver.g_lane[0].u_lane._08368_", "u_solver.g_lane[0].u_lane._08369_", "u_solver.g_lane[0].u_lane._08370_",
+  "u_solver.g_lane[0].u_lane._08371_", "u_solver.g_lane[0].u_lane._08372_", "u_solver.g_lane[0].u_lane._08373_", "u_solver.g_lane[0].u_lane._08389_",
+  "u_solver.g_lane[0].u_lane._08407_", "u_solver.g_lane[0].u_lane._08408_", "u_solver.g_lane[0].u_lane._08409_", "u_solver.g_lane[0].u_lane._08410_",
+  "u_solver.g_lane[0].u_lane._08411_", "u_solver.g_lane[0].u_lane._08412_", "u_solver.g_lane[0].u_lane._08413_", "u_solver.g_lane[0].u_lane._08414_",
+  "u_solver.g_lane[0].u_lane._08415_", "u_solver.g_lane[0].u_lane._08416_", "u_solver.g_lane[0].u_lane._08423_", "u_solver.g_lane[0].u_lane._08429_",
+  "u_solver.g_lane[0].u_lane._08430_", "u_solver.g_lane[0].u_lane._08431_", "u_solver.g_lane[0].u_lane._08432_", "u_solver.g_lane[0].u_lane._08433_",
+  "u_solver.g_lane[0].u_lane._08435_", "u_solver.g_lane[0].u_lane._08436_", "u_solver.g_lane[0].u_lane._08437_", "u_solver.g_lane[0].u_lane._08438_",
+  "u_solver.g_lane[0].u_lane._08439_", "u_solver.g_lane[0].u_lane._08440_", "u_solver.g_lane[0].u_lane._08441_", "u_solver.g_lane[0].u_lane._08442_",
+  "u_solver.g_lane[0].u_lane._08445_", "u_solver.g_lane[0].u_lane._08446_", "u_solver.g_lane[1].u_lane._5376_", "u_solver.g_lane[1].u_lane._5799_",
+  "u_solver.g_lane[1].u_lane._5974_", "u_solver.g_lane[1].u_lane._6835_", "u_solver.g_lane[1].u_lane._6836_", "u_solver.g_lane[1].u_lane._6909_",
+  "u_solver.g_lane[1].u_lane._6910_", "u_solver.g_lane[1].u_lane._6911_", "u_solver.g_lane[1].u_lane._6912_", "u_solver.g_lane[1].u_lane._8447_",
+  "u_solver.g_lane[1].u_lane._8448_", "u_solver.g_lane[1].u_lane._8449_", "u_solver.g_lane[1].u_lane._8450_", "u_solver.g_lane[1].u_lane._8451_",
+  "u_solver.g_lane[1].u_lane._8452_", "u_solver.g_lane[1].u_lane._8453_", "u_solver.g_lane[1].u_lane._8454_", "u_solver.g_lane[1].u_lane._8455_",
+  "u_solver.g_lane[1].u_lane._8456_", "u_solver.g_lane[1].u_lane._8457_", "u_solver.g_lane[1].u_lane._8458_", "u_solver.g_lane[1].u_lane._8459_",
+  "u_solver.g_lane[1].u_lane._8460_", "u_solver.g_lane[1].u_lane._8501_", "u_solver.g_lane[1].u_lane._8502_", "u_solver.g_lane[1].u_lane._8503_",
+  "u_solver.g_lane[1].u_lane._8839_", "u_solver.g_lane[1].u_lane._8877_", "u_solver.g_lane[1].u_lane._8878_", "u_solver.g_lane[1].u_lane._8879_",
+  "u_solver.g_lane[1].u_lane._8880_", "u_solver.g_lane[1].u_lane._8881_", "u_solver.g_lane[1].u_lane._8882_", "u_solver.g_lane[1].u_lane._8883_",
+  "u_solver.g_lane[1].u_lane._8884_", "u_solver.g_lane[1].u_lane._8885_", "u_solver.g_lane[1].u_lane._8886_", "u_solver.g_lane[1].u_lane._8887_",
+  "u_solver.g_lane[1].u_lane._8888_", "u_solver.g_lane[1].u_lane._8889_", "u_solver.g_lane[1].u_lane._8890_", "u_solver.g_lane[1].u_lane._8891_",
+  "u_solver.g_lane[1].u_lane._8892_", "u_solver.g_lane[1].u_lane._8893_", "u_solver.g_lane[1].u_lane._8894_", "u_solver.g_lane[1].u_lane._8895_",
+  "u_solver.g_lane[1].u_lane._8896_", "u_solver.g_lane[1].u_lane._8897_", "u_solver.g_lane[1].u_lane._8898_", "u_solver.g_lane[1].u_lane._8899_",
+  "u_solver.g_lane[1].u_lane._8900_", "u_solver.g_lane[1].u_lane._8901_", "u_solver.g_lane[1].u_lane._8902_", "u_solver.g_lane[1].u_lane._8903_",
+  "u_solver.g_lane[1].u_lane._8904_", "u_solver.g_lane[1].u_lane._8905_", "u_solver.g_lane[1].u_lane._8906_", "u_solver.g_lane[1].u_lane._8907_",
+  "u_solver.g_lane[1].u_lane._8908_", "u_solver.g_lane[1].u_lane._8911_", "u_solver.g_lane[1].u_lane._8912_", "u_solver.g_lane[1].u_lane._9040_",
+  "u_solver.g_lane[2].u_lane._05262_", "u_solver.g_lane[2].u_lane._05274_", "u_solver.g_lane[2].u_lane._05275_", "u_solver.g_lane[2].u_lane._06137_",
+  "u_solver.g_lane[2].u_lane._06138_", "u_solver.g_lane[2].u_lane._06151_", "u_solver.g_lane[2].u_lane._06154_", "u_solver.g_lane[2].u_lane._06155_",
+  "u_solver.g_lane[2].u_lane._06156_", "u_solver.g_lane[2].u_lane._06157_", "u_solver.g_lane[2].u_lane._06158_", "u_solver.g_lane[2].u_lane._06159_",
+  "u_solver.g_lane[2].u_lane._06160_", "u_solver.g_lane[2].u_lane._06161_", "u_solver.g_lane[2].u_lane._06162_", "u_solver.g_lane[2].u_lane._06163_",
+  "u_solver.g_lane[2].u_lane._06164_", "u_solver.g_lane[2].u_lane._06165_", "u_solver.g_lane[2].u_lane._06166_", "u_solver.g_lane[2].u_lane._07392_",
+  "u_solver.g_lane[2].u_lane._07395_", "u_solver.g_lane[2].u_lane._07409_", "u_solver.g_lane[2].u_lane._07410_", "u_solver.g_lane[2].u_lane._07411_",
+  "u_solver.g_lane[2].u_lane._07412_", "u_solver.g_lane[2].u_lane._07413_", "u_solver.g_lane[2].u_lane._07418_", "u_solver.g_lane[2].u_lane._07419_",
+  "u_solver.g_lane[2].u_lane._07420_", "u_solver.g_lane[2].u_lane._07421_", "u_solver.g_lane[2].u_lane._08524_", "u_solver.g_lane[2].u_lane._08525_",
+  "u_solver.g_lane[2].u_lane._08526_", "u_solver.g_lane[2].u_lane._08527_", "u_solver.g_lane[2].u_lane._08528_", "u_solver.g_lane[2].u_lane._08529_",
+  "u_solver.g_lane[2].u_lane._08530_", "u_solver.g_lane[2].u_lane._08531_", "u_solver.g_lane[2].u_lane._08532_", "u_solver.g_lane[2].u_lane._08533_",
+  "u_solver.g_lane[2].u_lane._08534_", "u_solver.g_lane[2].u_lane._08535_", "u_solver.g_lane[2].u_lane._08536_", "u_solver.g_lane[2].u_lane._08537_",
+  "u_solver.g_lane[2].u_lane._08538_", "u_solver.g_lane[2].u_lane._08545_", "u_solver.g_lane[2].u_lane._08546_", "u_solver.g_lane[2].u_lane._08547_",
+  "u_solver.g_lane[2].u_lane._08548_", "u_solver.g_lane[2].u_lane._08549_", "u_solver.g_lane[2].u_lane._08550_", "u_solver.g_lane[2].u_lane._08551_",
+  "u_solver.g_lane[2].u_lane._08552_", "u_solver.g_lane[2].u_lane._08553_", "u_solver.g_lane[2].u_lane._08554_", "u_solver.g_lane[2].u_lane._08560_",
+  "u_solver.g_lane[2].u_lane._08561_", "u_solver.g_lane[2].u_lane._08562_", "u_solver.g_lane[2].u_lane._08563_", "u_solver.g_lane[2].u_lane._08564_",
+  "u_solver.g_lane[2].u_lane._08565_", "u_solver.g_lane[2].u_lane._08566_",
 ]
 reason = "the gates that only fed the rewired inputs, and the buffers between the old chain ends and their successors, which the change leaves without loads"
 
