@@ -71,7 +71,7 @@ check-hold:
 # Skew between the core_clk and cfg_clk pins that the crossings allow, each way, at SS and FF in both modes
 # (integration notes, section Clocks and resets). CROSS_CLOCK_MIN_PS is the skew that the notes allow.
 CROSS_CLOCK_CORNERS := ss ff
-CROSS_CLOCK_MIN_PS ?= 0
+CROSS_CLOCK_MIN_PS ?= 12
 CROSS_CLOCK_NAME ?= $(DESIGN)
 CROSS_CLOCK_TABLES = $(foreach corner,$(CROSS_CLOCK_CORNERS),$(foreach mode,$(CHECK_MODES),\
                        $(CHECK_REPORTS)/cross_clock_$(corner)_$(mode).tsv))
