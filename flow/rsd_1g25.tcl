@@ -19,7 +19,10 @@ set eco_setup_floor 40
 # the lead is 85 ps at SS (rsd: 40), which the write paths can pay from their setup (92 ps and more after the first
 # layout). The lead at FF is about half that at SS, and the routed trees come out about 10 ps short of it: at 70 ps
 # ten write pins of one syndrome bank kept 5.9 to 11.5 ps of hold at FF (run grade-4).
-set eco_mend_macro_pins 0
+# With the memories' hold checks derated by 10% as well (55 ps for 50), one write pin, wdata_in[63] of syndrome bank 0
+# word 0, kept 11.4 ps in the flow and 10.8 ps in sign-off after the routed stage, the only pin under the 11 ps margin.
+# A pin that the lead leaves under the stage's margin now gets delay cells like any other endpoint.
+set eco_mend_macro_pins 1
 set macro_clock_lead 85
 # At that lead the syndrome banks' hooks climb to the core_clk port's net, and their wires there took the slew at
 # the tree root's input to 70 ps at SS (run grade-2); on the root buffer's output they reached 75 ps at SS (run

@@ -102,13 +102,16 @@ set shift_hold_margin 0
 set route_hold_margin -1
 
 # ECO on the routed database
-# Hold is mended to 11 ps, because flat timing at a top reads hold inside a
+# Hold is mended to 12 ps, because flat timing at a top reads hold inside a
 # block up to 6 ps worse, and routing the nets near the late change's rooms
-# again took up to 4.6 ps. No hold cell may take setup under 80 ps.
+# again took up to 4.6 ps (11 ps at FF in sign-off), and because sign-off
+# reads the memories' write pins up to 0.6 ps lower than the flow's
+# extraction (10.5 ps after a repair to 11). No hold cell may take setup under
+# 80 ps.
 set eco_lead_tolerance 3
 # most delay cells in front of a hook that the trim sizes together
 set eco_lead_trim_cells 2
-set eco_hold_margin 11
+set eco_hold_margin 12
 # units whose endpoints are mended to a margin of their own, as {prefix margin} pairs
 set eco_hold_unit_margins {}
 set eco_setup_floor 80
