@@ -154,7 +154,7 @@ Every budget is the delay outside the block, counted from the mean register arri
      - ``s_axis_*``
      - ``core_clk``
      - 400 ps
-     - 450 ps
+     - 400 ps
    * - page output
      - ``m_axis_*``
      - ``core_clk``
@@ -258,7 +258,7 @@ Scan
 
 All flops but those of the two reset synchronizers are scan flops, stitched by location into 16 chains (specification, section Test). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds 407 flops and chains 1 to 15 hold 408. The 59 ``cfg_clk`` flops close chain 11, behind a lockup latch. ASAP7's scan flop has only an inverted output, so every flop inverts the bit that passes it, and ``rsd_scan_chains.txt`` lists each chain's elements in shift order for pattern generation. In ``signoff-3`` the project's own shift check moved a random pattern through every chain of the final netlist and found every bit as predicted.
 
-In the shift mode both clocks run at 10 ns from the same source, ``scan_en`` is 1 and both resets are held high. Each clock gate's test enable is ``scan_en``. The scan ports take 2 ns of the shift period outside the block in each direction. The functional ports keep budgets like their functional ones (450 ps on ``core_clk``, 1,000 ps on ``cfg_clk``), because the block's timing still checks those paths while it shifts.
+In the shift mode both clocks run at 10 ns from the same source, ``scan_en`` is 1 and both resets are held high. Each clock gate's test enable is ``scan_en``. The scan ports take 2 ns of the shift period outside the block in each direction. The functional ports keep their functional budgets (400 ps on the stripe input, 450 ps on the other ``core_clk`` ports, 1,000 ps on ``cfg_clk``), because the block's timing still checks those paths while it shifts.
 
 Memories
 --------

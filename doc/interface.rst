@@ -300,7 +300,7 @@ Within a segment, records come in column order, and within a column in ascending
 Registers
 ---------
 
-Addresses are byte addresses; bits 1:0 are ignored. Every access gets an OKAY response. Unlisted addresses read zero and ignore writes. The window 0x100 to 0x17F is reserved and reads zero. A write takes effect only on the bytes whose ``s_axil_wstrb`` bit is set.
+Addresses are byte addresses; bits 1:0 are ignored. Every access gets an OKAY response. Unlisted addresses read zero and ignore writes. Bits that a register's row does not name read zero and ignore writes. The window 0x100 to 0x17F is reserved and reads zero. A write takes effect only on the bytes whose ``s_axil_wstrb`` bit is set.
 
 .. list-table::
    :header-rows: 1
@@ -366,9 +366,11 @@ Addresses are byte addresses; bits 1:0 are ignored. Every access gets an OKAY re
      - 0
      - bits 6:0 tag and bits 11:8 cause of the last failed segment
 
-Counters are 32 bits wide and wrap. They count each event once, also when several lanes report in the same ``core_clk`` cycle. A segment is done when all of its records and page output beats have been transferred, or when its last column has been decoded if it has neither. Interrupt cause 1 is raised by each uncorrectable column, cause 2 by each failed segment, cause 0 by each segment done. ``irq`` is high while any cause bit is set together with its enable bit. It comes from a ``cfg_clk`` register and follows a status change within three ``core_clk`` cycles.
+Counters are 32 bits wide and wrap. They count each event once, also when several lanes report in the same ``core_clk`` cycle. A segment is done when all of its records and page output beats have been transferred, or when its last column has been decoded if it has neither. A failed segment is never done. It raises cause 2 alone. Interrupt cause 1 is raised by each uncorrectable column, cause 2 by each failed segment, cause 0 by each segment done. ``irq`` is high while any cause bit is set together with its enable bit. It comes from a ``cfg_clk`` register and follows a status change within three ``core_clk`` cycles.
 
-Counters, ``IRQ_STATUS`` and ``LAST_FAIL`` are kept on ``core_clk``, so events in consecutive core cycles are never merged. A write to ``IRQ_STATUS`` or ``COMMAND`` reaches the core as exactly one ``core_clk`` pulse, one to three ``core_clk`` cycles after the write's handshake.
+A column's counts and cause 1, and a failed segment's count, ``LAST_FAIL`` and cause 2, are in place by the cycle in which its record is first offered on ``rec_valid``. ``SEG_DONE`` and cause 0 follow a segment's last record or page beat transfer within eight ``core_clk`` cycles, or the decode of its last column where that comes later.
+
+Counters, ``IRQ_STATUS`` and ``LAST_FAIL`` are kept on ``core_clk``, so events in consecutive core cycles are never merged. A write to ``IRQ_STATUS`` or ``COMMAND`` reaches the core as exactly one ``core_clk`` pulse, one to three ``core_clk`` cycles after the later of its AW and W handshakes.
 
 Fail log
 ~~~~~~~~
@@ -417,7 +419,7 @@ A column is logged when its locator has 2L <= N (P - f) but its root search find
    * - 31:25
      - segment tag
 
-Column and tag sit where a record has them, so an entry can be matched with the uncorrectable-column record of the same column. ``FAIL_ENTRY[0]`` is always the oldest entry held. A write of k to ``FAIL_RELEASE`` removes the k oldest entries, and the others move down by k, so ``FAIL_ENTRY[0]`` is then the oldest that remains. A k above the number of entries releases them all, and k = 0 does nothing. Like a ``COMMAND`` write, it reaches the core as one ``core_clk`` pulse one to three cycles after its handshake. To read the log, firmware reads ``FAIL_STATUS``, reads that number of entries and writes that number to ``FAIL_RELEASE``. Columns logged meanwhile stay in the log.
+Column and tag sit where a record has them, so an entry can be matched with the uncorrectable-column record of the same column. ``FAIL_ENTRY[0]`` is always the oldest entry held. A write of k to ``FAIL_RELEASE`` removes the k oldest entries, and the others move down by k, so ``FAIL_ENTRY[0]`` is then the oldest that remains. A k above the number of entries releases them all, and k = 0 does nothing. Like a ``COMMAND`` write, it reaches the core as one ``core_clk`` pulse one to three cycles after the later of its AW and W handshakes. To read the log, firmware reads ``FAIL_STATUS``, reads that number of entries and writes that number to ``FAIL_RELEASE``. Columns logged meanwhile stay in the log.
 
 When the log holds 16 entries, a column to be logged is dropped and counted in bits 15:8 of ``FAIL_STATUS``. It is still reported by its record and counted in ``COL_UNCORRECTABLE``. The dropped count is never cleared but by a core reset, so firmware compares it with its last reading. Other addresses in the window read zero and ignore writes.
 
@@ -458,7 +460,7 @@ Where requests meet
      - the bit stays set
    * - a read of a counter while it changes
      - the value before or after the change; the order is free
-   * - a read and a write of the same register completing in the same ``cfg_clk`` cycle
+   * - a read whose AR handshake falls on the ``cfg_clk`` edge of the later of a write's AW and W handshakes, to the same register
      - the read returns the value before the write
    * - a write on AW and W in different cycles
      - accepted; the response follows the later of the two
@@ -470,7 +472,7 @@ Where requests meet
      - the read returns the log before or after that cycle, never a part of an entry; every entry below the number that a read of ``FAIL_STATUS`` returned reads its full value until it is released
    * - a release and a column logged in the same ``core_clk`` cycle
      - both take effect: the k oldest entries go and the new column takes the first free entry after the others
-   * - a read of the log and a write to ``FAIL_RELEASE``, completing in the same ``cfg_clk`` cycle
+   * - a read of the log whose AR handshake falls on the ``cfg_clk`` edge of the later of a ``FAIL_RELEASE`` write's AW and W handshakes
      - the read returns the log before the release
    * - a column to be logged while the log holds 16 entries, also in the cycle of a release
      - the release takes effect first, so a column is dropped only if the log is still full after it; otherwise the dropped count goes up by one for each column, and the entries stay as they are
@@ -498,7 +500,7 @@ Each reset input is sampled by a two-flop synchronizer in its own domain, on bot
    * - both
      - Both of the above.
 
-A transfer can be accepted in the first cycle after a domain runs again. A transfer accepted before the domain's registers are reset is lost with the rest of its segment.
+A transfer can be taken on the third rising edge after the input rises, the first on which the domain runs. A transfer accepted before the domain's registers are reset is lost with the rest of its segment.
 
 Throughput
 ----------
