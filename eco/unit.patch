@@ -1,11 +1,11 @@
 diff --git a/tests/back/tb_back.sv b/tests/back/tb_back.sv
-index 160a73b..b37c81d 100644
+index 75c91a2..6c1cf6a 100644
 --- a/tests/back/tb_back.sv
 +++ b/tests/back/tb_back.sv
-@@ -218,6 +218,22 @@ module tb_back;
-   int segments_sent = 0;
-   int segment_erasures [$];
+@@ -227,6 +227,21 @@ module tb_back;
  
+   // residual errors of the next segment in consecutive columns from this one, instead of random columns
+   int error_column_first = -1;
 +  // Columns for the fail log, each in the ratio of one of three patterns and scaled at random. At
 +  // n = 8: errors 01 : A1 : E7 at pages 2, 4 and 5 give L = 2 and no root, 01 : 82 : 09 there give
 +  // sigma = (1 + a^3 x)^2 with one root, and at P = 2 errors 04 : 01 at pages 0 and 1 give L = 1
@@ -21,13 +21,12 @@ index 160a73b..b37c81d 100644
 +  logic [23:0] log_model [$];
 +  int          log_dropped = 0;
 +  int          log_fate [logic [17:0]];
-+
+ 
    task automatic segment(int n, int parity, logic [31:0] mask, int tag, int ctx, int error_columns,
                           int errors_per_column);
-     int f;
-@@ -250,6 +266,27 @@ module tb_back;
-       while (err_value[0][c] != 0 || err_value[1][c] != 0 || err_value[2][c] != 0 ||
-              err_value[3][c] != 0 || err_value[4][c] != 0 || err_value[5][c] != 0);
+@@ -263,6 +278,27 @@ module tb_back;
+         while (err_value[0][c] != 0 || err_value[1][c] != 0 || err_value[2][c] != 0 ||
+                err_value[3][c] != 0 || err_value[4][c] != 0 || err_value[5][c] != 0);
        placed = 0;
 +      if (pattern != PATTERN_NONE) begin
 +        int scale;
@@ -53,7 +52,7 @@ index 160a73b..b37c81d 100644
        while (placed < errors_per_column) begin
          int p;
          p = $urandom_range(0, n - 1);
-@@ -299,6 +336,15 @@ module tb_back;
+@@ -312,6 +348,15 @@ module tb_back;
          end else begin
            expect_rec.push_back({7'(tag), 1'b1, 8'd0, 11'(c), 5'd0});
            rec_total++;
@@ -69,7 +68,7 @@ index 160a73b..b37c81d 100644
            for (int p = 0; p < n; p++)
              page_out[p][c] = 8'd0;
            want_col_uncorrectable++;
-@@ -411,6 +457,35 @@ module tb_back;
+@@ -453,6 +498,35 @@ module tb_back;
      end
    end
  
@@ -105,7 +104,57 @@ index 160a73b..b37c81d 100644
    // No valid output may be unknown once out of reset.
    always @(negedge core_clk) begin
      if (core_rst_n && cycle > 8 && ($isunknown(rec_valid) || $isunknown(m_axis_tvalid) || $isunknown(s_axis_tready))) begin
-@@ -479,6 +554,63 @@ module tb_back;
+@@ -510,31 +584,6 @@ module tb_back;
+     s_axil_rready = 1'b0;
+   endtask
+ 
+-  task automatic axil_write(logic [11:0] address, logic [31:0] data);
+-    bit aw_hit;
+-    bit w_hit;
+-    @(negedge cfg_clk);
+-    s_axil_awaddr = address;
+-    s_axil_awvalid = 1'b1;
+-    s_axil_wdata = data;
+-    s_axil_wstrb = 4'hF;
+-    s_axil_wvalid = 1'b1;
+-    s_axil_bready = 1'b1;
+-    while (s_axil_awvalid || s_axil_wvalid) begin
+-      #0.5;
+-      aw_hit = s_axil_awvalid && s_axil_awready;
+-      w_hit = s_axil_wvalid && s_axil_wready;
+-      @(negedge cfg_clk);
+-      if (aw_hit)
+-        s_axil_awvalid = 1'b0;
+-      if (w_hit)
+-        s_axil_wvalid = 1'b0;
+-    end
+-    while (!s_axil_bvalid)
+-      @(negedge cfg_clk);
+-    @(negedge cfg_clk);
+-  endtask
+-
+   task automatic check_register(string name, logic [11:0] address, int want);
+     logic [31:0] got;
+     axil_read(address, got);
+@@ -546,7 +595,7 @@ module tb_back;
+     end
+   endtask
+ 
+-  // counts of part 4 start from a cleared block
++  // counts of part 5 start from a cleared block
+   int done_base = 0;
+ 
+   task automatic zero_counts();
+@@ -571,7 +620,7 @@ module tb_back;
+     end
+   endtask
+ 
+-  // the done count of part 4 reaches count within limit cycles
++  // the done count of part 5 reaches count within limit cycles
+   task automatic expect_done(int count, int limit, string what);
+     int waited;
+     waited = 0;
+@@ -585,6 +634,63 @@ module tb_back;
      end
    endtask
  
@@ -169,7 +218,7 @@ index 160a73b..b37c81d 100644
    task automatic wait_drained(int limit);
      int waited;
      waited = 0;
-@@ -542,6 +674,34 @@ module tb_back;
+@@ -648,6 +754,34 @@ module tb_back;
      wait_drained(40000);
      repeat (20) @(negedge cfg_clk);
  
@@ -204,6 +253,15 @@ index 160a73b..b37c81d 100644
      check_register("SEG_DONE", 12'h020, want_done);
      check_register("SEG_FAILED", 12'h024, want_failed);
      check_register("COL_CORRECTED", 12'h028, want_col_corrected);
+@@ -679,7 +813,7 @@ module tb_back;
+       errors++;
+     end
+ 
+-    // Part 4: a segment's done against records of other segments held at the record port. The
++    // Part 5: a segment's done against records of other segments held at the record port. The
+     // segments alternate between the two parameter copies, and a failed segment takes none.
+     zero_counts();
+     axil_write(12'h00C, 32'h7);
 diff --git a/tests/front/run.sh b/tests/front/run.sh
 index ca2c0bc..e17b533 100755
 --- a/tests/front/run.sh

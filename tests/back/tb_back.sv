@@ -142,6 +142,9 @@ module tb_back;
   int          beat_start [$];
   int          beat_end [$];
   int          done_seen = 0;
+  int          complete_cycle [$];
+  int          columns_done = 0;
+  bit          done_late_reported = 1'b0;
   logic        rec_hold = 1'b0;
   int          want_failed = 0;
   int          want_col_corrected = 0;
@@ -218,13 +221,20 @@ module tb_back;
   int segments_sent = 0;
   int segment_erasures [$];
 
+  // Data beat number switch_beat of the next segment carries another page index (cause 5). It must lie inside a
+  // page, not on its first beat.
+  int switch_beat = -1;
+
+  // residual errors of the next segment in consecutive columns from this one, instead of random columns
+  int error_column_first = -1;
+
   task automatic segment(int n, int parity, logic [31:0] mask, int tag, int ctx, int error_columns,
                          int errors_per_column);
     int f;
     int order [32];
     logic failed;
     f = ones(mask);
-    failed = (f > parity);
+    failed = (f > parity) || (switch_beat >= 0);
 
     for (int c = 0; c < 2048; c++) begin
       encode_column(n, parity, c);
@@ -245,10 +255,13 @@ module tb_back;
       int c;
       int placed;
       // A column is hit once, since more errors than P allows can be miscorrected.
-      do
-        c = $urandom_range(0, 2047);
-      while (err_value[0][c] != 0 || err_value[1][c] != 0 || err_value[2][c] != 0 ||
-             err_value[3][c] != 0 || err_value[4][c] != 0 || err_value[5][c] != 0);
+      if (error_column_first >= 0)
+        c = error_column_first + k;
+      else
+        do
+          c = $urandom_range(0, 2047);
+        while (err_value[0][c] != 0 || err_value[1][c] != 0 || err_value[2][c] != 0 ||
+               err_value[3][c] != 0 || err_value[4][c] != 0 || err_value[5][c] != 0);
       placed = 0;
       while (placed < errors_per_column) begin
         int p;
@@ -271,7 +284,7 @@ module tb_back;
 
     // expected records and page beats
     if (failed) begin
-      expect_rec.push_back({7'(tag), 1'b1, 8'd8, 11'd0, 5'd0});
+      expect_rec.push_back({7'(tag), 1'b1, (switch_beat >= 0) ? 8'd5 : 8'd8, 11'd0, 5'd0});
       rec_total++;
       want_failed++;
     end else begin
@@ -341,19 +354,22 @@ module tb_back;
         logic [127:0] data;
         for (int k = 0; k < 16; k++)
           data[8 * k +: 8] = 8'(rx_byte[p][16 * b + k]);
-        send_beat(data, 8'(p), (i == n - 1) && (b == 127));
+        send_beat(data, (128 * i + b == switch_beat) ? 8'(order[(i + 1) % n]) : 8'(p), (i == n - 1) && (b == 127));
       end
     end
     s_axis_tvalid = 1'b0;
+    switch_beat = -1;
+    error_column_first = -1;
     segments_sent++;
   endtask
 
-  // output back-pressure
+  // output back-pressure, and a record port that stops once rec_stop records have been taken
   int ready_percent = 100;
+  int rec_stop = -1;
 
   always @(negedge core_clk) begin
     m_axis_tready = ($urandom_range(0, 99) < ready_percent);
-    rec_ready = ($urandom_range(0, 99) < ready_percent) && !rec_hold;
+    rec_ready = ($urandom_range(0, 99) < ready_percent) && !rec_hold && !(rec_stop >= 0 && rec_seen >= rec_stop);
 
     if (rec_valid && rec_ready) begin
       if (expect_rec.size() == 0) begin
@@ -406,6 +422,32 @@ module tb_back;
           complete++;
       if (done_seen > complete) begin
         $display("ERROR segment done %0d at cycle %0d before its outputs were transferred", done_seen, cycle);
+        errors++;
+      end
+    end
+
+    // Segments with records or page beats are counted within eight cycles of their last transfer, or of
+    // their last column leaving the lanes if that comes later (records of earlier columns). The transfers
+    // seen here take place on the next rising edge, so the done event may come eight falling edges later.
+    for (int i = 0; i < $size(dut.u_solver.out_valid); i++)
+      if (dut.u_solver.advance && dut.u_solver.out_valid[i] && dut.u_solver.out_column[i] == 11'd2047)
+        columns_done++;
+    begin
+      int counted_late;
+      counted_late = 0;
+      foreach (rec_end[j]) begin
+        if (complete_cycle.size() <= j)
+          complete_cycle.push_back(-1);
+        if (complete_cycle[j] < 0 && (rec_start[j] != rec_end[j] || beat_start[j] != beat_end[j]) &&
+            rec_seen >= rec_end[j] && beat_seen >= beat_end[j] && columns_done > j)
+          complete_cycle[j] = cycle;
+        if (complete_cycle[j] >= 0 && cycle - complete_cycle[j] > 8)
+          counted_late++;
+      end
+      if (done_seen < counted_late && !done_late_reported) begin
+        $display("ERROR at cycle %0d: %0d segment done events, but %0d segments finished more than 8 cycles ago",
+                 cycle, done_seen, counted_late);
+        done_late_reported = 1'b1;
         errors++;
       end
     end
@@ -468,6 +510,31 @@ module tb_back;
     s_axil_rready = 1'b0;
   endtask
 
+  task automatic axil_write(logic [11:0] address, logic [31:0] data);
+    bit aw_hit;
+    bit w_hit;
+    @(negedge cfg_clk);
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    while (s_axil_awvalid || s_axil_wvalid) begin
+      #0.5;
+      aw_hit = s_axil_awvalid && s_axil_awready;
+      w_hit = s_axil_wvalid && s_axil_wready;
+      @(negedge cfg_clk);
+      if (aw_hit)
+        s_axil_awvalid = 1'b0;
+      if (w_hit)
+        s_axil_wvalid = 1'b0;
+    end
+    while (!s_axil_bvalid)
+      @(negedge cfg_clk);
+    @(negedge cfg_clk);
+  endtask
+
   task automatic check_register(string name, logic [11:0] address, int want);
     logic [31:0] got;
     axil_read(address, got);
@@ -476,6 +543,45 @@ module tb_back;
       errors++;
     end else begin
       $display("%s = %0d", name, got);
+    end
+  endtask
+
+  // counts of part 4 start from a cleared block
+  int done_base = 0;
+
+  task automatic zero_counts();
+    axil_write(12'h010, 32'h1);
+    repeat (10) @(negedge core_clk);
+    done_base = done_seen;
+    want_col_corrected = 0;
+    want_col_uncorrectable = 0;
+    want_sym_corrected = 0;
+  endtask
+
+  task automatic wait_beats_out(string what);
+    int waited;
+    waited = 0;
+    while (expect_beat.size() != 0 && waited < 40000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (expect_beat.size() != 0) begin
+      $display("ERROR %s: %0d page beats never came", what, expect_beat.size());
+      errors++;
+    end
+  endtask
+
+  // the done count of part 4 reaches count within limit cycles
+  task automatic expect_done(int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (done_seen - done_base < count && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (done_seen - done_base != count) begin
+      $display("ERROR %s: %0d segments done after %0d cycles, want %0d", what, done_seen - done_base, waited, count);
+      errors++;
     end
   endtask
 
@@ -572,6 +678,99 @@ module tb_back;
       $display("ERROR column latency above 17 cycles");
       errors++;
     end
+
+    // Part 4: a segment's done against records of other segments held at the record port. The
+    // segments alternate between the two parameter copies, and a failed segment takes none.
+    zero_counts();
+    axil_write(12'h00C, 32'h7);
+
+    // a failed segment's record held, a segment with a page and no records behind it, twice
+    for (int round = 0; round < 2; round++) begin
+      rec_hold = 1'b1;
+      switch_beat = 128 + 40;
+      segment(6, 2, 32'h0000_0000, 41 + 2 * round, 20, 0, 0);
+      segment(28, 1, 32'h0000_0080, 42 + 2 * round, 21, 0, 0);
+      wait_beats_out("held failed record");
+      expect_done(round + 1, 8, "page segment behind a held failed record");
+      check_register("IRQ_STATUS", 12'h00C, 5);
+      check_register("SEG_FAILED", 12'h024, round + 1);
+      check_register("LAST_FAIL", 12'h034, 32'h0500 + 41 + 2 * round);
+      rec_hold = 1'b0;
+      wait_drained(20000);
+      check_register("SEG_DONE", 12'h020, round + 1);
+      axil_write(12'h00C, 32'h7);
+    end
+
+    // 4,096 records with the port stopped four before the end, the page segment behind them
+    segment(5, 4, 32'h0000_0000, 45, 22, 2048, 2);
+    rec_stop = rec_total - 4;
+    segment(28, 1, 32'h0000_0080, 46, 23, 0, 0);
+    wait_beats_out("four records held");
+    expect_done(3, 8, "page segment behind four held records");
+    check_register("SEG_DONE", 12'h020, 3);
+    check_register("IRQ_STATUS", 12'h00C, 1);
+    repeat (300) @(negedge core_clk);
+    check_register("SEG_DONE", 12'h020, 3);
+    rec_stop = -1;
+    wait_drained(20000);
+    check_register("SEG_DONE", 12'h020, 4);
+
+    // one correction held with the page segment behind it
+    rec_hold = 1'b1;
+    segment(5, 2, 32'h0000_0000, 47, 24, 1, 1);
+    segment(28, 1, 32'h0000_0080, 48, 25, 0, 0);
+    wait_beats_out("one correction held");
+    expect_done(5, 8, "page segment behind one held correction");
+    check_register("COL_CORRECTED", 12'h028, want_col_corrected);
+    check_register("SYM_CORRECTED", 12'h030, want_sym_corrected);
+    rec_hold = 1'b0;
+    wait_drained(20000);
+
+    // An uncorrectable column held in a segment with a page, which goes out, and a segment without
+    // outputs behind it. A page segment could not pass here, since the reconstruction buffer stays with
+    // the first segment until its records are out. The filler swaps the copies.
+    segment(5, 2, 32'h0000_0000, 49, 26, 0, 0);
+    wait_drained(20000);
+    axil_write(12'h00C, 32'h7);
+    rec_hold = 1'b1;
+    segment(6, 2, 32'h0000_0004, 50, 27, 1, 1);
+    segment(5, 2, 32'h0000_0000, 51, 28, 0, 0);
+    wait_beats_out("one uncorrectable column held");
+    expect_done(8, 4000, "segment behind a held uncorrectable column");
+    check_register("COL_UNCORRECTABLE", 12'h02C, want_col_uncorrectable);
+    check_register("IRQ_STATUS", 12'h00C, 3);
+    rec_hold = 1'b0;
+    wait_drained(20000);
+    check_register("SEG_DONE", 12'h020, 9);
+
+    // a segment with records of its own behind a held failed record is not counted before them
+    rec_hold = 1'b1;
+    switch_beat = 3 * 128 + 100;
+    segment(6, 2, 32'h0000_0000, 52, 29, 0, 0);
+    segment(28, 3, 32'h0000_0080, 53, 30, 3, 1);
+    wait_beats_out("held records of its own");
+    repeat (300) @(negedge core_clk);
+    if (done_seen != done_base + 9) begin
+      $display("ERROR segment with held records of its own counted");
+      errors++;
+    end
+    check_register("SEG_DONE", 12'h020, 9);
+    rec_hold = 1'b0;
+    wait_drained(20000);
+    check_register("SEG_DONE", 12'h020, 10);
+
+    // a segment with neither records nor page beats behind corrections of the last three columns
+    rec_hold = 1'b1;
+    error_column_first = 2045;
+    segment(5, 2, 32'h0000_0000, 54, 31, 3, 1);
+    segment(5, 2, 32'h0000_0000, 55, 32, 0, 0);
+    expect_done(11, 4000, "segment without outputs behind three held corrections");
+    check_register("SEG_DONE", 12'h020, 11);
+    rec_hold = 1'b0;
+    wait_drained(20000);
+    expect_done(12, 8, "segment with three held corrections");
+    check_register("SEG_DONE", 12'h020, 12);
+    check_register("SEG_FAILED", 12'h024, 3);
     if (errors == 0)
       $display("PASS tb_back");
     else
