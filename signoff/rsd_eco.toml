@@ -245,6 +245,12 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each sampled by the two-flop synchronizer of its own domain"
 
+# segment done against records held at the port
+[[extra_bench]]
+top = "tb_segdone"
+files = ["build/eco/src/tests/segdone/tb_segdone.sv"]
+plusargs = ["+seed=1"]
+
 # solver lanes at the other accepted sizes
 [[extra_bench]]
 top = "rsd_tb"
