@@ -90,6 +90,8 @@ unit-tests:
 	BUILD=$(BUILD)/lane bash tests/lane/run.sh
 	BUILD=$(BUILD)/front bash tests/front/run.sh
 	BUILD=$(BUILD)/back bash tests/back/run.sh verilator
+	BUILD=$(BUILD)/segdone LANES=3 bash tests/segdone/run.sh
+	BUILD=$(BUILD)/segdone LANES=1 bash tests/segdone/run.sh
 
 # The testbench's cycle count against release 1.2's, which counted from the time (verification notes, section Cycle
 # count): equal logs at 1.0 ns on rsd and the late change, every run of the grade's RTL at 0.79 to 0.9 ns.
