@@ -56,7 +56,8 @@ xprop:
 
 # Column latency, from the syndrome read to the staging register: the lane bench gives the lane's share and the
 # block bench the whole column at the lane count of the package. LATENCY_ROOT names another tree with the RTL and
-# the benches, such as a changed copy.
+# the benches, such as a changed copy. The block bench's figure is read from its whole log, since its script prints
+# only the last lines.
 LATENCY_ROOT ?= .
 LATENCY_BUILD ?= $(BUILD)/latency
 LANES := $(shell sed -n 's/^`define RSD_LANES \([0-9]*\)/\1/p' $(LATENCY_ROOT)/rtl/rsd_pkg.sv)
@@ -67,7 +68,7 @@ latency:
 	BUILD=$(LATENCY_BUILD)/lane bash $(LATENCY_ROOT)/tests/lane/run.sh 2>&1 | tee $(LATENCY_BUILD)/lane.log
 	BUILD=$(LATENCY_BUILD)/back LANES=$(LANES) bash $(LATENCY_ROOT)/tests/back/run.sh verilator 2>&1 | tee $(LATENCY_BUILD)/back.log
 	@lane=$$(sed -n 's/^FIGURE lane_latency \([0-9]*\)$$/\1/p' $(LATENCY_BUILD)/lane.log); \
-	column=$$(sed -n 's/^column latency [0-9]* to \([0-9]*\) cycles.*/\1/p' $(LATENCY_BUILD)/back.log); \
+	column=$$(sed -n 's/^column latency [0-9]* to \([0-9]*\) cycles.*/\1/p' $(LATENCY_BUILD)/back/verilator-lanes$(LANES)/run.log); \
 	if [ -z "$$lane" ] || [ -z "$$column" ]; then \
 	  echo "latency: FAIL, a bench printed no latency"; exit 1; \
 	fi; \
