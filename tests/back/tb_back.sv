@@ -600,6 +600,18 @@ module tb_back;
     repeat (50) @(negedge core_clk);
   endtask
 
+  // Causes 0 to 2 of IRQ_STATUS. A revision with more causes can have the others set by earlier parts.
+  task automatic check_causes(int want);
+    logic [31:0] got;
+    axil_read(12'h00C, got);
+    if (got[2:0] != 3'(want)) begin
+      $display("ERROR IRQ_STATUS causes 2:0 read %0d, want %0d", got[2:0], want);
+      errors++;
+    end else begin
+      $display("IRQ_STATUS causes 2:0 = %0d", got[2:0]);
+    end
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed))
@@ -692,7 +704,7 @@ module tb_back;
       segment(28, 1, 32'h0000_0080, 42 + 2 * round, 21, 0, 0);
       wait_beats_out("held failed record");
       expect_done(round + 1, 8, "page segment behind a held failed record");
-      check_register("IRQ_STATUS", 12'h00C, 5);
+      check_causes(5);
       check_register("SEG_FAILED", 12'h024, round + 1);
       check_register("LAST_FAIL", 12'h034, 32'h0500 + 41 + 2 * round);
       rec_hold = 1'b0;
@@ -708,7 +720,7 @@ module tb_back;
     wait_beats_out("four records held");
     expect_done(3, 8, "page segment behind four held records");
     check_register("SEG_DONE", 12'h020, 3);
-    check_register("IRQ_STATUS", 12'h00C, 1);
+    check_causes(1);
     repeat (300) @(negedge core_clk);
     check_register("SEG_DONE", 12'h020, 3);
     rec_stop = -1;
@@ -738,7 +750,7 @@ module tb_back;
     wait_beats_out("one uncorrectable column held");
     expect_done(8, 4000, "segment behind a held uncorrectable column");
     check_register("COL_UNCORRECTABLE", 12'h02C, want_col_uncorrectable);
-    check_register("IRQ_STATUS", 12'h00C, 3);
+    check_causes(3);
     rec_hold = 1'b0;
     wait_drained(20000);
     check_register("SEG_DONE", 12'h020, 9);
