@@ -1601,6 +1601,150 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      -
      -
      -
+   * - layout-15a
+     - 529a5ce (clean checkout), all five
+     - 3 and 1
+     - make -k signoff, stopped before sign-off: rsd and the late change routed, the grade's and the compact derivative's global routes left overflow
+     -
+     -
+     -
+     - 1 (grade), 1 (compact)
+     -
+     -
+     -
+   * - layout-15b
+     - e6b1a3d (copies of layout-15a's build), rsd_1g25 and rsd_compact
+     - 3 and 1
+     - routed, the solver's own cells padded by one site
+     - +16.6 (grade), +164.2 (compact), at global route
+     - 0
+     - +3.2, +1.8 at global route
+     - 0
+     - 0
+     -
+     -
+   * - pre-15
+     - 4170a68 to d4e0709 (layout-15a's checkout and build), all five
+     -
+     - sign-off's layout and timing checks alone (--only): every one passed on all five; rsd +10.5 and the grade +10.8 ps of hold at FF on memory write pins
+     -
+     -
+     - +10.5 (rsd), +10.8 (grade)
+     -
+     -
+     -
+     -
+   * - layout-15c
+     - d4e0709 (the same checkout and build), all five
+     - 3 and 1
+     - final; rsd mended to 12 ps, the grade's memory write pins mended; the compact levels as in layout-15b
+     -
+     -
+     - +12.0 (flow, rsd, rsd-eco, grade)
+     - 0
+     - 0
+     -
+     -
+   * - signoff-14 (rsd)
+     - e987b78 (layout-15c's checkout and build)
+     - 3
+     - make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 28 checks; own checks passed but latency (re-run in latency-14)
+     - +157.6 (sign-off)
+     - 0
+     - +11.4 (sign-off)
+     - 0
+     - 0
+     - 59,032
+     - 8,243.5
+   * - signoff-14 (rsd-eco)
+     - e987b78 (the same checkout and build)
+     - 3
+     - make eco-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks; own checks passed but latency (re-run in latency-14)
+     - +51.9 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - 0
+     - 62,315
+     - 8,683.5
+   * - latency-14
+     - 1f66191 (signoff-14's checkout and build), rsd and rsd-eco
+     - 3
+     - make latency eco-latency: PASS, column latency 12 cycles, lane 10, on both
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-14 (rsd_1g25)
+     - 1f66191 (the same checkout and build)
+     - 3
+     - make grade-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 28 checks, every own check passed
+     - +35.2 at 800 ps (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - 0
+     - 60,065
+     - 8,605.3
+   * - signoff-14 (rsd_compact)
+     - 1f66191 (the same checkout and build)
+     - 1
+     - make compact-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 28 checks, every own check passed
+     - +174.7 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - 0
+     - 36,447
+     - 5,182.7
+   * - signoff-14 (rsd_compact-metal)
+     - 1f66191 (the same checkout and build)
+     - 1
+     - make metal-signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, 29 checks; own checks passed but latency (re-run in latency-14b); 73 spares taken, 147 nets routed again
+     - +156.4 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     -
+     - 0
+     - 36,447
+     - 5,182.7
+   * - latency-14b
+     - d7fbf2b (signoff-14's checkout and build), all five
+     -
+     - make latency eco-latency grade-latency compact-latency metal-latency: PASS on all five, column latency 12 cycles, lane 10
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - handoff-8
+     - 1f66191 (signoff-14's checkout and build), all five
+     -
+     - make handoff: every level's views written and the views check passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - image-15
+     - 1f66191 (signoff-14's checkout and build)
+     -
+     - make layout-image grade-layout-image compact-layout-image metal-layout-image: the five pictures of the documents
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 
 Records
 -------
@@ -1624,4 +1768,5 @@ Records
 - ``2026-12-26-metal.rst``: the tape-out revision of rsd_compact with spare cells (compact-spares-1 to -4) and the metal-only change on it: the routing runs (metal-1 to metal-8), the spares taken and the equivalence check's remedies (metal-signoff-1 and -2, metal-eq-1 and -2, metal-equiv-1 and -2).
 - ``2026-12-26-reference.rst``: the changes' reference netlists for sign-off's equivalence check and the proofs of the final netlists with spare cells (metal-equiv-3, ref-equiv-1, merge-1, mustfail-1, signoff-13, post-13).
 - ``2026-12-26-compact.rst``: the compact derivative rsd_compact from its first synthesis to ``compact-6``: the outline, the floorplans tried, the clock buffer of the context memory, the east pins and the record queue, the root search's padding, the regions' densities and congestion at global placement, the sign-off and own checks.
+- ``2026-12-27-segment-done.rst``: release 1.5: the record queue's mend, the memories' derated checks, the layouts of all five levels (layout-15a to layout-15c, pre-15), the skew between the clock pins, signoff-14, latency-14 and latency-14b.
 - ``2026-12-25-grid.rst``: the grid's own DRC markers, the top's bump feed, the grid of grid-1 and grid-2, and the grade's drop with the bumps moved (ir-moved-1).
