@@ -1,7 +1,7 @@
 Release notes of rsd
 ====================
 
-These notes list the releases of ``rsd`` from 1.0 to 1.4.2, newest first, with what each brought to the top level, the runs behind it, how to build it and what it left open. The design is described in the specification and the integration notes.
+These notes list the releases of ``rsd`` from 1.0 to 1.5, newest first, with what each brought to the top level, the runs behind it, how to build it and what it left open. The design is described in the specification and the integration notes.
 
 Releases
 --------
@@ -16,6 +16,11 @@ Dates are those of the release commits. A sign-off run made with ``SIGNOFF_ARGS=
      - date
      - sign-off run
      - release runs
+   * - 1.5
+     - the release commit
+     - 2026-12-27
+     - ``signoff-14``
+     - run after the release commit
    * - 1.4.2
      - 401abed
      - 2026-12-26
@@ -60,7 +65,7 @@ Dates are those of the release commits. A sign-off run made with ``SIGNOFF_ARGS=
 Databases and releases
 ----------------------
 
-Each sign-off run rebuilt the databases that its release carried over and found them the same, byte for byte. Two were replaced rather than carried over, the ECO in release 1.1 and the compact derivative in release 1.4. The prefixes are those of the final DEFs' SHA-256 sums in the release record and, for the databases of release 1.4.1, in the excerpt of run ``signoff-13`` (``runs/signoff-13/figures.txt``).
+Each sign-off run rebuilt the databases that its release carried over and found them the same, byte for byte. Two were replaced rather than carried over, the ECO in release 1.1 and the compact derivative in release 1.4, and release 1.5 replaced all five. The prefixes are those of the final DEFs' SHA-256 sums in the release record and, for the databases of release 1.4.1, in the excerpt of run ``signoff-13`` (``runs/signoff-13/figures.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +75,31 @@ Each sign-off run rebuilt the databases that its release carried over and found 
      - release
      - commit
      - final DEF, SHA-256
+   * - ``rsd``, the frozen design
+     - ``make final``
+     - 1.5
+     - the 1.5 release commit
+     - 83c12259c7d0c36a
+   * - ``rsd-eco``, the late change as an ECO
+     - ``make eco-gds``
+     - 1.5
+     - the 1.5 release commit
+     - c4a951f111abdb2e
+   * - ``rsd_1g25``, the 1.25 GHz grade
+     - ``make grade-final``
+     - 1.5
+     - the 1.5 release commit
+     - caec379ad70a81c7
+   * - ``rsd_compact``, tape-out revision
+     - ``make compact-gds``
+     - 1.5
+     - the 1.5 release commit
+     - dcb1c79d94aaeeb3
+   * - ``rsd_compact-metal``, metal-only change
+     - ``make metal-gds``
+     - 1.5
+     - the 1.5 release commit
+     - 0f11dc5413ad28b7
    * - ``rsd``, the frozen design
      - ``make final``
      - 1.0
@@ -101,7 +131,27 @@ Each sign-off run rebuilt the databases that its release carried over and found 
      - fc3313d
      - 92dbdb5bd1662203
 
-Release 1.4.1 (d0dd287) signs off the late change and the metal-only change with the same databases. Release 1.3's derivative without spares builds from 3590e35. Later commits build ``rsd_compact`` as the tape-out revision.
+The rows below release 1.5's are the databases of releases 1.0 to 1.4.2, which build from their commits. Release 1.4.1 (d0dd287) signs off the late change and the metal-only change with the same databases as 1.4. Release 1.3's derivative without spares builds from 3590e35. Later commits build ``rsd_compact`` as the tape-out revision.
+
+Release 1.5
+-----------
+
+This release mends one bug and one constraint, and every level was laid out again from synthesis for them.
+
+- A decoded segment was counted in ``SEG_DONE`` and raised cause 0 only once the records of earlier segments had left the record port, a held failed-segment record included, so with ``rec_ready`` low it could wait indefinitely behind records that were not its own. The record queue now counts each parameter copy's records from their push to their transfer, and a segment is done once its last column has left the lanes and its own count is zero (specification, section Data flow, and the run record of release 1.5). A segment is counted within eight ``core_clk`` cycles of its last record or page beat transfer, or of the decode of its last column where that comes later (interface, section Registers).
+- The memories' setup and hold checks are now derated by 10%, each the way that makes it harder, as their delays were. A 50 ps hold check of a memory pin is timed as 55 ps.
+- The interface settles what unnamed register bits do, that a failed segment is never done, which handshakes make a read and a write meet, the edge on which a domain first takes a transfer, and when counts and causes follow their events. The integration notes give the stripe input's shift-mode budget as 400 ps, as the constraints set it, and allow 12 ps of skew either way between the two clock pins, which the new own check ``check-cross-clock`` holds every level to.
+- The new bench ``tb_segdone`` checks at the ports when a segment is counted behind held records, and sign-off runs it as an extra bench at every level. The back-end bench has the same cases.
+- The pin placer moved two groups of ``rsd``'s pins along their edges: ``m_axis_*`` now span y 50.268 to 84.540 um on the east edge (was 43.644 to 106.812) and ``core_rst_n`` stands at x 109.212 um (was 99.804). On ``rsd_compact`` the stripe input's control pins, ``rec_*`` and the clocks and resets moved by up to 5.1 um. The integration notes give the new positions, and the top's floorplan must take them.
+- Layout: the grade and the compact derivative pad the solver's own cells by one site (their global routes left one track of overflow), ``rsd``'s routed stage mends hold to 12 ps (sign-off read 10.5 ps at a repair to 11), and the grade's memory write pins take delay cells like other endpoints. ``rsd``'s hold at FF is now +11.4 ps in sign-off, so the one open point of the frozen design's hold margin is closed.
+
+The late change is taken again as an ECO on the new frozen database (3,570 cells added, 287 removed, none moved or resized), and the metal-only change again on the spare cells of the new tape-out revision (73 spares taken, 147 nets routed again). The scripts and patches of both changes are those of release 1.4.2, and none of them was left unused.
+
+Run ``signoff-14`` is sign-off with ``SIGNOFF_ARGS=--record`` and every own check on each level, on a checkout of e987b78 (for ``rsd`` and ``rsd-eco``) and 1f66191 (for the other three) with the databases built there from 529a5ce on (layouts ``layout-15a`` to ``layout-15c``). Every level ended in SIGNOFF PASS. The latency own check failed there on three levels and passed on all five when run again on the same build (run ``latency-14b``): on ``rsd`` and ``rsd-eco`` it read the back-end bench's figure from the last 30 lines of its log, which the new cases had pushed out, and on ``rsd_compact-metal`` the bench's new cases counted the change's fourth interrupt cause as an error. Both were mended in the checks and the bench, not in the design (run record of release 1.5).
+
+Every level passed sign-off in ``signoff-14``: ``rsd`` with 28 checks, ``rsd-eco`` with 29 and 7,068 of 7,068 registers equal to the reference, ``rsd_1g25`` and ``rsd_compact`` with 28, and ``rsd_compact-metal`` with 29 and 5,059 of 5,059 registers equal to the reference. To build it, run ``make signoff`` on a checkout of the release commit.
+
+Still open at this release: the README lists each point with the section that explains it. Sign-off's drop with the grade's bumps moved 3 um was not run again on the new grade.
 
 Release 1.4.2
 -------------

@@ -108,7 +108,7 @@ Each data beat carries 16 bytes of one page. Slice m of the accumulator takes by
 
 When the last write of a segment has landed, the bank is handed to the solver. The solver takes banks strictly in arrival order. It copies the bank's descriptor into one of two parameter copies, chosen by a segment bit that travels with every column, and releases the bank once all 2,048 columns are read. A copy is only reloaded when no column that uses it is left in the lanes, the staging registers or the record queue. Without the second copy, back-to-back segments with few pages let a new descriptor overwrite n, P and Λ while the previous segment's last columns were still in the lanes.
 
-The lanes hand their results to the reconstruction buffer and the record queue in the same cycle. Rebuilt bytes collect in a 64-bit staging register per erased page, eight columns to a word, and are written to that page's single-port macro. When a segment's last column has been written, the drain reads each erased page's 256 words and sends them on ``m_axis``, with its own copy of mask and tag. Records go into a queue of per-cycle groups, and a serializer sends one record a cycle.
+The lanes hand their results to the reconstruction buffer and the record queue in the same cycle. Rebuilt bytes collect in a 64-bit staging register per erased page, eight columns to a word, and are written to that page's single-port macro. When a segment's last column has been written, the drain reads each erased page's 256 words and sends them on ``m_axis``, with its own copy of mask and tag. Records go into a queue of per-cycle groups, and a serializer sends one record a cycle. Each parameter copy counts its segment's records that are queued and not yet transferred, so a segment's records are done once its last column has left the lanes and its count is zero, whatever records of an earlier segment or a failed segment's record wait ahead of them on a stalled ``rec_`` port.
 
 Back-pressure on ``m_axis`` or ``rec_`` stalls the whole solver pipeline, one clock gate per stage group. The banks then stay full, and in the end ingest holds ``s_axis_tready`` low at the next descriptor.
 
@@ -186,7 +186,7 @@ Memories
      - 256 x 64
      - one erased page's 2 KB segment each
 
-The kit ships typical-only views of these macros (218 ps read, 50 ps setup and hold), so timing derates them by 10%. The register-file wrappers use our own behavioural models, because the kit's Verilog models have other ports than the Liberty and LEF views. ``wmask_in`` is tied high. Figures that rest on these views are estimates.
+The kit ships typical-only views of these macros (218 ps read, 50 ps setup and hold), so timing derates their delays and their setup and hold checks by 10%. The register-file wrappers use our own behavioural models, because the kit's Verilog models have other ports than the Liberty and LEF views. ``wmask_in`` is tied high. Figures that rest on these views are estimates.
 
 Clocks and resets
 -----------------
@@ -224,7 +224,7 @@ The RTL is frozen at commit 662bdef. From there on an RTL change needs a reason 
    * - utilization on the floorplan, as sign-off counts it
      - 46.18% (cells 7,297 um², scan swap 476 um², taps 191 um², macros 7,537 um²)
    * - utilization of the final layout, as sign-off counts it
-     - 47.28% (run signoff-3)
+     - 47.58% (run signoff-14)
 
 The syndrome macros stand in four columns of four, west of centre. Columns A0 and A1 face each other across channel A, which holds slices 0 to 3, and B0 and B1 do the same across channel B for slices 4 to 7. So slice m's bank-0 and bank-1 macros sit in the same row on either side of its logic. Channels are at least 16 um wide, since rows under 14 um beside a macro get no taps. The stripe input pins are ordered by slice row along the west edge. The lanes share one region in the centre, between the syndrome read on their west side and the staging logic on their east side. The region guides global placement only, and a band for each lane was tried and dropped (run records, lane bands). The reconstruction macros form a 2 x 2 block near the east edge, facing a channel with the staging and drain logic, and the record queue sits between them and the east pins. The context memory, erasure-locator unit, status and control lie along the north edge. About 3% of the core around the records, the lanes' output stage and the status logic is kept free for the late change.
 
@@ -331,7 +331,7 @@ Hold is closed by the hold ECO on the routed layout. The ECO and the final stage
      - 0.2
      - On the endpoints that lost over 1 ps in those runs, the flow reads hold at most 0.1 ps better than sign-off (run timing-2).
 
-The sum on one endpoint is at most 10.8 ps, so the margin is 11 ps. The flow reads up to 0.7 ps better than sign-off only at the memories' write pins, and their hold moved by less than 0.9 ps in the rerouting runs, so they stay inside the margin too.
+The sum on one endpoint is at most 10.8 ps, so the margin is 11 ps. The flow reads up to 0.7 ps better than sign-off only at the memories' write pins, and their hold moved by less than 0.9 ps in the rerouting runs, so they stay inside the margin too. Since release 1.5 the memories' hold checks are derated by 10% as well, and sign-off read some of those pins below 11 ps after a repair to 11 ps, so the hold ECO now repairs to 12 ps, as the late change's stage does. Sign-off then reads +11.4 ps at FF (run ``signoff-14``).
 
 The margin costs delay cells and no setup. With the same layout up to the ECO, a margin of 5 ps placed 352 delay cells, 10 ps placed 588 and 11 ps placed 801 (47 um², 0.6% of the cell area). Setup at SS stayed at +103.4 ps in all three, because the endpoints near the margin keep 180 ps or more of setup at SS, and the 80 ps floor left no endpoint under the margin.
 
@@ -376,7 +376,7 @@ Where it goes. The root flags and f are present in the lane's error-value stages
 
 Physical plan. The frozen design reserves the address window 0x100 to 0x17F, which reads zero there, and leaves about 3% of the core free around ``rsd_records``, the lanes' output stage and ``rsd_status`` (three squares of 18.3 um, 1,007 um² in all). The ECO keeps the outline, pins and macro placement, places new cells in free space with every existing cell locked, and stitches the new flops onto the ends of all 16 chains, so the chains stay within 10% of each other. On the chain that ends with the ``cfg_clk`` flops, the new ``core_clk`` flops go ahead of its lockup latch and the new ``cfg_clk`` flops after the last ``cfg_clk`` flop. The change adds about 520 flops: 384 for the entries, 17 for head, count and dropped counter, about 100 for the lanes' flags, the context bits of the parameter copies and the event stages into ``rsd_status``, and a few for the release command. That is about 33 a chain on chains of 407 to 408, and 300 to 350 um² of cells, which is more than the north square holds at legal density but fits with the area around it, which is about 14% used. All chains start and end at the south edge, so taking each one to the north square and back adds about 6 mm of scan wire in all. Shift runs at 100 MHz, so this costs no timing, only routing.
 
-The squares stayed mostly empty. The legalizer puts new cells beside the logic they join, so only 39 of release 1.0's 3,429 new cells (run ``eco-2``) and 42 of release 1.1's 4,148 landed in them. A trial that pulled the new cells into the squares took setup at SS from +51.5 ps to −23.7 ps, because the log's inputs then cross the block, so it was dropped (run records of the late change and of the late change at the hold margin).
+The squares stayed mostly empty. The legalizer puts new cells beside the logic they join, so only 39 of release 1.0's 3,429 new cells (run ``eco-2``) and 42 of release 1.1's 4,148 landed in them. Release 1.5's change adds 3,570 cells (run ``signoff-14``), and 11 of them lie in the squares. A trial that pulled the new cells into the squares took setup at SS from +51.5 ps to −23.7 ps, because the log's inputs then cross the block, so it was dropped (run records of the late change and of the late change at the hold margin).
 
 Timing of the change. The new flops get copies of the leaf clock buffers that stand nearest to them. A copy, or a copy of its parent where several copies share one, hangs on the existing clock net that feeds the buffer it copies. Placed where the buffer it copies stands, it would add its input and a wire across the block to that net: four of them on the lanes' root net delayed the lane registers' clock by 3.5 ps on average at FF, and up to 6 ps. So each existing clock net keeps exactly one new buffer, placed at the net's driver, and where several would share a net one of them takes all their loads, a ``BUFx24_ASAP7_75t_L`` above 16 loads. The new flops then sit as deep in the tree as the existing ones. A buffer in front of them would have used a smaller input, but it put the fail log's chain-end flops, which are port registers through ``scan_out``, 51 ps after the mean port register at SS, over the 50 ps port skew limit. With the merged buffers the existing registers' clock moves by 1.9 ps on average in the lanes and 1.3 ps elsewhere. What is left comes from the 2.7 fF inputs at the drivers and from new wires that run beside existing clock wires, and the hold repair below covers it. New logic reads existing signals through a buffer of its own at the nearest existing pin, so an existing net gains one input at most.
 
@@ -428,7 +428,7 @@ Uncertainty stays at 30 ps for setup and 8 ps for hold, with 5% OCV on cells and
    * - nominal delay of cells and wires, derated 5% late (770 / 1.05)
      - about 733
 
-So a path with no clock skew can spend about 733 ps of nominal delay in its launching flop, logic, wires and the capturing flop's setup. Skew between launch and capture comes on top, and the clock paths that the two do not share are derated as well, late at launch and early at capture. At 1.0 GHz the same sum gave 924 ps, and the ECO database's timing model gives a minimum period of 890 ps at SS. Its worst paths, in lane 1's root search (a 17-gate AND chain) and in the 32-bit status counters, must therefore lose about 90 ps, a tenth of their delay. We get that from synthesis at 800 ps, SLVT by slack up to the same 35% of cells, and placement and a clock tree built for the shorter period. The RTL stays the late change's. A path that cells and placement cannot bring within the period gets a patch of the grade's own, applied after the late change's patches, reviewed and tested. The column latency stays at 12 cycles against the 18 allowed.
+So a path with no clock skew can spend about 733 ps of nominal delay in its launching flop, logic, wires and the capturing flop's setup. Skew between launch and capture comes on top, and the clock paths that the two do not share are derated as well, late at launch and early at capture. At 1.0 GHz the same sum gave 924 ps, and the ECO database's timing model gave a minimum period of 890 ps at SS (run ``handoff-4``). Its worst paths, in lane 1's root search (a 17-gate AND chain) and in the 32-bit status counters, must therefore lose about 90 ps, a tenth of their delay. We get that from synthesis at 800 ps, SLVT by slack up to the same 35% of cells, and placement and a clock tree built for the shorter period. The RTL stays the late change's. A path that cells and placement cannot bring within the period gets a patch of the grade's own, applied after the late change's patches, reviewed and tested. The column latency stays at 12 cycles against the 18 allowed.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -476,7 +476,7 @@ Hold
 
 Hold keeps the margin of section Timing, 11 ps at FF on every endpoint, read on sign-off's extraction. The flow repairs to 12 ps on that extraction, as the late change's stage does, because sign-off reads the memories' write pins up to 0.75 ps below the flow.
 
-Delay cells are dearer at 800 ps. A delay cell costs about 1.8 times its FF delay at SS, so a 30 ps cell at FF takes about 53 ps of setup at SS, and an endpoint that kept 180 ps of setup at 1.0 GHz has about −20 ps at 800 ps before any cell is added. The memories' write pins, which were most of the endpoints that sign-off read below the margin at 1.0 GHz, therefore take their hold from the memories' clock lead and not from delay cells on the write paths.
+Delay cells are dearer at 800 ps. A delay cell costs about 1.8 times its FF delay at SS, so a 30 ps cell at FF takes about 53 ps of setup at SS, and an endpoint that kept 180 ps of setup at 1.0 GHz has about −20 ps at 800 ps before any cell is added. The memories' write pins, which were most of the endpoints that sign-off read below the margin at 1.0 GHz, therefore take their hold from the memories' clock lead and not from delay cells on the write paths. Since release 1.5 the memories' hold checks are derated by 10% as well, and a write pin that the lead leaves under the repair's 12 ps takes delay cells like any other endpoint.
 
 The lead at FF is about half the lead at SS, and the routed trees come out about 10 ps short of the target, so the grade's target is 85 ps at SS (``rsd``: 40 ps). To let the memories' hooks reach it, three delay cells stand between ``core_clk`` and the register tree's root, which makes every register about 35 ps later and leaves the port budgets as they were, since these count from the mean register arrival. Each hook takes the clock from a buffer of its own beside the driver of the tree net it needs, so that no long wire hangs on the tree's upper nets. Elsewhere the hold repair may take an endpoint down to 40 ps of setup at SS (``rsd``: 80 ps), because the stripe input's skid registers keep only 70 to 100 ps against the 370 ps that their port leaves. Every endpoint then reaches 12 ps at FF without a register at a pin or a patch of the RTL.
 
@@ -510,7 +510,7 @@ Dynamic power follows the clock. At 1.25 GHz the workload draws about 186 mW, 1.
 
 The budget stays at 3% per rail. At the nominal bumps the released grid is expected to hold it, leaving the top about 0.3%. The 3 um shift is the tolerance the top was given, and at 1.25 times the current the released grid would read about 3.4% there. To keep that tolerance the grade's grid must be lower in resistance. M8 and M9 stand at their spacing limits and M9 holds the supply pins of the shared abstract, so any change to the grid stays below M8: denser M5 and M6 straps over and beside the memories, and more via stacks. Sign-off judges the drop at the nominal bumps, and our own drop analysis runs with the pattern shifted by 3 um. The integration notes give both figures and what the block leaves the top.
 
-The worst drop lies in the band north of the top row of VDD bumps, at the context memory, the top syndrome memories and the cells beside them, and a shift to the south moves the row away from them. Below M8, north-south spreading rests on M5. The grade's grid therefore has M5 straps at a pitch of 0.576 um over the memories (``rsd``: 1.08 um), the tightest that the 72 nm spacing of wide M5 allows, and a second set of core M5 straps halfway between the first from x = 12 to 126 um, over the west memory columns and the channels between them. M6, the via stacks, M8, M9 and the bumps are ``rsd``'s. On the closing layout sign-off reads 2.55% at the nominal bumps, and our own analysis 2.85% with the pattern shifted by 3 um (run record of the speed grade).
+The worst drop lies in the band north of the top row of VDD bumps, at the context memory, the top syndrome memories and the cells beside them, and a shift to the south moves the row away from them. Below M8, north-south spreading rests on M5. The grade's grid therefore has M5 straps at a pitch of 0.576 um over the memories (``rsd``: 1.08 um), the tightest that the 72 nm spacing of wide M5 allows, and a second set of core M5 straps halfway between the first from x = 12 to 126 um, over the west memory columns and the channels between them. M6, the via stacks, M8, M9 and the bumps are ``rsd``'s. On the closing layout of release 1.2 sign-off read 2.55% at the nominal bumps, and our own analysis 2.85% with the pattern shifted by 3 um (runs ``grade-12`` and ``grade-11``, run record of the speed grade). Release 1.5's layout reads the same, 2.55% in sign-off and 2.85% in our own analysis (run ``signoff-14``).
 
 Throughput, size and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -583,7 +583,7 @@ Floorplan
 
 The reconstruction 2 x 2 block (49.4 x 84.5 um with its channel) moves to the south-east corner, flush with the east and south core edges; its channel holds the staging and drain logic and opens to the north, where a soft blockage keeps its mouth free. The one lane takes the strip between the syndrome columns and the reconstruction block, from the south edge to the context memory, where it reads the banks on its west side and feeds the staging logic on its east side, and a band 16 um wide east of the context memory. A region holds its cells there during global placement. The record queue sits north of the reconstruction block, in the north-east corner beside its pins, held there by a region of its own. The solver's front, the erasure unit, the fail log, the status and the register logic take the rest of the band north of the reconstruction block, next to the north edge's AXI4-Lite pins. The plan had expected that band to be about 90% full with the lane in it (design review C2); with the lane in its own region it is 44.5% full, and the input strip, which would have taken control logic had the band filled, holds only the input registers. The root search, the densest logic of the lane, gets three sites of padding on the right of each cell (``rsd``: one), without which the global route left one track of overflow there.
 
-Densities at global placement, as the cells' area over the free area of each region (run ``compact-review-2``, ``make compact-review``, on the layout that sign-off passed):
+Densities at global placement, as the cells' area over the free area of each region (run ``compact-review-2``, ``make compact-review``, on release 1.3's layout of run ``compact-6``, without the spares; not repeated on later layouts):
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +609,7 @@ Densities at global placement, as the cells' area over the free area of each reg
    * - core outside the macros
      - 35.5%
 
-The global route of the placed layout leaves no overflow and uses 16.9% of the routing resources (run record of the compact derivative).
+The global route of that placed layout leaves no overflow and uses 16.9% of the routing resources (run record of the compact derivative).
 
 Pins
 ~~~~
@@ -648,7 +648,7 @@ With one lane a segment's decode takes 2,048 cycles for its columns and 12 for t
 Results
 ~~~~~~~
 
-Sign-off's figures on the routed tape-out revision, with its spare cells (run ``signoff-12``). Release 1.3's derivative, without spares, is in the run record of the compact derivative (run ``signoff-11``: setup +174.6 ps, hold +11.4 ps).
+Sign-off's figures and our own checks on the routed tape-out revision of release 1.5, with its spare cells (run ``signoff-14``). Release 1.3's derivative, without spares, is in the run record of the compact derivative (run ``signoff-11``: setup +174.6 ps, hold +11.4 ps), and release 1.4's tape-out revision read setup +161.0 ps and hold +11.8 ps (run ``signoff-12``).
 
 .. list-table::
    :header-rows: 1
@@ -658,10 +658,10 @@ Sign-off's figures on the routed tape-out revision, with its spare cells (run ``
      - result
    * - setup at SS, 1.0 GHz
      - slack >= 0
-     - +161.0 ps (TT +303.1, FF +359.8)
+     - +174.7 ps (TT +279.3, FF +328.9)
    * - hold at FF, on sign-off's extraction
      - 11 ps (own check); slack >= 0 in sign-off
-     - +11.8 ps (TT +19.4, SS +27.0); control band +16.04 ps and record queue +16.01 ps (own check)
+     - +11.9 ps (TT +18.1, SS +29.0); control band +16.01 ps and record queue +16.11 ps (own check)
    * - ``segment_cycles``
      - 4,096 or less
      - 4,096 at one lane
@@ -670,13 +670,13 @@ Sign-off's figures on the routed tape-out revision, with its spare cells (run ``
      - 12 cycles
    * - synthesized cells (goal ``synth_cells``)
      - 40,000 or less
-     - 30,424
+     - 30,483
    * - die (goal ``die_area_um2``)
      - 22,341.4 um² or less
      - 22,073.4 um²
    * - workload power
      - about 150 mW expected
-     - 149.5 mW, 134.7 mW of it in the memories
+     - 149.6 mW, 134.7 mW of it in the memories
    * - static drop at the nominal bumps
      - 3% per rail
      - 2.15% on VDD, 2.31% on VSS
@@ -685,13 +685,13 @@ Sign-off's figures on the routed tape-out revision, with its spare cells (run ``
      - 2.34% on VDD, 2.87% on VSS at worst
    * - SLVT share
      - 35%
-     - 0.5%
+     - 0.6%
    * - scan chains
      - 16 within 10%
-     - 315 to 316 flops, spare flops included
+     - 316 to 317 flops, spare flops included
    * - port-register skew, clock slew
      - 50 ps, 60 ps
-     - 10.0 ps, 30.9 ps at TT; 46.4 ps at SS at worst (own check, every corner)
+     - 6.5 ps, 29.6 ps at TT; 44.0 ps at SS at worst (own check, every corner)
 
 Spare cells
 ~~~~~~~~~~~
@@ -700,7 +700,7 @@ The derivative goes to masks, so its tape-out revision keeps spare cells in the 
 
 Spares come in groups of a fixed mix, each with a ``TIELOx1`` that ties every input. A plain group holds a scan flop (``SDFHx1``), two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, an ``XOR2x1``, an ``AOI22x1``, an ``AO22x1`` (the kit has no 2:1 multiplexer), a ``BUFx2`` and an ``HB2xp67`` delay cell, 12 cells. Firmware-visible changes land in the control band (registers, status and fail log), the record queue and the reconstruction channel. Their groups are busy groups of 17 cells: two scan flops, a second ``BUFx2`` and four delay cells (``HB1xp67`` to ``HB4xp67``) in place of one, because a metal-only change can mend hold only with spares. In the control band one of the two flops is on ``cfg_clk``, since every ``cfg_clk`` flop lies there.
 
-The plan takes 2% of the 31,726 cells placed before the spares. Each region's share is its logic at global placement times its weight, twice as much for the three busy regions, so:
+The plan takes 2% of the 31,726 cells placed before the spares (31,732 on release 1.5's layout, with the same 645 spares). Each region's share is its logic at global placement times its weight, twice as much for the three busy regions, so:
 
 .. list-table::
    :header-rows: 1
@@ -811,11 +811,11 @@ That is 645 spare cells and 50 ties (2.03%), by type and clock:
      - 3
      - 50
 
-Each group goes to the freest 4.32 um bin of its region on the global placement, the groups of a region spread apart, and each cell takes the free site nearest the bin's centre and keeps it (``flow/spares.tcl``). Bins in the root search, above 85% cell density, within 4 um of a macro or among the fifth of the bins with the most wire demand (by the signal nets' bounding boxes) take no group, so the lane's share goes to the rest of its strip, mostly the band north of the reconstruction block (design review M4). Spares are made right after global placement, before the chains are stitched, by a hook that is empty for the other levels, so the one stitch puts the spare flops on the chains (M3): 16 chains of 315 to 316 flops. Spare flops hang on the root nets of their clocks, so the tree takes them as sinks of ungated leaves, and using one changes no clock net. Combinational spares and ties are dont_touch, and spare outputs drive nothing but the chains. The floorplan check counts the spares by region, type and clock against the plan, checks their ties, clocks and outputs, and fails on the placed layout with the control band's spares taken out (``make compact-check-spares-missing``, in CI).
+Each group goes to the freest 4.32 um bin of its region on the global placement, the groups of a region spread apart, and each cell takes the free site nearest the bin's centre and keeps it (``flow/spares.tcl``). Bins in the root search, above 85% cell density, within 4 um of a macro or among the fifth of the bins with the most wire demand (by the signal nets' bounding boxes) take no group, so the lane's share goes to the rest of its strip, mostly the band north of the reconstruction block (design review M4). Spares are made right after global placement, before the chains are stitched, by a hook that is empty for the other levels, so the one stitch puts the spare flops on the chains (M3): 16 chains of 316 to 317 flops in release 1.5 (run ``signoff-14``). Spare flops hang on the root nets of their clocks, so the tree takes them as sinks of ungated leaves, and using one changes no clock net. Combinational spares and ties are dont_touch, and spare outputs drive nothing but the chains. The floorplan check counts the spares by region, type and clock against the plan, checks their ties, clocks and outputs, and fails on the placed layout with the control band's spares taken out (``make compact-check-spares-missing``, in CI).
 
 The spares made the ``core_clk`` tree about 20 ps longer, and the syndrome banks' clock hooks then climbed to the port's net, where their delay cells saw 61.0 ps of slew at SS. As in the grade, each hook now hangs on a buffer of its own beside the driver of its tree net.
 
-Hold is repaired with headroom where a change will land: every endpoint of the control band and the record queue to 16 ps at FF on sign-off's extraction (the 11 ps margin and the 4.6 ps that new wires took from the frozen design's status registers in its late change), the rest to 12 ps as before (M2). That takes 1,085 delay cells in all (release 1.3: 1,202, when the tree was built without the spares and the hooks hung on the port's net).
+Hold is repaired with headroom where a change will land: every endpoint of the control band and the record queue to 16 ps at FF on sign-off's extraction (the 11 ps margin and the 4.6 ps that new wires took from the frozen design's status registers in its late change), the rest to 12 ps as before (M2). That takes 821 delay cells in all on release 1.5's layout (release 1.4: 1,085; release 1.3: 1,202, when the tree was built without the spares and the hooks hung on the port's net).
 
 Metal-only change
 -----------------
@@ -837,7 +837,7 @@ Steps (``flow/metal.mk``), each saving a database:
 
 Routing the changed nets in the full design moved neighbours and the clock trunks, and with the top layer at M5 every net with wires above it was routed anew (about 33,000 violations). With the held nets special but M6 and M7 open, 19 new nets took those layers, and the reset synchronizer's long net, which gained a pin, lost its M6 and M7 wires. The blockages and the nearest-copy rule closed both (run record of the metal-only change).
 
-Results of the change (run ``signoff-12``, flow figures of run ``metal-8``, which it rebuilt byte for byte):
+Results of the change on release 1.5's layouts (run ``signoff-14``, with the flow's figures from its build):
 
 .. list-table::
    :header-rows: 1
@@ -847,32 +847,37 @@ Results of the change (run ``signoff-12``, flow figures of run ``metal-8``, whic
      - metal-only change
    * - spares taken
      - 
-     - 102: 4 scan flops (2 on ``cfg_clk``), 32 NOR2, 25 INV, 20 NAND2, 13 AO22, 6 AOI22 for the change's logic, and a BUF and an HB2 for hold
+     - 73: 4 scan flops (2 on ``cfg_clk``), 28 INV, 17 NOR2, 11 AO22, 6 NAND2 and 6 AOI22 for the change's logic, and a BUF for hold
    * - cells added, removed, moved, resized (sign-off)
      - 
      - 0, 0, 0, 0
    * - nets routed again (sign-off)
      - 
-     - 181: 176 for the change's logic and 6 for the hold step, one of them in both
+     - 147
    * - masks changed
      - 
      - M1 to M5, V1 to V4; V5 to M9 unchanged
    * - wire length
-     - 233,640 um
-     - 236,551 um (+2,911 um)
+     - 238,090 um
+     - 240,062 um (+1,972 um)
    * - setup at SS
-     - +161.0 ps
-     - +135.4 ps, ``s_axil_araddr`` through the read multiplexer's new gates to ``rdata``
+     - +174.7 ps
+     - +156.4 ps, on a status counter; ``s_axil_araddr`` through the read multiplexer's new gates to ``rdata`` keeps +239.7 ps
    * - hold at FF
-     - +11.8 ps
-     - +11.8 ps; control band +16.03 ps, record queue +16.01 ps (own check)
+     - +11.9 ps; control band +16.01 ps, record queue +16.11 ps (own check)
+     - +12.0 ps; control band +16.03 ps, record queue +15.91 ps (own check)
    * - static drop at the nominal bumps
      - 2.15% VDD, 2.31% VSS
      - the same
+   * - drop with the bumps 3 um off, our own analysis
+     - 2.34% VDD, 2.87% VSS
+     - the same
    * - equivalence with the reference netlist (sign-off)
      - pass
-     - pass (run ``signoff-13``; until release 1.4, against the resynthesis, 6 registers of the lane's value units were left undecided)
+     - pass (until release 1.4, against the resynthesis, 6 registers of the lane's value units were left undecided)
 
-The change's new logic came out larger than the some twenty gates expected: synthesis onto five gate types rebuilt the read multiplexer's cones of ``rdata`` bits 0 and 3 and ``irq``, and only 26 of their gates were found in the layout. The control band's and the record queue's groups gave 33 of those gates, and the rest came mostly from the lane's groups north of the reconstruction block, up to 31 um from where the logic belongs (16 um on average), and the read path of ``rdata[3]`` runs through 13 spare gates. The change took 21 gates and 3 flops from the control band's groups and 12 gates from the record queue's, every NOR2 and AO22 of the record queue among them (run record of the metal-only change).
+In run ``signoff-14`` sign-off passed on the change. Its latency own check failed there, because the back-end bench's new held-record cases read ``IRQ_STATUS`` with the change's bit 3 set (13 for 5, 9 for 1 and 11 for 3). Those cases compare causes 0 to 2 alone since d7fbf2b, and the check passed on the same build in run ``latency-14b`` (12 cycles). Release 1.4's change (run ``signoff-12``, flow figures of run ``metal-8``) took 102 spares and routed 181 nets again, with setup at +135.4 ps.
 
-The change's new wires are not kept at a distance from the clock nets, which were held and routed as they were. The hold check reads no loss beyond the revision's +11.8 ps at FF (runs ``signoff-12b`` and ``signoff-13``).
+The change's new logic came out larger than the some twenty gates expected: synthesis onto five gate types rebuilt the read multiplexer's cones of ``rdata`` bits 0 and 3 and ``irq``. On release 1.5's layout 39 of their gates were found among the existing cells (11 of the same structure and 28 of the same values), and 68 gates and the 4 flops went to spares. The control band's groups gave 35 gates and the 4 flops, and the record queue's groups 6 gates. The other 27 gates came from the lane's groups (19) and the groups north of the reconstruction block (8), up to 40.5 um from where the logic belongs and 18.2 um on average (binding report of run ``signoff-14``'s build). Release 1.4's change took 33 gates from the control band's and the record queue's groups, the rest up to 31 um away (run record of the metal-only change).
+
+The change's new wires are not kept at a distance from the clock nets, which were held and routed as they were. Sign-off reads no loss of hold at FF against the revision (+12.0 ps against +11.9 ps, run ``signoff-14``). Our own check reads the record queue's worst endpoint at 15.91 ps on the change, 0.2 ps below the revision's 16.11 ps and below the 16 ps of headroom, but above the 11 ps margin.

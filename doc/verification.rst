@@ -25,8 +25,11 @@ Benches
      - ingest, accumulator and syndrome memory against a plain syndrome reference; erasure unit; status; AXI4-Lite registers; wrappers
      - ``tests/front/run.sh``
    * - back end
-     - a smoke test of the whole top with its own encoder, back-pressure, a directed stall across a descriptor, and the column latency
+     - a smoke test of the whole top with its own encoder, back-pressure, a directed stall across a descriptor, the column latency, and segments counted against records of other segments held at the record port
      - ``tests/back/run.sh``
+   * - segment done, ``tb_segdone``
+     - when a segment is counted while records of other segments are held at the record port, at the ports alone (below)
+     - sign-off's coverage and mutant checks (an extra bench), or ``tests/segdone/run.sh``
    * - four-state run after reset
      - no control output is unknown after both resets at their minimum length, idle and with traffic
      - ``make xprop``
@@ -35,6 +38,8 @@ Benches
      - ``make scan-shift``
 
 The top-level runs are ``workload`` (four back-to-back 32-page segments with erasures and residual errors, which prints the throughput figures and gives the activity for power), ``decode`` (every P, f and e with 2e + f <= P over a spread of n, erased pages carrying random data), ``range`` (three-error columns at n = 8 and 20), ``backpressure``, ``events``, ``errors`` (every cause, each followed by a good segment), ``resets``, ``records`` (two residual errors in every column), ``axil`` and two random runs. Short runs at one and two lanes run beside them.
+
+The segment done bench checks when a segment is counted while records of other segments are held at the record port. It drives the block through its ports alone and compares every record and page beat with its own encoder. With only cause 0 enabled, it logs ``irq`` in every core cycle: ``irq`` must stay low until the segment's last record or page beat is transferred, and be high 11 cycles later, which is the interface's eight cycles for the count and three for ``irq``. The cases hold a failed segment's record (in both parameter copies), the last four of 4,096 corrections, one correction, an uncorrectable column and the corrections of the last three columns, each with a segment behind it, and a segment with records of its own behind a held failed record, which must not be counted before them. The uncorrectable-column and failed-segment causes must raise ``irq`` within three cycles of their record's first offer, and the counters and ``LAST_FAIL`` are read while the record is held. The top-level bench is kept as it is, so these cases stand in a bench of their own, which sign-off runs as an extra bench at every level. Extra benches count for sign-off's coverage and mutant checks but not at a release run. The bench fails on release 1.4.2's record queue at one, two and three lanes, and on scratch copies of the RTL that count a segment before its own records are out or raise cause 1 or 2 six cycles late. The back-end bench has the same cases with a look inside the block, where it also checks the bound on every segment it counts. A segment with neither records nor page beats has no transfer to time against, so the port bench holds it only to being counted while the records ahead of it are held.
 
 Cycle count
 -----------
@@ -46,7 +51,9 @@ The top-level bench counts ``core_clk`` cycles with an integer that the clock pr
 Coverage and mutants
 --------------------
 
-Sign-off's coverage check reads 100% of lines and 100% of branches (run on commit 61e4ec6). The mutant check caught 29 of 30 drawn mutants and 19 of 20 in control logic (commit 299298e), after the bench was extended for two earlier survivors. The two that survive cannot change any output:
+Sign-off's coverage check reads 100% of lines and 100% of branches (run ``signoff-14``). The mutant check caught 28 of 30 drawn mutants and 19 of 20 in control logic there, every one of them by a run of the top-level bench, so a release run, which leaves the extra benches out, counts the same. The record queue's mend moved the draw, and one new survivor came with it (``excess_q`` of lane 0's locator stuck at 0). The three that survive cannot change any output:
+
+- The locator's ``excess`` flag stuck at 0. It marks a column of a segment with more erased pages than parity pages, and the descriptor check fails every such segment (cause 8, interface, section Segment checks), so no such column reaches a lane. The flag stays in the RTL as a guard, and no test at the ports can reach it.
 
 - The context memory's read enable stuck at 1. The erasure unit uses the read data only in its one-cycle lookup state, which it enters on exactly the edge that performs the real read, and it takes the data on the edge that leaves that state. Extra reads change the macro's output only in cycles where nothing samples it, and no write can land on the read edge.
 - Reconstruction macro 2 written when fewer than three pages are erased. Macro 2 is read only while a segment with at least three erased pages drains, and such a segment first rewrites all 256 words of it. A new segment with erased pages reaches the buffer only when it is idle, so staging never overlaps a drain.
