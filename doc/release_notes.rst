@@ -17,10 +17,10 @@ Dates are those of the release commits. A sign-off run made with ``SIGNOFF_ARGS=
      - sign-off run
      - release runs
    * - 1.5
-     - the release commit
+     - 3473f21
      - 2026-12-27
      - ``signoff-14``
-     - run after the release commit
+     - ``release-eco-1.5``, ``release-rsd-1.5``, ``release-compact-1.5``, ``release-metal-1.5``, ``release-grade-1.5``
    * - 1.4.2
      - 401abed
      - 2026-12-26
@@ -78,27 +78,27 @@ Each sign-off run rebuilt the databases that its release carried over and found 
    * - ``rsd``, the frozen design
      - ``make final``
      - 1.5
-     - the 1.5 release commit
+     - 3473f21
      - 83c12259c7d0c36a
    * - ``rsd-eco``, the late change as an ECO
      - ``make eco-gds``
      - 1.5
-     - the 1.5 release commit
+     - 3473f21
      - c4a951f111abdb2e
    * - ``rsd_1g25``, the 1.25 GHz grade
      - ``make grade-final``
      - 1.5
-     - the 1.5 release commit
+     - 3473f21
      - caec379ad70a81c7
    * - ``rsd_compact``, tape-out revision
      - ``make compact-gds``
      - 1.5
-     - the 1.5 release commit
+     - 3473f21
      - dcb1c79d94aaeeb3
    * - ``rsd_compact-metal``, metal-only change
      - ``make metal-gds``
      - 1.5
-     - the 1.5 release commit
+     - 3473f21
      - 0f11dc5413ad28b7
    * - ``rsd``, the frozen design
      - ``make final``
@@ -149,7 +149,33 @@ The late change is taken again as an ECO on the new frozen database (3,570 cells
 
 Run ``signoff-14`` is sign-off with ``SIGNOFF_ARGS=--record`` and every own check on each level, on a checkout of e987b78 (for ``rsd`` and ``rsd-eco``) and 1f66191 (for the other three) with the databases built there from 529a5ce on (layouts ``layout-15a`` to ``layout-15c``). Every level ended in SIGNOFF PASS. The latency own check failed there on three levels and passed on all five when run again on the same build (run ``latency-14b``): on ``rsd`` and ``rsd-eco`` it read the back-end bench's figure from the last 30 lines of its log, which the new cases had pushed out, and on ``rsd_compact-metal`` the bench's new cases counted the change's fourth interrupt cause as an error. Both were mended in the checks and the bench, not in the design (run record of release 1.5).
 
-Every level passed sign-off in ``signoff-14``: ``rsd`` with 28 checks, ``rsd-eco`` with 29 and 7,068 of 7,068 registers equal to the reference, ``rsd_1g25`` and ``rsd_compact`` with 28, and ``rsd_compact-metal`` with 29 and 5,059 of 5,059 registers equal to the reference. To build it, run ``make signoff`` on a checkout of the release commit.
+Every level passed sign-off in ``signoff-14``: ``rsd`` with 28 checks, ``rsd-eco`` with 29 and 7,068 of 7,068 registers equal to the reference, ``rsd_1g25`` and ``rsd_compact`` with 28, and ``rsd_compact-metal`` with 29 and 5,059 of 5,059 registers equal to the reference. To build it, run ``make signoff`` on a checkout of 3473f21.
+
+The release runs are ``signoff run --release`` on the checkout of ``signoff-14`` updated to 3473f21, with that run's build (release record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - release run
+     - release verdict
+   * - ``rsd``
+     - ``release-rsd-1.5``
+     - PASS, 29 checks
+   * - ``rsd-eco``
+     - ``release-eco-1.5``
+     - PASS, 30 checks
+   * - ``rsd_1g25``
+     - ``release-grade-1.5``
+     - PASS, 29 checks
+   * - ``rsd_compact``
+     - ``release-compact-1.5``
+     - PASS, 29 checks
+   * - ``rsd_compact-metal``
+     - ``release-metal-1.5``
+     - PASS, 30 checks
+
+CI run ``ci-1.5`` on a fresh clone of 3473f21 with an empty HOME ended in ``ci: 13 passed, 0 failed`` after 20 minutes, beside the late change's release run.
 
 Still open at this release: the README lists each point with the section that explains it. Sign-off's drop with the grade's bumps moved 3 um was not run again on the new grade.
 

@@ -395,3 +395,38 @@ Release 1.4.2 is commit 401abed. It changes documents, the small picture's outpu
      - SIGNOFF PASS rsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 CI run ``ci-1.4.2`` (``bash .ci/run`` in a fresh clone of 401abed with an empty HOME) ended in ``ci: 13 passed, 0 failed`` after 27 minutes.
+
+Release 1.5 runs
+================
+
+Release 1.5 is commit 3473f21, which adds the documents and the redrawn pictures to the checkout of ``signoff-14``, whose databases it carries (run record of release 1.5). ``signoff run --release`` on the checkout of ``signoff-14`` updated to 3473f21, with that run's build, ended as follows. The late change ran first, side by side with CI (``ci-1.5``). A first start of the frozen design's run beside them ran out of memory after five minutes (the kernel ended it, exit 137), so the frozen design and the compact derivative ran after them, and the metal-only change and the grade last, each as a place freed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - minutes
+     - verdict
+   * - ``release-eco-1.5``
+     - ``signoff/rsd_eco.toml``
+     - 21
+     - SIGNOFF PASS rsd-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   * - ``release-rsd-1.5``
+     - ``signoff/rsd.toml``
+     - 17
+     - SIGNOFF PASS rsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``release-compact-1.5``
+     - ``signoff/rsd_compact.toml``
+     - 12
+     - SIGNOFF PASS rsd_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``release-metal-1.5``
+     - ``signoff/rsd_compact_metal.toml``
+     - 10
+     - SIGNOFF PASS rsd_compact-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   * - ``release-grade-1.5``
+     - ``signoff/rsd_1g25.toml``
+     - 16
+     - SIGNOFF PASS rsd_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI run ``ci-1.5`` (``bash .ci/run`` in a fresh clone of 3473f21 with an empty HOME) ended in ``ci: 13 passed, 0 failed`` after 20 minutes.

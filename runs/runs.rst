@@ -1744,6 +1744,83 @@ One row per run that reached a stage worth recording. The IR study's layouts ``i
      -
      -
      -
+   * - release-rsd-1.5 (first start)
+     - 3473f21 (signoff-14's checkout and build), frozen
+     -
+     - signoff run --release, beside release-eco-1.5 and CI: ended by the kernel for lack of memory after 5 minutes (exit 137), no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-eco-1.5
+     - 3473f21 (signoff-14's checkout and build), rsd-eco
+     -
+     - signoff run --release: SIGNOFF PASS, 30 checks, 21 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-1.5
+     - 3473f21 (fresh clone, empty HOME)
+     -
+     - bash .ci/run: ci: 13 passed, 0 failed, 20 minutes beside release-eco-1.5
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-rsd-1.5
+     - 3473f21 (signoff-14's checkout and build), frozen
+     -
+     - signoff run --release: SIGNOFF PASS, 29 checks, 17 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-compact-1.5
+     - 3473f21 (signoff-14's checkout and build), rsd_compact
+     -
+     - signoff run --release: SIGNOFF PASS, 29 checks, 12 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-metal-1.5
+     - 3473f21 (signoff-14's checkout and build), rsd_compact-metal
+     -
+     - signoff run --release: SIGNOFF PASS, 30 checks, 10 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-grade-1.5
+     - 3473f21 (signoff-14's checkout and build), rsd_1g25
+     -
+     - signoff run --release: SIGNOFF PASS, 29 checks, 16 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 
 Records
@@ -1761,7 +1838,7 @@ Records
 - ``2026-12-25-ir.rst``: where the static drop lay and how the grid changed.
 - ``2026-12-25-signoff-2.rst``: the power grid change and the whole sign-offs that passed (signoff-2 and signoff-3).
 - ``2026-12-25-timing.rst``: the flow's timing against sign-off's and the hold ECO's margin (timing-1 to timing-3, and the rerouting probes reroute-1 to reroute-3, which leave the layout as it was).
-- ``2026-12-25-release.rst``: the release runs, for release 1.0 (signoff-6, release-rsd, release-eco), release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1), release 1.2 (signoff-9, handoff-5, release-rsd-1.2, release-grade-1.2) release 1.2.1 (signoff-10, rebuild-1.2, release-rsd-1.2.1, release-grade-1.2.1) release 1.3 (signoff-11 and the release runs) release 1.4 (signoff-12, signoff-12b, rebuild-1.3, handoff-7 and the release runs) release 1.4.1 (signoff-13, post-13 and the release runs) and release 1.4.2 (the release runs), with the verdict lines in ``signoff-6/``, ``signoff-8/``, ``signoff-9/``, ``signoff-10/``, ``signoff-11/``, ``signoff-12/`` and ``signoff-13/``.
+- ``2026-12-25-release.rst``: the release runs, for release 1.0 (signoff-6, release-rsd, release-eco), release 1.1 (signoff-8, release-rsd-1.1, release-eco-1.1), release 1.2 (signoff-9, handoff-5, release-rsd-1.2, release-grade-1.2) release 1.2.1 (signoff-10, rebuild-1.2, release-rsd-1.2.1, release-grade-1.2.1) release 1.3 (signoff-11 and the release runs) release 1.4 (signoff-12, signoff-12b, rebuild-1.3, handoff-7 and the release runs) release 1.4.1 (signoff-13, post-13 and the release runs) release 1.4.2 (the release runs) and release 1.5 (the release runs, ci-1.5), with the verdict lines in ``signoff-6/``, ``signoff-8/``, ``signoff-9/``, ``signoff-10/``, ``signoff-11/``, ``signoff-12/`` and ``signoff-13/``.
 - ``2026-12-25-eco.rst``: the late change's ECO stage and its sign-offs (eco-1, eco-2).
 - ``2026-12-25-eco-hold.rst``: the late change at the hold margin: clock buffers on frozen nets, hold repair on every endpoint, and the runs for release 1.1 (eco-3 to eco-7, signoff-7, signoff-8).
 - ``2026-12-25-grade.rst``: the speed grade rsd_1g25 from its first layout to ``grade-12``: hold and the setup floor, the memories' clock lead and the hook buffers, rsd's pins, the east ready inputs, the grid below M8, the testbench at 0.8 ns, and for release 1.2.1 the edge count (edge-1) and sign-off's drop with the bumps moved (ir-moved-1).

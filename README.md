@@ -16,7 +16,7 @@ The routed `rsd`, drawn by `make layout-image` from the database of run `signoff
 
 ## Targets and results
 
-The figures are those of release 1.5, from its sign-off run `signoff-14` unless a cell names another run, and excerpts of that run's reports are in `runs/signoff-14/`. Release 1.5 mends a bug in the record queue and derates the memories' setup and hold checks, so every level was laid out again from synthesis, the late change again as an ECO on the new `rsd` and the metal-only change again on spare cells of the new `rsd_compact`. All five levels ended in SIGNOFF PASS, and every own check passed, the latency check after a mend of the check and of the back-end bench (run `latency-14b`, release notes, section Release 1.5). Limits are the specification's.
+The figures are those of release 1.5, commit 3473f21, from its sign-off run `signoff-14` unless a cell names another run, and excerpts of that run's reports are in `runs/signoff-14/`. Release 1.5 mends a bug in the record queue and derates the memories' setup and hold checks, so every level was laid out again from synthesis, the late change again as an ECO on the new `rsd` and the metal-only change again on spare cells of the new `rsd_compact`. All five levels ended in SIGNOFF PASS, and every own check passed, the latency check after a mend of the check and of the back-end bench (run `latency-14b`), and `signoff run --release` at 3473f21 passed on each (release notes, section Release 1.5). Limits are the specification's.
 
 | target | limit | `rsd` | `rsd-eco` | `rsd_1g25` | `rsd_compact` | `rsd_compact-metal` |
 |---|---|---|---|---|---|---|
@@ -63,7 +63,7 @@ The grade's bench runs are at its 0.8 ns clock and the compact levels' at one la
 
 ## Build and test
 
-The test command is `make ci`. It runs the model's and the checks' tests and the unit benches, sign-off's lock, design, bench, coverage and mutant checks on `rsd` and its testbench runs on the grade, the compact derivative and the metal-only change, and the layout flow of `rsd`, the grade and the compact derivative through global placement with a proof of the placed netlist, early sign-off and the floorplan checks. The release notes give its time on the release commit.
+The test command is `make ci`. It runs the model's and the checks' tests and the unit benches, sign-off's lock, design, bench, coverage and mutant checks on `rsd` and its testbench runs on the grade, the compact derivative and the metal-only change, and the layout flow of `rsd`, the grade and the compact derivative through global placement with a proof of the placed netlist, early sign-off and the floorplan checks. It took 20 minutes on 3473f21 in a fresh clone with an empty HOME (`ci: 13 passed, 0 failed`, run `ci-1.5`).
 
 `make` rebuilds every result from the committed files into `build/`, `make signoff` runs sign-off and the own checks on all five levels, and `make handoff` writes the views for chip integration. Each make include in `flow/` describes its targets, and the release notes say how to build each release.
 
